@@ -1,0 +1,95 @@
+# fawn-cfr build and test entry points
+
+BUILD   ?= build
+TOP     := fawn_cfr
+PYTHON  ?= python3
+SEED    ?= 1
+SEEDS   ?= 1 2 3 4
+STAGE   := $(PYTHON) tools/stage.py
+
+PKG     := rtl/cfr_pkg.sv
+RTL     := $(PKG) $(filter-out $(PKG) %_reference.sv,$(sort $(shell find rtl -name '*.sv')))
+RTL_INC := $(sort $(shell find rtl -name '*.svh')) $(sort $(wildcard model/coef/*.hex))
+SIMLIB  := $(sort $(wildcard sim/ecp5/*.v))
+LPF     := constraints/fawn_cfr.lpf
+CELLS   := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
+
+NEXTPNR_ARGS := --85k --package CABGA756 --speed 8 --placer static
+
+.PHONY: ci test lint model-test tb-ci tb-full synth pnr pnr-ci pack crossings \
+        formal mutants model-run release clean
+
+# CI: everything that must pass on every landing
+ci: lint model-test formal tb-ci synth pack crossings mutants
+
+test: ci
+
+# lint
+lint:
+	verilator --lint-only -Wall -Wno-MULTITOP --timing -Irtl -Imodel/coef \
+	    $(SIMLIB) $(RTL) --top-module $(TOP)
+	yosys -q -p "read_slang -D SYNTHESIS -Irtl -Imodel/coef -v $(CELLS) $(RTL) --top $(TOP)"
+
+# model
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+
+model-run:
+	$(PYTHON) tools/model_run.py --full
+
+# simulation
+tb-ci:
+	$(PYTHON) tb/run.py --suite ci
+
+tb-full:
+	$(PYTHON) tb/run.py --suite full
+
+# formal
+formal:
+	$(PYTHON) formal/run.py
+
+# synthesis
+$(BUILD)/synth/$(TOP).json: FORCE
+	@mkdir -p $(BUILD)/synth
+	$(STAGE) synth --inputs $(RTL) $(RTL_INC) Makefile --outputs $@ -- \
+	    yosys -l $(BUILD)/synth/yosys.log -p "read_slang -D SYNTHESIS -Irtl -Imodel/coef -v $(CELLS) $(RTL) --top $(TOP); \
+	    synth_ecp5 -top $(TOP) -nowidelut -json $@; tee -o $(BUILD)/synth/stat.txt stat"
+
+synth: $(BUILD)/synth/$(TOP).json
+
+# place and route, one seed
+$(BUILD)/pnr/seed$(SEED)/$(TOP).config: $(BUILD)/synth/$(TOP).json FORCE
+	@mkdir -p $(BUILD)/pnr/seed$(SEED)
+	$(STAGE) pnr-seed$(SEED) --inputs $< $(LPF) Makefile --outputs $@ $(BUILD)/pnr/seed$(SEED)/report.json -- \
+	    sh -c 'nextpnr-ecp5 $(NEXTPNR_ARGS) --seed $(SEED) --json $< --lpf $(LPF) \
+	        --textcfg $@ --write $(BUILD)/pnr/seed$(SEED)/routed.json \
+	        --report $(BUILD)/pnr/seed$(SEED)/report.json --detailed-timing-report \
+	        > $(BUILD)/pnr/seed$(SEED)/nextpnr.log 2>&1 || { tail -40 $(BUILD)/pnr/seed$(SEED)/nextpnr.log; exit 1; }'
+
+pnr-one: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
+
+# all release seeds side by side, every one reported
+pnr: synth
+	@for s in $(SEEDS); do $(MAKE) --no-print-directory pnr-one SEED=$$s > $(BUILD)/pnr-seed$$s.out 2>&1 & done; wait
+	$(PYTHON) tools/pnr_summary.py $(addprefix $(BUILD)/pnr/seed,$(SEEDS))
+
+# bitstream of the committed seed
+$(BUILD)/$(TOP).bit: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
+	ecppack --compress $< --bit $@
+
+pack: $(BUILD)/$(TOP).bit
+	@ls -l $<
+
+crossings: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
+	$(PYTHON) tools/crossings.py --routed $(BUILD)/pnr/seed$(SEED)/routed.json \
+	    --report $(BUILD)/pnr/seed$(SEED)/report.json --list constraints/crossings.tsv
+
+mutants:
+	$(PYTHON) tools/mutants.py --table tests/cases/mutants.tsv
+
+release: lint model-test formal tb-full model-run pnr crossings pack
+
+clean:
+	rm -rf $(BUILD)/*
+
+FORCE:

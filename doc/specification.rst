@@ -1,0 +1,242 @@
+fawn-cfr specification
+======================
+
+fawn-cfr takes two 20 MHz bands from the baseband link, places them on one
+122.88 Msps composite, cancels the peaks above a threshold in three passes and
+sends the result to the DAC. This page fixes every format, rule and number that
+the model, the RTL and the testbench share. Where a number here and the
+architecture plan differ, the number here wins and the arithmetic behind it is
+given.
+
+Conventions
+-----------
+
+Every value is an integer. Signed values are two's complement.
+
+``round_s(v)`` is ``(v + 2**(s-1)) >> s`` with an arithmetic (floor) shift, so
+halves round towards plus infinity. ``sat_n(v)`` clamps to
+``[-2**(n-1), 2**(n-1) - 1]``. ``>>>`` is an arithmetic shift right.
+
+The composite index ``n`` counts composite samples (122.88 Msps). Band sample
+``j`` (30.72 Msps) of frame ``k`` and slot ``s`` is ``j = 4k + s`` and maps to
+composite index ``n = 4j``. Every stage of the model is written in this aligned
+index. The RTL adds a fixed number of cycles per stage, counted in the latency
+table, and never changes which index a value belongs to.
+
+Formats
+-------
+
+=====================  ==============  =============================================
+Point                  Width           Scale
+=====================  ==============  =============================================
+Link payload           16-bit I, Q     band full scale is -32768..32767
+Upsampler internals    18-bit I, Q     composite LSB (input is shifted left by 1)
+Composite              18-bit I, Q     LSB is half a DAC LSB, DAC full scale is
+                                       -65536..65535
+Peak power ``m``       37-bit unsigned ``I*I + Q*Q``
+Threshold ``T``        18-bit unsigned composite LSB, compared with ``|x|``
+Sine and cosine        18-bit signed   amplitude 131071
+Pulse table entry      18-bit signed   centre entry ``p(0)`` is 131071
+Excess ``alpha``       18-bit I, Q     composite LSB
+Band weight ``w_A``    17-bit unsigned 65536 is 1.0
+Generator output       21-bit I, Q     a quarter of a composite LSB
+DAC word               16-bit          two's complement
+=====================  ==============  =============================================
+
+Sine table
+----------
+
+One quarter-wave table ``Q[a] = round(131071 * sin(2*pi*a/4096))`` for
+``a = 0..1023`` is stored (one EBR, 1024 x 18, both ports used). Rounding is to
+the nearest integer (no entry is a tie). For a 12-bit phase ``p`` with quadrant
+``q = p[11:10]`` and ``a = p[9:0]``:
+
+====  =====================================
+q     ``S(p)``
+====  =====================================
+0     ``Q[a]``
+1     ``Q[1024 - a]``, and 131071 when ``a = 0``
+2     ``-Q[a]``
+3     ``-Q[1024 - a]``, and -131071 when ``a = 0``
+====  =====================================
+
+``C(p) = S((p + 1024) mod 4096)``. A 32-bit phase ``ph`` uses ``p = ph >> 20``
+(truncation). ``C(0) = 131071`` and ``S(0) = 0`` exactly, which the peak
+alignment relies on.
+
+Link
+----
+
+Each of the five lanes runs at 491.52 Mb/s, most significant bit first. A slot
+is 16 bits per lane (one 30.72 Msps sample period, 4 link clock cycles) and a
+frame is four slots (16 link clock cycles, 130.2 ns).
+
+====  ======================================================
+Lane  Content per slot
+====  ======================================================
+0     band A I
+1     band A Q
+2     band B I
+3     band B Q
+4     slot 0 sync word, slot 1 header, slot 2 CRC[31:16],
+      slot 3 CRC[15:0]
+====  ======================================================
+
+The sync word is ``0xF98A``. The header holds ``A_ON`` in bit 15, ``B_ON`` in
+bit 14, zero in bits 13:12 and the sequence number ``seq`` (frame count modulo
+4096) in bits 11:0. A band whose flag is clear is written to the FIFO as zero.
+The sender increments ``seq`` every frame period, including periods in which it
+does not drive the link, so ``seq`` is a time stamp.
+
+The CRC is CRC-32 with polynomial ``0x04C11DB7``, initial value
+``0xFFFFFFFF``, no reflection of input or output and a final XOR of
+``0xFFFFFFFF`` (the catalogue's CRC-32/BZIP2, check value ``0xFC891918`` for
+the ASCII string ``123456789``). It covers 36 bytes taken most significant bit
+first: the sync word, the header, then for slots 0 to 3 in turn the words of
+lanes 0, 1, 2 and 3, each high byte first.
+
+The deframer hunts for the sync word on lane 4 at every bit offset. A frame is
+good when its sync word matches and its CRC checks. Three good frames in a row
+at one alignment give lock. In lock, a bad frame is written to the FIFO as four
+zero slots marked invalid, and four bad frames in a row drop lock. Out of lock
+nothing is written.
+
+Composite path
+--------------
+
+Upsampler (per band)
+~~~~~~~~~~~~~~~~~~~~
+
+Input ``x(j)`` is the 16-bit slot shifted left by one bit (18 bits). Both
+half-band stages interpolate by two with the gain of two folded into the
+coefficients, so the centre coefficient is exactly 1.0 and every other output
+is a delayed copy of the input.
+
+For a stage with odd-length coefficients ``h[t]``, ``t = 0..N-1`` (18-bit
+signed, scale ``2**17``, ``h[(N-1)/2] = 131072`` is not stored and is applied
+as a shift), and zero-stuffed input ``z(2m) = u(m)``, ``z(2m+1) = 0``::
+
+    v(r) = sat18(round17(sum_t h[t] * z(r - t)))
+
+Stage 1 (HB1) takes ``x`` at 30.72 Msps, stage 2 (HB2) takes HB1 output at
+61.44 Msps. Samples before the start of the stream are zero. The coefficient
+files are ``model/coef/hb1.txt`` and ``model/coef/hb2.txt``.
+
+Placement NCO
+~~~~~~~~~~~~~
+
+For band ``b`` with 32-bit frequency word ``F_b``, the phase is
+``phi(n+1) = (phi(n) + F_b) mod 2**32`` and is cleared to zero at
+``n = 16 * k_anchor`` where ``k_anchor`` is the first frame released after
+each link-up::
+
+    P_I(n) = sat18(round17(u_I(n) * C(p) - u_Q(n) * S(p)))
+    P_Q(n) = sat18(round17(u_I(n) * S(p) + u_Q(n) * C(p)))
+
+with ``p = phi(n) >> 20``. A change of ``F_b`` keeps the phase continuous.
+
+Combiner
+~~~~~~~~
+
+``x_1(n) = sat18(P_A(n) + P_B(n))`` for I and Q. ``x_1`` is the input of pass 1.
+
+CFR pass
+~~~~~~~~
+
+Constants: ``H_max = 100``, pulse length ``L = 2 * H_max + 1 = 201``, three
+generators per pass.
+
+Peak test. ``m(n) = I(n)**2 + Q(n)**2`` of the pass input. Sample ``n`` is a
+candidate when ``m(n) > T*T`` and, for every ``k = 1..W``,
+``m(n) > m(n - k)`` and ``m(n) >= m(n + k)``. Ties therefore go to the earlier
+sample, and two candidates are at least ``W + 1`` apart. ``W`` is 2 to 8.
+
+Excess. For a candidate ``x = (I, Q)`` a 16-iteration CORDIC with two guard
+bits computes ``alpha = x * (1 - T / |x|)``:
+
+1. If ``I < 0`` then ``(X, Y) = (-I << 2, -Q << 2)`` and ``flip = 1``,
+   otherwise ``(X, Y) = (I << 2, Q << 2)`` and ``flip = 0``.
+2. For ``i = 0..15``: if ``Y >= 0`` then ``d_i = 1``,
+   ``(X, Y) = (X + (Y >>> i), Y - (X >>> i))``, otherwise ``d_i = 0``,
+   ``(X, Y) = (X - (Y >>> i), Y + (X >>> i))``. Both updates use the old
+   ``X`` and ``Y``.
+3. ``TK = (T * 107922 + 2**13) >> 14`` (``107922 = round(K * 2**16)``,
+   ``K = 1.64676025787``). ``E = clamp((X - TK) >>> 1, 0, 262143)``.
+4. ``Z = (E * 96667 + 2**16) >> 17`` (``96667 = round(2**18 / K**2)``).
+5. ``(X, Y) = (Z, 0)``. For ``i = 0..15``: if ``d_i = 1`` then
+   ``(X, Y) = (X - (Y >>> i), Y + (X >>> i))``, otherwise
+   ``(X, Y) = (X + (Y >>> i), Y - (X >>> i))``.
+6. If ``flip`` then ``(X, Y) = (-X, -Y)``.
+   ``alpha = (sat18(round2(X)), sat18(round2(Y)))``.
+
+Registers in the CORDIC are 22 bits signed, which holds every intermediate
+value for 18-bit input.
+
+Split. ``alpha_A = round16(w_A * alpha)`` per component and
+``alpha_B = alpha - alpha_A``, so the two always add to ``alpha``.
+
+Allocation. Candidates are taken in order of ``n``. A generator is busy for
+the ``L`` samples ``n0 .. n0 + L - 1`` after it takes the candidate at ``n0``.
+When a candidate arrives, the lowest-numbered free generator takes it. When
+none is free, the candidate is dropped and counted. ``L`` is fixed by
+``H_max`` and does not depend on the loaded table.
+
+Generator. A generator that takes candidate ``n0`` contributes for
+``n = n0 - 100 .. n0 + 100``, with ``k = n - n0 + 100`` running from 0 to 200.
+For band ``b``::
+
+    ph_b(k) = (-100 * F_b + k * F_b) mod 2**32        (zero at k = 100)
+    p       = ph_b(k) >> 20
+    uI_b    = aI_b * C(p) - aQ_b * S(p)
+    uQ_b    = aI_b * S(p) + aQ_b * C(p)
+    vI      = sat18(round17(uI_A + uI_B))             (likewise vQ)
+    cI(n)   = round15(vI * tab(|k - 100|))            (likewise cQ)
+
+``tab(h)`` is entry ``h`` of the table bank in use, for ``h = 0..100``. A
+pulse shorter than 201 taps has zeros in its outer entries, so it sits in the
+middle of the fixed window and the latency never depends on the table.
+
+Subtract. ``s(n)`` is the sum of ``c(n)`` over the three generators of the
+pass and ``y(n) = sat18(x(n) - round2(s(n)))``. ``y`` is the input of the next
+pass. In the RTL the input is delayed by ``D`` cycles and each generator
+starts ``D - H_max`` cycles after its peak entered the pass.
+
+Configuration of a pulse. The threshold and window used to test sample ``n``,
+and the weight, frequency words and table bank used for a pulse at ``n0``,
+are those in effect for sample ``n`` (``n0``). The RTL carries the commit
+marker with the data to get this.
+
+Output stage
+~~~~~~~~~~~~
+
+``dac(n) = 0`` while muted, otherwise ``sat16(round1(y_3(n)))`` for I and Q.
+
+Mute
+~~~~
+
+The output is muted from configuration until the first anchor, and from each
+loss of the link until the sample ``n = 16 * k_anchor`` of the first frame
+released after the next link-up. A loss is declared when the composite side
+finds no frame at a release slot, or when the forwarded clock stops toggling.
+Both mute at once, at the output stage. Resume markers already in the
+pipeline at a loss are discarded, so only a marker launched after the latest
+loss lifts the mute. The composite side latches the aligned index of the
+first muted sample (``MUTE_INDEX``), the sequence number of the last frame
+released before the loss (``LAST_SEQ``) and that of the anchor frame
+(``RESUME_SEQ``). The model takes them as inputs.
+
+Frames that were never released (before lock, lost, or after a loss) enter the
+upsamplers as zero slots, so every pipeline keeps its timing.
+
+Commit
+~~~~~~
+
+Configuration is written to shadow registers and committed. The commit takes
+effect at the first composite sample of the next frame to enter the placement
+NCO (``n = 16k``), and that index is latched (``COMMIT_INDEX``). A marker
+carries the commit through the passes and the output stage. A commit stays
+busy until the marker has left the output stage and 128 more cycles have
+passed (longer than ``H_max``, so every pulse built from the old bank has
+ended). While busy, a further commit and any table write are refused with a
+defined error. A reset of the composite domain loads the committed
+configuration into every stage and drops the marker.

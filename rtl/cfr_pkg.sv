@@ -1,0 +1,34 @@
+package cfr_pkg;
+
+  localparam int H_MAX       = 100;
+  localparam int PULSE_LEN   = 2 * H_MAX + 1;
+  localparam int NUM_PASSES  = 3;
+  localparam int GENS_PER_PASS = 3;
+
+  typedef struct packed {
+    logic signed [17:0] i;
+    logic signed [17:0] q;
+  } iq18_t;
+
+  // markers that travel with the composite stream
+  typedef struct packed {
+    logic live;     // sample built from a released frame
+    logic resume;   // composite sample 16k of the anchor frame
+    logic commit;   // first sample under the newly committed configuration
+  } mark_t;
+
+  typedef struct packed {
+    logic               enable;
+    logic [17:0]        threshold;
+    logic [3:0]         window;
+    logic [16:0]        weight_a;
+  } pass_cfg_t;
+
+  typedef struct packed {
+    logic [31:0]        freq_a;
+    logic [31:0]        freq_b;
+    logic               table_bank;
+    pass_cfg_t [NUM_PASSES-1:0] pass;
+  } cfg_t;
+
+endpackage
