@@ -64,6 +64,7 @@ $(BUILD)/pnr/seed$(SEED)/$(TOP).config: $(BUILD)/synth/$(TOP).json FORCE
 	    sh -c 'nextpnr-ecp5 $(NEXTPNR_ARGS) --seed $(SEED) --json $< --lpf $(LPF) \
 	        --textcfg $@ --write $(BUILD)/pnr/seed$(SEED)/routed.json \
 	        --report $(BUILD)/pnr/seed$(SEED)/report.json --detailed-timing-report \
+	        --sdf $(BUILD)/pnr/seed$(SEED)/routed.sdf \
 	        > $(BUILD)/pnr/seed$(SEED)/nextpnr.log 2>&1 || { tail -40 $(BUILD)/pnr/seed$(SEED)/nextpnr.log; exit 1; }'
 
 pnr-one: $(BUILD)/pnr/seed$(SEED)/$(TOP).config

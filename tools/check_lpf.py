@@ -1,0 +1,177 @@
+#!/usr/bin/env python3
+"""Check the LPF against the top-level ports, the package and the bank plan."""
+import argparse
+import json
+import os
+import re
+import sys
+
+TRELLIS = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
+
+# bank plan: I/O standard -> banks and VCCIO
+STANDARD_BANKS = {
+    "LVDS": ({3, 6}, 2.5),
+    "LVCMOS33": ({0, 1}, 3.3),
+}
+
+# clocks the specification defines, in MHz
+CLOCKS = {
+    "link_clk_in": 122.88,
+    "ref_clk_in": 122.88,
+    "ctrl_clk_in": 50.0,
+}
+
+# interface -> bank
+PORT_BANK = [
+    (re.compile(r"^link_"), 6),
+    (re.compile(r"^dac_|^ref_clk_in$"), 3),
+    (re.compile(r"^(qspi_|ctrl_clk_in|board_rst_n|irq_n|alarm_out)"), (0, 1)),
+]
+
+
+def fail(errors, text):
+    errors.append(text)
+
+
+def top_ports(netlist, top):
+    with open(netlist) as f:
+        design = json.load(f)
+    module = design["modules"].get(top)
+    if module is None:
+        sys.exit(f"check_lpf: top module {top} not in {netlist}")
+    ports = []
+    for name, port in module["ports"].items():
+        width = len(port["bits"])
+        if width == 1:
+            ports.append(name)
+        else:
+            ports.extend(f"{name}[{i}]" for i in range(width))
+    return ports
+
+
+def parse_lpf(path, errors):
+    locate, iobuf, frequency = {}, {}, {}
+    text = open(path).read()
+    text = re.sub(r"#.*", "", text)
+    for statement in (s.strip() for s in text.split(";")):
+        if not statement:
+            continue
+        words = statement.split()
+        key = words[0].upper()
+        if key == "LOCATE":
+            m = re.match(r'LOCATE\s+COMP\s+"([^"]+)"\s+SITE\s+"([^"]+)"$', statement, re.I)
+            if not m:
+                fail(errors, f"unparsed LOCATE: {statement}")
+                continue
+            if m.group(1) in locate:
+                fail(errors, f"{m.group(1)} located twice")
+            locate[m.group(1)] = m.group(2)
+        elif key == "IOBUF":
+            m = re.match(r'IOBUF\s+PORT\s+"([^"]+)"\s+(.*)$', statement, re.I)
+            if not m:
+                fail(errors, f"unparsed IOBUF: {statement}")
+                continue
+            attrs = dict(a.split("=", 1) for a in m.group(2).split())
+            iobuf[m.group(1)] = {k.upper(): v.strip('"') for k, v in attrs.items()}
+        elif key == "FREQUENCY":
+            m = re.match(r'FREQUENCY\s+(PORT|NET)\s+"([^"]+)"\s+([0-9.]+)\s*MHZ$', statement, re.I)
+            if not m:
+                fail(errors, f"unparsed FREQUENCY: {statement}")
+                continue
+            frequency[m.group(2)] = float(m.group(3))
+        elif key in ("BLOCK", "SYSCONFIG", "BANK", "USERCODE", "COMMERCIAL", "INDUSTRIAL"):
+            continue
+        else:
+            fail(errors, f"unknown LPF statement: {statement}")
+    return locate, iobuf, frequency
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lpf", default="constraints/fawn_cfr.lpf")
+    parser.add_argument("--netlist", default="build/synth/fawn_cfr.json")
+    parser.add_argument("--top", default="fawn_cfr")
+    parser.add_argument("--iodb", default=TRELLIS)
+    args = parser.parse_args()
+
+    for path in (args.lpf, args.netlist, args.iodb):
+        if not os.path.isfile(path):
+            sys.exit(f"check_lpf: {path} is missing")
+
+    errors = []
+    ports = top_ports(args.netlist, args.top)
+    locate, iobuf, frequency = parse_lpf(args.lpf, errors)
+
+    with open(args.iodb) as f:
+        iodb = json.load(f)
+    package = iodb["packages"]["CABGA756"]
+    meta = {(m["row"], m["col"], m["pio"]): m for m in iodb["pio_metadata"]}
+
+    used = {}
+    bank_standards = {}
+    for port in ports:
+        site = locate.get(port)
+        if site is None:
+            fail(errors, f"{port}: no LOCATE")
+            continue
+        if site in used:
+            fail(errors, f"{port}: site {site} already used by {used[site]}")
+        used[site] = port
+        pad = package.get(site)
+        if pad is None:
+            fail(errors, f"{port}: site {site} is not a CABGA756 ball")
+            continue
+        info = meta.get((pad["row"], pad["col"], pad["pio"]))
+        if info is None:
+            fail(errors, f"{port}: site {site} has no PIO metadata")
+            continue
+        bank = info["bank"]
+        standard = iobuf.get(port, {}).get("IO_TYPE")
+        if standard is None:
+            fail(errors, f"{port}: no IO_TYPE")
+            continue
+        if standard not in STANDARD_BANKS:
+            fail(errors, f"{port}: IO_TYPE {standard} is not in the bank plan")
+            continue
+        banks, vccio = STANDARD_BANKS[standard]
+        if bank not in banks:
+            fail(errors, f"{port}: {standard} on {site} in bank {bank}, plan allows {sorted(banks)}")
+        bank_standards.setdefault(bank, set()).add(vccio)
+        base = port.split("[")[0]
+        for pattern, expected in PORT_BANK:
+            if pattern.search(base):
+                allowed = expected if isinstance(expected, tuple) else (expected,)
+                if bank not in allowed:
+                    fail(errors, f"{port}: bank {bank}, interface belongs in bank {allowed}")
+                break
+        else:
+            fail(errors, f"{port}: no interface in the bank plan")
+        if standard == "LVDS":
+            if pad["pio"] not in ("A", "C"):
+                fail(errors, f"{port}: LVDS on {site} is PIO {pad['pio']}, not the true side of a pair")
+            direction_in = base in ("link_clk_in", "link_data_in", "ref_clk_in")
+            if direction_in and iobuf[port].get("DIFFRESISTOR") != "100":
+                fail(errors, f"{port}: LVDS input without DIFFRESISTOR=100")
+
+    for bank, vccios in bank_standards.items():
+        if len(vccios) > 1:
+            fail(errors, f"bank {bank} mixes VCCIO {sorted(vccios)}")
+
+    for name, mhz in CLOCKS.items():
+        if name not in frequency:
+            fail(errors, f"clock {name}: no FREQUENCY")
+        elif abs(frequency[name] - mhz) > 1e-6:
+            fail(errors, f"clock {name}: FREQUENCY {frequency[name]} MHz, specification {mhz} MHz")
+
+    extra = sorted(set(locate) - set(ports))
+    for name in extra:
+        fail(errors, f"LOCATE for {name}, which is not a top-level port")
+
+    for e in errors:
+        print("check_lpf: " + e)
+    print(f"check_lpf: {len(ports)} ports, {len(errors)} errors")
+    return 1 if errors else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

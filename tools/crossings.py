@@ -1,0 +1,231 @@
+#!/usr/bin/env python3
+"""List every clock-domain crossing of the routed design and bound its routed delay.
+
+Each sequential input is traced back through combinational cells to the
+sequential outputs that feed it. A path whose source clock differs from its
+sink clock is a crossing. Every crossing must match one row of the crossing
+list, and every row must match at least one crossing.
+"""
+import argparse
+import csv
+import json
+import os
+import re
+import sys
+
+# clock pins and the data pins they time, per cell type
+SEQUENTIAL = {
+    "TRELLIS_FF": {"CLK": (["M", "DI", "CE", "LSR"], ["Q"])},
+    "DP16KD": {
+        "CLKA": (["DIA", "ADA", "CEA", "OCEA", "WEA", "CSA", "RSTA"], ["DOA"]),
+        "CLKB": (["DIB", "ADB", "CEB", "OCEB", "WEB", "CSB", "RSTB"], ["DOB"]),
+    },
+    "PDPW16KD": {
+        "CLKW": (["DI", "ADW", "BE", "CEW", "CSW"], []),
+        "CLKR": (["ADR", "CER", "OCER", "CSR", "RST"], ["DO"]),
+    },
+    "MULT18X18D": {"CLK0": (["A", "B", "C", "SIGNEDA", "SIGNEDB", "SOURCEA", "SOURCEB", "CE0", "RST0"],
+                            ["P", "SROA", "SROB", "SIGNEDP"])},
+    "ALU54B": {"CLK0": (["A", "B", "C", "CIN", "MA", "MB", "SIGNEDIA", "SIGNEDIB", "OP", "CE0", "RST0"],
+                        ["R", "CO", "EQZ", "EQZM", "EQOM", "EQPAT", "EQPATB", "OVER", "UNDER", "OVERUNDER", "SIGNEDR"])},
+    "TRELLIS_DPR16X4": {"WCK": (["DI", "WAD", "WRE"], [])},
+    "IDDRX2F": {"SCLK": ([], ["Q0", "Q1", "Q2", "Q3"])},
+    "ODDRX2F": {"SCLK": (["D0", "D1", "D2", "D3"], [])},
+}
+
+# cells a clock passes through unchanged
+CLOCK_BUFFERS = {"DCCA": ("CLKI", "CLKO"), "DCSC": ("CLK0", "DCSOUT")}
+
+
+def pin_bits(conn, pin):
+    """All bits of a pin, including indexed pins such as DIA0..DIA17."""
+    bits = []
+    for name, value in conn.items():
+        if name == pin or (name.startswith(pin) and name[len(pin):].isdigit()):
+            bits.extend(b for b in value if isinstance(b, int))
+    return bits
+
+
+def load(path):
+    with open(path) as f:
+        design = json.load(f)
+    module = design["modules"].get("top") or next(iter(design["modules"].values()))
+    return module
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--routed", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--list", required=True)
+    parser.add_argument("--out", default=None)
+    args = parser.parse_args()
+
+    for path in (args.routed, args.report, args.list):
+        if not os.path.isfile(path):
+            sys.exit(f"crossings: {path} is missing")
+
+    module = load(args.routed)
+    cells = module["cells"]
+    names = {}
+    attrs_by_bit = {}
+    for name, net in module["netnames"].items():
+        for b in net["bits"]:
+            if isinstance(b, int):
+                names.setdefault(b, name)
+                if "fawn_sync" in net.get("attributes", {}):
+                    attrs_by_bit[b] = True
+
+    with open(args.report) as f:
+        report = json.load(f)
+    if "detailed_net_timings" not in report:
+        sys.exit("crossings: report has no detailed_net_timings (run nextpnr with --detailed-timing-report)")
+    route_delay = {}
+    for net in report["detailed_net_timings"]:
+        for end in net["endpoints"]:
+            route_delay[(net["driver"], end["cell"], end["port"])] = max(end["delay"])
+
+    # drivers of every bit
+    driver = {}
+    for cname, cell in cells.items():
+        for pin, direction in cell.get("port_directions", {}).items():
+            if direction == "output":
+                for b in cell["connections"].get(pin, []):
+                    if isinstance(b, int):
+                        driver[b] = (cname, pin)
+
+    def clock_of(bit):
+        seen = set()
+        while bit in driver and bit not in seen:
+            seen.add(bit)
+            cname, pin = driver[bit]
+            ctype = cells[cname]["type"]
+            if ctype in CLOCK_BUFFERS and pin == CLOCK_BUFFERS[ctype][1]:
+                inputs = cells[cname]["connections"].get(CLOCK_BUFFERS[ctype][0], [])
+                if not inputs or not isinstance(inputs[0], int):
+                    break
+                bit = inputs[0]
+                continue
+            break
+        return names.get(bit, f"bit{bit}")
+
+    # clock and edge of every sequential pin
+    seq_in, seq_out = {}, {}
+    for cname, cell in cells.items():
+        spec = SEQUENTIAL.get(cell["type"])
+        if not spec:
+            continue
+        conn = cell["connections"]
+        for clk_pin, (inputs, outputs) in spec.items():
+            clk_bits = conn.get(clk_pin, [])
+            if not clk_bits or not isinstance(clk_bits[0], int):
+                continue
+            clock = clock_of(clk_bits[0])
+            if cell["type"] == "TRELLIS_FF" and cell["parameters"].get("CLKMUX") == "INV":
+                edge = "fall"
+            else:
+                edge = "rise"
+            for pin in inputs:
+                for b in pin_bits(conn, pin):
+                    seq_in.setdefault(cname, []).append((pin, b, clock, edge))
+            for pin in outputs:
+                for b in pin_bits(conn, pin):
+                    seq_out[b] = (cname, clock)
+
+    # trace every sequential input back to its sequential sources
+    memo = {}
+
+    def sources(bit, depth=0):
+        if bit in memo:
+            return memo[bit]
+        if bit in seq_out:
+            result = {(seq_out[bit][0], seq_out[bit][1], 0, bit)}
+        elif bit not in driver or depth > 64:
+            result = set()
+        else:
+            cname, _ = driver[bit]
+            cell = cells[cname]
+            result = set()
+            if cell["type"] in SEQUENTIAL:
+                result = set()
+            else:
+                for pin, direction in cell.get("port_directions", {}).items():
+                    if direction != "input":
+                        continue
+                    for b in cell["connections"].get(pin, []):
+                        if isinstance(b, int):
+                            for src, clock, levels, last in sources(b, depth + 1):
+                                result.add((src, clock, levels + 1, last))
+        memo[bit] = result
+        return result
+
+    sys.setrecursionlimit(20000)
+    crossings = []
+    for sink, pins in seq_in.items():
+        for pin, bit, clock, edge in pins:
+            for src, src_clock, levels, last in sources(bit):
+                if src_clock == clock:
+                    continue
+                delay = route_delay.get((src, sink, pin))
+                q_bits = pin_bits(cells[sink]["connections"], "Q")
+                tagged = any(attrs_by_bit.get(b) for b in q_bits)
+                crossings.append({
+                    "sink": sink, "pin": pin, "sink_clock": clock, "edge": edge,
+                    "source": src, "source_clock": src_clock, "levels": levels,
+                    "synchronizer": tagged and levels == 0,
+                    "delay": delay,
+                })
+
+    rows = []
+    with open(args.list) as f:
+        for row in csv.DictReader((line for line in f if not line.startswith("#")), delimiter="\t"):
+            row["regex"] = re.compile(row["sink"])
+            row["hits"] = 0
+            rows.append(row)
+
+    errors = []
+    table = []
+    for c in crossings:
+        match = next((r for r in rows if r["regex"].search(c["sink"])), None)
+        if match is None:
+            errors.append(f"unlisted crossing {c['source']} ({c['source_clock']}) -> {c['sink']}.{c['pin']} "
+                          f"({c['sink_clock']}), {c['levels']} logic levels")
+            continue
+        match["hits"] += 1
+        method = match["method"]
+        if method == "synchronizer" and not c["synchronizer"]:
+            errors.append(f"{c['sink']}.{c['pin']}: listed as a synchronizer but has {c['levels']} logic levels "
+                          f"or its output net has no fawn_sync attribute")
+        limit = float(match["max_delay_ns"])
+        delay = c["delay"]
+        if c["levels"] == 0 and delay is None:
+            errors.append(f"{c['sink']}.{c['pin']}: no routed delay in the report")
+        elif delay is not None and delay > limit:
+            errors.append(f"{c['sink']}.{c['pin']}: routed delay {delay:.3f} ns over the bound {limit} ns")
+        table.append((c["source_clock"], c["sink_clock"], method, c["source"], c["sink"], c["pin"],
+                      c["levels"], "-" if delay is None else f"{delay:.3f}", limit))
+
+    for r in rows:
+        if r["hits"] == 0:
+            errors.append(f"listed crossing {r['sink']} ({r['method']}) not found in the routed design")
+
+    lines = ["| from | to | method | source | sink | pin | levels | routed ns | bound ns |",
+             "|---|---|---|---|---|---|---|---|---|"]
+    for t in sorted(table):
+        lines.append("| " + " | ".join(str(x) for x in t) + " |")
+    text = "\n".join(lines)
+    if args.out:
+        with open(args.out, "w") as f:
+            f.write(text + "\n")
+    print(text)
+    for e in errors:
+        print("crossings: " + e)
+    print(f"crossings: {len(table)} listed crossings, {len(errors)} errors")
+    if not crossings:
+        print("crossings: no crossing found, which cannot be right for this design")
+        return 1
+    return 1 if errors else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

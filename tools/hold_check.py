@@ -1,0 +1,146 @@
+#!/usr/bin/env python3
+"""Hold check of the routed design from nextpnr's SDF, which nextpnr itself does not time.
+
+For every register input, the earliest data arrival from a register of the same
+clock (clock arrival at the source, fastest clock-to-output, fastest cell and
+interconnect delays) is compared with the latest clock arrival at the sink plus
+the largest hold time.
+"""
+import argparse
+import heapq
+import os
+import re
+import sys
+from collections import defaultdict
+
+TOKEN = re.compile(r'\(|\)|"[^"]*"|[^\s()]+')
+
+
+def parse(text):
+    stack = [[]]
+    for tok in TOKEN.findall(text):
+        if tok == "(":
+            stack.append([])
+        elif tok == ")":
+            node = stack.pop()
+            stack[-1].append(node)
+        else:
+            stack[-1].append(tok)
+    return stack[0][0]
+
+
+def triple(node):
+    """(min:typ:max) -> (min, max) in ps."""
+    text = node[0] if isinstance(node, list) else node
+    parts = [float(p) if p else 0.0 for p in text.split(":")]
+    return parts[0], parts[-1]
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("sdf")
+    parser.add_argument("--margin-ps", type=float, default=0.0)
+    parser.add_argument("--worst", type=int, default=10)
+    args = parser.parse_args()
+    if not os.path.isfile(args.sdf):
+        sys.exit(f"hold_check: {args.sdf} is missing")
+
+    root = parse(open(args.sdf).read())
+    if not root or root[0] != "DELAYFILE":
+        sys.exit("hold_check: not an SDF file")
+
+    edges = defaultdict(list)       # node -> [(node, min, max)]
+    clk_to_q = defaultdict(list)    # cell -> [(clock pin, out pin, min)]
+    holds = {}                      # (cell, data pin) -> (clock pin, hold max)
+    cells = 0
+    for cell in root[1:]:
+        if not isinstance(cell, list) or cell[0] != "CELL":
+            continue
+        cells += 1
+        instance = ""
+        for item in cell[1:]:
+            if isinstance(item, list) and item[0] == "INSTANCE":
+                instance = unescape(item[1]) if len(item) > 1 else ""
+        for item in cell[1:]:
+            if not isinstance(item, list):
+                continue
+            if item[0] == "DELAY":
+                for absolute in item[1:]:
+                    for entry in absolute[1:]:
+                        if entry[0] == "INTERCONNECT":
+                            lo, hi = triple(entry[3])
+                            edges[unescape(entry[1])].append((unescape(entry[2]), lo, hi))
+                        elif entry[0] == "IOPATH":
+                            src = entry[1] if isinstance(entry[1], str) else entry[1][-1]
+                            lo, hi = triple(entry[3])
+                            if src in ("CLK", "CLKA", "CLKB", "CLKW", "CLKR", "CLK0", "WCK"):
+                                clk_to_q[instance].append((src, entry[2], lo))
+                            else:
+                                edges[f"{instance}/{src}"].append((f"{instance}/{entry[2]}", lo, hi))
+            elif item[0] == "TIMINGCHECK":
+                for check in item[1:]:
+                    if check[0] in ("SETUPHOLD", "HOLD"):
+                        data = check[1][-1] if isinstance(check[1], list) else check[1]
+                        clock = check[2][-1] if isinstance(check[2], list) else check[2]
+                        hold = triple(check[4] if check[0] == "SETUPHOLD" else check[3])[1]
+                        key = (instance, data)
+                        holds[key] = (clock, max(hold, holds.get(key, (clock, -1e9))[1]))
+    if cells == 0:
+        sys.exit("hold_check: no cells in the SDF")
+
+    # clock arrival at every clock pin, and the clock net it comes from
+    clock_pins = {f"{inst}/{pin}" for inst, arcs in clk_to_q.items() for pin, _, _ in arcs}
+    clock_pins |= {f"{inst}/{clk}" for (inst, _), (clk, _) in holds.items()}
+    clock_src, clock_min, clock_max = {}, {}, {}
+    for src, outs in edges.items():
+        for dst, lo, hi in outs:
+            if dst in clock_pins:
+                clock_src[dst] = src
+                clock_min[dst] = lo
+                clock_max[dst] = hi
+
+    # earliest arrival from each launching clock, Dijkstra over the delay graph
+    results = []
+    launches = defaultdict(list)
+    for inst, arcs in clk_to_q.items():
+        for clk, out, lo in arcs:
+            pin = f"{inst}/{clk}"
+            launches[clock_src.get(pin, "unknown")].append((clock_min.get(pin, 0.0) + lo, f"{inst}/{out}"))
+    for clock, starts in launches.items():
+        best = {}
+        heap = list(starts)
+        heapq.heapify(heap)
+        while heap:
+            t, node = heapq.heappop(heap)
+            if node in best:
+                continue
+            best[node] = t
+            for dst, lo, _ in edges.get(node, []):
+                if dst not in best:
+                    heapq.heappush(heap, (t + lo, dst))
+        for (inst, data), (clk, hold) in holds.items():
+            node = f"{inst}/{data}"
+            if node not in best:
+                continue
+            pin = f"{inst}/{clk}"
+            if clock_src.get(pin, "unknown") != clock:
+                continue
+            required = clock_max.get(pin, 0.0) + hold + args.margin_ps
+            results.append((best[node] - required, node, clock))
+
+    if not results:
+        sys.exit("hold_check: no register-to-register path found")
+    results.sort()
+    violations = [r for r in results if r[0] < 0]
+    for slack, node, clock in results[:args.worst]:
+        print(f"hold_check: slack {slack:8.1f} ps  {node}  ({clock})")
+    print(f"hold_check: {len(results)} endpoints, worst slack {results[0][0]:.1f} ps, {len(violations)} violations")
+    return 1 if violations else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,79 @@
+#!/usr/bin/env python3
+"""Summarize nextpnr seed runs: every clock against its constraint, hold, and resources."""
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+
+RESOURCES = ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "EHXPLLL", "TRELLIS_IO"]
+
+
+def seed_result(folder):
+    report = os.path.join(folder, "report.json")
+    if not os.path.isfile(report):
+        return None, [f"{folder}: no report.json"]
+    with open(report) as f:
+        data = json.load(f)
+    problems = []
+    if not data.get("fmax"):
+        problems.append(f"{folder}: report has no clocks")
+    clocks = {}
+    for clock, figures in data.get("fmax", {}).items():
+        achieved, target = figures["achieved"], figures["constraint"]
+        clocks[clock] = (achieved, target)
+        if achieved < target:
+            problems.append(f"{folder}: {clock} {achieved:.2f} MHz < {target:.2f} MHz")
+    hold = None
+    sdf = os.path.join(folder, "routed.sdf")
+    if os.path.isfile(sdf):
+        run = subprocess.run([sys.executable, os.path.join(os.path.dirname(__file__), "hold_check.py"), sdf],
+                             capture_output=True, text=True)
+        last = run.stdout.strip().splitlines()[-1] if run.stdout.strip() else run.stderr.strip()
+        hold = last
+        if run.returncode != 0:
+            problems.append(f"{folder}: hold: {last}")
+    else:
+        problems.append(f"{folder}: no routed.sdf for the hold check")
+    log = os.path.join(folder, "nextpnr.log")
+    runtime = None
+    if os.path.isfile(log):
+        m = re.findall(r"Program finished normally", open(log).read())
+        if not m:
+            problems.append(f"{folder}: nextpnr did not finish normally")
+    util = {k: v for k, v in data.get("utilization", {}).items() if k in RESOURCES}
+    return {"clocks": clocks, "hold": hold, "util": util, "runtime": runtime}, problems
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folders", nargs="+")
+    parser.add_argument("--committed", default=None, help="folder of the committed seed (first by default)")
+    args = parser.parse_args()
+
+    committed = args.committed or args.folders[0]
+    met = {}
+    all_problems = []
+    for folder in args.folders:
+        result, problems = seed_result(folder)
+        met[folder] = result is not None and not problems
+        all_problems += problems
+        print(f"## {folder}: {'met' if met[folder] else 'NOT met'}")
+        if result:
+            for clock, (achieved, target) in sorted(result["clocks"].items()):
+                print(f"  {clock:40s} {achieved:8.2f} MHz  (constraint {target:.2f})")
+            print(f"  hold: {result['hold']}")
+            for k, v in result["util"].items():
+                print(f"  {k:14s} {v['used']:6d} / {v['available']}")
+    for p in all_problems:
+        print("pnr: " + p)
+    others = [f for f in args.folders if f != committed]
+    ok = met.get(committed, False) and (not others or any(met[f] for f in others))
+    print(f"pnr: committed seed {'met' if met.get(committed) else 'not met'}, "
+          f"{sum(met[f] for f in others)} of {len(others)} other seeds met")
+    return 0 if ok else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
