@@ -173,7 +173,9 @@ Registers in the CORDIC are 22 bits signed, which holds every intermediate
 value for 18-bit input.
 
 Split. ``alpha_A = round16(w_A * alpha)`` per component and
-``alpha_B = alpha - alpha_A``, so the two always add to ``alpha``.
+``alpha_B = alpha - alpha_A``, so the two always add to ``alpha``. A weight
+register above 65536 is taken as 65536, so neither part needs more than 18
+bits.
 
 Allocation. Candidates are taken in order of ``n``. A generator is busy for
 the ``L`` samples ``n0 .. n0 + L - 1`` after it takes the candidate at ``n0``.

@@ -1,0 +1,1 @@
+"""Bit-exact integer model of the fawn-cfr data path."""

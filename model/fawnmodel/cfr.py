@@ -1,0 +1,261 @@
+"""One peak cancellation pass."""
+
+from dataclasses import dataclass
+
+import numpy as np
+
+from .fixed import epoch_values, round_shift, saturate
+from .tables import cosine, load_pulse, phase12, sine
+
+H_MAX = 100
+PULSE_LEN = 2 * H_MAX + 1
+NUM_GENS = 3
+WINDOW_MAX = 8
+CORDIC_STEPS = 16
+CORDIC_BITS = 22
+TK_GAIN = 107922
+Z_GAIN = 96667
+E_MAX = 262143
+
+# Derived in the model part of the specification (isolated-peak check).
+PEAK_TOLERANCE = 12
+T_CHECK_MIN = 4096
+EXCESS_CHECK_MAX = 79500
+
+
+@dataclass(frozen=True)
+class PassConfig:
+    enable: bool = True
+    threshold: int = 0
+    window: int = 2
+    weight_a: int = 32768
+
+
+def _fits(value, bits, what):
+    limit = 1 << (bits - 1)
+    if value.size and (value.min() < -limit or value.max() >= limit):
+        raise OverflowError(f"{what} exceeds {bits} bits")
+
+
+def candidates(i, q, threshold, window, enable=True):
+    i = np.asarray(i, dtype=np.int64)
+    q = np.asarray(q, dtype=np.int64)
+    n = len(i)
+    threshold = np.broadcast_to(np.asarray(threshold, dtype=np.int64), (n,))
+    window = np.broadcast_to(np.asarray(window, dtype=np.int64), (n,))
+    enable = np.broadcast_to(np.asarray(enable, dtype=bool), (n,))
+    if n and (window.min() < 2 or window.max() > WINDOW_MAX):
+        raise ValueError("window must be 2 to 8")
+
+    power = i * i + q * q
+    padded = np.concatenate([np.zeros(WINDOW_MAX, np.int64), power, np.zeros(WINDOW_MAX, np.int64)])
+    hit = enable & (power > threshold * threshold)
+    for k in range(1, WINDOW_MAX + 1):
+        earlier = padded[WINDOW_MAX - k:WINDOW_MAX - k + n]
+        later = padded[WINDOW_MAX + k:WINDOW_MAX + k + n]
+        inside = k <= window
+        hit &= ~inside | ((power > earlier) & (power >= later))
+    return np.flatnonzero(hit)
+
+
+def cordic_excess(i, q, threshold):
+    i = np.asarray(i, dtype=np.int64)
+    q = np.asarray(q, dtype=np.int64)
+    threshold = np.broadcast_to(np.asarray(threshold, dtype=np.int64), i.shape)
+
+    # vectoring
+    flip = i < 0
+    x = np.where(flip, -i, i) << 2
+    y = np.where(flip, -q, q) << 2
+    turns = []
+    for step in range(CORDIC_STEPS):
+        down = y >= 0
+        turns.append(down)
+        x, y = np.where(down, x + (y >> step), x - (y >> step)), np.where(down, y - (x >> step), y + (x >> step))
+        _fits(x, CORDIC_BITS, "CORDIC X")
+        _fits(y, CORDIC_BITS, "CORDIC Y")
+
+    # magnitude less threshold, gain correction
+    scaled_threshold = (threshold * TK_GAIN + (1 << 13)) >> 14
+    difference = x - scaled_threshold
+    _fits(difference, CORDIC_BITS, "CORDIC X - TK")
+    excess = np.clip(difference >> 1, 0, E_MAX)
+    x = (excess * Z_GAIN + (1 << 16)) >> 17
+    y = np.zeros_like(x)
+
+    # rotation back
+    for step in range(CORDIC_STEPS):
+        down = turns[step]
+        x, y = np.where(down, x - (y >> step), x + (y >> step)), np.where(down, y + (x >> step), y - (x >> step))
+        _fits(x, CORDIC_BITS, "CORDIC X")
+        _fits(y, CORDIC_BITS, "CORDIC Y")
+
+    x = np.where(flip, -x, x)
+    y = np.where(flip, -y, y)
+    return saturate(round_shift(x, 2), 18), saturate(round_shift(y, 2), 18)
+
+
+WEIGHT_ONE = 65536
+
+
+def split(alpha_i, alpha_q, weight_a):
+    alpha_i = np.asarray(alpha_i, dtype=np.int64)
+    alpha_q = np.asarray(alpha_q, dtype=np.int64)
+    weight_a = np.minimum(np.asarray(weight_a, dtype=np.int64), WEIGHT_ONE)
+    a_i = round_shift(weight_a * alpha_i, 16)
+    a_q = round_shift(weight_a * alpha_q, 16)
+    parts = (a_i, a_q, alpha_i - a_i, alpha_q - a_q)
+
+    # weights are clamped to 1.0, so a band part never needs more than 18 bits
+    for part in parts:
+        _fits(part, 18, "band part of alpha")
+    return parts
+
+
+def allocate(cands, num_gens=NUM_GENS, length=PULSE_LEN):
+    free_at = [None] * num_gens
+    allocations = []
+    dropped = []
+    for n0 in (int(c) for c in cands):
+        for gen in range(num_gens):
+            if free_at[gen] is None or n0 >= free_at[gen]:
+                free_at[gen] = n0 + length
+                allocations.append((n0, gen))
+                break
+        else:
+            dropped.append(n0)
+    return allocations, dropped
+
+
+def pulses(a_i, a_q, b_i, b_q, freq_a, freq_b, tab, taps=None, phase_steps=0):
+    """Generator outputs (c_i, c_q) of shape (P, len(taps)); taps are the
+    values of k, all 201 by default. tab may be one table or one per pulse."""
+    columns = [np.asarray(v, dtype=np.int64).reshape(-1, 1) for v in (a_i, a_q, b_i, b_q, freq_a, freq_b)]
+    a_i, a_q, b_i, b_q, freq_a, freq_b = np.broadcast_arrays(*columns)
+    k = np.arange(PULSE_LEN) if taps is None else np.asarray(taps, dtype=np.int64)
+    steps = (k - H_MAX + np.asarray(phase_steps, dtype=np.int64).reshape(-1, 1))
+
+    p_a = phase12(steps * freq_a)
+    p_b = phase12(steps * freq_b)
+    cos_a, sin_a, cos_b, sin_b = cosine(p_a), sine(p_a), cosine(p_b), sine(p_b)
+    u_i = a_i * cos_a - a_q * sin_a + b_i * cos_b - b_q * sin_b
+    u_q = a_i * sin_a + a_q * cos_a + b_i * sin_b + b_q * cos_b
+    v_i = saturate(round_shift(u_i, 17), 18)
+    v_q = saturate(round_shift(u_q, 17), 18)
+
+    tab = np.asarray(tab, dtype=np.int64)
+    if tab.ndim == 1:
+        weights = tab[np.abs(k - H_MAX)][None, :]
+    else:
+        weights = tab[:, np.abs(k - H_MAX)]
+    return round_shift(v_i * weights, 15), round_shift(v_q * weights, 15)
+
+
+def _accumulate(index, values, length):
+    # Float sums are exact here because each term is below 2**21 and only a
+    # few pulses meet at one sample.
+    sums = np.bincount(index, weights=values.astype(np.float64), minlength=length)
+    return np.rint(sums).astype(np.int64)
+
+
+def run_pass(xi, xq, cfg, table, freq_a, freq_b, inject=None):
+    xi = np.asarray(xi, dtype=np.int64)
+    xq = np.asarray(xq, dtype=np.int64)
+    n = len(xi)
+
+    # per-sample registers
+    cfg_index, cfg_values = epoch_values(cfg, n)
+    threshold = np.array([c.threshold for c in cfg_values], dtype=np.int64)[cfg_index]
+    window = np.array([c.window for c in cfg_values], dtype=np.int64)[cfg_index]
+    enable = np.array([c.enable for c in cfg_values], dtype=bool)[cfg_index]
+    weight = np.array([c.weight_a for c in cfg_values], dtype=np.int64)[cfg_index]
+    tab_index, tab_values = epoch_values(table, n)
+    tab_stack = np.array(tab_values, dtype=np.int64)
+    fa_index, fa_values = epoch_values(freq_a, n)
+    fb_index, fb_values = epoch_values(freq_b, n)
+    fa = np.array(fa_values, dtype=np.int64)[fa_index]
+    fb = np.array(fb_values, dtype=np.int64)[fb_index]
+
+    # peaks and excess
+    cands = candidates(xi, xq, threshold, window, enable)
+    alpha_i, alpha_q = cordic_excess(xi[cands], xq[cands], threshold[cands])
+    parts = split(alpha_i, alpha_q, weight[cands])
+    allocations, dropped = allocate(cands)
+
+    # generators
+    total_i = np.zeros(n, dtype=np.int64)
+    total_q = np.zeros(n, dtype=np.int64)
+    if allocations:
+        peak = np.array([a[0] for a in allocations], dtype=np.int64)
+        gen = np.array([a[1] for a in allocations], dtype=np.int64)
+        pick = np.searchsorted(cands, peak)
+        offset = np.zeros(len(peak), dtype=np.int64)
+        steps = np.zeros(len(peak), dtype=np.int64)
+        if inject is not None:
+            faulty = gen == inject["gen"]
+            offset[faulty] = inject.get("sample_offset", 0)
+            steps[faulty] = inject.get("phase_steps", 0)
+        c_i, c_q = pulses(*(p[pick] for p in parts), fa[peak], fb[peak],
+                          tab_stack[tab_index[peak]], phase_steps=steps)
+        where = (peak + offset)[:, None] - H_MAX + np.arange(PULSE_LEN)[None, :]
+        inside = (where >= 0) & (where < n)
+        total_i = _accumulate(where[inside], c_i[inside], n)
+        total_q = _accumulate(where[inside], c_q[inside], n)
+
+    yi = saturate(xi - round_shift(total_i, 2), 18)
+    yq = saturate(xq - round_shift(total_q, 2), 18)
+    info = {
+        "candidates": cands,
+        "allocations": allocations,
+        "dropped": dropped,
+        "alpha": np.stack([alpha_i, alpha_q], axis=1),
+        "split": np.stack(parts, axis=1),
+        "threshold": threshold[cands],
+    }
+    return yi, yq, info
+
+
+def isolated_peaks(xi, xq, yi, yq, info):
+    """Isolated-peak check on a pass run: every allocated peak with no other
+    pulse of the pass within H_MAX samples, T of at least T_CHECK_MIN and an
+    excess the CORDIC does not clamp. Returns (n0, |y(n0)| - T) arrays."""
+    peaks = np.array(sorted(n0 for n0, _ in info["allocations"]), dtype=np.int64)
+    if len(peaks) == 0:
+        return peaks, np.zeros(0)
+    gap_before = np.diff(peaks, prepend=-(1 << 40))
+    gap_after = np.diff(peaks, append=1 << 40)
+    lonely = (gap_before > H_MAX) & (gap_after > H_MAX)
+    threshold = info["threshold"][np.searchsorted(info["candidates"], peaks)]
+    excess = np.hypot(xi[peaks], xq[peaks]) - threshold
+    chosen = lonely & (threshold >= T_CHECK_MIN) & (excess <= EXCESS_CHECK_MAX)
+    peaks, threshold = peaks[chosen], threshold[chosen]
+    return peaks, np.hypot(yi[peaks], yq[peaks]) - threshold
+
+
+def peak_residual(i, q, threshold, freq_a=0, freq_b=0, weight_a=32768, tab=None,
+                  sample_offset=0, phase_steps=0):
+    """Pass output (yI, yQ) at an isolated peak, vectorised over peaks. The
+    faulty generator is the one that takes the peak."""
+    tab = load_pulse("default") if tab is None else tab
+    alpha_i, alpha_q = cordic_excess(i, q, threshold)
+    parts = split(alpha_i, alpha_q, weight_a)
+    c_i, c_q = pulses(*parts, freq_a, freq_b, tab, taps=[H_MAX - sample_offset],
+                      phase_steps=phase_steps)
+    y_i = saturate(np.asarray(i, dtype=np.int64) - round_shift(c_i[:, 0], 2), 18)
+    y_q = saturate(np.asarray(q, dtype=np.int64) - round_shift(c_q[:, 0], 2), 18)
+    return y_i, y_q
+
+
+def isolated_peak_error(i, q, threshold, freq_a=0, freq_b=0, weight_a=32768, table=None,
+                        inject=None, window=WINDOW_MAX):
+    table = load_pulse("default") if table is None else table
+    length = 4 * PULSE_LEN
+    peak = length // 2
+    xi = np.zeros(length, dtype=np.int64)
+    xq = np.zeros(length, dtype=np.int64)
+    xi[peak], xq[peak] = i, q
+    cfg = PassConfig(True, threshold, window, weight_a)
+    yi, yq, info = run_pass(xi, xq, cfg, table, freq_a, freq_b, inject)
+    if list(info["candidates"]) != [peak]:
+        raise ValueError("the sample is not a peak above the threshold")
+    return float(np.hypot(yi[peak], yq[peak])) - threshold
