@@ -31,4 +31,18 @@ package cfr_pkg;
     pass_cfg_t [NUM_PASSES-1:0] pass;
   } cfg_t;
 
+  // composite-side values the control port reads as one snapshot
+  typedef struct packed {
+    logic               anchored;
+    logic               muted;
+    logic [1:0]         phase_quarter;
+    logic               edge_in_use;
+    logic [11:0]        resume_seq;
+    logic [11:0]        last_seq;
+    logic [15:0]        mute_index;
+    logic [15:0]        commit_index;
+    logic [15:0]        loss_count;
+    logic [NUM_PASSES-1:0][15:0] drops;
+  } comp_status_t;
+
 endpackage
