@@ -81,7 +81,7 @@ Address    Name                  Width  Reset value   Access  Domain    Takes ef
 0x000033   PASS1_DROPS           16     0             RO      comp      counts, saturating, kept
 0x000034   PASS2_CTRL ..         ..     ..            ..      ..        as PASS1 at 0x34 to 0x37
 0x000038   PASS3_CTRL ..         ..     ..            ..      ..        as PASS1 at 0x38 to 0x3B
-0x000100   TABLE[0..100]         18     none          RW      ctrl      writes the bank not in use
+0x000100   TABLE[0..100]         18     none          WO      ctrl      writes the bank not in use
 0x000200   CAPTURE_CTRL          32     0             RW      ctrl      see Capture
 0x000201   CAPTURE_STATUS        32     0             RO      ctrl      live
 0x000202   CAPTURE_THRESHOLD     18     0             RW      ctrl      immediately
@@ -165,7 +165,7 @@ Tables
 A write to ``TABLE[h]`` writes entry ``h`` of the bank that is not committed
 into all nine generators at once. While a commit is busy the write is refused
 and sets ``ERROR.TABLE_REFUSED``, because the old bank may still be read by
-pulses in pass 3. A read returns the entry of the bank that is not committed.
+pulses in pass 3. Table entries cannot be read back, and a read returns zero.
 A table change is made by writing all 101 entries and committing with bit 1
 set.
 
