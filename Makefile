@@ -19,8 +19,9 @@ NEXTPNR_ARGS := --85k --package CABGA756 --speed 8 --placer static
 .PHONY: ci test lint model-test tb-ci tb-full synth pnr pnr-ci pack crossings \
         formal mutants model-run release clean
 
-# CI: everything that must pass on every landing
-ci: lint model-test formal tb-ci synth pack crossings mutants
+# CI: every stage that must pass on every landing, one total line at the end
+ci:
+	$(PYTHON) tools/ci.py
 
 test: ci
 
@@ -86,7 +87,7 @@ crossings: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
 	    --report $(BUILD)/pnr/seed$(SEED)/report.json --list constraints/crossings.tsv
 
 mutants:
-	$(PYTHON) tools/mutants.py --table tests/cases/mutants.tsv
+	$(PYTHON) tools/mutants.py --table tests/cases/mutants.tsv run
 
 release: lint model-test formal tb-full model-run pnr crossings pack
 

@@ -1,0 +1,26 @@
+"""Reset-default configuration and the design choices of the generated files."""
+
+# band plan
+FREQ_A_HZ = -30.0e6
+FREQ_B_HZ = 30.0e6
+TABLE_BANK = 0
+
+# passes 1 to 3
+# Each threshold is 50 LSB above the one before, so a pass does not take the peaks
+# that the previous pass left a few LSB above its own threshold.
+PASS_ENABLE = (1, 1, 1)
+PASS_THRESHOLD = (57700, 57750, 57800)
+PASS_WINDOW = (8, 8, 8)
+PASS_WEIGHT_A = (32768, 32768, 32768)
+
+# half-band stages: unique taps per side and passband edge
+# HB1 stays at 19 taps. A cleaner HB1 pulls the gap floor down to the rounding noise
+# of the passes, and the gap change would then measure the arithmetic.
+HB1_TAPS_PER_SIDE = 5
+HB2_TAPS_PER_SIDE = 3
+HB_PASS_EDGE_HZ = 9.0e6
+
+# default pulse
+PULSE_HALF_LENGTH = 100
+PULSE_CUTOFF_HZ = 8.75e6
+PULSE_BETA = 6.0

@@ -1,0 +1,186 @@
+"""Figures of merit of a path run: PAPR, EVM from CFR, gap power, drops."""
+
+import numpy as np
+
+from . import stimulus
+
+COMPOSITE_RATE = 122.88e6
+OVERSAMPLE = 4
+BAND_TO_COMPOSITE = 4
+CCDF_PROBABILITY = 1e-4
+CHANNEL_HALF_WIDTH = 10.0e6
+OCCUPIED_HALF_WIDTH = 9.0e6
+PSD_SIZE = 8192
+
+
+def as_complex(stream):
+    """Complex float samples from an (i, q) pair of integer arrays."""
+    i, q = stream
+    return np.asarray(i, dtype=np.float64) + 1j * np.asarray(q, dtype=np.float64)
+
+
+def dac_stream(result):
+    """DAC words in composite LSB (one DAC LSB is two)."""
+    return 2 * as_complex((result.dac_i, result.dac_q))
+
+
+def rounded_reference(result):
+    """Uncorrected composite rounded to DAC words without saturation, in composite LSB."""
+    return 2 * as_complex([(np.asarray(v, dtype=np.int64) + 1) >> 1 for v in result.x1])
+
+
+def frequency(word):
+    """Signed frequency in Hz of a 32-bit NCO word."""
+    word = int(word) % 2**32
+    if word >= 2**31:
+        word -= 2**32
+    return word / 2**32 * COMPOSITE_RATE
+
+
+# PAPR
+
+def papr_db(samples, probability=CCDF_PROBABILITY):
+    """Power exceeded by at most the given fraction of samples, over the mean power."""
+    power = np.abs(samples) ** 2
+    rank = int(np.floor(probability * len(power)))
+    level = np.partition(power, len(power) - 1 - rank)[len(power) - 1 - rank]
+    return 10 * np.log10(level / power.mean())
+
+
+def interpolator(factor=OVERSAMPLE, taps_per_phase=48, beta=9.0):
+    n = np.arange(-factor * taps_per_phase // 2, factor * taps_per_phase // 2 + 1)
+    return np.sinc(n / factor) * np.kaiser(len(n), beta)
+
+
+def fft_convolve(x, h, block=1 << 16):
+    """Full linear convolution by overlap-add."""
+    size = 1 << int(np.ceil(np.log2(block + len(h) - 1)))
+    spectrum = np.fft.fft(h, size)
+    out = np.zeros(len(x) + len(h) - 1, dtype=complex)
+    for start in range(0, len(x), block):
+        piece = x[start:start + block]
+        full = np.fft.ifft(np.fft.fft(piece, size) * spectrum)[:len(piece) + len(h) - 1]
+        out[start:start + len(full)] += full
+    return out
+
+
+def interpolate(samples, factor=OVERSAMPLE):
+    """Band-limited interpolation by factor, edges of one filter length dropped."""
+    h = interpolator(factor)
+    stuffed = np.zeros(len(samples) * factor, dtype=complex)
+    stuffed[::factor] = samples
+    full = fft_convolve(stuffed, h)
+    delay = (len(h) - 1) // 2
+    return full[delay + len(h):delay + len(stuffed) - len(h)]
+
+
+# EVM from CFR
+
+def demodulate(samples, word, num_band_samples):
+    """Subcarrier values of one band, shape (symbols, 1200).
+
+    The band is mixed to DC with the exact phase n * F / 2**32 and each symbol
+    is taken as 8192 composite samples starting in the middle of its cyclic
+    prefix, which leaves room for the upsampler delay.
+    """
+    n = np.arange(len(samples))
+    phase = (n * (int(word) % 2**32)) % 2**32
+    mixed = samples * np.exp(-2j * np.pi * phase / 2**32)
+    size = BAND_TO_COMPOSITE * stimulus.FFT_SIZE
+    bins = stimulus.subcarriers() % size
+    values = []
+    for start, cp in stimulus.symbol_layout(num_band_samples):
+        first = BAND_TO_COMPOSITE * (start + cp // 2)
+        if first + size > len(samples):
+            break
+        values.append(np.fft.fft(mixed[first:first + size])[bins])
+    if not values:
+        raise ValueError("no whole OFDM symbol in the record")
+    return np.array(values)
+
+
+def evm_percent(output, reference, word, num_band_samples):
+    """RMS of the subcarrier error over the RMS of the uncorrected subcarriers."""
+    out = demodulate(output, word, num_band_samples)
+    ref = demodulate(reference, word, num_band_samples)
+    return 100 * np.sqrt(np.sum(np.abs(out - ref) ** 2) / np.sum(np.abs(ref) ** 2))
+
+
+# Spectrum and gap
+
+def psd(samples, size=PSD_SIZE):
+    """Welch estimate, Hann window, half overlap, frequencies in Hz."""
+    window = np.hanning(size)
+    step = size // 2
+    count = (len(samples) - size) // step + 1
+    if count < 1:
+        raise ValueError(f"a spectrum needs at least {size} samples")
+    total = np.zeros(size)
+    for s in range(count):
+        total += np.abs(np.fft.fft(samples[s * step:s * step + size] * window)) ** 2
+    freq = np.fft.fftfreq(size, 1.0 / COMPOSITE_RATE)
+    return freq, total / (count * np.sum(window ** 2))
+
+
+def regions(freq, centres):
+    """Masks of the occupied bands and of the gap between the inner channel edges."""
+    low, high = sorted(centres)
+    occupied = np.zeros(freq.shape, dtype=bool)
+    for c in centres:
+        occupied |= np.abs(freq - c) <= OCCUPIED_HALF_WIDTH
+    gap = (freq >= low + CHANNEL_HALF_WIDTH) & (freq <= high - CHANNEL_HALF_WIDTH)
+    return occupied, gap
+
+
+def gap_floor_db(samples, centres):
+    """Mean power density in the gap over the mean density in the occupied bands."""
+    freq, density = psd(samples)
+    occupied, gap = regions(freq, centres)
+    return 10 * np.log10(density[gap].mean() / density[occupied].mean())
+
+
+def gap_change_db(output, reference, centres):
+    """Gap power of the output over that of the reference."""
+    freq, out = psd(output)
+    _, ref = psd(reference)
+    _, gap = regions(freq, centres)
+    return 10 * np.log10(out[gap].sum() / ref[gap].sum())
+
+
+# One run
+
+def evaluate(result, config, num_band_samples):
+    """Every figure of one run_path result, in a flat dict.
+
+    The reference is the uncorrected composite x1 and the corrected stream is
+    the pass 3 output, both 18 bits. The uncorrected composite exceeds DAC
+    full scale at its peaks, so the DAC words are compared with x1 rounded
+    like a DAC word but not saturated, which leaves the output stage's
+    saturation as the only difference besides the correction.
+    """
+    reference = as_complex(result.x1)
+    corrected = as_complex(result.passes[2])
+    dac = dac_stream(result)
+    centres = (frequency(config.freq_a), frequency(config.freq_b))
+    figures = {
+        "rms_dbfs": 10 * np.log10(np.mean(np.abs(reference) ** 2) / 65536.0 ** 2),
+        "papr_in": papr_db(reference),
+        "papr_out": papr_db(dac),
+        "papr_out_x4": papr_db(interpolate(dac)),
+        "papr_in_x4": papr_db(interpolate(reference)),
+        "evm_a": evm_percent(corrected, reference, config.freq_a, num_band_samples),
+        "evm_b": evm_percent(corrected, reference, config.freq_b, num_band_samples),
+        "gap_change": gap_change_db(corrected, reference, centres),
+        "gap_change_dac": gap_change_db(dac, rounded_reference(result), centres),
+        "gap_floor": gap_floor_db(reference, centres),
+    }
+    for p, info in enumerate(result.info, start=1):
+        figures[f"candidates_{p}"] = len(info["candidates"])
+        figures[f"dropped_{p}"] = len(info["dropped"])
+    return figures
+
+
+def spread(values):
+    """(mean, min, max) of a list of figures."""
+    values = np.asarray(values, dtype=float)
+    return values.mean(), values.min(), values.max()

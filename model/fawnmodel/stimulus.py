@@ -1,0 +1,119 @@
+"""Seeded LTE-like OFDM band streams at 30.72 Msps."""
+
+from dataclasses import dataclass
+
+import numpy as np
+
+BAND_RATE = 30.72e6
+FFT_SIZE = 2048
+USED_SUBCARRIERS = 1200
+SLOT_SAMPLES = 15360
+CP_FIRST = 160
+CP_OTHER = 144
+SYMBOLS_PER_SLOT = 7
+FULL_SCALE = 32768
+
+# Each band at -11 dBFS gives a composite near -8 dBFS of DAC full scale.
+DEFAULT_LEVEL_DBFS = -11.0
+
+# The band stays flat up to one subcarrier beyond the outermost one and rolls off
+# (raised cosine) to zero at SHAPE_STOP_HZ, so its own emission stays in the channel.
+SHAPE_PASS_HZ = 9.015e6
+SHAPE_STOP_HZ = 9.5e6
+REDRAW_LIMIT = 8
+
+
+@dataclass
+class Band:
+    """One band: 16-bit samples, the symbols on its subcarriers and the
+    number of samples still saturated after the redraws (normally zero)."""
+
+    i: np.ndarray
+    q: np.ndarray
+    symbols: np.ndarray
+    clipped: int
+    level_dbfs: float
+
+    @property
+    def samples(self):
+        return self.i + 1j * self.q
+
+
+def subcarriers():
+    """Subcarrier indices in use, -600..-1 and 1..600 (DC unused)."""
+    half = USED_SUBCARRIERS // 2
+    return np.concatenate([np.arange(-half, 0), np.arange(1, half + 1)])
+
+
+def symbol_layout(num_samples):
+    """(start, cp) of every whole OFDM symbol in num_samples band samples."""
+    layout = []
+    start = 0
+    symbol = 0
+    while True:
+        cp = CP_FIRST if symbol % SYMBOLS_PER_SLOT == 0 else CP_OTHER
+        if start + cp + FFT_SIZE > num_samples:
+            return layout
+        layout.append((start, cp))
+        start += cp + FFT_SIZE
+        symbol += 1
+
+
+def qam64(rng, shape):
+    levels = np.array([-7, -5, -3, -1, 1, 3, 5, 7], dtype=float)
+    return (levels[rng.integers(0, 8, shape)] + 1j * levels[rng.integers(0, 8, shape)]) / np.sqrt(42.0)
+
+
+def shaping_mask(num_samples):
+    freq = np.abs(np.fft.fftfreq(num_samples, 1.0 / BAND_RATE))
+    ramp = np.clip((freq - SHAPE_PASS_HZ) / (SHAPE_STOP_HZ - SHAPE_PASS_HZ), 0.0, 1.0)
+    return 0.5 * (1.0 + np.cos(np.pi * ramp))
+
+
+def ofdm_band(num_samples, seed, band=0, level_dbfs=DEFAULT_LEVEL_DBFS):
+    """One band of num_samples (a multiple of one slot, 15360) at 30.72 Msps.
+
+    level_dbfs is the RMS of I + jQ against 32768. The record is shaped as a
+    periodic signal, so it can be repeated without a seam in its spectrum.
+    """
+    if num_samples <= 0 or num_samples % SLOT_SAMPLES:
+        raise ValueError(f"num_samples must be a positive multiple of {SLOT_SAMPLES}")
+    rng = np.random.default_rng(np.random.SeedSequence([int(seed), int(band)]))
+    layout = symbol_layout(num_samples)
+    used = subcarriers()
+    symbols = qam64(rng, (len(layout), len(used)))
+    mask = shaping_mask(num_samples)
+    low, high = -FULL_SCALE, FULL_SCALE - 1
+    starts = np.array([start for start, _ in layout])
+
+    # A symbol that would saturate the 16-bit payload is drawn again, because
+    # one clipped sample spreads into the gap and would mask the upsampler floor.
+    for _ in range(REDRAW_LIMIT):
+        i, q = _shaped(symbols, layout, used, mask, num_samples, level_dbfs)
+        over = np.flatnonzero((i < low) | (i > high) | (q < low) | (q > high))
+        if not len(over):
+            return Band(i, q, symbols, 0, level_dbfs)
+        for index in np.unique(np.searchsorted(starts, over, side="right") - 1):
+            symbols[index] = qam64(rng, len(used))
+    return Band(np.clip(i, low, high), np.clip(q, low, high), symbols, len(over), level_dbfs)
+
+
+def _shaped(symbols, layout, used, mask, num_samples, level_dbfs):
+    # symbols onto the grid
+    grid = np.zeros((len(layout), FFT_SIZE), dtype=complex)
+    grid[:, used % FFT_SIZE] = symbols
+    body = np.fft.ifft(grid, axis=1)
+    wave = np.zeros(num_samples, dtype=complex)
+    for (start, cp), samples in zip(layout, body):
+        wave[start:start + cp] = samples[-cp:]
+        wave[start + cp:start + cp + FFT_SIZE] = samples
+
+    # channel shaping, level and 16-bit rounding
+    wave = np.fft.ifft(np.fft.fft(wave) * mask)
+    wave *= FULL_SCALE * 10 ** (level_dbfs / 20) / np.sqrt(np.mean(np.abs(wave) ** 2))
+    return np.rint(wave.real).astype(np.int64), np.rint(wave.imag).astype(np.int64)
+
+
+def band_pair(num_samples, seed, level_dbfs=DEFAULT_LEVEL_DBFS):
+    """Bands A and B with independent symbols from one seed."""
+    return (ofdm_band(num_samples, seed, 0, level_dbfs), ofdm_band(num_samples, seed, 1, level_dbfs))

@@ -1,0 +1,56 @@
+#!/usr/bin/env python3
+"""Run every CI stage in order, report each, and close with one total line."""
+import argparse
+import os
+import subprocess
+import sys
+import time
+
+PYTHON = sys.executable
+
+STAGES = [
+    ("lint", ["make", "--no-print-directory", "lint"]),
+    ("generated files", [PYTHON, "model/design/generate.py", "--check"]),
+    ("model tests", [PYTHON, "-m", "pytest", "-q", "tests/model"]),
+    ("allocator proof", [PYTHON, "formal/run.py"]),
+    ("control unit testbench", [PYTHON, "tb/unit/control/run.py"]),
+    ("unit testbenches", [PYTHON, "tb/run.py", "--suite", "unit"]),
+    ("top-level testbench", [PYTHON, "tb/run.py", "--suite", "ci"]),
+    ("synthesis", ["make", "--no-print-directory", "synth"]),
+    ("pin and bank check", [PYTHON, "tools/check_lpf.py"]),
+    ("place, route and pack", ["make", "--no-print-directory", "pack"]),
+    ("clock crossings", ["make", "--no-print-directory", "crossings"]),
+    ("hold", [PYTHON, "tools/hold_check.py", "build/pnr/seed1/routed.sdf"]),
+    ("planted faults", [PYTHON, "tools/mutants.py", "run"]),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--only", nargs="*", help="stage names to run")
+    args = parser.parse_args()
+    os.makedirs("build/ci", exist_ok=True)
+    passed, failed = [], []
+    for name, command in STAGES:
+        if args.only and name not in args.only:
+            continue
+        log = os.path.join("build/ci", name.replace(" ", "_").replace(",", "") + ".log")
+        start = time.time()
+        with open(log, "w") as f:
+            rc = subprocess.run(command, stdout=f, stderr=subprocess.STDOUT).returncode
+        seconds = time.time() - start
+        tail = open(log).read().strip().split("\n")[-12:]
+        state = "PASS" if rc == 0 else "FAIL"
+        print(f"== {state} {name} ({seconds:.0f} s)")
+        for line in tail:
+            print("   " + line)
+        (passed if rc == 0 else failed).append(name)
+        sys.stdout.flush()
+    for name in failed:
+        print(f"failed stage: {name}")
+    print(f"ci: {len(passed)} passed, {len(failed)} failed")
+    return 0 if not failed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

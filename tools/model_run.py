@@ -1,0 +1,188 @@
+#!/usr/bin/env python3
+"""Full-length model run of the default configuration at both band plans."""
+
+import argparse
+import concurrent.futures
+import json
+import os
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+sys.path.insert(0, str(ROOT / "model" / "design"))
+
+import numpy as np  # noqa: E402
+
+import defaults  # noqa: E402
+import filters  # noqa: E402
+from fawnmodel import cfr, metrics, path, stimulus, tables  # noqa: E402
+
+PLANS = {"30": (-30.0e6, 30.0e6), "20": (-20.0e6, 20.0e6)}
+TARGETS = {
+    "papr_out": 7.0,
+    "evm_a": 3.5,
+    "evm_b": 3.5,
+    "gap_change": 0.5,
+    "gap_change_dac": 0.5,
+    "gap_floor": -70.0,
+}
+
+# one LTE radio frame per band at 30.72 Msps, four times that on the composite
+DEFAULT_BAND_SAMPLES = 20 * stimulus.SLOT_SAMPLES * 2
+
+
+def build_config(plan, args):
+    low, high = PLANS[plan]
+    passes = tuple(
+        cfr.PassConfig(bool(args.enable[p]), int(args.threshold[p]), int(args.window[p]), int(args.weight[p]))
+        for p in range(3)
+    )
+    return path.Config(filters.frequency_word(low), filters.frequency_word(high), 0, passes)
+
+
+def load_table(name, kaiser=None, least_squares=None):
+    if kaiser:
+        cutoff, beta = kaiser
+        return filters.kaiser_pulse(defaults.PULSE_HALF_LENGTH, cutoff * 1e6, beta)
+    if least_squares:
+        edge, gap = least_squares
+        return filters.least_squares_pulse(edge, gap, defaults.PULSE_HALF_LENGTH)
+    candidate = Path(name)
+    if candidate.is_file():
+        return tables.read_decimal(candidate)
+    return tables.load_pulse(name)
+
+
+def one_run(job):
+    plan, seed, args = job
+    config = build_config(plan, args)
+    table = load_table(args.pulse, args.kaiser, args.least_squares)
+    band_a, band_b = stimulus.band_pair(args.samples, seed, args.level)
+    start = time.time()
+    result = path.run_plain((band_a.i, band_a.q), (band_b.i, band_b.q), config, table)
+    figures = metrics.evaluate(result, config, args.samples)
+    figures["clipped_stimulus"] = band_a.clipped + band_b.clipped
+    dac = np.concatenate([result.dac_i, result.dac_q]).astype(np.int64)
+    figures["dac_saturated"] = int(np.count_nonzero((dac == 32767) | (dac == -32768)))
+    figures["seconds"] = time.time() - start
+    return plan, seed, figures
+
+
+ROWS = [
+    ("rms_dbfs", "composite RMS (dBFS)", "{:.2f}"),
+    ("papr_in", "PAPR in, 0.01% (dB)", "{:.2f}"),
+    ("papr_out", "PAPR out, 0.01% (dB)", "{:.2f}"),
+    ("papr_in_x4", "PAPR in, x4 interpolated (dB)", "{:.2f}"),
+    ("papr_out_x4", "PAPR out, x4 interpolated (dB)", "{:.2f}"),
+    ("evm_a", "EVM band A (%)", "{:.2f}"),
+    ("evm_b", "EVM band B (%)", "{:.2f}"),
+    ("gap_change", "gap change, pass 3 output (dB)", "{:+.3f}"),
+    ("gap_change_dac", "gap change, DAC words (dB)", "{:+.3f}"),
+    ("gap_floor", "gap floor, uncorrected (dB)", "{:.1f}"),
+    ("candidates_1", "pass 1 candidates", "{:.0f}"),
+    ("dropped_1", "pass 1 dropped", "{:.0f}"),
+    ("candidates_2", "pass 2 candidates", "{:.0f}"),
+    ("dropped_2", "pass 2 dropped", "{:.0f}"),
+    ("candidates_3", "pass 3 candidates", "{:.0f}"),
+    ("dropped_3", "pass 3 dropped", "{:.0f}"),
+    ("dac_saturated", "saturated DAC words", "{:.0f}"),
+    ("clipped_stimulus", "clipped stimulus samples", "{:.0f}"),
+]
+
+
+def verdict(key, worst):
+    if key not in TARGETS:
+        return ""
+    limit = TARGETS[key]
+    return "met" if worst <= limit else "MISSED"
+
+
+def report(plan, seeds, results):
+    low, high = PLANS[plan]
+    print(f"\nband plan {low / 1e6:+.0f} / {high / 1e6:+.0f} MHz, seeds {', '.join(map(str, seeds))}")
+    head = f"{'figure':34s}" + "".join(f"{'seed ' + str(s):>10s}" for s in seeds) + f"{'mean':>10s}{'spread':>10s}  target"
+    print(head)
+    print("-" * len(head))
+    misses = []
+    for key, label, form in ROWS:
+        values = [results[(plan, s)][key] for s in seeds]
+        mean, low_v, high_v = metrics.spread(values)
+        cells = "".join(f"{form.format(v):>10s}" for v in values)
+        state = verdict(key, high_v)
+        if state == "MISSED":
+            misses.append(key)
+        target = f"<= {TARGETS[key]}" if key in TARGETS else ""
+        print(f"{label:34s}{cells}{form.format(mean):>10s}{form.format(high_v - low_v):>10s}  {target} {state}".rstrip())
+    return misses
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--plan", choices=["30", "20", "both"], default="both",
+                        help="band centres at +-30 MHz, +-20 MHz or both")
+    parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3])
+    parser.add_argument("--full", action="store_true", help="seeds 1 to 5, as in the run records")
+    parser.add_argument("--samples", type=int, default=DEFAULT_BAND_SAMPLES,
+                        help="band samples per run at 30.72 Msps, a multiple of 15360")
+    parser.add_argument("--level", type=float, default=stimulus.DEFAULT_LEVEL_DBFS, help="band RMS in dBFS")
+    parser.add_argument("--threshold", type=int, nargs=3, default=list(defaults.PASS_THRESHOLD))
+    parser.add_argument("--window", type=int, nargs=3, default=list(defaults.PASS_WINDOW))
+    parser.add_argument("--weight", type=int, nargs=3, default=list(defaults.PASS_WEIGHT_A))
+    parser.add_argument("--enable", type=int, nargs=3, default=list(defaults.PASS_ENABLE))
+    parser.add_argument("--pulse", default="default", help="pulse table name in model/coef or a file")
+    parser.add_argument("--kaiser", type=float, nargs=2, metavar=("CUTOFF_MHZ", "BETA"),
+                        help="use a 201-tap Kaiser pulse of this cutoff and window instead of a table")
+    parser.add_argument("--least-squares", type=float, nargs=2, metavar=("EDGE_WEIGHT", "GAP_WEIGHT"),
+                        help="use the least-squares pulse with these weights on 9 to 10 MHz and beyond 10 MHz")
+    parser.add_argument("--jobs", type=int, default=min(8, os.cpu_count() or 1))
+    parser.add_argument("--json", help="also write every figure to this file")
+    args = parser.parse_args()
+    if args.full:
+        args.seeds = [1, 2, 3, 4, 5]
+
+    plans = ["30", "20"] if args.plan == "both" else [args.plan]
+    print("configuration")
+    print(f"  band samples per run {args.samples} ({4 * args.samples} composite samples, "
+          f"{args.samples / stimulus.BAND_RATE * 1e3:.1f} ms), band level {args.level:.1f} dBFS")
+    if args.kaiser:
+        pulse = f"Kaiser, cutoff {args.kaiser[0]} MHz, beta {args.kaiser[1]}"
+    elif args.least_squares:
+        pulse = f"least squares, weights {args.least_squares[0]:g} (9 to 10 MHz), {args.least_squares[1]:g} (gap)"
+    else:
+        pulse = f"table {args.pulse}"
+    print(f"  pulse {pulse}, stimulus 64QAM OFDM, 1200 subcarriers, normal CP")
+    for p in range(3):
+        print(f"  pass {p + 1}: enable {args.enable[p]}, threshold {args.threshold[p]}, "
+              f"window {args.window[p]}, weight_a {args.weight[p]}")
+
+    jobs = [(plan, seed, args) for plan in plans for seed in args.seeds]
+    results = {}
+    with concurrent.futures.ProcessPoolExecutor(max_workers=args.jobs) as pool:
+        for plan, seed, figures in pool.map(one_run, jobs):
+            results[(plan, seed)] = figures
+
+    misses = {}
+    for plan in plans:
+        missed = report(plan, args.seeds, results)
+        if missed:
+            misses[plan] = missed
+
+    if args.json:
+        Path(args.json).parent.mkdir(parents=True, exist_ok=True)
+        Path(args.json).write_text(json.dumps(
+            {"args": {k: v for k, v in vars(args).items() if k != "json"},
+             "results": {f"{plan}/{seed}": fig for (plan, seed), fig in results.items()}}, indent=1))
+
+    print()
+    if misses:
+        for plan, keys in misses.items():
+            print(f"targets missed at +-{plan} MHz: {', '.join(keys)}")
+        return 1
+    print("all targets met")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
