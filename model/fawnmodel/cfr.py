@@ -44,8 +44,8 @@ def candidates(i, q, threshold, window, enable=True):
     threshold = np.broadcast_to(np.asarray(threshold, dtype=np.int64), (n,))
     window = np.broadcast_to(np.asarray(window, dtype=np.int64), (n,))
     enable = np.broadcast_to(np.asarray(enable, dtype=bool), (n,))
-    if n and (window.min() < 2 or window.max() > WINDOW_MAX):
-        raise ValueError("window must be 2 to 8")
+    # register values outside 2..8 are taken as 8
+    window = np.where((window < 2) | (window > WINDOW_MAX), WINDOW_MAX, window)
 
     power = i * i + q * q
     padded = np.concatenate([np.zeros(WINDOW_MAX, np.int64), power, np.zeros(WINDOW_MAX, np.int64)])
