@@ -5,12 +5,12 @@ TOP     := fawn_cfr
 PYTHON  ?= python3
 SEED    ?= 1
 SEEDS   ?= 1 2 3 4
-STAGE   := $(PYTHON) tools/stage.py
+STAGE   := BUILD=$(BUILD) $(PYTHON) tools/stage.py
 
 PKG     := rtl/cfr_pkg.sv
 RTL     := $(PKG) $(filter-out $(PKG) %_reference.sv,$(sort $(shell find rtl -name '*.sv')))
 RTL_INC := $(sort $(shell find rtl -name '*.svh')) $(sort $(wildcard model/coef/*.hex))
-SIMLIB  := $(sort $(wildcard sim/ecp5/*.v))
+SIMLIB  := $(sort $(wildcard sim/ecp5/*.v sim/ecp5/*.sv))
 LPF     := constraints/fawn_cfr.lpf
 CELLS   := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 

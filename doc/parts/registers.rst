@@ -63,7 +63,7 @@ Address    Name                  Width  Reset value   Access  Domain    Takes ef
 0x000004   ERROR                 8      0             RW1C    ctrl      sticky, cleared by ctrl reset
 0x000005   IRQ_ENABLE            16     0             RW      ctrl      immediately, cleared by ctrl reset
 0x000010   LINK_CTRL             2      0x1           RW      ctrl      immediately, kept
-0x000011   LINK_CFG              8      0x60          RW      ctrl      at the next link-up, kept
+0x000011   LINK_CFG              8      0x80          RW      ctrl      at the next link-up, kept
 0x000012   LINK_PHASE            8      0             RO      comp      measured at each link-up
 0x000013   RESUME_SEQ            12     0             RO      comp      latched at each anchor
 0x000014   LAST_SEQ              12     0             RO      comp      latched at each loss
@@ -124,7 +124,7 @@ IRQ_ENABLE         7:0     ALARM bits that assert irq_n
 LINK_CTRL          0       link enable
                    1       relink (write 1, self-clearing)
 LINK_CFG           1:0     capture edge: 0 automatic, 2 rising, 3 falling
-                   7:4     release offset R in composite cycles (default 6)
+                   7:4     release offset R in composite cycles (default 8, values below 8 are taken as 8)
 LINK_PHASE         1:0     measured link-to-composite phase in quarter cycles
                    2       capture edge in use (0 rising, 1 falling)
 COMMIT             0       commit the shadow configuration

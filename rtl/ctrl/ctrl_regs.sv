@@ -79,7 +79,7 @@ module ctrl_regs
   // kept across a control reset, cleared only at configuration
   cfg_t       shadow      = CFG_DEFAULT;
   logic       enable_kept = 1'b1;
-  logic [7:0] link_cfg    = 8'h60;
+  logic [7:0] link_cfg    = 8'h80;
 
   assign cfg_shadow        = shadow;
   assign link_enable       = enable_kept;
