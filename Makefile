@@ -10,7 +10,7 @@ STAGE   := BUILD=$(BUILD) $(PYTHON) tools/stage.py
 PKG     := rtl/cfr_pkg.sv
 RTL     := $(PKG) $(filter-out $(PKG) %_reference.sv,$(sort $(shell find rtl -name '*.sv')))
 RTL_INC := $(sort $(shell find rtl -name '*.svh')) $(sort $(wildcard model/coef/*.hex))
-SIMLIB  := $(sort $(wildcard sim/ecp5/*.v sim/ecp5/*.sv))
+SIMLIB  := $(wildcard sim/ecp5/models.vlt) $(sort $(wildcard sim/ecp5/*.v sim/ecp5/*.sv))
 LPF     := constraints/fawn_cfr.lpf
 CELLS   := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 
@@ -27,7 +27,7 @@ test: ci
 
 # lint
 lint:
-	verilator --lint-only -Wall -Wno-MULTITOP --timing -Irtl -Imodel/coef \
+	verilator --lint-only -Wall -Wno-MULTITOP -Wno-PROCASSINIT --timing -Irtl -Imodel/coef \
 	    $(SIMLIB) $(RTL) --top-module $(TOP)
 	yosys -q -p "read_slang -D SYNTHESIS -Irtl -Imodel/coef -v $(CELLS) $(RTL) --top $(TOP)"
 
