@@ -73,7 +73,7 @@ def main():
         for b in net["bits"]:
             if isinstance(b, int):
                 names.setdefault(b, name)
-                if "fawn_sync" in net.get("attributes", {}):
+                if {"fawn_sync", "async_reg"} & set(net.get("attributes", {})):
                     attrs_by_bit[b] = True
 
     with open(args.report) as f:

@@ -1,0 +1,147 @@
+// Output stage: rounds pass 3 to 16 bits, holds the fixed pad and applies the mute.
+// The output is muted from configuration, from each link loss and during a composite
+// reset, until a resume marker arrives that was launched after the latest of these, so
+// markers arriving within RESUME_FLIGHT cycles of one are ignored. MUTE_INDEX is latched
+// at every loss and reset, even when already muted, so that a link-up whose marker was
+// discarded ends before it began.
+module output_stage #(
+  parameter int PAD               = 20,
+  // slot strobe at the composite front to the same sample at y_in (front + 3 D)
+  parameter int UPSTREAM_LATENCY  = 35 + 3 * 164
+) (
+  input  logic               comp_clk,
+  input  logic               comp_rst,
+  input  cfr_pkg::iq18_t     y_in,
+  input  cfr_pkg::mark_t     mark_in,
+  input  logic               link_loss,
+  input  logic [11:0]        anchor_seq,
+
+  output logic signed [15:0] dac_i,
+  output logic signed [15:0] dac_q,
+  output logic               muted,
+  output logic [15:0]        mute_index,
+  output logic [15:0]        loss_count,
+  output logic               mute_start,
+  output logic               commit_done,
+  output logic               saturation
+);
+
+  // slot strobe with slot_resume to the marker at the mute register input
+  localparam int RESUME_FLIGHT = UPSTREAM_LATENCY + 1 + PAD;
+
+  // We sample the reset through two flops instead of using it asynchronously, so
+  // the first muted sample and MUTE_INDEX come from one clock edge.
+  (* async_reg = "true" *) logic [1:0] reset_sync;
+  logic in_reset;
+
+  initial reset_sync = 2'b11;
+
+  always_ff @(posedge comp_clk)
+    reset_sync <= {reset_sync[0], comp_rst};
+
+  assign in_reset = reset_sync[1];
+
+  // round by one bit and saturate to 16
+  logic signed [17:0]   half_i, half_q;
+  logic signed [15:0]   word_i, word_q;
+  logic                 word_clipped;
+  cfr_pkg::mark_t       word_mark;
+
+  assign half_i = 18'((19'(y_in.i) + 19'sd1) >>> 1);
+  assign half_q = 18'((19'(y_in.q) + 19'sd1) >>> 1);
+
+  always_ff @(posedge comp_clk) begin
+    word_i       <= saturate(half_i);
+    word_q       <= saturate(half_q);
+    word_clipped <= clips(half_i) || clips(half_q);
+    word_mark    <= in_reset ? '0 : mark_in;
+  end
+
+  // fixed pad reserved for the field upgrade
+  typedef struct packed {
+    logic signed [15:0] i;
+    logic signed [15:0] q;
+    logic               clipped;
+    cfr_pkg::mark_t     mark;
+  } padded_t;
+
+  padded_t [PAD-1:0] pad_line;
+  padded_t late;
+
+  always_ff @(posedge comp_clk) begin
+    pad_line[0] <= '{i: word_i, q: word_q, clipped: word_clipped, mark: in_reset ? '0 : word_mark};
+    for (int d = 1; d < PAD; d++) begin
+      pad_line[d]      <= pad_line[d-1];
+      if (in_reset)
+        pad_line[d].mark <= '0;
+    end
+  end
+
+  assign late = pad_line[PAD-1];
+
+  // resume markers launched before the latest loss or reset are ignored
+  logic [$clog2(RESUME_FLIGHT+1)-1:0] ignore_count;
+  logic                               resume_taken;
+
+  always_ff @(posedge comp_clk) begin
+    if (in_reset)
+      ignore_count <= ($clog2(RESUME_FLIGHT+1))'(RESUME_FLIGHT - 2);
+    else if (link_loss)
+      ignore_count <= ($clog2(RESUME_FLIGHT+1))'(RESUME_FLIGHT - 1);
+    else if (ignore_count != 0)
+      ignore_count <= ignore_count - 1'b1;
+  end
+
+  assign resume_taken = late.mark.resume && ignore_count == 0 && !link_loss && !in_reset;
+
+  // aligned index of the sample at the mute register input
+  logic [15:0] index_last, index_now;
+
+  initial index_last = '0;
+
+  assign index_now = resume_taken ? {anchor_seq, 4'd0} : index_last + 16'd1;
+
+  always_ff @(posedge comp_clk)
+    index_last <= index_now;
+
+  // mute
+  logic mute_now, reset_last;
+
+  initial muted = 1'b1;
+  initial reset_last = 1'b1;
+  initial mute_index = '0;
+  initial loss_count = '0;
+
+  assign mute_now = link_loss || in_reset || (muted && !resume_taken);
+
+  always_ff @(posedge comp_clk) begin
+    muted      <= mute_now;
+    reset_last <= in_reset;
+    if (link_loss || (in_reset && !reset_last))
+      mute_index <= index_now;
+    if (link_loss && loss_count != 16'hFFFF)
+      loss_count <= loss_count + 16'd1;
+  end
+
+  always_ff @(posedge comp_clk) begin
+    dac_i       <= mute_now ? '0 : late.i;
+    dac_q       <= mute_now ? '0 : late.q;
+    mute_start  <= mute_now && !muted;
+    saturation  <= !mute_now && late.clipped;
+    commit_done <= !in_reset && late.mark.commit;
+  end
+
+  function automatic logic signed [15:0] saturate(input logic signed [17:0] value);
+    if (value > 18'sd32767)
+      return 16'sd32767;
+    else if (value < -18'sd32768)
+      return -16'sd32768;
+    else
+      return value[15:0];
+  endfunction
+
+  function automatic logic clips(input logic signed [17:0] value);
+    return value > 18'sd32767 || value < -18'sd32768;
+  endfunction
+
+endmodule
