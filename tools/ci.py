@@ -10,7 +10,8 @@ PYTHON = sys.executable
 
 STAGES = [
     ("lint", ["make", "--no-print-directory", "lint"]),
-    ("generated files", [PYTHON, "model/design/generate.py", "--check"]),
+    ("generated files", ["sh", "-c", f"{PYTHON} model/design/generate.py --check && "
+                                       f"{PYTHON} rtl/dsp/gen_halfband_coef.py --check"]),
     ("model tests", [PYTHON, "-m", "pytest", "-q", "tests/model"]),
     ("allocator proof", [PYTHON, "formal/run.py"]),
     ("control unit testbench", [PYTHON, "tb/unit/control/run.py"]),
