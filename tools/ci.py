@@ -16,7 +16,7 @@ STAGES = [
     ("allocator proof", [PYTHON, "formal/run.py"]),
     ("control unit testbench", [PYTHON, "tb/unit/control/run.py"]),
     ("unit testbenches", [PYTHON, "tb/run.py", "--suite", "unit"]),
-    ("top-level testbench", [PYTHON, "tb/run.py", "--suite", "ci"]),
+    ("top-level testbench", [PYTHON, "tb/run.py", "--suite", "top"]),
     ("synthesis", ["make", "--no-print-directory", "synth"]),
     ("pin and bank check", [PYTHON, "tools/check_lpf.py"]),
     ("place, route and pack", ["make", "--no-print-directory", "pack"]),

@@ -49,7 +49,9 @@ Register map
 ------------
 
 Addresses are word addresses. Unlisted addresses read as zero and set
-``ERROR.BAD_ADDRESS``. The domain column says where the value lives. "Kept"
+``ERROR.BAD_ADDRESS``. The port reads one word ahead, and the error bits of a
+read are set only when the host clocks that word out. COMMIT and TABLE act
+on the composite domain, so they are refused while it is in reset. The domain column says where the value lives. "Kept"
 means the value survives a reset of any single clock domain and is cleared
 only at configuration.
 
@@ -73,7 +75,7 @@ Address    Name                  Width  Reset value   Access  Domain    Takes ef
 0x000018   LOSS_COUNT            16     0             RO      comp      counts, saturating, kept
 0x000020   FREQ_A                32     0xC1800000    RW      ctrl      shadow, applied by COMMIT, kept
 0x000021   FREQ_B                32     0x3E800000    RW      ctrl      shadow, applied by COMMIT, kept
-0x000022   COMMIT                2      0             WO      ctrl      see Commit
+0x000022   COMMIT                2      0             WO      comp      see Commit
 0x000023   ACTIVE                32     0             RO      comp      committed bank and state
 0x000030   PASS1_CTRL            8      see defaults  RW      ctrl      shadow, applied by COMMIT, kept
 0x000031   PASS1_THRESHOLD       18     see defaults  RW      ctrl      shadow, applied by COMMIT, kept
@@ -81,7 +83,7 @@ Address    Name                  Width  Reset value   Access  Domain    Takes ef
 0x000033   PASS1_DROPS           16     0             RO      comp      counts, saturating, kept
 0x000034   PASS2_CTRL ..         ..     ..            ..      ..        as PASS1 at 0x34 to 0x37
 0x000038   PASS3_CTRL ..         ..     ..            ..      ..        as PASS1 at 0x38 to 0x3B
-0x000100   TABLE[0..100]         18     none          WO      ctrl      writes the bank not in use
+0x000100   TABLE[0..100]         18     none          WO      comp      writes the bank not in use
 0x000200   CAPTURE_CTRL          32     0             RW      ctrl      see Capture
 0x000201   CAPTURE_STATUS        32     0             RO      ctrl      live
 0x000202   CAPTURE_THRESHOLD     18     0             RW      ctrl      immediately
@@ -138,13 +140,17 @@ CAPTURE_CTRL       0       arm (write 1, self-clearing), the capture runs until 
                    3:2     trigger: 0 host at arm, 1 threshold, 2 alarm
                    6:4     tap 0 point, 10:8 tap 1 point, 14:12 tap 2 point
                    31:16   samples kept after the trigger (0 means 16384)
+CAPTURE_STATUS     0       capture running
+                   1       capture done
 MONITOR_CTRL       0       freeze the CCDF histograms for reading
                    1       clear the CCDF histograms (write 1, self-clearing)
                    11:8    gap monitor width code
 =================  ======  ====================================================================
 
 Tap points are 0 the pass 1 input (uncorrected composite), 1 to 3 the pass
-outputs, and 4 the DAC words. A capture word holds one sample, I in bits
+outputs, and 4 the DAC words. Index 0 of a stopped capture is the oldest
+sample and index 16383 the newest, so with N samples kept after the trigger
+the trigger sample is at index 16383 - N. A capture word holds one sample, I in bits
 17:0 sign-extended to 32 bits at even addresses and Q at odd addresses, so a
 tap covers 0x8000 words.
 

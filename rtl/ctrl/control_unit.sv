@@ -58,14 +58,14 @@ module control_unit
 );
 
   // QSPI
-  logic        bus_write, bus_read, bus_rvalid;
+  logic        bus_write, bus_read, bus_read_launch, bus_read_taken, bus_rvalid;
   logic [23:0] bus_addr;
   logic [31:0] bus_wdata, bus_rdata;
 
   qspi_slave u_qspi (
     .clk(ctrl_clk), .rst(ctrl_rst),
     .sck(qspi_sck), .cs_n(qspi_cs_n), .io_in(qspi_io_in), .io_out(qspi_io_out), .io_oe(qspi_io_oe),
-    .bus_write, .bus_read, .bus_addr, .bus_wdata, .bus_rdata, .bus_rvalid
+    .bus_write, .bus_read, .bus_read_launch, .bus_read_taken, .bus_addr, .bus_wdata, .bus_rdata, .bus_rvalid
   );
 
   // domain state
@@ -137,7 +137,7 @@ module control_unit
 
   ctrl_regs u_regs (
     .clk(ctrl_clk), .rst(ctrl_rst),
-    .bus_write, .bus_read, .bus_addr, .bus_wdata, .bus_rdata, .bus_rvalid,
+    .bus_write, .bus_read, .bus_read_launch, .bus_read_taken, .bus_addr, .bus_wdata, .bus_rdata, .bus_rvalid,
     .cfg_shadow, .commit_req, .commit_busy(busy_seen), .active_bank(bank_seen),
     .tab_we, .tab_bank, .tab_addr, .tab_data,
     .link_enable, .relink, .capture_edge_mode, .release_offset,

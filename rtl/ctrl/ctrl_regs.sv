@@ -12,6 +12,8 @@ module ctrl_regs
 
   input  logic        bus_write,
   input  logic        bus_read,
+  input  logic        bus_read_launch,
+  input  logic        bus_read_taken,
   input  logic [23:0] bus_addr,
   input  logic [31:0] bus_wdata,
   output logic [31:0] bus_rdata,
@@ -91,6 +93,8 @@ module ctrl_regs
   logic [15:0] irq_enable;
   logic        commit_pending;
   logic        commit_busy_seen;
+  logic [2:0]  read_errors;
+  logic [2:0]  launched_errors;
 
   logic busy;
   assign busy = commit_pending || commit_busy;
@@ -162,6 +166,8 @@ module ctrl_regs
     if (rst) begin
       alarm            <= '0;
       error            <= '0;
+      read_errors      <= '0;
+      launched_errors  <= '0;
       irq_enable       <= '0;
       commit_req       <= 1'b0;
       commit_pending   <= 1'b0;
@@ -243,10 +249,15 @@ module ctrl_regs
         end
       end
 
+      // A read is fetched a word ahead, so its errors count only once the
+      // host clocks that word out, never for a read-ahead the host skips.
+      if (bus_read_launch) launched_errors <= read_errors;
+      if (bus_read_taken) error[4:2] <= error[4:2] | launched_errors;
       if (bus_read) begin
-        if (!known(bus_addr)) error[4] <= 1'b1;
-        else if (refuse_domain) error[3] <= 1'b1;
-        else if (in_capture && capture_running) error[2] <= 1'b1;
+        read_errors <= '0;
+        if (!known(bus_addr)) read_errors[2] <= 1'b1;
+        else if (refuse_domain) read_errors[1] <= 1'b1;
+        else if (in_capture && capture_running) read_errors[0] <= 1'b1;
       end
     end
   end
@@ -273,7 +284,7 @@ module ctrl_regs
       bus_rvalid <= 1'b0;
       if (bus_read) begin
         read_addr    <= bus_addr;
-        read_refused <= !known(bus_addr) || refuse_domain || (in_capture && capture_running);
+        read_refused <= refuse_domain || (in_capture && capture_running);
       end
       if (read_pipe[READ_LATENCY-2]) begin
         bus_rvalid <= 1'b1;

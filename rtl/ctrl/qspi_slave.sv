@@ -15,6 +15,8 @@ module qspi_slave (
 
   output logic        bus_write,
   output logic        bus_read,
+  output logic        bus_read_launch,
+  output logic        bus_read_taken,
   output logic [23:0] bus_addr,
   output logic [31:0] bus_wdata,
   input  logic [31:0] bus_rdata,
@@ -63,11 +65,15 @@ module qspi_slave (
       io_oe      <= 1'b0;
       bus_write  <= 1'b0;
       bus_read   <= 1'b0;
+      bus_read_launch <= 1'b0;
+      bus_read_taken <= 1'b0;
       bus_addr   <= '0;
       bus_wdata  <= '0;
     end else begin
-      bus_write <= 1'b0;
-      bus_read  <= 1'b0;
+      bus_write       <= 1'b0;
+      bus_read        <= 1'b0;
+      bus_read_launch <= 1'b0;
+      bus_read_taken  <= 1'b0;
 
       if (bus_rvalid) begin
         read_word  <= bus_rdata;
@@ -126,6 +132,7 @@ module qspi_slave (
               count   <= '0;
               state   <= S_RDATA;
               io_oe   <= 1'b1;
+              bus_read_launch <= 1'b1;
               io_out  <= read_ready ? read_word[31:28] : 4'h8;
               shift   <= read_ready ? {read_word[27:0], 4'h0} : 32'h0;
               address <= address + 1'b1;
@@ -136,9 +143,12 @@ module qspi_slave (
           end
 
           S_RDATA: begin
+            // the host has now taken the first nibble of the launched word
+            bus_read_taken <= count == 4'd0;
             count <= count + 1'b1;
             if (count == 4'd7) begin
               count    <= '0;
+              bus_read_launch <= 1'b1;
               io_out   <= read_ready ? read_word[31:28] : 4'h8;
               shift    <= read_ready ? {read_word[27:0], 4'h0} : 32'h0;
               address  <= address + 1'b1;

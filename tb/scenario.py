@@ -1,0 +1,272 @@
+"""Scenario files of the top-level testbench and the stimulus built from them."""
+
+import json
+import re
+import pathlib
+import sys
+import tomllib
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+
+# Link and composite timing in femtoseconds
+BIT_NUM = 390625000
+BIT_DEN = 192
+BIT_FS = BIT_NUM / BIT_DEN
+FRAME_BITS = 64
+COMP_FS = 4 * BIT_FS
+FRAME_FS = FRAME_BITS * BIT_FS
+CTRL_FS = 20_000_000
+
+REGISTERS = {
+    "ID": 0x000000, "VERSION": 0x000001, "STATUS": 0x000002, "ALARM": 0x000003,
+    "ERROR": 0x000004, "IRQ_ENABLE": 0x000005, "LINK_CTRL": 0x000010,
+    "LINK_CFG": 0x000011, "LINK_PHASE": 0x000012, "RESUME_SEQ": 0x000013,
+    "LAST_SEQ": 0x000014, "MUTE_INDEX": 0x000015, "COMMIT_INDEX": 0x000016,
+    "CRC_ERRORS": 0x000017, "LOSS_COUNT": 0x000018, "FREQ_A": 0x000020,
+    "FREQ_B": 0x000021, "COMMIT": 0x000022, "ACTIVE": 0x000023,
+    "PASS1_CTRL": 0x000030, "PASS1_THRESHOLD": 0x000031, "PASS1_WEIGHT_A": 0x000032,
+    "PASS1_DROPS": 0x000033, "PASS2_CTRL": 0x000034, "PASS2_THRESHOLD": 0x000035,
+    "PASS2_WEIGHT_A": 0x000036, "PASS2_DROPS": 0x000037, "PASS3_CTRL": 0x000038,
+    "PASS3_THRESHOLD": 0x000039, "PASS3_WEIGHT_A": 0x00003A, "PASS3_DROPS": 0x00003B,
+    "TABLE": 0x000100,
+}
+
+DEFAULTS = {
+    "description": "",
+    "suites": ["full"],
+    "frames": 400,
+    "seed": 1,
+    "drain_us": 8.0,
+    "stimulus": {"kind": "ofdm", "level_db": None, "amplitude": 32767},
+    "link": {"phase_ps": 0.0, "drift_ppm": 0.0, "wander_ps": 0.0, "wander_period_us": 0.0,
+             "clock_skew_ps": None, "lane_skew_ps": [0, 0, 0, 0, 0]},
+    "reference": {"phase_ps": 0.0},
+    "qspi_khz": 10000,
+    "crc_error": [],
+    "dropout": [],
+    "reset": [],
+    "access": [],
+    "table": [],
+    "checks": {},
+    "sweep": {},
+    "defines": [],
+}
+
+
+def read_defaults():
+    """Reset-default configuration from the generated header, as plain integers."""
+    text = (ROOT / "rtl" / "cfg_defaults.svh").read_text()
+    values = {}
+    for name, base, digits in re.findall(r"CFG_DEFAULT_(\w+)\s*=\s*\d+'([hdb])([0-9A-Fa-f_]+)", text):
+        values[name] = int(digits.replace("_", ""), {"h": 16, "d": 10, "b": 2}[base])
+    config = {"freq_a": values["FREQ_A"], "freq_b": values["FREQ_B"], "table_bank": values["TABLE_BANK"], "passes": []}
+    for p in (1, 2, 3):
+        config["passes"].append({key: values[f"PASS{p}_{key.upper()}"]
+                                 for key in ("enable", "threshold", "window", "weight_a")})
+    return config
+
+
+def load(path):
+    path = pathlib.Path(path)
+    with open(path, "rb") as handle:
+        data = tomllib.load(handle)
+    return load_dict(data, path.stem)
+
+
+def load_dict(data, name):
+    """A scenario from a dictionary, with the defaults filled in."""
+    path = pathlib.Path(name + ".toml")
+    case = json.loads(json.dumps(DEFAULTS))
+    for key, value in data.items():
+        if key not in DEFAULTS:
+            raise ValueError(f"{path.name}: unknown key {key!r}")
+        if isinstance(DEFAULTS[key], dict) and key not in ("checks", "sweep"):
+            merged = dict(DEFAULTS[key])
+            for sub, subvalue in value.items():
+                if sub not in merged:
+                    raise ValueError(f"{path.name}: unknown key {key}.{sub}")
+                merged[sub] = subvalue
+            case[key] = merged
+        else:
+            case[key] = value
+    case["name"] = name
+    return case
+
+
+def variants(case):
+    """Expand a sweep of the link phase into one run per phase."""
+    phases = case["sweep"].get("link_phase_ps")
+    if not phases:
+        return [(case["name"], case)]
+    runs = []
+    for phase in phases:
+        run = json.loads(json.dumps(case))
+        run["link"]["phase_ps"] = float(phase)
+        runs.append((f"{case['name']}@{int(round(phase))}ps", run))
+    return runs
+
+
+def edge_fs(case, bit_index, skew_fs=0):
+    """Bit edge time at the link pins, the same arithmetic as the sender model."""
+    link = case["link"]
+    bit_index = np.asarray(bit_index, dtype=np.int64)
+    ideal = bit_index * BIT_NUM // BIT_DEN
+    wave = np.zeros(ideal.shape)
+    wander = int(round(link["wander_ps"] * 1000))
+    period = int(round(link["wander_period_us"] * 1e9))
+    if wander and period:
+        folded = ideal % period
+        rising = folded < period // 2
+        wave = np.where(rising, wander * (4.0 * folded / period - 1.0),
+                        wander * (3.0 - 4.0 * folded / period))
+    drift = (ideal.astype(np.float64) * link["drift_ppm"] * 1e-6).astype(np.int64)
+    return ideal + int(round(link["phase_ps"] * 1000)) + skew_fs + drift + wave.astype(np.int64)
+
+
+def frame_start_fs(case, k):
+    """Time of the first bit of frame k on lane 0."""
+    skew = int(round(case["link"]["lane_skew_ps"][0] * 1000))
+    return edge_fs(case, np.asarray(k, dtype=np.int64) * FRAME_BITS, skew)
+
+
+def band_streams(case):
+    """Band A and B payload at 30.72 Msps, one complex value per band sample."""
+    count = 4 * case["frames"]
+    stimulus = case["stimulus"]
+    rng = np.random.default_rng(case["seed"])
+    if stimulus["kind"] == "ofdm":
+        band_a, band_b = ofdm_pair(count, case["seed"], stimulus.get("level_db"))
+    elif stimulus["kind"] == "random":
+        scale = int(stimulus.get("amplitude", 32767))
+        band_a = rng.integers(-scale, scale + 1, count) + 1j * rng.integers(-scale, scale + 1, count)
+        band_b = rng.integers(-scale, scale + 1, count) + 1j * rng.integers(-scale, scale + 1, count)
+    elif stimulus["kind"] == "quiet":
+        band_a = np.zeros(count, dtype=complex)
+        band_b = np.zeros(count, dtype=complex)
+    else:
+        raise ValueError(f"unknown stimulus kind {stimulus['kind']!r}")
+    return np.asarray(band_a), np.asarray(band_b)
+
+
+def ofdm_pair(count, seed, level_db=None):
+    """Stimulus OFDM cut to count band samples (the generator works in whole slots)."""
+    from fawnmodel import stimulus
+    slot = stimulus.SLOT_SAMPLES
+    length = -(-count // slot) * slot
+    kwargs = {} if level_db is None else {"level_dbfs": level_db}
+    band_a, band_b = stimulus.band_pair(length, seed, **kwargs)
+    return band_a.samples[:count], band_b.samples[:count]
+
+
+def build(case, outdir):
+    """Write every file one run of the top-level testbench reads."""
+    from fawnmodel import link, tbio
+
+    outdir = pathlib.Path(outdir)
+    outdir.mkdir(parents=True, exist_ok=True)
+    band_a, band_b = band_streams(case)
+    np.savez(outdir / "bands.npz", band_a=band_a, band_b=band_b)
+
+    frames = link.make_frames(band_a, band_b)
+    invalid = []
+    for error in case["crc_error"]:
+        frames = link.flip_bit(frames, error["frame"], error.get("lane", 0), error.get("bit", 20))
+        invalid.append(error["frame"])
+
+    # dropouts: "off" stops clock and lanes, "clock" stops only the forwarded clock,
+    # "lanes" holds the lanes while the clock runs, "zero" drives all lanes low
+    modes = {}
+    for drop in case["dropout"]:
+        start, stop = drop["frame"], drop["frame"] + drop["length"]
+        kind = drop.get("mode", "off")
+        if kind in ("off", "zero"):
+            frames = link.drop_frames(frames, start, stop, kind)
+        elif kind == "clock":
+            modes.update({k: 2 for k in range(start, stop)})
+        elif kind == "lanes":
+            modes.update({k: 3 for k in range(start, stop)})
+        else:
+            raise ValueError(f"unknown dropout mode {kind!r}")
+    tbio.write_frames(outdir / "frames.txt", frames)
+    with open(outdir / "modes.txt", "w") as handle:
+        for k in sorted(modes):
+            handle.write(f"{k} {modes[k]}\n")
+
+    schedule = []
+    for reset in case["reset"]:
+        at = int(round(reset["at_us"] * 1e9))
+        length = int(round(reset.get("length_ns", 200) * 1e6))
+        access = 1 if reset.get("access_after", True) else 0
+        schedule.append((at, f"rst_{reset['domain']}", length, access))
+    for access in case["access"]:
+        at = int(round(access["at_us"] * 1e9))
+        address = REGISTERS[access["register"]] + access.get("index", 0)
+        if access["op"] == "write":
+            schedule.append((at, "wr", address, int(access["data"])))
+        else:
+            schedule.append((at, "rd", address, 0))
+    bursts = []
+    for load_ in case["table"]:
+        at = int(round(load_["at_us"] * 1e9))
+        entries = table_entries(load_)
+        first = load_.get("first", 0)
+        schedule.append((at, "wrb", REGISTERS["TABLE"] + first, len(entries)))
+        bursts.append((at, [int(value) & 0x3FFFF for value in entries]))
+    end_fs = int(case["frames"] * FRAME_FS + case["drain_us"] * 1e9)
+    schedule.append((end_fs, "end", 0, 0))
+    schedule.sort(key=lambda item: item[0])
+    with open(outdir / "schedule.txt", "w") as handle:
+        handle.write("# written by tb/scenario.py\n")
+        burst_queue = sorted(bursts, key=lambda item: item[0])
+        for at, command, first, second in schedule:
+            handle.write(f"{at} {command} {first:x} {second:x}\n")
+            if command == "wrb":
+                for value in burst_queue.pop(0)[1]:
+                    handle.write(f"{at} data {value:x} 0\n")
+
+    link_cfg = case["link"]
+    plusargs = [
+        f"+frames={outdir / 'frames.txt'}",
+        f"+modes={outdir / 'modes.txt'}",
+        f"+schedule={outdir / 'schedule.txt'}",
+        f"+observed={outdir / 'dac_raw.txt'}",
+        f"+events={outdir / 'events.txt'}",
+        f"+qspi_log={outdir / 'qspi.txt'}",
+        f"+link_phase_fs={int(round(link_cfg['phase_ps'] * 1000))}",
+        f"+ref_phase_fs={int(round(case['reference']['phase_ps'] * 1000))}",
+        f"+drift_ppm={link_cfg['drift_ppm']}",
+        f"+wander_fs={int(round(link_cfg['wander_ps'] * 1000))}",
+        f"+wander_period_fs={int(round(link_cfg['wander_period_us'] * 1e9))}",
+        f"+qspi_khz={case['qspi_khz']}",
+        f"+seed={case['seed']}",
+    ]
+    if link_cfg["clock_skew_ps"] is not None:
+        plusargs.append(f"+clock_skew_fs={int(round(link_cfg['clock_skew_ps'] * 1000))}")
+    for lane, skew in enumerate(link_cfg["lane_skew_ps"]):
+        plusargs.append(f"+lane{lane}_skew_fs={int(round(skew * 1000))}")
+
+    meta = {"case": case, "invalid": sorted(invalid), "end_fs": end_fs}
+    with open(outdir / "run.json", "w") as handle:
+        json.dump(meta, handle, indent=1)
+    return plusargs
+
+
+def table_entries(load_):
+    """Table words of one load: a named table, scaled or cut short, or explicit entries."""
+    from fawnmodel import tables
+    if "name" in load_:
+        entries = np.asarray(tables.load_pulse(load_["name"]), dtype=np.int64)
+    else:
+        entries = np.asarray(load_["entries"], dtype=np.int64)
+    scale = load_.get("scale")
+    if scale is not None:
+        entries = (entries * int(scale)) >> 17
+        entries[0] = min(int(entries[0]), 131071)
+    keep = load_.get("half_length")
+    if keep is not None:
+        entries = entries.copy()
+        entries[keep + 1:] = 0
+    return entries

@@ -1,0 +1,203 @@
+// Unit testbench of one CFR pass, driven from files written by cases.py
+`timescale 1ps/1fs
+module tb_cfr_pass #(
+  parameter int PASS = 0,
+  parameter int GEN_SKEW_INDEX = 0,
+  parameter int GEN_SAMPLE_SKEW = 0,
+  parameter int GEN_PHASE_SKEW = 0
+);
+
+  logic comp_clk = 1'b0;
+  logic ctrl_clk = 1'b0;
+  logic comp_rst = 1'b1;
+  cfr_pkg::iq18_t x_in;
+  cfr_pkg::mark_t mark_in;
+  cfr_pkg::cfg_t  cfg_committed;
+  cfr_pkg::iq18_t y_out;
+  cfr_pkg::mark_t mark_out;
+  logic tab_we = 1'b0;
+  logic tab_bank = 1'b0;
+  logic [6:0] tab_addr = '0;
+  logic signed [17:0] tab_data = '0;
+  logic drop_pulse, candidate_pulse;
+
+  cfr_pass #(
+    .PASS(PASS),
+    .GEN_SKEW_INDEX(GEN_SKEW_INDEX),
+    .GEN_SAMPLE_SKEW(GEN_SAMPLE_SKEW),
+    .GEN_PHASE_SKEW(GEN_PHASE_SKEW)
+  ) dut (
+    .comp_clk, .comp_rst, .x_in, .mark_in, .cfg_committed, .y_out, .mark_out,
+    .ctrl_clk, .tab_we, .tab_bank, .tab_addr, .tab_data, .drop_pulse, .candidate_pulse
+  );
+
+  // 122.88 MHz composite clock and 50 MHz control clock
+  always #4069.010416 comp_clk = ~comp_clk;
+  always #10000 ctrl_clk = ~ctrl_clk;
+
+  // Input samples, one line per composite cycle: I, Q (18-bit hex) and the markers
+  logic [17:0] sample_i [$];
+  logic [17:0] sample_q [$];
+  logic [2:0]  sample_mark [$];
+  // Configuration changes: composite cycle at which cfg_committed takes the new value
+  longint      cfg_cycle [$];
+  cfr_pkg::cfg_t cfg_value [$];
+  // Table writes on the control clock, before the samples start
+  logic        write_bank [$];
+  logic [6:0]  write_addr [$];
+  logic [17:0] write_data [$];
+  longint      reset_cycle [$];
+  longint      reset_length [$];
+
+  integer out_fd;
+  longint cycle = 0;
+  logic   loaded = 1'b0;
+
+  initial begin : load
+    string path, line;
+    integer fd, status;
+    logic [17:0] value_i, value_q, value_data;
+    logic [2:0] value_mark;
+    longint at, length;
+    logic [31:0] freq_a, freq_b;
+    logic bank;
+    logic [3:0] enable0, enable1, enable2;
+    logic [17:0] threshold0, threshold1, threshold2;
+    logic [3:0] window0, window1, window2;
+    logic [16:0] weight0, weight1, weight2;
+    logic [6:0] address;
+    cfr_pkg::cfg_t cfg;
+
+    if (!$value$plusargs("input=%s", path)) $fatal(1, "tb_cfr_pass: +input= missing");
+    fd = $fopen(path, "r");
+    if (fd == 0) $fatal(1, "tb_cfr_pass: cannot open %s", path);
+    while ($fgets(line, fd) > 0) begin
+      if (line.substr(0, 0) == "#") continue;
+      status = $sscanf(line, "%h %h %h", value_i, value_q, value_mark);
+      if (status != 3) $fatal(1, "tb_cfr_pass: unparsed input line %s", line);
+      sample_i.push_back(value_i);
+      sample_q.push_back(value_q);
+      sample_mark.push_back(value_mark);
+    end
+    $fclose(fd);
+
+    if (!$value$plusargs("config=%s", path)) $fatal(1, "tb_cfr_pass: +config= missing");
+    fd = $fopen(path, "r");
+    if (fd == 0) $fatal(1, "tb_cfr_pass: cannot open %s", path);
+    while ($fgets(line, fd) > 0) begin
+      if (line.substr(0, 0) == "#") continue;
+      status = $sscanf(line, "%d %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h", at, freq_a, freq_b, bank,
+                       enable0, threshold0, window0, weight0,
+                       enable1, threshold1, window1, weight1,
+                       enable2, threshold2, window2, weight2);
+      if (status != 16) $fatal(1, "tb_cfr_pass: unparsed config line %s", line);
+      cfg.freq_a = freq_a;
+      cfg.freq_b = freq_b;
+      cfg.table_bank = bank;
+      cfg.pass[0] = '{enable0[0], threshold0, window0, weight0};
+      cfg.pass[1] = '{enable1[0], threshold1, window1, weight1};
+      cfg.pass[2] = '{enable2[0], threshold2, window2, weight2};
+      cfg_cycle.push_back(at);
+      cfg_value.push_back(cfg);
+    end
+    $fclose(fd);
+    if (cfg_cycle.size() == 0 || cfg_cycle[0] != 0) $fatal(1, "tb_cfr_pass: config must start at cycle 0");
+
+    if ($value$plusargs("tables=%s", path)) begin
+      fd = $fopen(path, "r");
+      if (fd == 0) $fatal(1, "tb_cfr_pass: cannot open %s", path);
+      while ($fgets(line, fd) > 0) begin
+        if (line.substr(0, 0) == "#") continue;
+        status = $sscanf(line, "%h %h %h", bank, address, value_data);
+        if (status != 3) $fatal(1, "tb_cfr_pass: unparsed table line %s", line);
+        write_bank.push_back(bank);
+        write_addr.push_back(address);
+        write_data.push_back(value_data);
+      end
+      $fclose(fd);
+    end
+
+    if ($value$plusargs("resets=%s", path)) begin
+      fd = $fopen(path, "r");
+      if (fd == 0) $fatal(1, "tb_cfr_pass: cannot open %s", path);
+      while ($fgets(line, fd) > 0) begin
+        if (line.substr(0, 0) == "#") continue;
+        status = $sscanf(line, "%d %d", at, length);
+        if (status != 2) $fatal(1, "tb_cfr_pass: unparsed reset line %s", line);
+        reset_cycle.push_back(at);
+        reset_length.push_back(length);
+      end
+      $fclose(fd);
+    end
+
+    if (!$value$plusargs("output=%s", path)) $fatal(1, "tb_cfr_pass: +output= missing");
+    out_fd = $fopen(path, "w");
+    if (out_fd == 0) $fatal(1, "tb_cfr_pass: cannot open %s", path);
+    cfg_committed = cfg_value[0];
+    loaded = 1'b1;
+  end
+
+  // Table loading through the second EBR port on the control clock
+  logic tables_done = 1'b0;
+  initial begin : tables
+    wait (loaded);
+    foreach (write_addr[index]) begin
+      @(posedge ctrl_clk);
+      tab_we <= 1'b1;
+      tab_bank <= write_bank[index];
+      tab_addr <= write_addr[index];
+      tab_data <= write_data[index];
+    end
+    @(posedge ctrl_clk);
+    tab_we <= 1'b0;
+    repeat (4) @(posedge ctrl_clk);
+    tables_done = 1'b1;
+  end
+
+  // Composite stream; the output is recorded from the first input cycle on
+  initial begin : stream
+    int config_index;
+    int reset_index;
+    longint total;
+    wait (tables_done);
+    x_in = '0;
+    mark_in = '0;
+    repeat (8) @(posedge comp_clk);
+    #1;
+    comp_rst = 1'b0;
+    repeat (4) @(posedge comp_clk);
+    #1;
+    config_index = 0;
+    reset_index = 0;
+    total = sample_i.size() + 400;
+
+    // Inputs change 1 ps after an edge, so row c of the output holds what the DUT drives
+    // while input sample c is sampled, and an input reaches row c + D after D cycles
+    for (cycle = 0; cycle < total; cycle++) begin
+      if (config_index < cfg_cycle.size() && cfg_cycle[config_index] == cycle) begin
+        cfg_committed = cfg_value[config_index];
+        config_index++;
+      end
+      if (reset_index < reset_cycle.size() && reset_cycle[reset_index] == cycle)
+        comp_rst = 1'b1;
+      if (reset_index < reset_cycle.size() && reset_cycle[reset_index] + reset_length[reset_index] == cycle) begin
+        comp_rst = 1'b0;
+        reset_index++;
+      end
+      if (cycle < sample_i.size()) begin
+        x_in.i = sample_i[cycle];
+        x_in.q = sample_q[cycle];
+        mark_in = sample_mark[cycle];
+      end else begin
+        x_in = '0;
+        mark_in = '0;
+      end
+      $fwrite(out_fd, "%h %h %h %0d %0d\n", y_out.i, y_out.q, mark_out, drop_pulse, candidate_pulse);
+      @(posedge comp_clk);
+      #1;
+    end
+    $fclose(out_fd);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,1062 @@
+// Self-checking testbench of the control unit, driven over QSPI
+`timescale 1ns/1ps
+module tb_control_unit;
+
+  import cfr_pkg::*;
+
+  // clocks, resets and the composite side
+  logic ctrl_clk = 1'b0, link_clk = 1'b0, comp_clk = 1'b0;
+  logic link_run = 1'b1, comp_run = 1'b1;
+  logic ctrl_rst = 1'b1, link_rst = 1'b1, comp_rst = 1'b1;
+
+  always #10.0 ctrl_clk = !ctrl_clk;
+  always #4.069 if (link_run) link_clk = !link_clk;
+  initial begin
+    #1.3;
+    forever #4.069 if (comp_run) comp_clk = !comp_clk;
+  end
+
+  logic        qspi_sck = 1'b0, qspi_cs_n = 1'b1;
+  logic [3:0]  host_io = 4'h0;
+  logic        host_oe = 1'b0;
+  logic [3:0]  dut_io;
+  logic        dut_oe;
+  logic [3:0]  qspi_io_in;
+  logic        irq_n;
+  logic [1:0]  alarm_out;
+
+  assign qspi_io_in = host_oe ? host_io : (dut_oe ? dut_io : 4'hF);
+
+  logic        link_locked = 1'b1, link_crc_error = 1'b0;
+  logic        link_enable, relink;
+  logic [1:0]  capture_edge_mode;
+  logic [3:0]  release_offset;
+
+  comp_status_t comp_status;
+  logic         comp_loss = 1'b0, comp_saturation = 1'b0;
+  iq18_t        capture_points [5];
+
+  cfg_t         cfg_shadow, cfg_committed;
+  logic         commit_req, commit_busy, active_bank, commit_apply;
+  logic         frame_next = 1'b0, commit_done = 1'b0;
+
+  logic         tab_we, tab_bank;
+  logic [6:0]   tab_addr;
+  logic signed [17:0] tab_data;
+
+  logic [31:0]  monitor_ctrl, gap_freq, monitor_rdata = '0;
+  logic         monitor_read;
+  logic [8:0]   monitor_addr;
+  logic [31:0]  gap_power = 32'h0012_3456;
+
+  control_unit dut (
+    .ctrl_clk, .ctrl_rst,
+    .qspi_sck, .qspi_cs_n, .qspi_io_in, .qspi_io_out(dut_io), .qspi_io_oe(dut_oe),
+    .irq_n, .alarm_out,
+    .link_clk, .link_rst, .link_locked, .link_crc_error, .link_enable, .relink,
+    .capture_edge_mode, .release_offset,
+    .comp_clk, .comp_rst, .comp_status, .comp_loss, .comp_saturation, .capture_points,
+    .cfg_shadow, .commit_req, .commit_busy, .active_bank,
+    .tab_we, .tab_bank, .tab_addr, .tab_data,
+    .monitor_ctrl, .gap_freq, .monitor_read, .monitor_addr, .monitor_rdata, .gap_power
+  );
+
+  // The composite side of a commit is the design's own config_commit, with a
+  // frame boundary every 16 cycles and the marker leaving after marker_delay.
+  config_commit u_commit (
+    .ctrl_clk, .ctrl_rst, .cfg_shadow, .commit_req,
+    .comp_clk, .comp_rst, .frame_next, .commit_done,
+    .cfg_committed, .commit_apply, .commit_busy, .active_bank
+  );
+
+  int unsigned comp_cycle = 0;
+  int          marker_delay = 2000;
+  int          marker_left = -1;
+
+  always @(posedge comp_clk) begin
+    comp_cycle <= comp_cycle + 1;
+    frame_next <= !comp_rst && comp_cycle % 16 == 15;
+    commit_done <= 1'b0;
+    if (comp_rst) begin
+      marker_left <= -1;
+    end else if (commit_apply) begin
+      marker_left <= marker_delay;
+    end else if (marker_left == 0) begin
+      commit_done <= 1'b1;
+      marker_left <= -1;
+    end else if (marker_left > 0) begin
+      marker_left <= marker_left - 1;
+    end
+  end
+
+  // composite status as a fixed pattern
+  initial begin
+    comp_status = '0;
+    comp_status.anchored      = 1'b1;
+    comp_status.muted         = 1'b0;
+    comp_status.phase_quarter = 2'd3;
+    comp_status.edge_in_use   = 1'b1;
+    comp_status.resume_seq    = 12'hABC;
+    comp_status.last_seq      = 12'h5A5;
+    comp_status.mute_index    = 16'hBEEF;
+    comp_status.commit_index  = 16'h1230;
+    comp_status.loss_count    = 16'h0007;
+    comp_status.drops[0]      = 16'h0101;
+    comp_status.drops[1]      = 16'h0202;
+    comp_status.drops[2]      = 16'h0303;
+  end
+
+  // Capture points carry their point number in bits 2:0 and a composite
+  // sample count above it, so a captured word names its point and time. Q is
+  // the complement of I, which also exercises the sign extension.
+  logic [14:0] sample_count = 15'h3F00;
+  always @(posedge comp_clk) sample_count <= sample_count + 1'b1;
+
+  // point 0 can also be held at zero (1) or carry a single spike (2)
+  logic [1:0] point0_mode = 2'd0;
+
+  for (genvar p = 0; p < 5; p++) begin : g_points
+    always_comb begin
+      capture_points[p].i = {sample_count, 3'(p)};
+      capture_points[p].q = ~{sample_count, 3'(p)};
+      if (p == 0 && point0_mode == 2'd1) capture_points[p] = '0;
+      if (p == 0 && point0_mode == 2'd2) capture_points[p] = {18'h1FFFF, 18'h0};
+    end
+  end
+
+  logic [14:0] loss_sample;
+  always @(posedge comp_clk) if (comp_loss) loss_sample <= sample_count;
+
+  // CCDF memory seen through the monitor port, one cycle of latency
+  always @(posedge ctrl_clk) if (monitor_read) monitor_rdata <= 32'hC0DE_0000 | 32'(monitor_addr);
+
+  // table port record
+  int          tab_writes = 0;
+  logic        last_tab_bank;
+  logic [6:0]  last_tab_addr;
+  logic [17:0] last_tab_data;
+
+  always @(posedge ctrl_clk) begin
+    if (tab_we) begin
+      tab_writes    <= tab_writes + 1;
+      last_tab_bank <= tab_bank;
+      last_tab_addr <= tab_addr;
+      last_tab_data <= tab_data;
+    end
+  end
+
+  // commits applied on the composite side
+  int commits = 0;
+  always @(posedge comp_clk) if (commit_apply) commits <= commits + 1;
+
+  // device output enable seen
+  logic oe_seen = 1'b0;
+  always @(posedge ctrl_clk) if (dut_oe) oe_seen <= 1'b1;
+
+  // relink pulse record
+  int relinks = 0;
+  always @(posedge ctrl_clk) if (relink) relinks <= relinks + 1;
+
+  // ---------------------------------------------------------------------------
+  // QSPI host, mode 0. The device's IO reaches the host 12 ns late (10 ns pad
+  // clock-to-out and 2 ns board, the figures assumed by the SCK limit) and the
+  // host samples 5 ns before its rising edge (its assumed setup).
+  real  sck_half = 50.0;
+  logic [3:0] host_view;
+  assign #12 host_view = dut_io;
+
+  task automatic sck_cycle(input logic [3:0] drive, input logic do_drive, output logic [3:0] seen);
+    if (do_drive) begin
+      host_oe = 1'b1;
+      host_io = drive;
+    end else begin
+      host_oe = 1'b0;
+    end
+    #(sck_half - 5.0);
+    seen = host_view;
+    #5.0;
+    qspi_sck = 1'b1;
+    #(sck_half);
+    qspi_sck = 1'b0;
+  endtask
+
+  task automatic qspi_begin();
+    qspi_sck  = 1'b0;
+    qspi_cs_n = 1'b0;
+  endtask
+
+  task automatic qspi_end();
+    #(sck_half);
+    host_oe   = 1'b0;
+    qspi_cs_n = 1'b1;
+    #(2.0 * sck_half);
+  endtask
+
+  task automatic send_byte(input logic [7:0] value);
+    logic [3:0] unused;
+    sck_cycle(value[7:4], 1'b1, unused);
+    sck_cycle(value[3:0], 1'b1, unused);
+  endtask
+
+  task automatic send_header(input logic [7:0] command, input logic [23:0] addr);
+    send_byte(command);
+    send_byte(addr[23:16]);
+    send_byte(addr[15:8]);
+    send_byte(addr[7:0]);
+  endtask
+
+  task automatic qspi_write_burst(input logic [23:0] addr, input logic [31:0] words [$]);
+    logic [3:0] unused;
+    qspi_begin();
+    send_header(8'h02, addr);
+    foreach (words[w])
+      for (int n = 7; n >= 0; n--) sck_cycle(words[w][4*n +: 4], 1'b1, unused);
+    qspi_end();
+  endtask
+
+  task automatic qspi_write(input logic [23:0] addr, input logic [31:0] value);
+    logic [31:0] words [$];
+    words.push_back(value);
+    qspi_write_burst(addr, words);
+  endtask
+
+  task automatic qspi_read_burst(input logic [23:0] addr, input int count, output logic [31:0] words [$]);
+    logic [3:0] nibble;
+    logic [31:0] word;
+    words = {};
+    qspi_begin();
+    send_header(8'h0B, addr);
+    for (int d = 0; d < 4; d++) sck_cycle(4'h0, 1'b0, nibble);
+    for (int w = 0; w < count; w++) begin
+      for (int n = 7; n >= 0; n--) begin
+        sck_cycle(4'h0, 1'b0, nibble);
+        word[4*n +: 4] = nibble;
+      end
+      words.push_back(word);
+    end
+    qspi_end();
+  endtask
+
+  task automatic qspi_read(input logic [23:0] addr, output logic [31:0] value);
+    logic [31:0] words [$];
+    qspi_read_burst(addr, 1, words);
+    value = words[0];
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // results
+  string test_name;
+  int    test_errors;
+
+  task automatic begin_test(input string name);
+    test_name   = name;
+    test_errors = 0;
+  endtask
+
+  task automatic check(input logic condition, input string what);
+    if (!condition) begin
+      test_errors++;
+      if (test_errors <= 4) $display("DETAIL %s: %s", test_name, what);
+    end
+  endtask
+
+  task automatic check_read(input logic [23:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    qspi_read(addr, value);
+    check(value === expected, $sformatf("%s: read 0x%06h gave 0x%08h, expected 0x%08h", what, addr, value, expected));
+  endtask
+
+  task automatic end_test();
+    if (test_errors == 0) $display("RESULT %s PASS", test_name);
+    else $display("RESULT %s FAIL %0d errors", test_name, test_errors);
+  endtask
+
+  // clear sticky errors and alarms between tests
+  task automatic clear_sticky();
+    qspi_write(24'h000004, 32'hFF);
+    qspi_write(24'h000003, 32'hFF);
+  endtask
+
+  task automatic wait_ctrl(input int cycles);
+    repeat (cycles) @(posedge ctrl_clk);
+  endtask
+
+  task automatic wait_commit_idle();
+    logic [31:0] value;
+    for (int n = 0; n < 200; n++) begin
+      qspi_read(24'h000023, value);
+      if (value[1] == 1'b0) return;
+    end
+    check(1'b0, "commit busy never ended");
+  endtask
+
+  // Reset a domain in the middle of whatever runs. The control domain is
+  // released on its own clock, the others on theirs.
+  task automatic pulse_ctrl_reset();
+    @(posedge ctrl_clk);
+    ctrl_rst <= 1'b1;
+    wait_ctrl(8);
+    ctrl_rst <= 1'b0;
+    @(posedge ctrl_clk);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // tests
+
+  task automatic test_id_version();
+    begin_test("id_version");
+    check_read(24'h000000, 32'h4643_5231, "ID");
+    check_read(24'h000001, 32'h0001_0000, "VERSION");
+    end_test();
+  endtask
+
+  task automatic test_reset_values();
+    begin_test("reset_values");
+    check_read(24'h000003, 32'h0, "ALARM");
+    check_read(24'h000004, 32'h0, "ERROR");
+    check_read(24'h000005, 32'h0, "IRQ_ENABLE");
+    check_read(24'h000010, 32'h1, "LINK_CTRL");
+    check_read(24'h000011, 32'h80, "LINK_CFG");
+    check_read(24'h000020, 32'hC180_0000, "FREQ_A");
+    check_read(24'h000021, 32'h3E80_0000, "FREQ_B");
+    check_read(24'h000023, 32'h0, "ACTIVE");
+    for (int p = 0; p < 3; p++) begin
+      check_read(24'h000030 + 24'(4 * p), 32'h81, $sformatf("PASS%0d_CTRL", p + 1));
+      check_read(24'h000031 + 24'(4 * p), 32'(57700 + 50 * p), $sformatf("PASS%0d_THRESHOLD", p + 1));
+      check_read(24'h000032 + 24'(4 * p), 32'h0_8000, $sformatf("PASS%0d_WEIGHT_A", p + 1));
+    end
+    check_read(24'h000200, 32'h0, "CAPTURE_CTRL");
+    check_read(24'h000202, 32'h0, "CAPTURE_THRESHOLD");
+    check_read(24'h000300, 32'h0, "MONITOR_CTRL");
+    check_read(24'h000301, 32'h0, "GAP_FREQ");
+    check(link_enable === 1'b1, "link_enable port not 1");
+    check(capture_edge_mode === 2'd0 && release_offset === 4'd8, "LINK_CFG ports not at 0x80");
+    check(irq_n === 1'b1, "irq_n asserted after reset");
+    end_test();
+  endtask
+
+  task automatic test_status_fields();
+    logic [31:0] value;
+    begin_test("status_fields");
+    qspi_read(24'h000002, value);
+    check(value[0] === 1'b1, "STATUS.0 link locked");
+    check(value[1] === 1'b1, "STATUS.1 anchored");
+    check(value[2] === 1'b0, "STATUS.2 muted");
+    check(value[3] === 1'b0, "STATUS.3 commit busy");
+    check(value[7:6] === 2'b11, "STATUS.7:6 clocks present");
+    check(value[9:8] === 2'b00, "STATUS.9:8 domains in reset");
+    check_read(24'h000012, 32'h7, "LINK_PHASE");
+    check_read(24'h000013, 32'hABC, "RESUME_SEQ");
+    check_read(24'h000014, 32'h5A5, "LAST_SEQ");
+    check_read(24'h000015, 32'hBEEF, "MUTE_INDEX");
+    check_read(24'h000016, 32'h1230, "COMMIT_INDEX");
+    check_read(24'h000018, 32'h7, "LOSS_COUNT");
+    check_read(24'h000033, 32'h0101, "PASS1_DROPS");
+    check_read(24'h000037, 32'h0202, "PASS2_DROPS");
+    check_read(24'h00003B, 32'h0303, "PASS3_DROPS");
+    check_read(24'h000302, 32'h0012_3456, "GAP_POWER");
+    check_read(24'h000400, 32'hC0DE_0000, "CCDF_IN[0]");
+    check_read(24'h0005FF, 32'hC0DE_01FF, "CCDF_OUT[255]");
+    link_locked = 1'b0;
+    wait_ctrl(4);
+    qspi_read(24'h000002, value);
+    check(value[0] === 1'b0, "STATUS.0 does not follow link_locked");
+    link_locked = 1'b1;
+    end_test();
+  endtask
+
+  task automatic test_shadow();
+    logic [31:0] words [$];
+    begin_test("shadow_write_read");
+    qspi_write(24'h000020, 32'h1234_5678);
+    qspi_write(24'h000021, 32'h9ABC_DEF0);
+    qspi_write(24'h000030, 32'hFFFF_FF60);
+    qspi_write(24'h000031, 32'hFFFF_FFFF);
+    qspi_write(24'h000032, 32'h0001_2345);
+    words = {32'h0000_0071, 32'h0000_1111, 32'h0000_4000};
+    qspi_write_burst(24'h000038, words);
+    check_read(24'h000020, 32'h1234_5678, "FREQ_A");
+    check_read(24'h000021, 32'h9ABC_DEF0, "FREQ_B");
+    check_read(24'h000030, 32'h0000_0060, "PASS1_CTRL keeps bits 7:4 and 0");
+    check_read(24'h000031, 32'h0003_FFFF, "PASS1_THRESHOLD is 18 bits");
+    check_read(24'h000032, 32'h0001_2345, "PASS1_WEIGHT_A");
+    check_read(24'h000038, 32'h0000_0071, "PASS3_CTRL from a burst");
+    check_read(24'h000039, 32'h0000_1111, "PASS3_THRESHOLD from a burst");
+    check_read(24'h00003A, 32'h0000_4000, "PASS3_WEIGHT_A from a burst");
+    check(cfg_shadow.freq_a === 32'h1234_5678 && cfg_shadow.freq_b === 32'h9ABC_DEF0, "cfg_shadow frequencies");
+    check(cfg_shadow.pass[0].enable === 1'b0 && cfg_shadow.pass[0].window === 4'd6, "cfg_shadow pass 1 control");
+    check(cfg_shadow.pass[0].threshold === 18'h3FFFF && cfg_shadow.pass[0].weight_a === 17'h12345, "cfg_shadow pass 1 values");
+    check(cfg_shadow.pass[2].enable === 1'b1 && cfg_shadow.pass[2].window === 4'd7, "cfg_shadow pass 3 control");
+    check(cfg_shadow.pass[1].threshold === 18'd57750, "cfg_shadow pass 2 disturbed");
+    end_test();
+
+    begin_test("shadow_later_write_wins");
+    words = {32'h0000_0001, 32'h0000_0002};
+    qspi_write(24'h000021, 32'hAAAA_0001);
+    qspi_write(24'h000021, 32'hAAAA_0002);
+    check_read(24'h000021, 32'hAAAA_0002, "FREQ_B after two writes");
+    end_test();
+  endtask
+
+  task automatic test_commit();
+    logic [31:0] value;
+    logic        request_before;
+    cfg_t        expected;
+    begin_test("commit_handshake");
+    clear_sticky();
+    wait_commit_idle();
+    qspi_write(24'h000020, 32'h0102_0304);
+    expected = cfg_shadow;
+    request_before = commit_req;
+    qspi_write(24'h000022, 32'h1);
+    check(commit_req !== request_before, "commit_req did not toggle");
+    qspi_read(24'h000023, value);
+    check(value[1] === 1'b1, "ACTIVE.BUSY not set after the commit");
+    qspi_read(24'h000002, value);
+    check(value[3] === 1'b1, "STATUS.3 not set after the commit");
+    wait_commit_idle();
+    check(cfg_committed === expected, "committed configuration differs from the shadow");
+    check_read(24'h000023, 32'h0, "ACTIVE after the commit");
+    qspi_read(24'h000004, value);
+    check(value[0] === 1'b0, "ERROR.COMMIT_REFUSED after an accepted commit");
+    end_test();
+
+    begin_test("commit_bank_swap");
+    qspi_write(24'h000022, 32'h3);
+    wait_commit_idle();
+    check(active_bank === 1'b1, "active bank did not swap");
+    check_read(24'h000023, 32'h1, "ACTIVE.0 after a swap");
+    qspi_write(24'h000022, 32'h1);
+    wait_commit_idle();
+    check_read(24'h000023, 32'h1, "ACTIVE.0 after a commit without swap");
+    qspi_write(24'h000022, 32'h3);
+    wait_commit_idle();
+    check_read(24'h000023, 32'h0, "ACTIVE.0 after the second swap");
+    end_test();
+
+    begin_test("commit_refused_busy");
+    clear_sticky();
+    qspi_write(24'h000022, 32'h1);
+    qspi_write(24'h000020, 32'h0A0B_0C0D);
+    request_before = commit_req;
+    qspi_write(24'h000022, 32'h3);
+    check(commit_req === request_before, "a commit while busy toggled commit_req");
+    qspi_read(24'h000004, value);
+    check(value[0] === 1'b1, "ERROR.COMMIT_REFUSED not set");
+    check_read(24'h000020, 32'h0A0B_0C0D, "shadow kept after the refusal");
+    wait_commit_idle();
+    check(active_bank === 1'b0, "refused commit swapped the bank");
+    check(cfg_committed.freq_a === 32'h0102_0304, "refused commit reached the composite side");
+    qspi_write(24'h000022, 32'h1);
+    wait_commit_idle();
+    check(cfg_committed.freq_a === 32'h0A0B_0C0D, "later commit did not take the kept shadow");
+    end_test();
+
+    begin_test("shadow_write_in_flight");
+    qspi_write(24'h000021, 32'h1111_1111);
+    qspi_write(24'h000022, 32'h1);
+    qspi_write(24'h000021, 32'h2222_2222);
+    wait_commit_idle();
+    check(cfg_committed.freq_b === 32'h1111_1111, "commit did not keep the value of its own write");
+    check_read(24'h000021, 32'h2222_2222, "shadow write during the commit lost");
+    end_test();
+  endtask
+
+  task automatic test_tables();
+    logic [31:0] value;
+    int          writes_before;
+    begin_test("table_write");
+    clear_sticky();
+    wait_commit_idle();
+    writes_before = tab_writes;
+    qspi_write(24'h000100, 32'h0001_FFFF);
+    qspi_write(24'h000164, 32'h0002_0001);
+    check(tab_writes == writes_before + 2, $sformatf("%0d table writes, expected 2", tab_writes - writes_before));
+    check(last_tab_addr === 7'd100 && last_tab_data === 18'h20001, "last table write address or data");
+    check(last_tab_bank === !active_bank, "table write went to the committed bank");
+    qspi_write(24'h000022, 32'h3);
+    wait_commit_idle();
+    qspi_write(24'h000132, 32'h0000_1234);
+    check(last_tab_addr === 7'd50 && last_tab_data === 18'h01234, "table write after a swap");
+    check(last_tab_bank === !active_bank, "table write after a swap went to the committed bank");
+    qspi_read(24'h000004, value);
+    check(value[1] === 1'b0, "ERROR.TABLE_REFUSED after accepted table writes");
+    end_test();
+
+    begin_test("table_refused_busy");
+    clear_sticky();
+    qspi_write(24'h000022, 32'h1);
+    writes_before = tab_writes;
+    qspi_write(24'h000105, 32'h0000_0555);
+    check(tab_writes == writes_before, "table written while a commit is busy");
+    qspi_read(24'h000004, value);
+    check(value[1] === 1'b1, "ERROR.TABLE_REFUSED not set");
+    wait_commit_idle();
+    end_test();
+
+    begin_test("table_read_zero");
+    clear_sticky();
+    qspi_write(24'h000107, 32'h0003_0F0F);
+    check_read(24'h000107, 32'h0, "TABLE[7] read");
+    qspi_read(24'h000004, value);
+    check(value[4:0] === 5'b0, $sformatf("ERROR 0x%02h after a table read", value));
+    end_test();
+  endtask
+
+  task automatic test_capture();
+    logic [31:0] value;
+    logic [31:0] words [$];
+    int          last_count, first_count;
+    begin_test("capture_host_trigger");
+    clear_sticky();
+    // taps on points 1, 3 and 4, 4000 samples after the trigger
+    qspi_write(24'h000200, {16'd4000, 4'd4, 4'd3, 4'd1, 2'd0, 2'b01});
+    qspi_read(24'h000002, value);
+    check(value[4] === 1'b1, "STATUS.4 not set while the capture runs");
+    qspi_read(24'h100000, value);
+    check(value === 32'h8000_0000, $sformatf("capture read while running gave 0x%08h", value));
+    qspi_read(24'h000004, value);
+    check(value[2] === 1'b1, "ERROR.CAPTURE_READ not set");
+    for (int n = 0; n < 100; n++) begin
+      qspi_read(24'h000002, value);
+      if (value[5]) break;
+    end
+    check(value[5:4] === 2'b10, $sformatf("capture not done, STATUS 0x%08h", value));
+    check_read(24'h000200, {16'd4000, 4'd4, 4'd3, 4'd1, 2'd0, 2'b00}, "CAPTURE_CTRL, arm self-cleared");
+    clear_sticky();
+    // the newest 4 samples of each tap, and the trigger sample 4000 before the end
+    for (int t = 0; t < 3; t++) begin
+      logic [2:0] point;
+      point = t == 0 ? 3'd1 : t == 1 ? 3'd3 : 3'd4;
+      qspi_read_burst(24'h100000 + 24'(32'h8000 * t) + 24'(2 * 16380), 8, words);
+      for (int s = 0; s < 4; s++) begin
+        logic [17:0] sample_i, sample_q;
+        sample_i = words[2 * s][17:0];
+        sample_q = words[2 * s + 1][17:0];
+        check(words[2 * s] === {{14{sample_i[17]}}, sample_i}, $sformatf("tap %0d I not sign-extended: 0x%08h", t, words[2 * s]));
+        check(words[2 * s + 1] === {{14{sample_q[17]}}, sample_q}, $sformatf("tap %0d Q not sign-extended: 0x%08h", t, words[2 * s + 1]));
+        check(sample_q === ~sample_i, $sformatf("tap %0d Q does not belong to I", t));
+        check(sample_i[2:0] === point, $sformatf("tap %0d holds point %0d, expected %0d", t, sample_i[2:0], point));
+        if (s == 0) first_count = sample_i[17:3];
+        else check(sample_i[17:3] == 15'(first_count + s), $sformatf("tap %0d samples not consecutive", t));
+        if (s == 3) last_count = sample_i[17:3];
+      end
+      qspi_read_burst(24'h100000 + 24'(32'h8000 * t) + 24'(2 * (16383 - 4000)), 2, words);
+      check(words[0][17:3] == 15'(last_count - 4000), $sformatf("tap %0d: sample 4000 before the newest is not from the same run", t));
+    end
+    qspi_read(24'h000004, value);
+    check(value[2] === 1'b0, "ERROR.CAPTURE_READ after reads of a stopped capture");
+    end_test();
+
+    begin_test("capture_stop");
+    // threshold trigger that never fires, then a stop
+    qspi_write(24'h000202, 32'h3FFFF);
+    qspi_write(24'h000200, {16'd0, 4'd0, 4'd0, 4'd0, 2'd1, 2'b01});
+    wait_ctrl(200);
+    qspi_read(24'h000002, value);
+    check(value[5:4] === 2'b01, $sformatf("capture not running before the stop, STATUS 0x%08h", value));
+    qspi_write(24'h000200, {16'd0, 4'd0, 4'd0, 4'd0, 2'd1, 2'b10});
+    wait_ctrl(20);
+    qspi_read(24'h000002, value);
+    check(value[5:4] === 2'b10, $sformatf("capture not done after the stop, STATUS 0x%08h", value));
+    qspi_read(24'h100000 + 24'(2 * 16383), value);
+    check(value[2:0] === 3'd0 && value[31:18] === {14{value[17]}}, $sformatf("newest sample after a stop 0x%08h", value));
+    qspi_read(24'h000004, value);
+    check(value[2] === 1'b0, "ERROR.CAPTURE_READ after reads of a stopped capture");
+    end_test();
+
+    begin_test("capture_threshold_trigger");
+    point0_mode = 2'd1;
+    qspi_write(24'h000202, 32'd1000);
+    qspi_write(24'h000200, {16'd100, 4'd0, 4'd0, 4'd0, 2'd1, 2'b01});
+    wait_ctrl(200);
+    qspi_read(24'h000002, value);
+    check(value[5:4] === 2'b01, $sformatf("threshold capture not waiting, STATUS 0x%08h", value));
+    @(posedge comp_clk);
+    point0_mode <= 2'd2;
+    @(posedge comp_clk);
+    point0_mode <= 2'd1;
+    wait_ctrl(100);
+    qspi_read(24'h000002, value);
+    check(value[5:4] === 2'b10, $sformatf("threshold capture not done, STATUS 0x%08h", value));
+    qspi_read_burst(24'h100000 + 24'(2 * (16383 - 101)), 6, words);
+    check(words[0] === 32'h0 && words[4] === 32'h0, "samples around the trigger not zero");
+    check(words[2] === 32'h0001_FFFF && words[3] === 32'h0, $sformatf("trigger sample at index 16283 is 0x%08h 0x%08h", words[2], words[3]));
+    point0_mode = 2'd0;
+    end_test();
+
+    begin_test("capture_alarm_trigger");
+    qspi_write(24'h000200, {16'd50, 4'd0, 4'd0, 4'd0, 2'd2, 2'b01});
+    wait_ctrl(200);
+    qspi_read(24'h000002, value);
+    check(value[5:4] === 2'b01, $sformatf("alarm capture not waiting, STATUS 0x%08h", value));
+    @(posedge comp_clk);
+    comp_loss <= 1'b1;
+    @(posedge comp_clk);
+    comp_loss <= 1'b0;
+    wait_ctrl(100);
+    qspi_read(24'h000002, value);
+    check(value[5:4] === 2'b10, $sformatf("alarm capture not done, STATUS 0x%08h", value));
+    qspi_read(24'h100000 + 24'(2 * (16383 - 50)), value);
+    check(value[17:3] === loss_sample && value[2:0] === 3'd0, $sformatf("sample at the loss 0x%08h, expected count 0x%04h", value, loss_sample));
+    clear_sticky();
+    end_test();
+  endtask
+
+  task automatic test_bad_address();
+    logic [31:0] value;
+    begin_test("bad_address");
+    clear_sticky();
+    check_read(24'h000006, 32'h0, "unlisted address reads zero");
+    qspi_read(24'h000004, value);
+    check(value[4] === 1'b1, "ERROR.BAD_ADDRESS not set by a read");
+    clear_sticky();
+    check_read(24'h000004, 32'h0, "ERROR.BAD_ADDRESS not cleared by RW1C");
+    qspi_write(24'h000165, 32'h1);
+    qspi_read(24'h000004, value);
+    check(value[4] === 1'b1, "ERROR.BAD_ADDRESS not set by a write past the table");
+    clear_sticky();
+    check_read(24'h118000, 32'h0, "address past the capture taps");
+    qspi_read(24'h000004, value);
+    check(value[4] === 1'b1, "ERROR.BAD_ADDRESS not set past the capture taps");
+    clear_sticky();
+    end_test();
+
+    // a read names one word, and only that word may count as accessed
+    begin_test("single_read_side_effects");
+    clear_sticky();
+    qspi_read(24'h000005, value);
+    qspi_read(24'h000004, value);
+    check(value[4] === 1'b0, "ERROR.BAD_ADDRESS set by a single read of IRQ_ENABLE (0x000005)");
+    clear_sticky();
+    qspi_read(24'h000023, value);
+    qspi_read(24'h000004, value);
+    check(value[4] === 1'b0, "ERROR.BAD_ADDRESS set by a single read of ACTIVE (0x000023)");
+    clear_sticky();
+    qspi_read(24'h000202, value);
+    qspi_read(24'h000004, value);
+    check(value[4] === 1'b0, "ERROR.BAD_ADDRESS set by a single read of CAPTURE_THRESHOLD (0x000202)");
+    clear_sticky();
+    end_test();
+  endtask
+
+  task automatic test_domain_reset();
+    logic [31:0] value;
+    int          writes_before;
+    logic        request_before;
+    int          commits_before;
+    logic [31:0] crc_before;
+    begin_test("comp_reset_refused");
+    clear_sticky();
+    comp_rst <= 1'b1;
+    wait_ctrl(4);
+    qspi_read(24'h000002, value);
+    check(value[9] === 1'b1, "STATUS.9 not set in composite reset");
+    check_read(24'h000016, 32'h8000_0000, "COMMIT_INDEX in composite reset");
+    qspi_read(24'h000004, value);
+    check(value[3] === 1'b1, "ERROR.DOMAIN_RESET not set");
+    clear_sticky();
+    check_read(24'h000033, 32'h8000_0000, "PASS1_DROPS in composite reset");
+    check_read(24'h000023, 32'h8000_0000, "ACTIVE in composite reset");
+    check_read(24'h000302, 32'h8000_0000, "GAP_POWER in composite reset");
+    check_read(24'h000401, 32'h8000_0000, "CCDF_IN in composite reset");
+    clear_sticky();
+    check_read(24'h000020, cfg_shadow.freq_a, "FREQ_A (control domain) in composite reset");
+    check_read(24'h000017, 32'h0, "CRC_ERRORS (link domain) in composite reset");
+    qspi_read(24'h000004, value);
+    check(value[3] === 1'b0, "ERROR.DOMAIN_RESET set by single reads of FREQ_A and CRC_ERRORS");
+    end_test();
+
+    // COMMIT and TABLE live in the control domain in the register map
+    begin_test("commit_in_comp_reset");
+    clear_sticky();
+    request_before = commit_req;
+    qspi_write(24'h000022, 32'h1);
+    qspi_read(24'h000004, value);
+    // the register map puts COMMIT on the composite domain, refused while it is in reset
+    check(value[3] === 1'b1, "COMMIT in composite reset not refused with ERROR.DOMAIN_RESET");
+    check(commit_req === request_before, "COMMIT in composite reset reached the composite side");
+    end_test();
+
+    begin_test("table_in_comp_reset");
+    clear_sticky();
+    writes_before = tab_writes;
+    qspi_write(24'h000110, 32'h0000_0100);
+    qspi_read(24'h000004, value);
+    // TABLE acts on the composite domain, refused while it is in reset
+    check(value[3] === 1'b1, "TABLE write in composite reset not refused with ERROR.DOMAIN_RESET");
+    check(tab_writes == writes_before, "TABLE write in composite reset reached the generators");
+    end_test();
+
+    // first access after the composite reset ends
+    begin_test("first_access_after_comp_reset");
+    clear_sticky();
+    @(posedge comp_clk);
+    comp_rst <= 1'b0;
+    @(posedge ctrl_clk);
+    qspi_read(24'h000016, value);
+    check(value === 32'h1230, $sformatf("COMMIT_INDEX right after the composite reset gave 0x%08h", value));
+    qspi_read(24'h000004, value);
+    check(value[3] === 1'b0, "ERROR.DOMAIN_RESET right after the composite reset");
+    wait_commit_idle();
+    end_test();
+
+    begin_test("comp_reset_during_commit");
+    clear_sticky();
+    wait_commit_idle();
+    commits_before = commits;
+    qspi_write(24'h000022, 32'h1);
+    wait_ctrl(100);
+    comp_rst <= 1'b1;
+    wait_ctrl(10);
+    @(posedge comp_clk);
+    comp_rst <= 1'b0;
+    wait_commit_idle();
+    check(commits == commits_before + 1, $sformatf("%0d commits applied around a composite reset", commits - commits_before));
+    qspi_write(24'h000022, 32'h1);
+    wait_commit_idle();
+    check(commits == commits_before + 2, "commit after a composite reset not applied");
+    qspi_read(24'h000004, value);
+    check(value[0] === 1'b0, "ERROR.COMMIT_REFUSED after a composite reset");
+    end_test();
+
+    begin_test("link_reset_refused");
+    clear_sticky();
+    @(posedge link_clk);
+    link_crc_error <= 1'b1;
+    @(posedge link_clk);
+    link_crc_error <= 1'b0;
+    wait_ctrl(40);
+    qspi_read(24'h000017, crc_before);
+    link_rst <= 1'b1;
+    wait_ctrl(4);
+    qspi_read(24'h000002, value);
+    check(value[8] === 1'b1, "STATUS.8 not set in link reset");
+    check_read(24'h000017, 32'h8000_0000, "CRC_ERRORS in link reset");
+    qspi_read(24'h000004, value);
+    check(value[3] === 1'b1, "ERROR.DOMAIN_RESET not set");
+    clear_sticky();
+    check_read(24'h000010, 32'h1, "LINK_CTRL (control domain, kept) in link reset");
+    check_read(24'h000011, 32'h80, "LINK_CFG (control domain, kept) in link reset");
+    qspi_read(24'h000004, value);
+    check(value[3] === 1'b0, "ERROR.DOMAIN_RESET after control reads in link reset");
+    end_test();
+
+    begin_test("first_access_after_link_reset");
+    clear_sticky();
+    @(posedge link_clk);
+    link_rst <= 1'b0;
+    @(posedge ctrl_clk);
+    qspi_read(24'h000017, value);
+    check(value === crc_before, $sformatf("CRC_ERRORS right after the link reset 0x%08h, before 0x%08h", value, crc_before));
+    qspi_read(24'h000004, value);
+    check(value[3] === 1'b0, "ERROR.DOMAIN_RESET right after the link reset");
+    end_test();
+  endtask
+
+  task automatic test_ctrl_reset_commit();
+    logic [31:0] value;
+    int          commits_before;
+    begin_test("ctrl_reset_during_commit");
+    clear_sticky();
+    wait_commit_idle();
+    commits_before = commits;
+    qspi_write(24'h000022, 32'h1);
+    pulse_ctrl_reset();
+    qspi_write(24'h000022, 32'h1);
+    qspi_read(24'h000004, value);
+    check(value[0] === 1'b1, "commit while busy after a control reset not refused");
+    wait_commit_idle();
+    check(commits == commits_before + 1, $sformatf("%0d commits applied around a control reset", commits - commits_before));
+    qspi_write(24'h000022, 32'h1);
+    wait_commit_idle();
+    check(commits == commits_before + 2, "commit after a control reset not applied");
+    end_test();
+  endtask
+
+  task automatic test_ctrl_reset();
+    logic [31:0] value;
+    int          commits_before;
+    cfg_t        shadow_before;
+    begin_test("kept_over_ctrl_reset");
+    qspi_write(24'h000005, 32'hFFFF);
+    qspi_write(24'h000010, 32'h0);
+    qspi_write(24'h000011, 32'hA3);
+    qspi_write(24'h000020, 32'hCAFE_F00D);
+    qspi_write(24'h000035, 32'h0000_7777);
+    qspi_write(24'h000006, 32'h0);
+    shadow_before = cfg_shadow;
+    commits_before = commits;
+    fork
+      pulse_ctrl_reset();
+      begin
+        // shadow, enable and link settings must not move while the control domain resets
+        repeat (12) begin
+          @(negedge ctrl_clk);
+          check(cfg_shadow === shadow_before, "cfg_shadow moved during the control reset");
+          check(link_enable === 1'b0 && capture_edge_mode === 2'd3 && release_offset === 4'hA,
+                "link settings moved during the control reset");
+        end
+      end
+    join
+    check_read(24'h000004, 32'h0, "ERROR cleared by the control reset");
+    qspi_read(24'h000010, value);
+    check(value === 32'h0, $sformatf("LINK_CTRL after the control reset 0x%08h", value));
+    check_read(24'h000011, 32'hA3, "LINK_CFG after the control reset");
+    check_read(24'h000020, 32'hCAFE_F00D, "FREQ_A after the control reset");
+    check_read(24'h000035, 32'h7777, "PASS2_THRESHOLD after the control reset");
+    check_read(24'h000005, 32'h0, "IRQ_ENABLE cleared by the control reset");
+    check(cfg_shadow === shadow_before, "cfg_shadow changed by the control reset");
+    wait_ctrl(100);
+    check(commits == commits_before, "control reset looked like a commit");
+    check(irq_n === 1'b1, "irq_n asserted after the control reset");
+    qspi_write(24'h000010, 32'h1);
+    qspi_write(24'h000011, 32'h80);
+    end_test();
+
+    begin_test("first_access_after_ctrl_reset");
+    // reset in the middle of a write, then read in the first cycle after release
+    fork
+      qspi_write(24'h000021, 32'h5555_AAAA);
+      begin
+        #(20.0 * sck_half);
+        ctrl_rst <= 1'b1;
+      end
+    join
+    wait_ctrl(8);
+    ctrl_rst <= 1'b0;
+    @(posedge ctrl_clk);
+    qspi_read(24'h000000, value);
+    check(value === 32'h4643_5231, $sformatf("ID right after the control reset 0x%08h", value));
+    check_read(24'h000021, 32'h2222_2222, "FREQ_B after a write cut by the control reset");
+    qspi_read(24'h000004, value);
+    check(value[3] === 1'b0, "ERROR.DOMAIN_RESET right after the control reset");
+    end_test();
+  endtask
+
+  task automatic test_irq_alarms();
+    logic [31:0] value;
+    logic [31:0] crc_before;
+    begin_test("irq");
+    clear_sticky();
+    qspi_write(24'h000005, 32'h1000);
+    check(irq_n === 1'b1, "irq_n low with no error");
+    qspi_read(24'h000007, value);
+    wait_ctrl(4);
+    check(irq_n === 1'b0, "irq_n not asserted by an enabled ERROR bit");
+    qspi_write(24'h000004, 32'h10);
+    wait_ctrl(4);
+    check(irq_n === 1'b1, "irq_n not released after RW1C");
+    qspi_write(24'h000005, 32'h0008);
+    comp_status.muted = 1'b1;
+    @(posedge comp_clk);
+    comp_loss <= 1'b1;
+    @(posedge comp_clk);
+    comp_loss <= 1'b0;
+    wait_ctrl(60);
+    qspi_read(24'h000003, value);
+    check(value[2] === 1'b1, "ALARM.2 not set by a loss");
+    check(irq_n === 1'b1, "irq_n asserted by a disabled ALARM bit");
+    qspi_read(24'h000002, value);
+    check(value[2] === 1'b1, "STATUS.2 does not show the mute");
+    comp_status.muted = 1'b0;
+    qspi_read(24'h000017, crc_before);
+    @(posedge link_clk);
+    link_crc_error <= 1'b1;
+    repeat (3) @(posedge link_clk);
+    link_crc_error <= 1'b0;
+    wait_ctrl(60);
+    check(irq_n === 1'b0, "irq_n not asserted by ALARM.3");
+    check_read(24'h000017, crc_before + 3, "CRC_ERRORS after three errors");
+    @(posedge comp_clk);
+    comp_saturation <= 1'b1;
+    @(posedge comp_clk);
+    comp_saturation <= 1'b0;
+    wait_ctrl(20);
+    qspi_read(24'h000003, value);
+    check(value[4:2] === 3'b111, $sformatf("ALARM 0x%02h after loss, CRC error and saturation", value));
+    qspi_write(24'h000003, 32'h1C);
+    check_read(24'h000003, 32'h0, "ALARM after RW1C");
+    check(irq_n === 1'b1, "irq_n after ALARM cleared");
+    qspi_write(24'h000005, 32'h0);
+    end_test();
+
+    begin_test("clock_loss");
+    clear_sticky();
+    link_run = 1'b0;
+    wait_ctrl(150);
+    check(alarm_out === 2'b01, $sformatf("alarm_out %b with the link clock stopped", alarm_out));
+    qspi_read(24'h000002, value);
+    check(value[7:6] === 2'b10, "STATUS.6 with the link clock stopped");
+    pulse_ctrl_reset();
+    check(alarm_out === 2'b01, "alarm_out lost by a control reset");
+    link_run = 1'b1;
+    wait_ctrl(40);
+    check(alarm_out === 2'b00, "alarm_out not released with the link clock back");
+    qspi_read(24'h000003, value);
+    check(value[0] === 1'b1, "ALARM.0 not set after the control reset with the clock lost");
+    comp_run = 1'b0;
+    wait_ctrl(150);
+    check(alarm_out === 2'b10, $sformatf("alarm_out %b with the composite clock stopped", alarm_out));
+    comp_run = 1'b1;
+    wait_ctrl(40);
+    check(alarm_out === 2'b00, "alarm_out not released with the composite clock back");
+    qspi_read(24'h000003, value);
+    check(value[1:0] === 2'b11, "ALARM.1:0 not sticky");
+    clear_sticky();
+    check_read(24'h000003, 32'h0, "ALARM after RW1C with clocks back");
+    end_test();
+
+    begin_test("link_ctrl");
+    qspi_write(24'h000010, 32'h3);
+    wait_ctrl(2);
+    check(relinks == 1, $sformatf("%0d relink pulses for one write", relinks));
+    check_read(24'h000010, 32'h1, "LINK_CTRL.1 self-clearing");
+    qspi_write(24'h000011, 32'h92);
+    check(capture_edge_mode === 2'd2 && release_offset === 4'd9, "LINK_CFG ports");
+    qspi_write(24'h000011, 32'h80);
+    end_test();
+  endtask
+
+  task automatic test_protocol();
+    logic [31:0] value;
+    logic [3:0]  nibble;
+    begin_test("ignored_command");
+    qspi_begin();
+    oe_seen = 1'b0;
+    send_header(8'h03, 24'h000000);
+    for (int n = 0; n < 12; n++) sck_cycle(4'h0, 1'b0, nibble);
+    qspi_end();
+    check(!oe_seen, "IO driven for an unknown command");
+    check_read(24'h000000, 32'h4643_5231, "ID after an ignored command");
+    end_test();
+
+    begin_test("cut_short_write");
+    qspi_write(24'h000021, 32'h7777_7777);
+    qspi_begin();
+    send_header(8'h02, 24'h000021);
+    for (int n = 0; n < 7; n++) sck_cycle(4'h1, 1'b1, nibble);
+    qspi_end();
+    check_read(24'h000021, 32'h7777_7777, "FREQ_B after a write cut at nibble 7");
+    end_test();
+  endtask
+
+  task automatic test_monitor_ctrl();
+    logic [31:0] value;
+    int          clears;
+    begin_test("monitor_ctrl");
+    clears = 0;
+    fork
+      qspi_write(24'h000300, 32'h0000_0F03);
+      repeat (300) begin
+        @(posedge ctrl_clk);
+        if (monitor_ctrl[1]) clears++;
+      end
+    join
+    check(clears == 1, $sformatf("MONITOR_CTRL.1 high for %0d cycles, expected one", clears));
+    check_read(24'h000300, 32'h0000_0F01, "MONITOR_CTRL, clear self-cleared");
+    check(monitor_ctrl === 32'h0000_0F01, "monitor_ctrl port");
+    qspi_write(24'h000301, 32'h1357_9BDF);
+    check_read(24'h000301, 32'h1357_9BDF, "GAP_FREQ");
+    check(gap_freq === 32'h1357_9BDF, "gap_freq port");
+    qspi_write(24'h000300, 32'h0);
+    end_test();
+  endtask
+
+  task automatic test_ctrl_reset_read();
+    logic [31:0] value;
+    logic [31:0] words [$];
+    begin_test("ctrl_reset_during_read");
+    fork
+      qspi_read_burst(24'h000000, 4, words);
+      begin
+        #(40.0 * sck_half);
+        @(posedge ctrl_clk);
+        ctrl_rst <= 1'b1;
+        wait_ctrl(3);
+        check(dut_oe === 1'b0, "IO still driven in control reset");
+        wait_ctrl(5);
+        ctrl_rst <= 1'b0;
+      end
+    join
+    check(dut_oe === 1'b0, "IO driven after a read cut by the control reset");
+    qspi_read_burst(24'h000000, 2, words);
+    check(words[0] === 32'h4643_5231 && words[1] === 32'h0001_0000, "ID and VERSION after a read cut by the control reset");
+    end_test();
+  endtask
+
+  task automatic test_crc_saturation();
+    logic [31:0] value;
+    begin_test("crc_errors_saturate");
+    @(posedge link_clk);
+    link_crc_error <= 1'b1;
+    repeat (66000) @(posedge link_clk);
+    link_crc_error <= 1'b0;
+    wait_ctrl(40);
+    check_read(24'h000017, 32'h0000_FFFF, "CRC_ERRORS after 66,000 errors");
+    clear_sticky();
+    end_test();
+  endtask
+
+  task automatic test_sck_limit();
+    logic [31:0] value;
+    int          good;
+    begin_test("sck_10mhz_phases");
+    for (int phase = 0; phase < 20; phase += 3) begin
+      #(real'(phase) + 0.37);
+      qspi_read(24'h000000, value);
+      check(value === 32'h4643_5231, $sformatf("ID at 10 MHz, phase %0d ns: 0x%08h", phase, value));
+    end
+    end_test();
+
+    // Well over the limit, a read must fail: this shows the limit is real.
+    begin_test("sck_20mhz_fails");
+    sck_half = 25.0;
+    good = 0;
+    for (int phase = 0; phase < 20; phase += 3) begin
+      #(real'(phase) + 0.37);
+      qspi_read(24'h000000, value);
+      if (value === 32'h4643_5231) good++;
+    end
+    sck_half = 50.0;
+    check(good == 0, $sformatf("%0d of 7 ID reads at 20 MHz were right", good));
+    end_test();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  initial begin
+    #(100.0);
+    link_rst <= 1'b0;
+    comp_rst <= 1'b0;
+    wait_ctrl(40);
+    ctrl_rst <= 1'b0;
+    wait_ctrl(4);
+
+    test_id_version();
+    test_reset_values();
+    test_status_fields();
+    test_shadow();
+    test_commit();
+    test_tables();
+    test_capture();
+    test_bad_address();
+    test_domain_reset();
+    test_ctrl_reset();
+    test_ctrl_reset_commit();
+    test_irq_alarms();
+    test_protocol();
+    test_monitor_ctrl();
+    test_ctrl_reset_read();
+    test_crc_saturation();
+    test_sck_limit();
+    $display("DONE");
+    $finish;
+  end
+
+  initial begin
+    #(20ms);
+    $display("TIMEOUT in %s", test_name);
+    $finish;
+  end
+
+endmodule
