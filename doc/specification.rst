@@ -97,9 +97,16 @@ lanes 0, 1, 2 and 3, each high byte first.
 
 The deframer hunts for the sync word on lane 4 at every bit offset. A frame is
 good when its sync word matches and its CRC checks. Three good frames in a row
-at one alignment give lock. In lock, a bad frame is written to the FIFO as four
-zero slots marked invalid, and four bad frames in a row drop lock. Out of lock
-nothing is written.
+at one alignment give lock, and the third one is the first frame written to
+the FIFO. In lock, a bad frame is written to the FIFO as four zero slots
+marked invalid, and four bad frames in a row drop lock. The fourth bad frame
+is not written. Out of lock nothing is written, and after a bad frame the hunt
+resumes at the end of that frame. Header bits 13:12 are not checked.
+
+Only a valid frame can become the anchor. A loss is declared when the
+composite side finds no frame at a release slot, when the forwarded clock
+stops, or when more than 14 frames wait in the FIFO (an overrun). The details
+of the receiver, the FIFO and the release are in *Link receiver and release*.
 
 Composite path
 --------------
@@ -172,6 +179,10 @@ bits computes ``alpha = x * (1 - T / |x|)``:
 Registers in the CORDIC are 22 bits signed, which holds every intermediate
 value for 18-bit input.
 
+The CORDIC clamp on ``E`` limits the excess that one pass can remove to about
+79,500 LSB. Larger peaks are only partly cancelled and are left to the next
+pass.
+
 Split. ``alpha_A = round16(w_A * alpha)`` per component and
 ``alpha_B = alpha - alpha_A``, so the two always add to ``alpha``. A weight
 register above 65536 is taken as 65536, so neither part needs more than 18
@@ -213,6 +224,26 @@ Output stage
 
 ``dac(n) = 0`` while muted, otherwise ``sat16(round1(y_3(n)))`` for I and Q.
 
+Isolated-peak check
+~~~~~~~~~~~~~~~~~~~
+
+With a single peak ``x(n0)`` above ``T`` and nothing else in the pass, the
+pass output at ``n0`` must satisfy
+
+``(T - 12)**2 <= yI(n0)**2 + yQ(n0)**2 <= (T + 12)**2``
+
+The 12 LSB come from the word widths: the CORDIC rotation and vectoring
+truncations (5.3 and 2.4 LSB), the generator roundings (1.6 LSB), the centre
+gain of ``(2**17 - 1)**2 / 2**34`` (1.2 LSB) and the rounding of ``alpha``
+and of the split (0.7 LSB), with 0.6 LSB from the rest. The bound holds for
+``T >= 4096`` and an excess of at most 79,500 LSB, and 23 million random peaks
+in the model stayed between -3.7 and +5.4 LSB. The RTL asserts the same check
+on each generator's own centre output against the delayed peak sample, so it
+also holds when pulses overlap. A generator one sample or one NCO step off
+fails the check on every peak with an excess of at least 16 LSB at band
+centres -30/+30 MHz and 32 LSB at -20/+20 MHz. The derivation is in
+*Bit-exact model*.
+
 Mute
 ~~~~
 
@@ -242,3 +273,91 @@ passed (longer than ``H_max``, so every pulse built from the old bank has
 ended). While busy, a further commit and any table write are refused with a
 defined error. A reset of the composite domain loads the committed
 configuration into every stage and drops the marker.
+
+Deterministic latency
+---------------------
+
+Pin-to-pin latency is the same, to the composite sample, after every reset
+and relink. We hold to four rules.
+
+1. Every divided clock starts in a checked phase. After the PLL locks, the
+   start-up sequence stops the edge clock, resets CLKDIVF, restarts it and
+   checks the divided clock against the PLL's own 122.88 MHz output, and it
+   repeats until the check passes. Both PLLs are closed from that 122.88 MHz
+   output, so the reference of the check is itself locked to the input edge.
+   The sequence is described in *Clocks and resets*.
+2. No latency depends on when a reset ends. The composite side anchors on the
+   first new valid frame after link-up and releases it ``R`` cycles after it
+   becomes visible. Its sequence number is latched as ``RESUME_SEQ`` and is the
+   model's resume point.
+3. The pass delay is fixed by ``H_max``. Every pulse runs in the same 201-tap
+   window whatever table is loaded, so a table change never moves the latency.
+4. The only decision left is the composite cycle that first sees a new frame.
+   The write pointer is captured on the rising or the falling composite edge.
+   The link-to-composite phase is measured to a quarter cycle at each link-up
+   (``LINK_PHASE``) and the automatic choice takes the falling edge for
+   quarters 0 and 3 and the rising edge for quarters 1 and 2. Its single
+   ambiguous phase is a link clock rising edge three quarters of a period
+   after the composite clock rising edge: a board whose phase reads 2 at one
+   link-up and 3 at another sees the latency move by one cycle, and must set
+   the edge in ``LINK_CFG`` once with the timing advance. Either edge is safe
+   there.
+
+The latency is counted from the first bit of frame ``k`` on lane 0 at the link
+pins to the first bit of the I word of aligned sample ``16k`` at the DAC pins.
+
+==============================================================  ===============
+Stage                                                           Composite cycles
+==============================================================  ===============
+Frame on the lanes, IDDRX2F, alignment, deframer, CRC, store    24.6 to 25.4
+Crossing to the first visible cycle                             2.25 to 3.25
+Release offset R (default 8) and the taking edge                9
+Composite front: HB1, HB2, placement NCO, combiner              35
+Three passes, ``D = H_max + 64 = 164`` each                     492
+Output stage: round, saturate, mute, pad of 20                  22
+DAC register, ODDRX2F and output buffer                         about 1
+Total                                                           585.4 to 586.6
+==============================================================  ===============
+
+The total is 4.764 to 4.774 us, measured by the top-level testbench over the
+link phases of one cycle (``pin_latency`` and ``phase_sweep`` cases), against
+the limit of 614 cycles (5 us). On a given board it is a single value. The
+field upgrade must keep exactly this latency, so its reserve is the 20-cycle
+pad in the output stage, which the upgrade spends and the shipping image
+holds as registers. The pass delay splits as 100 cycles of half pulse and 64
+cycles of lead, of which the counted pipeline uses 58 (look-ahead 8, power and
+test 6, CORDIC 39, split 4, generator 12 overlapping the CORDIC, sum and
+subtract 4), as detailed in *CFR pass*.
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released
+synchronously. No port accepts a transfer while the logic behind it is in
+reset.
+
+=============  ==================================================  ==========================================
+Reset          What it does                                        What survives
+=============  ==================================================  ==========================================
+Link           Relink: the deframer hunts again and nothing is     FIFO pointers, RESUME_SEQ, LAST_SEQ,
+               written. The composite side declares a loss at      capture edge in use, link enable,
+               the next release slot and re-anchors after lock.    CRC error count
+Composite      Output muted at once, markers dropped, every        Committed configuration and table bank,
+               stage reloads the committed configuration, the      COMMIT_INDEX, MUTE_INDEX (taken at the
+               reader re-anchors on the next new frame.            reset), LAST_SEQ (taken at the reset),
+               The DAC clock and frame keep running.               FIFO pointers, loss count
+Control        QSPI and register file restart, sticky ALARM and    Shadow configuration, link enable,
+               ERROR bits clear. The data path runs on its last    LINK_CFG, committed configuration,
+               committed configuration.                            clock-loss monitor outputs
+=============  ==================================================  ==========================================
+
+State that survives has no reset and is cleared only at configuration.
+
+Field upgrade
+-------------
+
+The field upgrade adds a second pulse table per generator (one EBR each) and
+shares pulses among four carriers. It must reproduce this image bit for bit
+with two carriers configured and keep the same latency, so the shipping image
+already holds its latency reserve as the fixed pad above. About 4,400 LUTs,
+9 EBRs and 32 multipliers are left for it on the device.

@@ -251,8 +251,14 @@ def check(run_dir, latency=None, search=(0, 1200), verbose=True):
         if pin_latency.max() > limit * 1e6:
             failures.append(f"pin-to-pin latency {pin_latency.max() / 1e6:.3f} us exceeds {limit} us")
         want = latency if latency is not None else checks.get("latency_cycles")
-        if checks.get("latency_from_specification") and want is None:
+        if checks.get("latency_from_specification") and want is None and "latency_range_cycles" not in checks:
             failures.append("the specification gives no pin-to-pin latency to compare with")
+        if "latency_range_cycles" in checks:
+            low, high = checks["latency_range_cycles"]
+            cycles = pin_latency / (scenario.COMP_FS / 1e3)
+            if cycles.min() < low or cycles.max() > high:
+                failures.append(f"pin-to-pin latency {cycles.min():.2f} to {cycles.max():.2f} composite cycles, "
+                                f"the specification's table gives {low} to {high}")
         if want is not None and offset != want:
             failures.append(f"latency offset {offset} cycles, the specification gives {want}")
 

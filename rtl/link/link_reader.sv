@@ -276,12 +276,19 @@ module link_reader #(
   logic [11:0] resume_latch  = '0;
   logic [11:0] last_latch    = '0;
 
+  // A composite reset ends a link-up as a loss does, so LAST_SEQ is also
+  // taken on the first reset cycle, from state that the reset cannot clear.
+  logic in_reset_seen  = 1'b0;
+  logic anchored_seen  = 1'b0;
+
   always_ff @(posedge comp_clk) begin
+    in_reset_seen <= comp_rst;
+    if (!comp_rst) anchored_seen <= anchored;
     if (anchor_now) begin
       quarter_latch <= measured_quarter;
       resume_latch  <= new_status[11:0];
     end
-    if (loss) begin
+    if (loss || (comp_rst && !in_reset_seen && anchored_seen)) begin
       last_latch <= release_seq;
     end
   end
