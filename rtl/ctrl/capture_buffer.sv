@@ -47,7 +47,6 @@ module capture_buffer
   logic        triggered;
   logic        finished;
   logic [13:0] write_index;
-  logic [15:0] post_count;
   logic [13:0] oldest;
   logic [1:0]  trigger_mode;
   logic [2:0]  tap_point [3];
@@ -58,19 +57,36 @@ module capture_buffer
     stop_last <= stop_seen;
   end
 
+  // tap selection, magnitude and trigger test, one register each, with the
+  // samples delayed alongside so the trigger sample is the one written with it
+  iq18_t       trigger_point;
+  iq18_t       tap_sample [3][3];
   logic [17:0] magnitude_i, magnitude_q;
-  assign magnitude_i = points[tap_point[0]].i[17] ? 18'(-points[tap_point[0]].i) : points[tap_point[0]].i;
-  assign magnitude_q = points[tap_point[0]].q[17] ? 18'(-points[tap_point[0]].q) : points[tap_point[0]].q;
+  logic [1:0]  alarm_delay;
+  logic        trigger_now;
 
-  logic trigger_now;
-  always_comb begin
+  always_ff @(posedge comp_clk) begin
+    trigger_point <= points[tap_point[0] > 3'd4 ? 3'd0 : tap_point[0]];
+    for (int t = 0; t < 3; t++) begin
+      tap_sample[t][0] <= points[tap_point[t] > 3'd4 ? 3'd0 : tap_point[t]];
+      tap_sample[t][1] <= tap_sample[t][0];
+      tap_sample[t][2] <= tap_sample[t][1];
+    end
+
+    magnitude_i <= trigger_point.i[17] ? 18'(-trigger_point.i) : trigger_point.i;
+    magnitude_q <= trigger_point.q[17] ? 18'(-trigger_point.q) : trigger_point.q;
+    alarm_delay <= {alarm_delay[0], alarm_event};
+
     case (trigger_mode)
-      2'd0:    trigger_now = 1'b1;
-      2'd1:    trigger_now = magnitude_i > threshold || magnitude_q > threshold;
-      2'd2:    trigger_now = alarm_event;
-      default: trigger_now = 1'b0;
+      2'd0:    trigger_now <= 1'b1;
+      2'd1:    trigger_now <= magnitude_i > threshold || magnitude_q > threshold;
+      2'd2:    trigger_now <= alarm_delay[1];
+      default: trigger_now <= 1'b0;
     endcase
   end
+
+  logic [13:0] remaining;
+  logic [1:0]  settle;
 
   always_ff @(posedge comp_clk or posedge comp_rst) begin
     if (comp_rst) begin
@@ -78,7 +94,8 @@ module capture_buffer
       triggered    <= 1'b0;
       finished     <= 1'b0;
       write_index  <= '0;
-      post_count   <= '0;
+      remaining    <= '0;
+      settle       <= '0;
       oldest       <= '0;
       trigger_mode <= '0;
       post_length  <= '0;
@@ -90,16 +107,23 @@ module capture_buffer
         triggered    <= 1'b0;
         finished     <= 1'b0;
         write_index  <= '0;
-        post_count   <= '0;
+        settle       <= 2'd3;
         trigger_mode <= capture_ctrl[3:2];
         post_length  <= capture_ctrl[31:16];
         for (int t = 0; t < 3; t++) tap_point[t] <= capture_ctrl[4*t+4 +: 3];
       end else if (writing) begin
         write_index <= write_index + 1'b1;
-        if (triggered) post_count <= post_count + 1'b1;
-        if (!triggered && trigger_now) triggered <= 1'b1;
-        if ((triggered && post_count + 1'b1 >= ((post_length == 16'd0) ? 16'd16384 : post_length))
-            || stop_seen != stop_last) begin
+        // the trigger pipeline still holds the previous mode for three cycles
+        if (settle != 2'd0) settle <= settle - 1'b1;
+        if (!triggered && trigger_now && settle == 2'd0) begin
+          triggered <= 1'b1;
+          // samples kept after the trigger sample, 0 meaning the whole buffer
+          remaining <= (post_length == 16'd0 || post_length > 16'd16384) ? 14'd16383
+                                                                         : 14'(post_length - 16'd1);
+        end else if (triggered && remaining != 14'd0) begin
+          remaining <= remaining - 1'b1;
+        end
+        if ((triggered && remaining == 14'd0) || stop_seen != stop_last) begin
           writing  <= 1'b0;
           finished <= 1'b1;
           oldest   <= write_index + 1'b1;
@@ -115,7 +139,7 @@ module capture_buffer
 
   for (genvar t = 0; t < 3; t++) begin : g_tap
     iq18_t sample;
-    assign sample = points[tap_point[t] > 3'd4 ? 3'd0 : tap_point[t]];
+    assign sample = tap_sample[t][2];
 
     logic [BANKS-1:0][35:0] bank_word;
     logic [2:0]  read_bank;
