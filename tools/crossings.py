@@ -30,8 +30,30 @@ SEQUENTIAL = {
                         ["R", "CO", "EQZ", "EQZM", "EQOM", "EQPAT", "EQPATB", "OVER", "UNDER", "OVERUNDER", "SIGNEDR"])},
     "TRELLIS_DPR16X4": {"WCK": (["DI", "WAD", "WRE"], [])},
     "IDDRX2F": {"SCLK": ([], ["Q0", "Q1", "Q2", "Q3"])},
+    "IOLOGIC": {"CLK": (["TXDATA", "TSDATA"], ["RXDATA"])},
     "ODDRX2F": {"SCLK": (["D0", "D1", "D2", "D3"], [])},
 }
+
+# cells whose outputs are clocks or pads, never traced through
+CLOCK_SOURCES = {"EHXPLLL", "CLKDIVF", "ECLKSYNCB", "DCCA", "DCSC", "TRELLIS_IO", "DELAYG", "DELAYF",
+                 "OSCG", "EXTREFB", "DCUA", "ECLKBRIDGECS"}
+
+
+def comb_inputs(cell, out_pin):
+    """Inputs that an output of a combinational cell depends on."""
+    directions = cell.get("port_directions", {})
+    if cell["type"] == "TRELLIS_COMB":
+        mode = cell.get("parameters", {}).get("MODE", "LOGIC")
+        if out_pin == "OFX":
+            return ["FXA", "FXB", "M"]
+        if mode == "DPRAM":
+            # read data: read address, plus the contents written on the write clock
+            return ["A", "B", "C", "D", "WD", "WAD", "WRE"]
+        if mode == "CCU2":
+            return ["A", "B", "C", "D", "FCI"]
+        return ["A", "B", "C", "D"]
+    return [pin for pin, direction in directions.items() if direction == "input"]
+
 
 # cells a clock passes through unchanged
 CLOCK_BUFFERS = {"DCCA": ("CLKI", "CLKO"), "DCSC": ("CLK0", "DCSOUT")}
@@ -70,11 +92,17 @@ def main():
     names = {}
     attrs_by_bit = {}
     for name, net in module["netnames"].items():
-        for b in net["bits"]:
+        for index, b in enumerate(net["bits"]):
             if isinstance(b, int):
-                names.setdefault(b, name)
+                label = name if len(net["bits"]) == 1 else f"{name}[{index}]"
+                # the shortest visible name is the register's own, not one derived from its fanout
+                rank = (net.get("hide_name", 0), len(label))
+                if b not in names or rank < names[b][0]:
+                    names[b] = (rank, label)
                 if {"fawn_sync", "async_reg"} & set(net.get("attributes", {})):
                     attrs_by_bit[b] = True
+
+    names = {b: label for b, (_, label) in names.items()}
 
     with open(args.report) as f:
         report = json.load(f)
@@ -116,6 +144,12 @@ def main():
         if not spec:
             continue
         conn = cell["connections"]
+        width = str(cell["parameters"].get("DATA_WIDTH_A", "0"))
+        width = int(width, 2) if len(width) >= 8 and set(width) <= {"0", "1"} else int(width or 0)
+        if cell["type"] == "DP16KD" and width == 36:
+            # 36-bit pseudo dual port: port A writes both data halves, port B reads both
+            spec = {"CLKA": (["DIA", "DIB", "ADA", "CEA", "WEA", "CSA"], []),
+                    "CLKB": (["ADB", "CEB", "OCEB", "CSB", "RSTB"], ["DOA", "DOB"])}
         for clk_pin, (inputs, outputs) in spec.items():
             clk_bits = conn.get(clk_pin, [])
             if not clk_bits or not isinstance(clk_bits[0], int):
@@ -143,21 +177,31 @@ def main():
         elif bit not in driver or depth > 64:
             result = set()
         else:
-            cname, _ = driver[bit]
+            cname, out_pin = driver[bit]
             cell = cells[cname]
             result = set()
             if cell["type"] in SEQUENTIAL:
                 result = set()
+            elif cell["type"] in CLOCK_SOURCES:
+                # a clock or pad used as data launches in its own domain
+                result = {(cname, names.get(bit, f"bit{bit}"), 0, bit)}
             else:
-                for pin, direction in cell.get("port_directions", {}).items():
-                    if direction != "input":
-                        continue
+                for pin in comb_inputs(cell, out_pin):
                     for b in cell["connections"].get(pin, []):
                         if isinstance(b, int):
                             for src, clock, levels, last in sources(b, depth + 1):
                                 result.add((src, clock, levels + 1, last))
         memo[bit] = result
         return result
+
+    def register_name(cname):
+        """Name a register by the net on its output, since packed cell names follow other nets."""
+        conn = cells[cname]["connections"]
+        for pin in ("Q", "DOB", "DOA", "DO", "P"):
+            bits = pin_bits(conn, pin)
+            if bits:
+                return names.get(bits[0], cname)
+        return cname
 
     sys.setrecursionlimit(20000)
     crossings = []
@@ -166,12 +210,12 @@ def main():
             for src, src_clock, levels, last in sources(bit):
                 if src_clock == clock:
                     continue
-                delay = route_delay.get((src, sink, pin))
+                delay = route_delay.get((src, sink, pin)) if levels == 0 else None
                 q_bits = pin_bits(cells[sink]["connections"], "Q")
                 tagged = any(attrs_by_bit.get(b) for b in q_bits)
                 crossings.append({
-                    "sink": sink, "pin": pin, "sink_clock": clock, "edge": edge,
-                    "source": src, "source_clock": src_clock, "levels": levels,
+                    "sink": register_name(sink), "sink_cell": sink, "pin": pin, "sink_clock": clock, "edge": edge,
+                    "source": names.get(last, src), "source_cell": src, "source_clock": src_clock, "levels": levels,
                     "synchronizer": tagged and levels == 0,
                     "delay": delay,
                 })
@@ -180,13 +224,15 @@ def main():
     with open(args.list) as f:
         for row in csv.DictReader((line for line in f if not line.startswith("#")), delimiter="\t"):
             row["regex"] = re.compile(row["sink"])
+            row["source_regex"] = re.compile(row["source"])
             row["hits"] = 0
             rows.append(row)
 
     errors = []
     table = []
     for c in crossings:
-        match = next((r for r in rows if r["regex"].search(c["sink"])), None)
+        match = next((r for r in rows if r["regex"].search(c["sink"])
+                      and r["source_regex"].search(c["source"])), None)
         if match is None:
             errors.append(f"unlisted crossing {c['source']} ({c['source_clock']}) -> {c['sink']}.{c['pin']} "
                           f"({c['sink_clock']}), {c['levels']} logic levels")

@@ -51,6 +51,7 @@ module capture_buffer
   logic [1:0]  trigger_mode;
   logic [2:0]  tap_point [3];
   logic [15:0] post_length;
+  logic [17:0] threshold_held;
 
   always_ff @(posedge comp_clk) begin
     arm_last  <= arm_seen;
@@ -79,7 +80,7 @@ module capture_buffer
 
     case (trigger_mode)
       2'd0:    trigger_now <= 1'b1;
-      2'd1:    trigger_now <= magnitude_i > threshold || magnitude_q > threshold;
+      2'd1:    trigger_now <= magnitude_i > threshold_held || magnitude_q > threshold_held;
       2'd2:    trigger_now <= alarm_delay[1];
       default: trigger_now <= 1'b0;
     endcase
@@ -99,6 +100,7 @@ module capture_buffer
       oldest       <= '0;
       trigger_mode <= '0;
       post_length  <= '0;
+      threshold_held <= '0;
       for (int t = 0; t < 3; t++) tap_point[t] <= '0;
     end else begin
       if (arm_seen != arm_last) begin
@@ -110,6 +112,7 @@ module capture_buffer
         settle       <= 2'd3;
         trigger_mode <= capture_ctrl[3:2];
         post_length  <= capture_ctrl[31:16];
+        threshold_held <= threshold;
         for (int t = 0; t < 3; t++) tap_point[t] <= capture_ctrl[4*t+4 +: 3];
       end else if (writing) begin
         write_index <= write_index + 1'b1;
@@ -132,6 +135,10 @@ module capture_buffer
     end
   end
 
+  logic [13:0] oldest_ctrl;
+  logic        finished_last;
+  logic        writing_seen, finished_seen;
+
   // memories, banked so each bank is one 2K x 36 block of four EBRs
   logic [2:0][35:0] read_word;
   logic [1:0]  read_tap;
@@ -145,7 +152,7 @@ module capture_buffer
     logic [2:0]  read_bank;
     logic [13:0] read_index;
 
-    assign read_index = read_addr[14:1] + oldest;
+    assign read_index = read_addr[14:1] + oldest_ctrl;
 
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
       logic [35:0] memory [BANK_DEPTH];
@@ -167,10 +174,17 @@ module capture_buffer
   end
 
   // status into the control domain
-  logic writing_seen, finished_seen;
 
   sync_bit u_sync_writing  (.clk(ctrl_clk), .d(writing),  .q(writing_seen));
   sync_bit u_sync_finished (.clk(ctrl_clk), .d(finished), .q(finished_seen));
+
+  // The oldest index is static once the finish flag has crossed, and reads
+  // are refused until then, so a plain copy on that edge is safe.
+
+  always_ff @(posedge ctrl_clk) begin
+    finished_last <= finished_seen;
+    if (finished_seen && !finished_last) oldest_ctrl <= oldest;
+  end
 
   // running also covers the arm toggle still in flight
   logic arm_pending;
