@@ -87,10 +87,11 @@ def observed_events(case, events):
             seq = int(args[0], 16)
             k = nearest(seq, 4096, frame_of_time(case, t_fs) - ANCHOR_LAG_FRAMES)
             lines.append(f"anchor {16 * k:08x} {seq:03x}")
-        elif kind == "loss":
+        elif kind in ("loss", "reset_loss"):
             seq = int(args[0], 16)
             mute_index = nearest(int(args[1], 16), 65536, index_of_time(case, t_fs) - OUTPUT_LAG_CYCLES)
-            lines.append(f"loss {mute_index:08x} {seq:03x}")
+            name = "reset" if kind == "reset_loss" else "loss"
+            lines.append(f"{name} {mute_index:08x} {seq:03x}")
         elif kind == "commit":
             index = nearest(int(args[0], 16), 65536, index_of_time(case, t_fs) - COMMIT_LAG_CYCLES)
             lines.append(f"commit {index:08x}")
@@ -311,7 +312,8 @@ def check(run_dir, latency=None, search=(0, 1200), verbose=True):
         if op != "rd" or name not in latched:
             continue
         kind, field = latched[name]
-        before = [args for t, k, args in events if k == kind and t < t_fs - 2e9]
+        before = [args for t, k, args in events
+                  if (k == kind or (kind == "loss" and k == "reset_loss")) and t < t_fs - 2e9]
         if before and int(before[-1][field], 16) != data:
             failures.append(f"{name} read {data:#x} over QSPI, the hierarchy latched {before[-1][field]}")
 
@@ -319,7 +321,7 @@ def check(run_dir, latency=None, search=(0, 1200), verbose=True):
     gap = checks.get("second_loss_after_anchor_us")
     if gap is not None:
         anchors = [t for t, kind, _ in events if kind == "anchor"]
-        losses = [t for t, kind, _ in events if kind == "loss"]
+        losses = [t for t, kind, _ in events if kind in ("loss", "reset_loss")]
         spans = [(min((l for l in losses if l > a), default=None), a) for a in anchors]
         spans = [(l - a) / 1e9 for l, a in spans if l is not None]
         notes.append("anchor to next loss: " + ", ".join(f"{span:.2f} us" for span in spans))

@@ -19,6 +19,9 @@ class Config:
     passes: tuple = (cfr.PassConfig(), cfr.PassConfig(), cfr.PassConfig())
 
 
+RESET_KEEP_FRAMES = 8
+
+
 @dataclass
 class LinkUp:
     k_anchor: int
@@ -26,6 +29,7 @@ class LinkUp:
     last_seq: int = None
     mute_index: int = None
     k_last: int = None
+    reset: bool = False
 
     def __post_init__(self):
         if self.k_last is None and self.mute_index is not None:
@@ -33,6 +37,12 @@ class LinkUp:
                 raise ValueError("a loss needs RESUME_SEQ and LAST_SEQ, or k_last")
             span = (self.last_seq - self.resume_seq - (self.mute_index // 16 - self.k_anchor)) % SEQ_MODULUS
             self.k_last = self.mute_index // 16 + span
+        if self.reset and self.mute_index is not None:
+            # A composite reset clears the data path, so frames that were still
+            # in it never reach the output or the filter history. Frames up to
+            # RESET_KEEP_FRAMES past MUTE_INDEX are kept because outputs before
+            # the mute look that far ahead.
+            self.k_last = min(self.k_last, self.mute_index // 16 + RESET_KEEP_FRAMES)
         if self.k_last is not None and self.mute_index is None:
             raise ValueError("a link-up with a last frame needs its MUTE_INDEX")
 

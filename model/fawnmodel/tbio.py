@@ -100,9 +100,9 @@ class Observed:
                 if open_up is not None:
                     raise ValueError(f"anchor at {start:#x} without a loss after the previous one")
                 open_up = (start // 16, seq)
-            elif name == "loss" and open_up is not None:
+            elif name in ("loss", "reset") and open_up is not None:
                 mute_index, last_seq = values
-                ups.append(LinkUp(open_up[0], open_up[1], last_seq, mute_index))
+                ups.append(LinkUp(open_up[0], open_up[1], last_seq, mute_index, reset=name == "reset"))
                 open_up = None
         if open_up is not None:
             ups.append(LinkUp(*open_up))
@@ -110,7 +110,7 @@ class Observed:
 
 
 def read_observed(path):
-    sizes = {"anchor": 2, "loss": 2, "commit": 1}
+    sizes = {"anchor": 2, "loss": 2, "reset": 2, "commit": 1}
     index, values_i, values_q, events = [], [], [], []
     for number, fields in _lines(path):
         if fields[0] in sizes:

@@ -16,6 +16,7 @@ module gearing_clock #(
   output logic       div_clk,
   output logic       div_clk_90,
   output logic       div_rst,
+  output logic       gear_rst,
   output logic       running,
   output logic [1:0] quarter,
   output logic [7:0] divider_retries,
@@ -122,6 +123,14 @@ module gearing_clock #(
     .clk      (div_clk),
     .async_rst(hold_rst),
     .rst      (div_rst)
+  );
+
+  // The gearing only restarts with the clocks, so a reset of the domain logic
+  // alone keeps the DAC clock and frame running while the output is muted.
+  reset_sync gearing_reset (
+    .clk      (div_clk),
+    .async_rst(!running),
+    .rst      (gear_rst)
   );
 
 endmodule

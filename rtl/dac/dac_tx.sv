@@ -6,7 +6,6 @@
 // the DAC clock is forwarded edge-aligned from the same edge clock.
 module dac_tx (
   input  logic               comp_clk,
-  input  logic               comp_rst,
   input  logic               gear_rst,
   input  logic               dac_eclk,
   input  logic signed [15:0] dac_i,
@@ -19,14 +18,11 @@ module dac_tx (
   // output register next to the pins
   logic [15:0] word_i, word_q;
 
-  always_ff @(posedge comp_clk or posedge comp_rst) begin
-    if (comp_rst) begin
-      word_i <= '0;
-      word_q <= '0;
-    end else begin
-      word_i <= dac_i;
-      word_q <= dac_q;
-    end
+  // No reset here: the output stage mutes on a composite reset and latches the
+  // first muted sample, and a reset of these registers would zero words earlier.
+  always_ff @(posedge comp_clk) begin
+    word_i <= dac_i;
+    word_q <= dac_q;
   end
 
   // data pairs, D0 first in time

@@ -50,6 +50,7 @@ module fawn_cfr
     .div_clk        (link_clk),
     .div_clk_90     (),
     .div_rst        (link_rst),
+    .gear_rst       (),
     .running        (link_running),
     .quarter        (link_start_quarter),
     .divider_retries(link_divider_retries),
@@ -58,7 +59,7 @@ module fawn_cfr
   /* verilator lint_on PINCONNECTEMPTY */
 
   // composite clocks
-  logic       comp_eclk, comp_clk, comp_clk_90, comp_rst, comp_running;
+  logic       comp_eclk, comp_clk, comp_clk_90, comp_rst, comp_gear_rst, comp_running;
   logic [1:0] comp_start_quarter;
   logic [7:0] comp_divider_retries, comp_pll_relocks;
 
@@ -73,6 +74,7 @@ module fawn_cfr
     .div_clk        (comp_clk),
     .div_clk_90     (comp_clk_90),
     .div_rst        (comp_rst),
+    .gear_rst       (comp_gear_rst),
     .running        (comp_running),
     .quarter        (comp_start_quarter),
     .divider_retries(comp_divider_retries),
@@ -344,8 +346,7 @@ module fawn_cfr
 
   dac_tx dac (
     .comp_clk     (comp_clk),
-    .comp_rst     (comp_rst),
-    .gear_rst     (comp_rst),
+    .gear_rst     (comp_gear_rst),
     .dac_eclk     (comp_eclk),
     .dac_i        (dac_i),
     .dac_q        (dac_q),

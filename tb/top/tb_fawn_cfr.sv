@@ -266,7 +266,7 @@ module tb_fawn_cfr;
       linked_up = 1'b0;
       wait (`PROBE_COMP_RST == 1'b0);
       repeat (8) @(posedge `PROBE_COMP_CLK);
-      $fwrite(events_fd, "%0d loss %h %h\n", now_fs(), `PROBE_LAST_SEQ, `PROBE_MUTE_INDEX);
+      $fwrite(events_fd, "%0d reset_loss %h %h\n", now_fs(), `PROBE_LAST_SEQ, `PROBE_MUTE_INDEX);
     end
   end
 `endif
