@@ -14,11 +14,20 @@ STANDARD_BANKS = {
     "LVCMOS33": ({0, 1}, 3.3),
 }
 
-# clocks the specification defines, in MHz
+# clocks the specification defines, in MHz: pins, then the nets the PLLs and dividers make
 CLOCKS = {
     "link_clk_in": 122.88,
     "ref_clk_in": 122.88,
     "ctrl_clk_in": 50.0,
+    "link_clk": 122.88,
+    "link_eclk": 245.76,
+    "link_clocks.ref_clk": 122.88,
+    "link_clocks.fast_clk": 245.76,
+    "comp_clk": 122.88,
+    "comp_eclk": 245.76,
+    "comp_clocks.ref_clk": 122.88,
+    "comp_clocks.fast_clk": 245.76,
+    "comp_clk_90": 122.88,
 }
 
 # interface -> bank
@@ -162,6 +171,9 @@ def main():
             fail(errors, f"clock {name}: no FREQUENCY")
         elif abs(frequency[name] - mhz) > 1e-6:
             fail(errors, f"clock {name}: FREQUENCY {frequency[name]} MHz, specification {mhz} MHz")
+
+    for name in sorted(set(frequency) - set(CLOCKS)):
+        fail(errors, f"FREQUENCY for {name}, which is not a clock of the specification")
 
     extra = sorted(set(locate) - set(ports))
     for name in extra:

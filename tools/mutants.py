@@ -15,7 +15,7 @@ import shutil
 import subprocess
 import sys
 
-FIELDS = ["id", "file", "line", "operator", "original", "check"]
+FIELDS = ["id", "file", "line", "operator", "original", "check", "note"]
 
 # fixed operator list: name -> (pattern that must match the line, replacement)
 OPERATORS = {
@@ -50,7 +50,7 @@ def write_table(path, rows, header_comment):
         writer = csv.DictWriter(f, fieldnames=FIELDS, delimiter="\t", lineterminator="\n")
         writer.writeheader()
         for row in rows:
-            writer.writerow({k: row[k] for k in FIELDS})
+            writer.writerow({k: row.get(k) or "" for k in FIELDS})
 
 
 def apply(line, operator):
@@ -89,7 +89,7 @@ def draw(args):
         if any(r["file"] == path and r["original"] == line.strip() and r["operator"] == operator for r in rows):
             continue
         rows.append({"id": str(next_id), "file": path, "line": str(number + 1), "operator": operator,
-                     "original": line.strip(), "check": args.check})
+                     "original": line.strip(), "check": args.check, "note": ""})
         next_id += 1
         added += 1
     header = "# planted faults, drawn by tools/mutants.py draw; rows are only ever added\n"
@@ -113,6 +113,9 @@ def run(args):
     results = []
     for row in rows:
         path = row["file"]
+        if (row.get("note") or "").startswith("equivalent"):
+            results.append((row, "equivalent", row["note"]))
+            continue
         if not os.path.isfile(path):
             results.append((row, "gone", "file no longer exists"))
             continue
