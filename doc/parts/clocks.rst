@@ -139,9 +139,10 @@ comp_rst    composite start-up not running (start, lock lost)                two
 
 The start-up sequencers have no reset, only initial values, because a reset of
 the control domain must leave the data path running. board_rst_n therefore
-resets only the control domain. The IDDRX2F and ODDRX2F gearing resets are
-the link and composite domain resets, which are asserted through every edge
-clock stop. The register map has no reset of the composite domain alone, so
+resets only the control domain. The IDDRX2F reset is the link domain reset.
+The ODDRX2F reset (gear_rst) follows only the composite start-up, so a reset of
+the composite logic alone would leave the DAC clock and frame running while the
+output stage mutes. Both are asserted through every edge clock stop. The register map has no reset of the composite domain alone, so
 that reset happens only when the composite start-up runs again, after the
 radio reference has been lost.
 

@@ -90,5 +90,17 @@ Info: Max frequency for clock '$glbnet$ctrl_clk_in$TRELLIS_IO_IN': 79.53 MHz (PA
 Info: Max frequency for clock                  '$glbnet$comp_clk': 75.02 MHz (FAIL at 122.88 MHz)
 ```
 
-nextpnr names the failing path only after routing, and the routed result of
-this run is added below when it finishes.
+nextpnr names the failing path only after routing. The second router was
+stopped after three iterations (about 30 minutes of routing, an hour in all),
+still with heavy overuse, so
+this run gives no routed timing:
+
+```
+Info:     iter=1 wires=782000 overused=60077 overuse=82146 archfail=NA
+Info:     iter=2 wires=821288 overused=40319 overuse=45740 archfail=NA
+Info:     iter=3 wires=839382 overused=29785 overuse=32470 archfail=NA
+```
+
+What was not checked here: routed timing of the full top, hold, other seeds,
+and the bitstream of the full top. The clocking, link and DAC trial above did
+route and pack.
