@@ -353,11 +353,69 @@ Control        QSPI and register file restart, sticky ALARM and    Shadow config
 
 State that survives has no reset and is cleared only at configuration.
 
+A composite reset clears the data path, so frames still in it never reach the
+output and leave nothing in the filter or pass history. The model follows
+this by keeping, of a link-up that a composite reset ends, only the frames up
+to eight past ``MUTE_INDEX / 16``, because outputs before the mute look up to
+108 samples ahead. The testbench reports such an end as a reset, not a loss.
+A composite reset does not reset the ODDRX2F gearing, so the DAC clock and
+frame keep running and the DAC sees zero words. The gearing restarts only with
+the clocks.
+
+Gap floor and rounding noise
+----------------------------
+
+The gap is measured between the inner channel edges (from -20 to +20 MHz at
+band centres of -30 and +30 MHz), as a mean power density against the mean
+density over the occupied subcarriers. HB1 has 19 taps (stopband -72.8 dB) and
+HB2 11 taps (-85.0 dB), which put the uncorrected floor at -81.2 dB at the
+reference plan and -79.3 dB at centres of -20 and +20 MHz, both inside the
+70 dB requirement. The placement NCO words of the reference plan are
+multiples of ``2**20``, so its 12-bit phase is exact there. At -20/+20 MHz the
+truncation spurs (-70.6 dBc) land inside the other band, not in the gap.
+
+==============================================  ============  ============
+Rounding after the uncorrected composite        -30/+30 MHz   -20/+20 MHz
+==============================================  ============  ============
+Three pass roundings (``round2``), -97.0 dB     +0.086 dB     +0.052 dB
+DAC word rounding (``round1``), -96.7 dB        +0.092 dB     +0.056 dB
+Mean of ``round1``, a tone at DC                +0.277 dB     +0.332 dB
+==============================================  ============  ============
+
+These are upper bounds, since a pass rounds only while a generator runs. The
+DC tone of ``round1`` is always in the gap, so the DAC-word gap figure
+compares the DAC words with the uncorrected composite rounded the same way.
+Note that the relative gap target only measures the CFR while the
+uncorrected floor stays well above the rounding noise. A 23-tap HB1 would put
+the floor at -90.6 dB, where the pass roundings alone would lift the gap
+change to +0.52 dB. The filter design and the sums are in *Filters, tables
+and model figures*.
+
 Field upgrade
 -------------
 
 The field upgrade adds a second pulse table per generator (one EBR each) and
 shares pulses among four carriers. It must reproduce this image bit for bit
 with two carriers configured and keep the same latency, so the shipping image
-already holds its latency reserve as the fixed pad above. About 4,400 LUTs,
-9 EBRs and 32 multipliers are left for it on the device.
+already holds its latency reserve as the fixed pad above. The shipping image
+uses 41,148 of 83,640 LUT4s, 134 of 208 EBRs and 124 of 156 multipliers (first
+full place and route, see the run records), which leaves room for the
+upgrade's estimated 4,400 LUTs and 9 EBRs.
+
+Unit documents
+--------------
+
+=================================================  ==============================================
+Document                                           Content
+=================================================  ==============================================
+*Interface*                                        pins, wire formats, QSPI, registers, I/O budgets
+*Clocks and resets*                                PLLs, checked-phase start-up, reset structure
+*Link receiver and release*                        receiver, deframer, FIFO, anchor, release, loss
+*Composite front, commit, output stage and         upsamplers, placement NCOs, commit, mute,
+monitors*                                          CCDF and gap monitors
+*CFR pass*                                         peak detector, CORDIC, allocator, generators
+*Filters, tables and model figures*                filter and pulse design, stimulus, metrics
+*Bit-exact model*                                  model rules, tolerance derivation, model API
+*Verification*                                     testbenches, model tests, proofs, sign-off runs
+*Design review*                                    review findings and the tests that cover them
+=================================================  ==============================================

@@ -39,9 +39,14 @@ def seed_result(folder):
     log = os.path.join(folder, "nextpnr.log")
     runtime = None
     if os.path.isfile(log):
-        m = re.findall(r"Program finished normally", open(log).read())
-        if not m:
+        text = open(log).read()
+        if "Program finished normally" not in text:
             problems.append(f"{folder}: nextpnr did not finish normally")
+        # a constraint on a net that does not exist is only a warning in nextpnr
+        for line in re.findall(r".*does not exist in design.*", text):
+            problems.append(f"{folder}: {line.strip()}")
+    else:
+        problems.append(f"{folder}: no nextpnr.log")
     util = {k: v for k, v in data.get("utilization", {}).items() if k in RESOURCES}
     return {"clocks": clocks, "hold": hold, "util": util, "runtime": runtime}, problems
 

@@ -1,0 +1,432 @@
+Interface
+=========
+
+This page is everything that is seen at the pins and through the control
+port of fawn-cfr: the pins and I/O standards, the link and DAC wire formats,
+the QSPI protocol, the register map, the outcome wherever two requests meet on
+one register or memory, and the timing budget of each external interface,
+which nextpnr does not time.
+
+The link enters on the left side in bank 6 and the DAC bus leaves on the right
+side in bank 3, both as LVDS at 2.5 V. The control port, the alarms and the
+control clock sit on the top edge in banks 0 and 1 at 3.3 V. Every LVDS port
+is placed on the true pad of a pair, and the complement pad next to it carries
+the other leg. Balls were chosen from the device's I/O database for the
+CABGA756 package, and the constraints file places every port explicitly.
+
+Bank plan
+---------
+
+======  =====  ======  ====================================================
+Bank    Side   VCCIO   Use
+======  =====  ======  ====================================================
+0       top    3.3 V   control clock on a PCLK pin, board reset
+1       top    3.3 V   QSPI, interrupt, alarms
+3       right  2.5 V   radio reference on LRC GPLL0, DAC data, clock, frame
+6       left   2.5 V   forwarded link clock on LLC GPLL0, five link lanes
+2, 7    sides  2.5 V   unused
+======  =====  ======  ====================================================
+
+nextpnr derives each bank's VCCIO from the I/O standards placed in it and
+stops on a mixture, so the bank voltages follow from the table below. The
+complement pads of the LVDS pairs (the B or D pad at the same row) must stay
+free.
+
+Port table
+----------
+
+==================  ======  ====  =========  =========  ===========
+Port                Ball    Bank  Standard   Direction  Termination
+==================  ======  ====  =========  =========  ===========
+link_clk_in         AD1     6     LVDS25     in         100 ohm
+link_data_in[0]     AB1     6     LVDS25     in         100 ohm
+link_data_in[1]     W2      6     LVDS25     in         100 ohm
+link_data_in[2]     AB3     6     LVDS25     in         100 ohm
+link_data_in[3]     AD6     6     LVDS25     in         100 ohm
+link_data_in[4]     Y4      6     LVDS25     in         100 ohm
+ref_clk_in          AD32    3     LVDS25     in         100 ohm
+dac_data_out[0]     AB32    3     LVDS25     out        at the DAC
+dac_data_out[1]     AC30    3     LVDS25     out        at the DAC
+dac_data_out[2]     W31     3     LVDS25     out        at the DAC
+dac_data_out[3]     AB30    3     LVDS25     out        at the DAC
+dac_data_out[4]     AB28    3     LVDS25     out        at the DAC
+dac_data_out[5]     Y29     3     LVDS25     out        at the DAC
+dac_data_out[6]     Y26     3     LVDS25     out        at the DAC
+dac_data_out[7]     T32     3     LVDS25     out        at the DAC
+dac_clk_out         AD27    3     LVDS25     out        at the DAC
+dac_frame_out       R32     3     LVDS25     out        at the DAC
+ctrl_clk_in         C17     0     LVCMOS33   in         none
+board_rst_n         D17     0     LVCMOS33   in         pull-up
+qspi_sck            A22     1     LVCMOS33   in         none
+qspi_cs_n           C22     1     LVCMOS33   in         pull-up
+qspi_io[0]          E22     1     LVCMOS33   inout      pull-up
+qspi_io[1]          F22     1     LVCMOS33   inout      pull-up
+qspi_io[2]          B22     1     LVCMOS33   inout      pull-up
+qspi_io[3]          D22     1     LVCMOS33   inout      pull-up
+irq_n               A23     1     LVCMOS33   out        pull-up, driven low only
+alarm_out[0]        C23     1     LVCMOS33   out        none
+alarm_out[1]        E23     1     LVCMOS33   out        none
+==================  ======  ====  =========  =========  ===========
+
+The two clock inputs use the dedicated PLL input pads, which are the C pads of
+their rows (complements AE1 and AE32), so each PLL is reached without fabric
+routing. The link lanes and the DAC pairs use A pads (true LVDS outputs exist
+only on A pads of the side banks). The link lanes sit in the DQS groups next
+to the lower-left PLL, and the DAC pairs in the rows next to the lower-right
+PLL, with the DAC clock in the middle of the data pairs. ctrl_clk_in is on
+PCLKT0_0 and drives a global clock directly. board_rst_n shares the row of the
+control clock as its complement pad, which is a normal single-ended input.
+
+Link wire format
+---------------
+
+Every lane carries 491.52 Mb/s, most significant bit first, and the
+forwarded clock is 122.88 MHz, so each lane carries four bits per forwarded
+clock period. A frame is 64 bits per lane (16 forwarded clock periods,
+130.2 ns) and holds four slots of 16 bits. Lanes 0 to 3 carry band A I,
+band A Q, band B I and band B Q. Lane 4 carries the sync word ``0xF98A``, the
+header, and the CRC, high half first.
+
+As an example, take sequence number ``0x123`` with both bands on and these
+slots:
+
+====  ====================  ====================
+Slot  Band A (I, Q)         Band B (I, Q)
+====  ====================  ====================
+0     0x1000, 0x0800        0x0123, 0x4567
+1     0xFFFE, 0x0003        0xFF77, 0x0ABC
+2     0x0000, 0x0000        0x0001, 0xFFFF
+3     0x7FFF, 0x8000        0x0000, 0x0000
+====  ====================  ====================
+
+The header is ``0xC123`` (``A_ON`` and ``B_ON`` set). The 36 bytes under the
+CRC are ``F98A C123`` followed by the slots in order, lanes 0 to 3 within a
+slot: ``1000 0800 0123 4567 FFFE 0003 FF77 0ABC 0000 0000 0001 FFFF 7FFF 8000
+0000 0000``. Their CRC-32/BZIP2 is ``0x0F3571B1``. The five lane words are:
+
+====  ======================
+Lane  64 bits, first bit left
+====  ======================
+0     ``1000FFFE00007FFF``
+1     ``0800000300008000``
+2     ``0123FF7700010000``
+3     ``45670ABCFFFF0000``
+4     ``F98AC1230F3571B1``
+====  ======================
+
+DAC wire format
+---------------
+
+Each composite sample goes out as the I word and then the Q word, one 16-bit
+word per 245.76 MHz DAC clock cycle. Pair ``i`` (0 to 7) carries bit ``i + 8``
+while the DAC clock is high and bit ``i`` while it is low. The frame pair is
+high during the I word. Per composite clock cycle the ten ODDRX2F outputs send
+four bits each, first to last:
+
+==========  ==========  ==========  ==========  ==========
+Output      Bit 1       Bit 2       Bit 3       Bit 4
+==========  ==========  ==========  ==========  ==========
+pair i      I[i + 8]    I[i]        Q[i + 8]    Q[i]
+frame       1           1           0           0
+clock       1           0           1           0
+==========  ==========  ==========  ==========  ==========
+
+For example the sample I = ``0x1234``, Q = ``0xFEDC`` sends these four bits
+on each pair:
+
+=====  ============  ============
+Pair   I[i+8], I[i]  Q[i+8], Q[i]
+=====  ============  ============
+0      0, 0          0, 0
+1      1, 0          1, 0
+2      0, 1          1, 1
+3      0, 0          1, 1
+4      1, 1          1, 1
+5      0, 1          1, 0
+6      0, 0          1, 1
+7      0, 0          1, 1
+=====  ============  ============
+
+Control port
+------------
+
+The control processor reaches every register, the pulse tables and the
+capture buffer over a quad SPI port. The port is sampled by the 50 MHz control
+clock, so it adds no clock domain.
+
+Protocol
+~~~~~~~~
+
+A transaction starts with CS_N falling and ends with CS_N rising. Every phase
+uses all four IO lines, high nibble first. Mode 0 is used: the host drives IO
+after the falling SCK edge and both sides sample on the rising edge.
+
+=========  ===========  ==============================================
+Phase      SCK cycles   Content
+=========  ===========  ==============================================
+Command    2            ``0x02`` write, ``0x0B`` read
+Address    6            24-bit word address
+Dummy      4            read only, IO released by the host
+Data       8 per word   32-bit words, address increments per word
+=========  ===========  ==============================================
+
+Any other command byte is ignored until CS_N rises, and the device never
+drives IO for it. A write takes effect when the eighth data cycle of its
+word has been sampled. A transaction cut short by CS_N rising mid-word
+discards that word.
+
+During the read data phase the device launches each nibble as soon as it has
+seen the rising SCK edge at which the host took the previous one, so the host
+sees a whole SCK period for each nibble.
+
+The SCK limit of 10 MHz is derived under I/O timing budgets below.
+
+Register map
+------------
+
+Addresses are word addresses. Unlisted addresses read as zero and set
+``ERROR.BAD_ADDRESS``. The port reads one word ahead, and the error bits of a
+read are set only when the host clocks that word out. COMMIT and TABLE act
+on the composite domain, so they are refused while it is in reset. The domain column says where the value lives. "Kept"
+means the value survives a reset of any single clock domain and is cleared
+only at configuration.
+
+=========  ====================  =====  ============  ======  ========  ====================================
+Address    Name                  Width  Reset value   Access  Domain    Takes effect, survives resets
+=========  ====================  =====  ============  ======  ========  ====================================
+0x000000   ID                    32     0x46435231    RO      ctrl      constant ("FCR1")
+0x000001   VERSION               32     0x00010000    RO      ctrl      constant (1.0)
+0x000002   STATUS                32     see below     RO      mixed     live, snapshots below
+0x000003   ALARM                 8      0             RW1C    ctrl      sticky, cleared by ctrl reset
+0x000004   ERROR                 8      0             RW1C    ctrl      sticky, cleared by ctrl reset
+0x000005   IRQ_ENABLE            16     0             RW      ctrl      immediately, cleared by ctrl reset
+0x000010   LINK_CTRL             2      0x1           RW      ctrl      immediately, kept
+0x000011   LINK_CFG              8      0x80          RW      ctrl      at the next link-up, kept
+0x000012   LINK_PHASE            8      0             RO      comp      measured at each link-up
+0x000013   RESUME_SEQ            12     0             RO      comp      latched at each anchor
+0x000014   LAST_SEQ              12     0             RO      comp      latched at each loss
+0x000015   MUTE_INDEX            16     0             RO      comp      latched at each mute start
+0x000016   COMMIT_INDEX          16     0             RO      comp      latched at each commit
+0x000017   CRC_ERRORS            16     0             RO      link      counts, saturating, kept
+0x000018   LOSS_COUNT            16     0             RO      comp      counts, saturating, kept
+0x000020   FREQ_A                32     0xC1800000    RW      ctrl      shadow, applied by COMMIT, kept
+0x000021   FREQ_B                32     0x3E800000    RW      ctrl      shadow, applied by COMMIT, kept
+0x000022   COMMIT                2      0             WO      comp      see Commit
+0x000023   ACTIVE                32     0             RO      comp      committed bank and state
+0x000030   PASS1_CTRL            8      see defaults  RW      ctrl      shadow, applied by COMMIT, kept
+0x000031   PASS1_THRESHOLD       18     see defaults  RW      ctrl      shadow, applied by COMMIT, kept
+0x000032   PASS1_WEIGHT_A        17     0x08000       RW      ctrl      shadow, applied by COMMIT, kept
+0x000033   PASS1_DROPS           16     0             RO      comp      counts, saturating, kept
+0x000034   PASS2_CTRL ..         ..     ..            ..      ..        as PASS1 at 0x34 to 0x37
+0x000038   PASS3_CTRL ..         ..     ..            ..      ..        as PASS1 at 0x38 to 0x3B
+0x000100   TABLE[0..100]         18     none          WO      comp      writes the bank not in use
+0x000200   CAPTURE_CTRL          32     0             RW      ctrl      see Capture
+0x000201   CAPTURE_STATUS        32     0             RO      ctrl      live
+0x000202   CAPTURE_THRESHOLD     18     0             RW      ctrl      immediately
+0x000300   MONITOR_CTRL          32     0             RW      ctrl      see Monitors
+0x000301   GAP_FREQ              32     0             RW      ctrl      gap monitor centre, immediately
+0x000302   GAP_POWER             32     0             RO      comp      snapshot at the end of each block
+0x000400   CCDF_IN[0..255]       32     0             RO      comp      frozen while MONITOR_CTRL.FREEZE
+0x000500   CCDF_OUT[0..255]      32     0             RO      comp      frozen while MONITOR_CTRL.FREEZE
+0x100000   CAPTURE[tap][index]   18     none          RO      ctrl      tap t at 0x100000 + 0x8000 * t
+=========  ====================  =====  ============  ======  ========  ====================================
+
+Fields
+~~~~~~
+
+=================  ======  ====================================================================
+Register           Bits    Field
+=================  ======  ====================================================================
+STATUS             0       link locked (link domain, synchronized)
+                   1       composite side anchored
+                   2       output muted
+                   3       commit busy
+                   4       capture running
+                   5       capture done
+                   6       link clock present (clock-loss monitor)
+                   7       composite clock present (clock-loss monitor)
+                   8       link domain in reset
+                   9       composite domain in reset
+ALARM              0       link clock lost
+                   1       composite clock lost
+                   2       link loss (mute started)
+                   3       CRC error
+                   4       output saturation
+ERROR              0       commit refused (commit busy)
+                   1       table write refused (commit busy)
+                   2       capture read while capture runs
+                   3       access to a domain in reset
+                   4       bad address
+IRQ_ENABLE         7:0     ALARM bits that assert irq_n
+                   15:8    ERROR bits that assert irq_n
+LINK_CTRL          0       link enable
+                   1       relink (write 1, self-clearing)
+LINK_CFG           1:0     capture edge: 0 automatic, 2 rising, 3 falling
+                   7:4     release offset R in composite cycles (default 8, values below 8 are taken as 8)
+LINK_PHASE         1:0     measured link-to-composite phase in quarter cycles
+                   2       capture edge in use (0 rising, 1 falling)
+COMMIT             0       commit the shadow configuration
+                   1       with bit 0, also swap the pulse table bank
+ACTIVE             0       committed table bank
+                   1       commit busy
+PASSn_CTRL         0       pass enable
+                   7:4     window W (2 to 8, other values are taken as 8)
+CAPTURE_CTRL       0       arm (write 1, self-clearing), the capture runs until stopped or done
+                   1       stop (write 1, self-clearing)
+                   3:2     trigger: 0 host at arm, 1 threshold, 2 alarm
+                   6:4     tap 0 point, 10:8 tap 1 point, 14:12 tap 2 point
+                   31:16   samples kept after the trigger (0 means 16384)
+CAPTURE_STATUS     0       capture running
+                   1       capture done
+MONITOR_CTRL       0       freeze the CCDF histograms for reading
+                   1       clear the CCDF histograms (write 1, self-clearing)
+                   11:8    gap monitor width code
+=================  ======  ====================================================================
+
+Tap points are 0 the pass 1 input (uncorrected composite), 1 to 3 the pass
+outputs, and 4 the DAC words. Index 0 of a stopped capture is the oldest
+sample and index 16383 the newest, so with N samples kept after the trigger
+the trigger sample is at index 16383 - N. A capture word holds one sample, I in bits
+17:0 sign-extended to 32 bits at even addresses and Q at odd addresses, so a
+tap covers 0x8000 words.
+
+Commit
+~~~~~~
+
+A write of 1 to ``COMMIT`` bit 0 takes the shadow registers (FREQ_A, FREQ_B
+and the PASSn registers) into the composite domain. They take effect at the
+first composite sample of the next frame (its aligned index is latched in
+``COMMIT_INDEX``) and travel with the data from there. While ``ACTIVE.BUSY``
+is set, a commit is refused and sets ``ERROR.COMMIT_REFUSED``. Busy ends when
+the commit marker has left the output stage and 128 further cycles have
+passed, so every pulse built under the old configuration has ended.
+
+Tables
+~~~~~~
+
+A write to ``TABLE[h]`` writes entry ``h`` of the bank that is not committed
+into all nine generators at once. While a commit is busy the write is refused
+and sets ``ERROR.TABLE_REFUSED``, because the old bank may still be read by
+pulses in pass 3. Table entries cannot be read back, and a read returns zero.
+A table change is made by writing all 101 entries and committing with bit 1
+set.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+==================================================  ================================================================
+Case                                                Outcome
+==================================================  ================================================================
+Table write while a pulse reads the table           Never the same bank: writes go to the bank not committed
+Table write while a commit is busy                  Refused, ``ERROR.TABLE_REFUSED``, table unchanged
+Commit while a commit is busy                       Refused, ``ERROR.COMMIT_REFUSED``, shadow kept for a later commit
+Shadow write while a commit is in flight            Allowed: the commit took a copy when it was accepted
+Capture read while the capture runs                 Returns 0x80000000, sets ``ERROR.CAPTURE_READ``
+Access to a register of a domain in reset           Read returns 0x80000000, a write is dropped, ``ERROR.DOMAIN_RESET``
+Access in the first cycle after a reset ends        Served normally
+Two writes to one shadow register before a commit   The later one wins
+==================================================  ================================================================
+
+I/O timing budgets
+------------------
+
+nextpnr does not time I/O, so each interface is budgeted here. Figures marked
+(assumed) are not from a data sheet of this board's parts and must be
+confirmed when the parts are fixed. The receive and transmit figures of the
+FPGA are the example values that the ECP5 and ECP5-5G High-Speed I/O Interface
+technical note gives for its generic x2 interfaces at 800 Mb/s, which are
+pessimistic at our 491.52 Mb/s.
+
+Link receive window
+~~~~~~~~~~~~~~~~~~~
+
+One bit lasts 2,034.5 ps (UI). The sender launches data edge-aligned with the
+forwarded clock, and our PLL places the edge clock half a VCO cycle (1,017 ps,
+a quarter of the edge clock period) after the feedback output, which sits on
+the input edge, so every edge of the edge clock falls in the middle of a bit.
+All five lanes share one word alignment, so the lane-to-lane skew must fit in
+the same eye as everything else.
+
+===================================================================  ==========
+Item                                                                 ps
+===================================================================  ==========
+Unit interval                                                        2,034
+IDDRX2F setup and hold (320 + 320)                                   640
+Sender data-to-clock skew, plus and minus 160                        320
+Board lane and clock mismatch, plus and minus 50 (assumed)           100
+Sender jitter and inter-symbol interference (assumed)                200
+PLL static phase error, plus and minus 100 (assumed)                 200
+PLL output jitter, peak to peak (assumed)                            150
+Data path against clock path over PVT, plus and minus 100 (assumed)  200
+Total used                                                           1,810
+Margin                                                               224
+===================================================================  ==========
+
+The margin of 224 ps (112 ps each side) holds only if the eye is centred. Each
+lane has a static input delay (DELAYG, 25 ps steps assumed), which is set per
+board design to centre the eye. A lane-to-lane board skew above 100 ps
+leaves no margin at all.
+
+DAC transmit
+~~~~~~~~~~~~
+
+The DAC bus carries 491.52 Mb/s per pair. The DAC clock is forwarded
+edge-aligned: it comes out of an ODDRX2F on the same edge clock as the data,
+with the pattern 1, 0, 1, 0, so each DAC clock edge leaves together with a data
+transition. We assume a DAC with a programmable data-clock input delay
+(assumed), set to a quarter of its clock period so that it samples in the
+middle of each bit.
+
+==========================================================  ==========
+Item                                                        ps
+==========================================================  ==========
+Unit interval                                               2,034
+DAC setup and hold, 250 + 250 (assumed)                     500
+ODDRX2F clock-to-data skew, plus and minus 160              320
+Board pair-to-clock mismatch, plus and minus 50 (assumed)   100
+Clock duty-cycle distortion, plus and minus 100 (assumed)   200
+DAC input delay tolerance, plus and minus 150 (assumed)     300
+Total used                                                  1,420
+Margin                                                      614
+==========================================================  ==========
+
+The transmitter registers dac_i and dac_q once next to the pins, and the
+ODDRX2F takes the word one cycle later, so the first bit of the I word leaves
+the pins at the third comp_clk rising edge after the edge that presented the
+sample to the transmitter. The DAC clock rises with that bit.
+
+Edge alignment was chosen over a centre-aligned clock. A centre-aligned clock
+needs a second 245.76 MHz PLL output shifted by 90 degrees and a second edge
+clock in bank 3. That output's divider is outside the PLL's feedback loop, so
+at each lock it can come up one VCO cycle early or late, which moves the
+forwarded clock by a whole bit and swaps the edges that carry bits i + 8 and
+i. It would also add the output-to-output skew of the PLL (plus and minus 150
+ps, assumed) to the clock-to-data skew. With one edge clock for clock and data,
+the clock-to-data relation is fixed by construction, and only the DAC's own
+delay setting must be right.
+
+QSPI
+~~~~
+
+The QSPI pins are sampled by the 50 MHz control clock (20 ns) through
+two-flop synchronizers, and the slave acts on a rising SCK edge once it has
+seen it. A read nibble is launched after the rising edge that took the
+previous one and must be valid at the host's next rising edge.
+
+==========================================================  ==========
+Item (read, SCK rise to data valid at the host)             ns
+==========================================================  ==========
+Wait for the first control clock edge                       20
+Two synchronizer stages                                     40
+Output register to pad, LVCMOS33 (assumed)                  5
+One extra cycle for a metastable first stage                20
+Board flight time (assumed)                                 2
+Host setup time (assumed)                                   5
+Total, shortest SCK period                                  92
+==========================================================  ==========
+
+SCK must therefore be 10 MHz or slower, which leaves 8 ns at 10 MHz. Writes
+are looser: SCK and data pass through identical synchronizers, so data must
+only hold for one control clock period after the rising edge, and each SCK
+level must last at least 40 ns so that it is seen, which limits writes to
+12.5 MHz.
