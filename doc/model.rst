@@ -1,5 +1,195 @@
-Model interface
+Bit-exact model
 ===============
+
+The model computes every value of the data path from the link bits to the DAC
+words in integer NumPy arithmetic. Each stage works on whole arrays indexed by
+the aligned index ``n``, so one run of the path is a sequence of array
+operations and only the allocation walks its candidates one at a time. The
+calls and file formats are listed in the model interface. This part gives the
+rules that the specification leaves open and derives the tolerance of the
+isolated-peak check.
+
+The whole path runs on 2**23 composite samples (68 ms of signal) in about
+15 s on one core, with 2**21 band samples per band as input. The stimulus is
+generated separately and is not counted. Every stage keeps ``int64`` values. The widest intermediate is the CORDIC register
+(22 bits) and the widest sum is the placement product (37 bits), so no object
+integers are needed. The CORDIC stages check their 22-bit range on every call
+and raise an error if a value would not fit.
+
+Link
+----
+
+The sender model builds one frame per frame period and advances ``seq`` in
+every period, driven or not. A period that is not driven (``off``) produces no
+bits at all, because the forwarded clock stops with the data. A period with
+the clock running and the lanes low is written as five zero words.
+
+The deframer examines one 64-bit frame at a time at one alignment for all
+five lanes. We chose the rules below so that one CRC checker is enough.
+
+* While hunting, every bit position of lane 4 is compared with the sync word.
+  The first match starts a candidate frame, which is checked in full.
+* A frame is good when its sync word matches and its CRC checks. The reserved
+  header bits 13:12 are not checked.
+* After a bad frame the hunt resumes at the end of that frame. The bits of a
+  frame that has been checked are never searched again.
+* Three good frames in a row give lock. The third of them is the first frame
+  written to the FIFO.
+* In lock, a bad frame is written as four zero slots marked invalid, with no
+  sequence number. The fourth bad frame in a row drops lock and is not
+  written.
+* The payload of a band whose flag is clear is written as zero.
+
+A link-domain reset returns the deframer to hunting (``Deframer.reset``). The
+model does not reset it by itself when the sender stops, because the reset
+comes from the clock-loss monitor and its timing is the testbench's to state.
+
+Release and mute
+----------------
+
+Which frames reach the composite side depends on lock time, the release
+offset and the capture edge, so the model takes the outcome from the
+composite side's registers, as the specification requires. Each link-up is
+described by its anchor frame ``k_anchor`` and ``RESUME_SEQ`` and, if it ends
+in a loss, by ``MUTE_INDEX`` and ``LAST_SEQ``. Composite frames
+``k_anchor .. k_last`` carry released frames in FIFO order, and every other
+frame is four zero slots.
+
+``k_last`` is not read from the hardware. It is the smallest frame index at
+or after ``MUTE_INDEX / 16`` whose distance from the anchor matches
+``LAST_SEQ - RESUME_SEQ`` modulo 4096. This is exact because the loss is
+declared at frame ``k_last + 1`` while the output stage shows a sample that
+is some 30 to 40 frames older (the composite pipeline), and that lag is far
+below the 4096 frames after which ``seq`` repeats.
+
+The output is muted for ``n < 16 * k_anchor`` of the first link-up, and from
+``MUTE_INDEX`` up to ``16 * k_anchor`` of the next link-up. A loss whose
+``MUTE_INDEX`` lies before its own anchor's ``16 * k_anchor`` means that the
+resume marker was still in the pipeline and was discarded, so that link-up
+never lifts the mute. For this rule the composite side must latch
+``MUTE_INDEX`` at every loss, also when the output is already muted.
+
+Composite path
+--------------
+
+The half-band formula of the specification is causal, and the model keeps it
+as written. The output of HB2 at index ``r`` is the composite sample ``n = r``,
+so the group delay of both stages is part of the aligned index. For example,
+with the 19-tap HB1 and the 11-tap HB2, band sample ``j`` reaches its centre
+tap at ``n = 4j + 2 * 9 + 5 = 4j + 23``.
+
+The placement NCO starts at phase zero at configuration and at every
+``16 * k_anchor``. The increment from ``n`` to ``n + 1`` is the frequency word
+in effect for sample ``n``, so a commit at ``n = 16k`` first changes
+``phi(16k + 1)``. A pass that is disabled for sample ``n`` never takes ``n``
+as a candidate. Pulses that started before the pass was disabled run to
+their end, and the subtract stays in place.
+
+The weight register reaches 131071 (almost 2.0). Because the CORDIC clamp
+keeps every component of ``alpha`` at about 79594 or less, ``alpha_A`` stays
+within 18 bits for weights up to 107921 (1.647). Above that, a large excess
+gives ``alpha_A`` a 19-bit value, which the specification does not define.
+The model raises an error there instead of choosing a saturation, so such
+weights must not be used until the specification settles it.
+
+The peak test needs up to 8 samples beyond ``n``, and a pulse reaches 100
+samples back, so the output of pass ``p`` at ``n`` depends on the combiner
+output up to ``n + 108 p``. The model treats samples after the end of a run as
+zero. The last 324 samples of a run can therefore differ from the hardware,
+and the testbench must run the model over at least that many samples more
+than it compares.
+
+The configuration is given per commit epoch, and each stage looks it up at the
+index the specification names. The placement NCO and the peak test use the
+epoch of sample ``n``. The split weight, the generator frequency words and the
+table bank use the epoch of the pulse's ``n0``, so a pulse keeps the bank of
+its own ``n0`` over all 201 samples, even where they reach across a commit.
+
+Isolated-peak tolerance
+-----------------------
+
+At a peak ``x(n0)`` with ``|x| > T`` and no other pulse of the pass within
+100 samples, the pass output should lie on the threshold circle. The
+isolated-peak check is::
+
+    | |y(n0)| - T | <= PEAK_TOLERANCE = 12 composite LSB
+
+or, in integers for an RTL assertion,
+``(T - 12)**2 <= yI**2 + yQ**2 <= (T + 12)**2``. It applies when
+``T >= 4096`` and ``|x| - T <= 79500``. Above that excess the CORDIC clamps
+``E`` at 262143, which limits ``|alpha|`` to ``262143 / (2 K) = 79593`` LSB,
+and the rest of the peak is left to the next pass.
+
+At the peak both generator phases are zero, so ``C(0) = 131071`` and
+``S(0) = 0`` for both bands. The two band parts add back to ``alpha`` inside
+the generator, and the error is independent of the band plan and of the split
+weight. Because ``y(n0) - x T/|x| = alpha_ideal - correction``, the magnitude
+error is at most the component of the correction error along ``x``, plus the
+component across ``x`` squared over ``2T``. We bound each source on its own
+and add the bounds.
+
+The error of one register unit of ``X - TK`` reaches ``alpha`` with the weight
+``96667 / 2**17 * K16 / 8 = 0.152`` composite LSB, where
+``K16 = 1.6467602579`` is the gain of 16 micro-rotations. A truncation of
+``>>> i`` leaves an error below one unit in each of ``X`` and ``Y``, which the
+later micro-rotations scale by ``g_i = prod(sqrt(1 + 4**-j), j = i+1..15)``.
+
+=============================  ===========  ==========================================
+Source                         Bound (LSB)  Reasoning
+=============================  ===========  ==========================================
+Vectoring truncation           2.44         ``0.152 * sum(g_i (1 + 2**-i), i = 1..15)``,
+                                            the ``Y`` error turns into ``X`` by at
+                                            most ``2**-i``
+TK rounding                    0.08         half a register unit
+E truncation                   0.15         one register unit of ``X - TK``
+Z rounding                     0.21         ``K16 * 0.5 / 4``
+Rotation truncation            5.32         ``sqrt(2) * sum(g_i, i = 1..15) / 4``
+``alpha`` rounding             0.71         half an LSB per component
+Generator rounding             1.59         ``round17``, ``round15`` and ``round2``,
+                                            ``0.5 + 0.125 + 0.5`` per component
+Centre gain                    1.21         ``(1 - (1 - 2**-17)**2) * 79593``
+CORDIC gain constants          0.17         107922 and 96667 against ``K16``
+Cross-track error at T = 4096  0.02         about 11 LSB across ``x``, squared over
+                                            ``2T``
+Total                          11.90        rounded up to 12
+=============================  ===========  ==========================================
+
+The residual angle after 16 vectoring steps is below ``atan(2**-15)``, which
+shortens ``X`` by less than ``5e-10`` of itself and turns ``alpha`` by up to
+2.4 LSB across ``x``. That turn is counted in the cross-track line only.
+
+The bound is reached only if every truncation falls the same way, which does
+not happen in practice. A search over 23.0 million random peaks found errors
+from -3.7 to +5.4 LSB. The threshold was uniform from 4096 to 180000, the
+angle uniform, and the excess log-uniform from 1 to 79500 for half of the
+peaks and uniform for the other half. The axes, the diagonals and the ends of
+the excess range were added on a fixed grid. The largest errors come with
+the largest excess, where the centre gain adds its 1.2 LSB. On 68 ms of
+two-band OFDM traffic with the reset-default configuration, every isolated
+peak of every pass stayed between -2.5 and +2.2 LSB at both band plans
+(about 30,000 peaks per plan).
+
+The check must fire when a generator is one sample or one NCO step off. We
+take one NCO step as one frequency word, the phase a generator would have if
+its NCO started one cycle early or late. With the reference band plan
+(-30 and +30 MHz) a fault turns each band part by about 88 degrees, and the
+check fires on every peak from an excess of 16 LSB. With -20 and +20 MHz the
+turn is 59 degrees, which leaves only ``1 - cos(59)`` (0.48) of the excess
+standing, so the check fires from 32 LSB. These figures were scanned in steps of 2 LSB
+on 20,000 peaks per step, for split weights of 0, 0.5 and 1.0 and both signs
+of either fault, with the default pulse table. A one-sample fault also
+scales the centre by ``tab(1) / tab(0)`` (0.967 for the default table), so the
+scan must be repeated when the default table changes. A test of the check
+must therefore use a peak at least 64 LSB above the threshold, and the
+tolerance script fails if either band plan needs more than that.
+
+A phase error of one 12-bit phase step (0.088 degrees) is a different fault.
+It would show only above an excess of about 7800 LSB, so the check cannot
+find it, and the phase must be covered by the bit-exact comparison.
+
+
+Model interface
+---------------
 
 The bit-exact model is the Python package ``fawnmodel`` in ``model/``. It
 uses integer NumPy arithmetic throughout (``int64``) and computes every value
@@ -17,7 +207,7 @@ arrays. A configuration that changes over time is given as a list of epochs
 value of an epoch holds from its start up to the start of the next.
 
 Tables
-------
+~~~~~~
 
 ``fawnmodel.tables``
 
@@ -35,7 +225,7 @@ Call                                        Result
 ==========================================  ===================================================
 
 Link
-----
+~~~~
 
 ``fawnmodel.link``
 
@@ -75,7 +265,7 @@ frame's first bit in the bits fed so far). The locked state and the number of
 frames seen are available as ``Deframer.locked`` and ``Deframer.stats``.
 
 Pass
-----
+~~~~
 
 ``fawnmodel.cfr``
 
@@ -133,7 +323,7 @@ failure. The same check in integer form, for the RTL assertion, is
 ``(T - PEAK_TOLERANCE)**2 <= yI**2 + yQ**2 <= (T + PEAK_TOLERANCE)**2``.
 
 Path
-----
+~~~~
 
 ``fawnmodel.path``
 
@@ -193,7 +383,7 @@ Field                 Content
 ====================  ==================================================
 
 Testbench files
----------------
+~~~~~~~~~~~~~~~
 
 ``fawnmodel.tbio``. Every number in these files is hexadecimal without a
 prefix, negative values in two's complement of the stated width. Lines
