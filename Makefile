@@ -16,8 +16,8 @@ CELLS   := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 
 NEXTPNR_ARGS := --85k --package CABGA756 --speed 8 --placer static
 
-.PHONY: ci test lint model-test tb-ci tb-full synth pnr pnr-ci pack crossings \
-        formal mutants model-run release clean
+.PHONY: ci test lint model-test tb-ci tb-full synth pnr pnr-one pack crossings \
+        formal mutants model-run coverage netlist-smoke fourstate release clean
 
 # CI: every stage that must pass on every landing, one total line at the end
 ci:
@@ -44,6 +44,16 @@ tb-ci:
 
 tb-full:
 	$(PYTHON) tb/run.py --suite full
+
+# sign-off simulation
+coverage:
+	$(PYTHON) tools/coverage.py --suite full --threshold 90
+
+netlist-smoke:
+	$(PYTHON) tb/netlist/run.py
+
+fourstate:
+	$(PYTHON) tb/fourstate/run.py
 
 # formal
 formal:
@@ -89,7 +99,7 @@ crossings: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
 mutants:
 	$(PYTHON) tools/mutants.py --table tests/cases/mutants.tsv run
 
-release: lint model-test formal tb-full model-run pnr crossings pack
+release: lint model-test formal tb-full coverage netlist-smoke fourstate model-run pnr crossings pack
 
 clean:
 	rm -rf $(BUILD)/*

@@ -17,6 +17,7 @@ STAGES = [
     ("control unit testbench", [PYTHON, "tb/unit/control/run.py"]),
     ("unit testbenches", [PYTHON, "tb/run.py", "--suite", "unit"]),
     ("top-level testbench", [PYTHON, "tb/run.py", "--suite", "top"]),
+    ("four-state run", [PYTHON, "tb/fourstate/run.py"]),
     ("synthesis", ["make", "--no-print-directory", "synth"]),
     ("pin and bank check", [PYTHON, "tools/check_lpf.py"]),
     ("place, route and pack", ["make", "--no-print-directory", "pack"]),

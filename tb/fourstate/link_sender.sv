@@ -25,11 +25,13 @@ module link_sender (
   end
 
   task wait_until_fs(input [63:0] target);
-    real now_fs;
+    real now_fs, target_fs;
     begin
+      // a real copy, because $itor takes only 32 bits
+      target_fs = target;
       now_fs = $realtime * 1000.0;
-      if ($itor(target) > now_fs)
-        #(($itor(target) - now_fs) / 1000.0);
+      if (target_fs > now_fs)
+        #((target_fs - now_fs) / 1000.0);
     end
   endtask
 

@@ -9,7 +9,7 @@ module tb_fourstate;
 
   reg        ref_clk_in = 1'b0;
   reg        ctrl_clk_in = 1'b0;
-  reg        board_rst_n = 1'b0;
+  reg        board_rst_n = 1'b1;
   wire       link_clk_in;
   wire [4:0] link_data_in;
   wire [7:0] dac_data_out;
@@ -43,11 +43,13 @@ module tb_fourstate;
   qspi_host_model host (.sck(qspi_sck), .cs_n(qspi_cs_n), .io(qspi_io));
 
   task wait_until_fs(input [63:0] target);
-    real now_fs;
+    real now_fs, target_fs;
     begin
+      // a real copy, because $itor takes only 32 bits
+      target_fs = target;
       now_fs = $realtime * 1000.0;
-      if ($itor(target) > now_fs)
-        #(($itor(target) - now_fs) / 1000.0);
+      if (target_fs > now_fs)
+        #((target_fs - now_fs) / 1000.0);
     end
   endtask
 
@@ -64,8 +66,18 @@ module tb_fourstate;
 
   always #10000 ctrl_clk_in = ~ctrl_clk_in;
 
+  // Configuration asserts every reset at once. In simulation a reset that is high from
+  // time 0 gives its flops no edge, so the board reset falls just after time 0 and the
+  // link and composite reset synchronizers have their held input pulled low for 1 ps.
   initial begin
-    #100000;
+    force dut.\link_clocks.domain_reset.async_rst  = 1'b0;
+    force dut.\comp_clocks.domain_reset.async_rst  = 1'b0;
+    #1;
+    release dut.\link_clocks.domain_reset.async_rst ;
+    release dut.\comp_clocks.domain_reset.async_rst ;
+    #999;
+    board_rst_n = 1'b0;
+    #99000;
     board_rst_n = 1'b1;
   end
 
@@ -130,13 +142,20 @@ module tb_fourstate;
         $display("fourstate: DAC data %b while muted at %0.1f ns", dac_data_out, $realtime / 1000.0);
     end
 
-  // planted fault: the rounded DAC words are forced unknown for a few cycles
+  // planted faults: unknown DAC words for a few cycles, or a loud word while muted
   initial begin : plant
     real at_ns;
     if ($value$plusargs("plant_x_ns=%f", at_ns)) begin
       #(at_ns * 1000.0);
       $display("fourstate: planting X on dac_i at %0.1f ns", $realtime / 1000.0);
       force dut.dac_i = 16'hxxxx;
+      #40000;
+      release dut.dac_i;
+    end
+    if ($value$plusargs("plant_loud_ns=%f", at_ns)) begin
+      #(at_ns * 1000.0);
+      $display("fourstate: planting 0x0040 on dac_i at %0.1f ns, muted %b", $realtime / 1000.0, dut.muted);
+      force dut.dac_i = 16'h0040;
       #40000;
       release dut.dac_i;
     end
