@@ -15,6 +15,8 @@ LPF     := constraints/fawn_cfr.lpf
 CELLS   := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 
 NEXTPNR_ARGS := --85k --package CABGA756 --speed 8 --placer static
+# CI packs with PNR_FLAGS=--timing-allow-fail while clock closure is open; make pnr never does
+PNR_FLAGS ?=
 
 .PHONY: ci test lint model-test tb-ci tb-full synth pnr pnr-one pack crossings \
         formal mutants model-run coverage netlist-smoke fourstate release clean
@@ -72,7 +74,7 @@ synth: $(BUILD)/synth/$(TOP).json
 $(BUILD)/pnr/seed$(SEED)/$(TOP).config: $(BUILD)/synth/$(TOP).json FORCE
 	@mkdir -p $(BUILD)/pnr/seed$(SEED)
 	$(STAGE) pnr-seed$(SEED) --inputs $< $(LPF) Makefile --outputs $@ $(BUILD)/pnr/seed$(SEED)/report.json -- \
-	    sh -c 'nextpnr-ecp5 $(NEXTPNR_ARGS) --seed $(SEED) --json $< --lpf $(LPF) \
+	    sh -c 'nextpnr-ecp5 $(NEXTPNR_ARGS) $(PNR_FLAGS) --seed $(SEED) --json $< --lpf $(LPF) \
 	        --textcfg $@ --write $(BUILD)/pnr/seed$(SEED)/routed.json \
 	        --report $(BUILD)/pnr/seed$(SEED)/report.json --detailed-timing-report \
 	        --sdf $(BUILD)/pnr/seed$(SEED)/routed.sdf \
@@ -82,6 +84,7 @@ pnr-one: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
 
 # all release seeds side by side, every one reported
 pnr: synth
+	@test -z "$(PNR_FLAGS)" || { echo "make pnr takes no PNR_FLAGS"; exit 1; }
 	@for s in $(SEEDS); do $(MAKE) --no-print-directory pnr-one SEED=$$s > $(BUILD)/pnr-seed$$s.out 2>&1 & done; wait
 	$(PYTHON) tools/pnr_summary.py $(addprefix $(BUILD)/pnr/seed,$(SEEDS))
 

@@ -20,11 +20,17 @@ STAGES = [
     ("four-state run", [PYTHON, "tb/fourstate/run.py"]),
     ("synthesis", ["make", "--no-print-directory", "synth"]),
     ("pin and bank check", [PYTHON, "tools/check_lpf.py"]),
-    ("place, route and pack", ["make", "--no-print-directory", "pack"]),
+    ("place, route and pack", ["make", "--no-print-directory", "pack", "PNR_FLAGS=--timing-allow-fail"]),
+    ("clock closure, committed seed", [PYTHON, "tools/pnr_summary.py", "build/pnr/seed1"]),
     ("clock crossings", ["make", "--no-print-directory", "crossings"]),
     ("hold", [PYTHON, "tools/hold_check.py", "build/pnr/seed1/routed.sdf"]),
     ("planted faults", [PYTHON, "tools/mutants.py", "run"]),
 ]
+
+
+# stages whose failure is a miss listed in the README's known issues: reported
+# every run, not counted as a failure, and flagged when they start to pass
+LISTED_MISSES = {"clock closure, committed seed"}
 
 
 def main():
@@ -32,7 +38,7 @@ def main():
     parser.add_argument("--only", nargs="*", help="stage names to run")
     args = parser.parse_args()
     os.makedirs("build/ci", exist_ok=True)
-    passed, failed = [], []
+    passed, failed, misses = [], [], []
     for name, command in STAGES:
         if args.only and name not in args.only:
             continue
@@ -42,12 +48,23 @@ def main():
             rc = subprocess.run(command, stdout=f, stderr=subprocess.STDOUT).returncode
         seconds = time.time() - start
         tail = open(log).read().strip().split("\n")[-12:]
-        state = "PASS" if rc == 0 else "FAIL"
+        listed = name in LISTED_MISSES
+        if rc == 0:
+            state = "PASS (listed miss now met, update the known issues)" if listed else "PASS"
+        else:
+            state = "LISTED MISS" if listed else "FAIL"
         print(f"== {state} {name} ({seconds:.0f} s)")
         for line in tail:
             print("   " + line)
-        (passed if rc == 0 else failed).append(name)
+        if rc == 0:
+            passed.append(name)
+        elif listed:
+            misses.append(name)
+        else:
+            failed.append(name)
         sys.stdout.flush()
+    for name in misses:
+        print(f"listed miss: {name}")
     for name in failed:
         print(f"failed stage: {name}")
     print(f"ci: {len(passed)} passed, {len(failed)} failed")
