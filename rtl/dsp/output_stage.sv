@@ -81,18 +81,28 @@ module output_stage #(
 
   // resume markers launched before the latest loss or reset are ignored
   logic [$clog2(RESUME_FLIGHT+1)-1:0] ignore_count;
+  logic                               ignore_done;
   logic                               resume_taken;
 
+  initial ignore_count = '0;
+  initial ignore_done  = 1'b1;
+
+  // ignore_done is ignore_count == 0, kept as its own register because the
+  // compare sat on the mute path into the output registers' reset
   always_ff @(posedge comp_clk) begin
-    if (in_reset)
+    if (in_reset) begin
       ignore_count <= ($clog2(RESUME_FLIGHT+1))'(RESUME_FLIGHT - 2);
-    else if (link_loss)
+      ignore_done  <= RESUME_FLIGHT == 2;
+    end else if (link_loss) begin
       ignore_count <= ($clog2(RESUME_FLIGHT+1))'(RESUME_FLIGHT - 1);
-    else if (ignore_count != 0)
+      ignore_done  <= 1'b0;
+    end else if (ignore_count != 0) begin
       ignore_count <= ignore_count - 1'b1;
+      ignore_done  <= ignore_count == 1;
+    end
   end
 
-  assign resume_taken = late.mark.resume && ignore_count == 0 && !link_loss && !in_reset;
+  assign resume_taken = late.mark.resume && ignore_done && !link_loss && !in_reset;
 
   // aligned index of the sample at the mute register input
   logic [15:0] index_last, index_now;
