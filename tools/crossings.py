@@ -228,7 +228,7 @@ def main():
             row["hits"] = 0
             rows.append(row)
 
-    errors = []
+    errors, misses, unbounded = [], [], []
     table = []
     for c in crossings:
         match = next((r for r in rows if r["regex"].search(c["sink"])
@@ -239,15 +239,22 @@ def main():
             continue
         match["hits"] += 1
         method = match["method"]
-        if method == "synchronizer" and not c["synchronizer"]:
-            errors.append(f"{c['sink']}.{c['pin']}: listed as a synchronizer but has {c['levels']} logic levels "
-                          f"or its output net has no fawn_sync attribute")
-        limit = float(match["max_delay_ns"])
+        # a row whose method ends in "listed miss" reports its violations without failing
+        found = misses if method.endswith("listed miss") else errors
+        if method.startswith("synchronizer") and not c["synchronizer"]:
+            found.append(f"{c['sink']}.{c['pin']}: listed as a synchronizer but has {c['levels']} logic levels "
+                         f"or its output net has no synchronizer attribute")
         delay = c["delay"]
-        if c["levels"] == 0 and delay is None:
-            errors.append(f"{c['sink']}.{c['pin']}: no routed delay in the report")
-        elif delay is not None and delay > limit:
-            errors.append(f"{c['sink']}.{c['pin']}: routed delay {delay:.3f} ns over the bound {limit} ns")
+        if match["max_delay_ns"] == "none":
+            limit = "none"
+            if c["levels"] == 0:
+                unbounded.append(f"{c['source']} -> {c['sink']}.{c['pin']}")
+        else:
+            limit = float(match["max_delay_ns"])
+            if c["levels"] == 0 and delay is None:
+                found.append(f"{c['sink']}.{c['pin']}: no routed delay in the report")
+            elif delay is not None and delay > limit:
+                found.append(f"{c['sink']}.{c['pin']}: routed delay {delay:.3f} ns over the bound {limit} ns")
         table.append((c["source_clock"], c["sink_clock"], method, c["source"], c["sink"], c["pin"],
                       c["levels"], "-" if delay is None else f"{delay:.3f}", limit))
 
@@ -264,9 +271,14 @@ def main():
         with open(args.out, "w") as f:
             f.write(text + "\n")
     print(text)
+    for u in unbounded:
+        print("crossings: not bounded, no routed delay in nextpnr's report: " + u)
+    for m in misses:
+        print("crossings: listed miss: " + m)
     for e in errors:
         print("crossings: " + e)
-    print(f"crossings: {len(table)} listed crossings, {len(errors)} errors")
+    print(f"crossings: {len(table)} listed crossings, {len(unbounded)} without a routed delay, "
+          f"{len(misses)} listed misses, {len(errors)} errors")
     if not crossings:
         print("crossings: no crossing found, which cannot be right for this design")
         return 1

@@ -7,7 +7,7 @@ module bit_sync #(
   output logic q
 );
 
-  logic meta;
+  (* fawn_sync, async_reg = "true" *) logic meta;
   logic settled;
 
   initial begin

@@ -74,7 +74,13 @@ module control_unit
 
   sync_bit #(.INIT(1'b1)) u_sync_link_rst (.clk(ctrl_clk), .d(link_rst), .q(link_in_reset));
   sync_bit #(.INIT(1'b1)) u_sync_comp_rst (.clk(ctrl_clk), .d(comp_rst), .q(comp_in_reset));
-  sync_bit u_sync_locked (.clk(ctrl_clk), .d(link_locked), .q(locked_seen));
+  // the lock flag is a decode of the deframer state, so it is registered
+  // in its own domain before it crosses
+  logic locked_held = 1'b0;
+
+  always_ff @(posedge link_clk) locked_held <= link_locked;
+
+  sync_bit u_sync_locked (.clk(ctrl_clk), .d(locked_held), .q(locked_seen));
   sync_bit u_sync_busy   (.clk(ctrl_clk), .d(commit_busy), .q(busy_seen));
   sync_bit u_sync_bank   (.clk(ctrl_clk), .d(active_bank), .q(bank_seen));
 

@@ -114,7 +114,12 @@ module config_commit #(
       finished_toggle <= taken_toggle;
   end
 
-  assign commit_busy = pending || in_flight;
+  // Registered because the control side synchronizes it, and the OR of two
+  // toggle compares can glitch low for a moment when a commit is taken.
+  initial commit_busy = 1'b0;
+
+  always_ff @(posedge comp_clk)
+    commit_busy <= pending || in_flight;
   assign active_bank = cfg_committed.table_bank;
 
 endmodule
