@@ -3,8 +3,10 @@
 The RTL was that of commit `33a5342` (capture trigger pipelined, DAC gearing
 reset separated). `make synth` and then `make pnr-one` with seeds 1, 2 and 3
 side by side (`--placer static`, Router1, no allow-fail option), plus one
-run of seed 1 with the band floorplan of `constraints/floorplan.py` and one
-run of seed 4 with router2 on six threads.
+run of seed 1 with a band floorplan and one run of seed 4 with router2 on six
+threads. The floorplan trial used a pre-place script that constrained each
+pass to a horizontal band of the device around one multiplier row (pass 1 and
+the composite front Y 44 to 73, pass 2 Y 20 to 49, pass 3 Y 0 to 25).
 
 ## Timing
 
@@ -48,7 +50,7 @@ hundred overused arcs after an hour. The multiplier rows at Y 34 and 58 are
 full (52 of 52), and the capture's 96 EBRs fill most of the EBR rows, so the
 congestion sits along those rows. The band floorplan (one band around each
 multiplier row per pass) packed the passes tighter and made routing slower,
-so it is not used. Router2 on six threads was still in its first iterations
+so it is not part of the flow. Router2 on six threads was still in its first iterations
 when this record was written.
 
 ## Fixes that followed
