@@ -10,7 +10,8 @@ registers, pulse tables and capture buffer over quad SPI.
 
 The design is described in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, and the review of the plan and its tests in
-`doc/design_review.rst`.
+`doc/design_review.rst`. The units have their own documents in `doc/`, and
+`runs/` keeps a record of every run that decided something.
 
 ## Layout
 
@@ -50,3 +51,73 @@ which adds the full-length testbench cases, the full-length model runs and
 place and route on four seeds.
 
 ## Status
+
+The figures below come from the runs named in each row. The model figures
+are the worst of five seeds of 2,457,600 composite samples each at band
+centres -30/+30 MHz and -20/+20 MHz (`make model-run`, run record *Model run:
+default configuration*), rerun on commit `4b9f00d` with the same result as
+the recorded run. The simulation figures come from `make tb-full`, `make
+coverage` and `make fourstate` on commit `4b9f00d` and `make netlist-smoke` on
+commit `d80fa59`, and the place-and-route figures from the run record
+*Second full place and route* (commit `33a5342`).
+
+| Target | Figure | State |
+|---|---|---|
+| PAPR at 0.01% CCDF on the output samples, at most 7.0 dB | 6.97 dB (-30/+30 MHz), 6.99 dB (-20/+20 MHz) | met |
+| PAPR of a four-times interpolated copy (reported beside it) | 8.72 dB, 7.94 dB | listed limitation |
+| Per-band EVM from CFR, at most 3.5% | 3.82% (-30/+30 MHz), 4.24% (-20/+20 MHz) | **missed** |
+| Gap power at most 0.5 dB over the uncorrected composite | +0.064 dB and +0.120 dB at the pass 3 output; -0.06 dB and +0.20 dB at the DAC words | met |
+| Uncorrected gap floor at least 70 dB below the in-band density | -81.2 dB, -79.3 dB | met |
+| Pin-to-pin latency at most 5 us, the same after every reset and relink | 4.764 to 4.774 us (585.4 to 586.6 cycles), one value per link phase over resets, relinks and a 16-phase sweep | met |
+| DAC zero within 1 us of link-clock loss, resume without host action | 0.21 us; resumes at the next link-up | met |
+| RTL bit-exact with the model, including dropouts and resets | every DAC word of 19 top-level cases; 44 of 44 cases pass | met |
+| Isolated peak brought to T within 12 LSB by every generator of every pass | assertion silent in traffic, fires one sample or one NCO step off | met |
+| Restructured allocator makes the decisions of the sequential rule | proved by k-induction, three tasks | met |
+| Every clock met in nextpnr, hold too | seed 1: comp_clk 122.88 MHz at 122.88 MHz (zero slack, reported as FAIL), link_clk 156.2 MHz, ctrl_clk 109.4 MHz, hold +42 ps; seeds 2 and 3 did not finish routing | **open** |
+| Every clock crossing listed, synchronized and bounded | listed in `constraints/crossings.tsv`; one listed miss (phase meter resample, 4.76 ns against 4.0 ns); clock pins used as data have no routed delay | open in part |
+| Every port has its pin and I/O standard | 28 ports, checked by `tools/check_lpf.py` | met |
+| Line coverage of the RTL at least 90% | 91.7% over the full suite, 88.1% over the CI subset | met on the full suite |
+| Smoke test on the synthesized netlist | `short_traffic` bit-exact on the netlist | met |
+| No unknown control output after reset (four-state run) | none in a 21 us Icarus run | met |
+| Field upgrade latency reserve | 20-cycle pad held inside the 586-cycle latency | held |
+
+Resources on seed 1: 41,042 of 83,640 LUT4 (plan 44,100), 33,234 flip-flops,
+134 of 208 EBRs (plan 132), 124 of 156 multipliers (plan 112 to 118).
+
+## Known issues
+
+- **Per-band EVM misses 3.5%.** The best figure that keeps the PAPR and gap
+  targets is 3.65% (9.0 MHz Kaiser pulse, which clips DAC words), and the
+  default gives 3.82%. A floating-point clip-and-filter confined to the
+  occupied subcarriers needs 3.65 to 3.71% at 7.0 dB for this stimulus, so
+  the passes are at that limit. Thresholds, window, weights, six pulse shapes
+  and per-pass thresholds were tried (run record *Model run: EVM against
+  PAPR*). The next attempt is correction placed in the 9 to 10 MHz channel
+  edge with a longer pulse, which the latency budget does not allow at
+  H = 100.
+- **Peaks between samples.** The four-times interpolated PAPR is 8.72 dB at
+  the reference plan, because the composite is only 1.54 times oversampled.
+  PAPR is defined on the 122.88 Msps output.
+- **Clock closure is not shown.** comp_clk routes exactly at 122.88 MHz on
+  seed 1 and nextpnr reports it as failing by rounding; the worst path was
+  fixed after that run but the fixed RTL has not been routed to completion.
+  Router1 takes over an hour, and seeds 2 and 3 had not converged after an
+  hour, because the multiplier rows are full and the capture fills most EBR
+  rows. CI therefore packs with `--timing-allow-fail` and reports clock
+  closure of seed 1 as a listed miss; `make pnr` allows no failure.
+- **Phase meter resample.** The comp_clk_90 to comp_clk resample of the
+  link phase meter routed at 4.76 ns against a 4.0 ns budget, so the
+  automatic capture-edge choice can be off on a board. The edge can be set in
+  `LINK_CFG`.
+- **Clock probes are not bounded.** nextpnr gives no delay for the PLL's
+  122.88 MHz output used as data by the start-up phase check, so its margin
+  (about 800 ps of skew) is not shown from the routed design.
+- **Wide two-band peaks with W up to 4** give two candidates five samples
+  apart (a strict expected failure in the model tests). The default W is 8.
+- **Estimates exceeded.** The monitors use about 6,200 LUTs against 2,500
+  planned, the placement NCO sine tables add two EBRs, and nine more
+  multipliers are used than planned. Nothing was cut to meet the estimates.
+- **CI time.** CI takes well over the 20-minute aim, almost all of it place
+  and route.
+- **Not run:** gap power over a band retune, the netlist smoke test of the
+  reset cases, and any test on hardware.
