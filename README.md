@@ -73,8 +73,8 @@ commit `d80fa59`, and the place-and-route figures from the run record
 | RTL bit-exact with the model, including dropouts and resets | every DAC word of 19 top-level cases; 44 of 44 cases pass | met |
 | Isolated peak brought to T within 12 LSB by every generator of every pass | assertion silent in traffic, fires one sample or one NCO step off | met |
 | Restructured allocator makes the decisions of the sequential rule | proved by k-induction, three tasks | met |
-| Every clock met in nextpnr, hold too | seed 1: comp_clk 122.88 MHz at 122.88 MHz (zero slack, reported as FAIL), link_clk 156.2 MHz, ctrl_clk 109.4 MHz, hold +42 ps; seeds 2 and 3 did not finish routing | **open** |
-| Every clock crossing listed, synchronized and bounded | listed in `constraints/crossings.tsv`; one listed miss (phase meter resample, 4.76 ns against 4.0 ns); clock pins used as data have no routed delay | open in part |
+| Every clock met in nextpnr, hold too | seed 3: every clock met (comp_clk 129.4 MHz, link_clk 155.0 MHz, ctrl_clk 108.8 MHz), hold +25 ps; committed seed 1: comp_clk 122.88 MHz at 122.88 MHz (zero slack, reported as FAIL), hold +42 ps; seed 2 did not finish routing | **open** |
+| Every clock crossing listed, synchronized and bounded | listed in `constraints/crossings.tsv`; phase meter resample 4.76 ns against 4.0 ns on seed 1 (listed miss), 3.39 ns on seed 3; clock pins used as data have no routed delay | open in part |
 | Every port has its pin and I/O standard | 28 ports, checked by `tools/check_lpf.py` | met |
 | Line coverage of the RTL at least 90% | 91.7% over the full suite, 88.1% over the CI subset | met on the full suite |
 | Smoke test on the synthesized netlist | `short_traffic` bit-exact on the netlist | met |
@@ -98,17 +98,18 @@ Resources on seed 1: 41,042 of 83,640 LUT4 (plan 44,100), 33,234 flip-flops,
 - **Peaks between samples.** The four-times interpolated PAPR is 8.72 dB at
   the reference plan, because the composite is only 1.54 times oversampled.
   PAPR is defined on the 122.88 Msps output.
-- **Clock closure is not shown.** comp_clk routes exactly at 122.88 MHz on
-  seed 1 and nextpnr reports it as failing by rounding; the worst path was
-  fixed after that run but the fixed RTL has not been routed to completion.
-  Router1 takes over an hour, and seeds 2 and 3 had not converged after an
-  hour, because the multiplier rows are full and the capture fills most EBR
-  rows. CI therefore packs with `--timing-allow-fail` and reports clock
+- **Clock closure is not shown on the committed seed.** On the RTL of
+  commit `33a5342`, seed 3 met every clock but comp_clk routed exactly at
+  122.88 MHz on the committed seed 1, which nextpnr reports as failing by
+  rounding. The worst path of seed 1 was fixed afterwards, but the fixed RTL
+  has not yet been routed on four seeds. Router1 takes over an hour per seed,
+  and seed 2 had not converged after 77 minutes, because the multiplier rows
+  are full and the capture fills most EBR rows. CI therefore packs with `--timing-allow-fail` and reports clock
   closure of seed 1 as a listed miss; `make pnr` allows no failure.
 - **Phase meter resample.** The comp_clk_90 to comp_clk resample of the
-  link phase meter routed at 4.76 ns against a 4.0 ns budget, so the
-  automatic capture-edge choice can be off on a board. The edge can be set in
-  `LINK_CFG`.
+  link phase meter routed at 4.76 ns against a 4.0 ns budget on seed 1 (3.39
+  ns on seed 3), so the automatic capture-edge choice can be off on a board
+  placed like seed 1. The edge can be set in `LINK_CFG`.
 - **Clock probes are not bounded.** nextpnr gives no delay for the PLL's
   122.88 MHz output used as data by the start-up phase check, so its margin
   (about 800 ps of skew) is not shown from the routed design.

@@ -14,7 +14,7 @@ the composite front Y 44 to 73, pass 2 Y 20 to 49, pass 3 Y 0 to 25).
 |---|---|---|---|---|---|
 | seed 1 | 92.37 MHz | 122.88 MHz, reported FAIL at 122.88 | 156.23 MHz | 109.42 MHz | 4,017 s |
 | seed 2 | 84.85 MHz | not finished after 4,400 s | | | |
-| seed 3 | 90.29 MHz | not finished after 3,760 s, about 300 arcs overused | | | |
+| seed 3 | 90.29 MHz | 129.43 MHz, PASS | 154.99 MHz | 108.80 MHz | 4,471 s |
 | seed 1, band floorplan | 86.36 MHz | stopped after 2,350 s of routing, slower than without it | | | |
 
 ```
@@ -23,6 +23,8 @@ Info: Max frequency for clock '$glbnet$ctrl_clk_in$TRELLIS_IO_IN': 109.42 MHz (P
 ERROR: Max frequency for clock                  '$glbnet$comp_clk': 122.88 MHz (FAIL at 122.88 MHz)
 ```
 
+Seed 3 met every clock, with hold +25 ps over 57,046 endpoints and the
+phase-meter resample routed at 3.13 and 3.39 ns, inside its 4.0 ns budget.
 `tools/setup_paths.py` on the seed 1 SDF found no endpoint with negative
 slack, and the worst (0 ps) ran from the output stage's resume-ignore counter
 through its compare and the mute decision into the reset pins of the 32 DAC
@@ -45,8 +47,9 @@ to the edge of its constraint.
 
 ## Routing time
 
-Router1 needed 67 minutes on seed 1, and seeds 2 and 3 ground on with a few
-hundred overused arcs after an hour. The multiplier rows at Y 34 and 58 are
+Router1 needed 67 minutes on seed 1 and 75 minutes on seed 3, which spent
+its last 20 minutes on a few hundred overused arcs, and seed 2 had not
+finished after 77 minutes. The multiplier rows at Y 34 and 58 are
 full (52 of 52), and the capture's 96 EBRs fill most of the EBR rows, so the
 congestion sits along those rows. The band floorplan (one band around each
 multiplier row per pass) packed the passes tighter and made routing slower,
@@ -63,6 +66,7 @@ when this record was written.
 
 ## Not checked
 
-Seeds 2 and 3 did not finish, so clock closure on a second seed is not shown.
-The crossing list was checked against the seed 1 netlist, before the two
-flag registers were added.
+Seed 2 did not finish. Clock closure on the committed seed (1) is at zero
+slack, and seed 3 met it, all on the RTL before the output-stage fix. The
+crossing list was checked against the seed 1 and seed 3 netlists, before the
+two flag registers were added.
