@@ -34,17 +34,17 @@ half-band with centre 131072.
 
 .. table:: composite_front ports
 
-   ========================  ======  =====================================================
-   Port                      Dir     Meaning
-   ========================  ======  =====================================================
-   ``comp_clk``, ``comp_rst`` in      composite clock and reset
-   ``slot_*``                in      slot interface of the link path
-   ``freq_a``, ``freq_b``    in      ``cfg_committed`` frequency words
-   ``frame_next``            out     composite sample 16k reaches the NCO input next cycle
-   ``commit_apply``          in      from ``config_commit``, with sample 16k at the NCO
-   ``x_out``, ``mark_out``   out     composite sample and markers to pass 1
-   ``commit_index``          out     ``COMMIT_INDEX``, kept through resets
-   ========================  ======  =====================================================
+   ===========================  ======  =====================================================
+   Port                         Dir     Meaning
+   ===========================  ======  =====================================================
+   ``comp_clk``, ``comp_rst``    in      composite clock and reset
+   ``slot_*``                   in      slot interface of the link path
+   ``freq_a``, ``freq_b``       in      ``cfg_committed`` frequency words
+   ``frame_next``               out     composite sample 16k reaches the NCO input next cycle
+   ``commit_apply``             in      from ``config_commit``, with sample 16k at the NCO
+   ``x_out``, ``mark_out``      out     composite sample and markers to pass 1
+   ``commit_index``             out     ``COMMIT_INDEX``, kept through resets
+   ===========================  ======  =====================================================
 
 The placement phase follows the specification as ``phi(n+1) = phi(n) + F(n)``,
 where ``F(n)`` is the word in effect for sample ``n``. A commit makes the new word
@@ -63,19 +63,17 @@ The count runs from the slot strobe of slot 0 of frame k to composite sample 16k
 at ``x_out``. The total is checked in simulation by an assertion in
 ``composite_front`` and each half-band checks its own share.
 
-=================================================  ======
-Stage                                              Cycles
-=================================================  ======
-HB1: operand select, staging, multiply, staging,   14
-sum over the pair, adder tree (3), round, output
-HB2: pre-add, terms, adder tree (4), round, output 10
-staging register, frame seen a cycle ahead         1
-NCO input register                                 1
-placement NCO: table (3), multiply (2), sum,       8
-round, saturate
-combiner                                           1
-Total                                              35
-=================================================  ======
+=====================================================================================  ======
+Stage                                                                                  Cycles
+=====================================================================================  ======
+HB1: operand select, staging, multiply, staging, sum over the pair, adder tree, round  14
+HB2: pre-add, terms, adder tree (4), round, output                                     10
+staging register, frame seen a cycle ahead                                             1
+NCO input register                                                                     1
+placement NCO: table (3), multiply (2), sum, round, saturate                           8
+combiner                                                                               1
+Total                                                                                  35
+=====================================================================================  ======
 
 Commit
 ------

@@ -78,7 +78,7 @@ PCLKT0_0 and drives a global clock directly. board_rst_n shares the row of the
 control clock as its complement pad, which is a normal single-ended input.
 
 Link wire format
----------------
+----------------
 
 Every lane carries 491.52 Mb/s, most significant bit first, and the
 forwarded clock is 122.88 MHz, so each lane carries four bits per forwarded

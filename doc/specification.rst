@@ -26,22 +26,22 @@ table, and never changes which index a value belongs to.
 Formats
 -------
 
-=====================  ==============  =============================================
-Point                  Width           Scale
-=====================  ==============  =============================================
-Link payload           16-bit I, Q     band full scale is -32768..32767
-Upsampler internals    18-bit I, Q     composite LSB (input is shifted left by 1)
-Composite              18-bit I, Q     LSB is half a DAC LSB, DAC full scale is
-                                       -65536..65535
-Peak power ``m``       37-bit unsigned ``I*I + Q*Q``
-Threshold ``T``        18-bit unsigned composite LSB, compared with ``|x|``
-Sine and cosine        18-bit signed   amplitude 131071
-Pulse table entry      18-bit signed   centre entry ``p(0)`` is 131071
-Excess ``alpha``       18-bit I, Q     composite LSB
-Band weight ``w_A``    17-bit unsigned 65536 is 1.0
-Generator output       21-bit I, Q     a quarter of a composite LSB
-DAC word               16-bit          two's complement
-=====================  ==============  =============================================
+=====================  ================  =============================================
+Point                  Width             Scale
+=====================  ================  =============================================
+Link payload           16-bit I, Q       band full scale is -32768..32767
+Upsampler internals    18-bit I, Q       composite LSB (input is shifted left by 1)
+Composite              18-bit I, Q       LSB is half a DAC LSB, DAC full scale is
+                                         -65536..65535
+Peak power ``m``       37-bit unsigned   ``I*I + Q*Q``
+Threshold ``T``        18-bit unsigned   composite LSB, compared with ``|x|``
+Sine and cosine        18-bit signed     amplitude 131071
+Pulse table entry      18-bit signed     centre entry ``p(0)`` is 131071
+Excess ``alpha``       18-bit I, Q       composite LSB
+Band weight ``w_A``    17-bit unsigned   65536 is 1.0
+Generator output       21-bit I, Q       a quarter of a composite LSB
+DAC word               16-bit            two's complement
+=====================  ================  =============================================
 
 Sine table
 ----------
@@ -405,17 +405,16 @@ upgrade's estimated 4,400 LUTs and 9 EBRs.
 Unit documents
 --------------
 
-=================================================  ==============================================
-Document                                           Content
-=================================================  ==============================================
-*Interface*                                        pins, wire formats, QSPI, registers, I/O budgets
-*Clocks and resets*                                PLLs, checked-phase start-up, reset structure
-*Link receiver and release*                        receiver, deframer, FIFO, anchor, release, loss
-*Composite front, commit, output stage and         upsamplers, placement NCOs, commit, mute,
-monitors*                                          CCDF and gap monitors
-*CFR pass*                                         peak detector, CORDIC, allocator, generators
-*Filters, tables and model figures*                filter and pulse design, stimulus, metrics
-*Bit-exact model*                                  model rules, tolerance derivation, model API
-*Verification*                                     testbenches, model tests, proofs, sign-off runs
-*Design review*                                    review findings and the tests that cover them
-=================================================  ==============================================
+==========================================================  ================================================
+Document                                                    Content
+==========================================================  ================================================
+*Interface*                                                 pins, wire formats, QSPI, registers, I/O budgets
+*Clocks and resets*                                         PLLs, checked-phase start-up, reset structure
+*Link receiver and release*                                 receiver, deframer, FIFO, anchor, release, loss
+*Composite front, commit, output stage and monitors*        upsamplers, placement NCOs, commit, mute, monitors
+*CFR pass*                                                  peak detector, CORDIC, allocator, generators
+*Filters, tables and model figures*                         filter and pulse design, stimulus, metrics
+*Bit-exact model*                                           model rules, tolerance derivation, model API
+*Verification*                                              testbenches, model tests, proofs, sign-off runs
+*Design review*                                             review findings and the tests that cover them
+==========================================================  ================================================

@@ -1,0 +1,1000 @@
+Verification
+============
+
+Every check in this part compares the RTL with the bit-exact model or with a
+rule of the specification, and every one is run by ``python3 tb/run.py``.
+``--suite ci`` runs the short subset that CI runs (``--suite unit`` and
+``--suite top`` run its unit-level and top-level halves), ``--suite full`` runs
+every case at full length, and ``--case NAME`` runs single cases. The runner prints
+one line per case and closes with ``N passed, N failed``. Its exit code is
+non-zero when any case fails, and a case that cannot run (a missing tool, file,
+module or report line, a crash or a time-out) counts as failed. Work files go to
+``build/tb/``.
+
+Top-level testbench
+-------------------
+
+The top-level testbench simulates the real top level ``fawn_cfr`` in Verilator
+5 with ``--timing``, together with the project's behavioural ECP5 models from
+``sim/ecp5/``. We chose an event-driven SystemVerilog testbench over a C++
+harness because the PLL, edge clock, CLKDIVF and gearing models are timed
+behavioural code, and the link lanes must be placed to the femtosecond with
+phase, drift and wander. The testbench has been run in Verilator only.
+
+The testbench is built from four models.
+
+==================  =====================================================================
+Model               Job
+==================  =====================================================================
+link_tx_model       drives the forwarded clock and the five lanes at 491.52 Mb/s from the
+                    model's frame file, with link phase, frequency offset (ppm),
+                    triangular phase wander, per-lane skew and per-frame modes
+dac_rx_model        samples the eight data pairs and the frame pair on both edges of the
+                    DAC clock, assembles I and Q words, checks the data eye and framing
+qspi_host_model     quad SPI host in mode 0 for single reads, writes and burst writes
+tb_fawn_cfr         clocks, board reset, domain resets, the host schedule, and the log of
+                    the registers that the model takes as inputs
+==================  =====================================================================
+
+Timing conventions
+~~~~~~~~~~~~~~~~~~
+
+Bit ``b`` of the sender leaves at ``b * 390625000 / 192`` fs plus the link
+phase, the drift and the wander, so the bit rate is exactly 491.52 Mb/s. The
+radio reference has its edges on the same grid plus its own phase. The sender
+launches the lanes edge-aligned with the forwarded clock, as the link timing
+budget assumes (the link PLL places the edge clock half a VCO cycle later).
+The DAC clock is forwarded edge-aligned, so the receiver samples each bit a
+quarter of the DAC clock period (1,017 ps) after the clock edge, as the assumed
+DAC input delay does. The eye check counts a sample closer than 250 ps to a data
+or frame change on either side as a violation (the assumed DAC setup and hold).
+
+Stimulus and check
+~~~~~~~~~~~~~~~~~~
+
+A case is a scenario file in ``tests/cases/tb/`` (TOML). ``tb/scenario.py``
+turns it into the testbench's inputs. The band streams are the model's seeded
+OFDM (``fawnmodel.stimulus``), framed by ``fawnmodel.link`` with CRC errors
+and dropouts applied, and written with ``fawnmodel.tbio.write_frames``.
+
+After the run, ``tools/check_case.py`` rebuilds the model's inputs from what
+the RTL latched: every anchor gives ``RESUME_SEQ`` (read when the composite side
+anchors), every link loss or composite reset gives ``LAST_SEQ`` and
+``MUTE_INDEX``, and every commit marker gives ``COMMIT_INDEX``. The 12-bit and 16-bit values are unwrapped to
+the frame and sample nearest to the time of the event. Configuration epochs
+come from the host's register writes, paired with the commit events (a
+``COMMIT`` write that no commit marker follows was refused). The checker writes
+``observed.txt`` in the model's testbench format, reads it back with
+``fawnmodel.tbio.read_observed``, runs ``fawnmodel.path.run_path`` and compares.
+
+The DAC words arrive one per composite cycle on the reference clock grid. The
+checker numbers them in composite cycles from the first word, places the first
+word against the first bit of frame 0 at the link pins, and searches for the
+single whole-cycle offset (0 to 1,200) that best matches the model's aligned
+output. One offset must then fit every word of the run, so a latency
+that moved by one sample at a reset or relink shows up as mismatches after
+that event. The pin-to-pin latency is measured from the first bit of frame
+``k`` on lane 0 to the first bit of the I word of aligned sample ``16k``.
+
+=============================================  ==============================================
+Check                                          Pass criterion
+=============================================  ==============================================
+DAC words                                      every word equal to the model, muted ones too
+DAC pins                                       no eye or framing violation, one word per
+                                               composite cycle without gaps
+Nonzero output before the first frame          none
+Pin-to-pin latency                             at most 5 us, and equal to the specification's
+                                               figure where the case asks for it
+Mute after a dropout                           every DAC word zero from 1 us after the last
+                                               link clock edge (0.5 us window checked), the
+                                               measured delay reported
+Resume after a dropout                         an unmuted word within 40 us of the link
+                                               restarting, without host action
+Register access after a reset                  served (not 0x80000000)
+Scheduled reads                                value as stated in the scenario
+Link-ups and commits                           numbers as stated in the scenario
+Assertions                                     no assertion message in the log (every
+                                               top-level build defines ``FAWN_ASSERT``)
+=============================================  ==============================================
+
+The link and composite domains are reset alone by forcing the hold request of
+the domain's clock start-up for the reset length (``tb/top/tb_probes.svh``).
+That request feeds the domain's own reset synchronizer, so the release stays
+synchronous to the domain clock, and the start-up writes the request again in
+the next control cycle after the release. The control domain is reset through
+``board_rst_n``. The first register access after a reset starts in the first
+control clock cycle after the testbench sees the domain's reset end, and reads a
+register of the domain that was reset (``CRC_ERRORS``, ``ACTIVE`` or
+``STATUS``).
+
+A link-up opens at each anchor (``RESUME_SEQ`` read 64 cycles after the anchor)
+and closes at the next link loss or composite reset, when ``LAST_SEQ`` and
+``MUTE_INDEX`` are read 8 cycles later. The phase quarter and the capture edge
+are logged with every anchor, and the checker reports them.
+
+In automatic edge mode the capture edge can differ between link-ups whose phase
+reads 2 and 3, the single ambiguous phase that the link design states. The
+phase sweep allows a one-cycle step between link-ups only in exactly that
+situation and reports it. The case ``phase_forced_edge`` runs at that phase with
+the edge set by ``LINK_CFG`` and must keep one latency.
+
+Unit testbenches
+----------------
+
+CFR pass
+~~~~~~~~
+
+``tb/unit/cfr_pass/`` drives one ``cfr_pass`` from files, one sample and
+marker per composite cycle, and writes the pulse tables of both banks through
+the table port on the control clock before the samples start. Its output must
+equal ``fawnmodel.cfr.run_pass`` on the same input exactly ``D = 164`` cycles
+later, and the markers must leave exactly ``D`` cycles after they entered. The
+counts of candidate and drop pulses must equal the model's. With
+``FAWN_ASSERT`` defined, the isolated-peak assertion is active, and the cases
+that set ``GEN_SAMPLE_SKEW`` or ``GEN_PHASE_SKEW`` pass only when it fires.
+
+Link path
+~~~~~~~~~
+
+``tb/unit/link_path/`` drives ``link_path`` from the same sender model, with the
+link and composite clocks made by the top level's own ``gearing_clock`` from the
+forwarded clock and from an ideal radio reference. The checker holds every
+released frame against the frame that was sent, and the deframer's FIFO writes
+against ``fawnmodel.link.Deframer`` fed with the same bits from each link
+restart.
+
+=============================================  ==============================================
+Check                                          Pass criterion
+=============================================  ==============================================
+Payload                                        every live slot equal to the frame sent with
+                                               its sequence number
+Not-live frames                                all-zero payload, no resume flag
+Frame latency to the slot interface            the same composite cycle for every frame of
+                                               the run, across relinks and resets
+Order                                          consecutive frames between a resume and a loss
+Resume                                         exactly one resume slot per anchor, on the
+                                               frame named by ``RESUME_SEQ``
+FIFO writes                                    valid and invalid frames as the model's
+                                               deframer records them
+``LAST_SEQ``                                   the last frame released before the loss,
+                                               frames released as not live included
+Loss                                           declared within 2 us of a dropout or of the
+                                               forwarded clock stopping
+Slot strobe                                    every fourth cycle, moved only at an anchor
+                                               or a composite reset
+IDDRX2F                                        no setup or hold violation in any lane
+=============================================  ==============================================
+
+Cases
+-----
+
+The suite column says where a case runs: ``ci`` cases run in CI and in the full
+suite, the others only in the full suite. Unless a case sets its own, the link
+and the radio reference start in phase and the stimulus is the model's OFDM at
+its default level.
+
+Top level (``tests/cases/tb/``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  =====  ================================================================
+Case                   Suite  What it shows
+=====================  =====  ================================================================
+short_traffic          ci     traffic from power-up with a wandering link phase (150 ps over
+                              40 us), bit-exact, ID and STATUS over QSPI, RESUME_SEQ over QSPI
+                              equal to the latched value
+pin_latency            ci     pin-to-pin latency against the specification's latency figure
+crc_errors             ci     single and paired CRC errors released as zero frames, four bad
+                              frames drop lock, relock and resume, bit-exact throughout
+dropout_relink         ci     clock and lanes stop for 60 frames: zero within 1 us, resume
+                              without host action, same latency, bit-exact
+clock_stop             ci     only the forwarded clock stops while the lanes keep toggling
+                              (the link PLL coasts): loss, mute and relink as above
+second_dropout         ci     a second dropout about 3 us after a relink, before that
+                              link-up's resume marker reaches the output
+reset_link             ci     link domain reset alone in mid-traffic, access in its first cycle
+reset_comp             ci     composite domain reset alone in mid-traffic, access after it
+reset_ctrl             ci     control domain reset alone (board reset), data path untouched,
+                              access in its first cycle
+phase_sweep_short      ci     two link phases, a link reset and a dropout at each
+phase_sweep                   16 link phases over one composite cycle, a link reset, a dropout
+                              and a composite reset at each, one latency per phase (automatic
+                              edge mode)
+phase_forced_edge             the ambiguous phase with the capture edge set by ``LINK_CFG``,
+                              two link resets and a dropout, one latency
+dropout_phases                two dropouts at each of four link phases
+long_traffic                  2 ms of traffic with drift (0.5 ppm) and wander, speed figure
+band_retune                   band B retuned from +30 to +25 MHz by a commit in mid-traffic
+table_change                  shorter pulse loaded into the bank not in use under traffic and
+                              committed with a bank swap, table read back over QSPI
+commit_comp_reset             composite reset about 3 us after a commit
+commit_busy                   table writes and a second commit while a commit is busy are
+                              refused (ERROR bits), a later load and commit are taken
+isolated_peaks                loud traffic (-8 dBFS per band) so that every generator of every
+                              pass takes peaks (counted in the model run, which the RTL must
+                              match), with the isolated-peak assertion active
+=====================  =====  ================================================================
+
+CFR pass (``tb/unit/cfr_pass/``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===============================  =====  ======================================================
+Case                             Suite  What it shows
+===============================  =====  ======================================================
+pass_random                      ci     Gaussian composite with many peaks, pass 1
+pass_random_long                        200,000 samples, pass 2
+pass_ofdm                        ci     the model's combiner output on OFDM, pass 1
+pass_directed                    ci     generator limit (fourth peak dropped, peak at
+                                        n0 + 201 taken again), tie rule, beating two-band
+                                        peak, full-scale corners, pass 3
+pass_commit                      ci     mid-traffic commit of threshold, window, weight,
+                                        band B frequency and table bank (shorter pulse in
+                                        bank 1), pass 2
+pass_reset_config                       a composite reset loads a new committed
+                                        configuration without a marker, pass 1
+pass_isolated_p1, _p2, _p3       ci/-   isolated peaks at every angle for all three
+                                        generators, assertion quiet
+pass_isolated_sample_skew        ci     generator 0 one sample late: assertion fires
+pass_isolated_phase_skew         ci     generator 0 one NCO step high: assertion fires
+pass_isolated_sample_skew_early         generator 2 of pass 3 one sample early: fires
+pass_isolated_phase_skew_down           generator 1 of pass 2 one NCO step low: fires
+===============================  =====  ======================================================
+
+Link path (``tb/unit/link_path/``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  =====  ==================================================================
+Case               Suite  What it shows
+=================  =====  ==================================================================
+link_offsets       ci     four link phases with whole-bit and sub-bit offsets
+link_crc           ci     CRC errors in lock, four in a row drop lock, relock
+link_dropout       ci     a dropout of clock and lanes and a stopped forwarded clock
+link_resets        ci     link and composite domain resets in mid-traffic
+link_lanes_low            lanes held low while the clock runs (bad frames, unlock)
+link_lane_skew            lane-to-lane skew of up to 700 ps
+link_phase_sweep          16 reference phases over one cycle, a link reset at each
+=================  =====  ==================================================================
+
+Checker cases
+~~~~~~~~~~~~~
+
+=======================  =====  ============================================================
+Case                     Suite  Planted fault
+=======================  =====  ============================================================
+selftest_pass_checker    ci     one bit of one pass output sample
+selftest_top_word        ci     one bit of one DAC word
+selftest_top_slip               every DAC word after one point one cycle early
+selftest_top_mute               one nonzero DAC word 1.2 us after the link clock stopped
+selftest_link_checker    ci     one bit of one released payload word
+=======================  =====  ============================================================
+
+Checkers seen to fail
+---------------------
+
+Each checker has a case that plants a fault in a finished run and passes only
+when the check catches it, with the message of the check that is meant to
+catch it. The pass checker gets one output bit flipped, the top-level checker
+one DAC word with a flipped bit and, in the full suite, a run in which every
+word after one point arrives one cycle early (a one-sample latency change) and
+a nonzero word inside the mute window, and the link checker one payload bit of
+one released frame.
+The isolated-peak assertion is seen to fire on a generator that is one sample
+late, one sample early, one NCO step high and one NCO step low.
+
+The remaining checks were seen to fail on hand-edited copies of finished runs
+(not kept as cases): a required commit count of 2 on a run with one commit, a
+resume bound of 0.5 us, a nonzero DAC word before the first frame, a missing
+scheduled read, and one slot line removed from a link-path log (strobe
+interval). The DAC eye and framing check, the QSPI read-back check, the
+deframer comparison, the link-up count and the anchor-to-loss window check have
+each failed on real runs during development.
+
+Decisions where the specification is silent
+-------------------------------------------
+
+=============================================  ==============================================
+Question                                       What the testbench assumes
+=============================================  ==============================================
+Forwarded clock against the data               edge-aligned, rising edge at the first bit of
+                                               every 4-bit group (the link timing budget)
+DAC sampling point                             a quarter of the DAC clock period after each
+                                               edge of the edge-aligned DAC clock
+Pin-to-pin latency                             first bit of frame ``k`` on lane 0 to the
+                                               start of the I word of sample ``16k`` (frame
+                                               pair rising)
+Zero at the DAC within 1 us                    measured from the time the next link clock
+                                               edge was due
+Bound on the resume time                       40 us from the link restarting, from the
+                                               simulated relink time (PLL lock, start-up,
+                                               three good frames) with margin
+Pulse tables at configuration                  both banks hold the default pulse
+Table writes during a busy commit              refused if they end within the busy time,
+                                               taken as 5.5 us after the commit marker; a
+                                               write within 1.5 us of that edge is refused
+                                               by the checker as ambiguous
+=============================================  ==============================================
+
+Model tests
+-----------
+
+The model tests check the bit-exact model against the rules of this
+specification. They are written from the specification and not from the
+model, so every figure they expect is computed either by hand or by a small
+reference in ``tests/model/spec_reference.py`` that types the arithmetic in
+again (bitwise CRC, frame layout, sine table, peak test, CORDIC, split,
+allocation, generator, pass and placement NCO). Run them from the repository
+root with ``python3 -m pytest``. The whole run takes about 15 s.
+
+Each test was seen to fail once on a bad input. We planted one fault at a
+time in a scratch copy of the model or of the stimulus (for example an
+initial CRC value of zero, lock after two frames, a generator one sample
+late, a resume marker that survives a loss, or a commit that reaches each
+pass a frame later) and checked that the run failed.
+
+========================================================  ====================================================  ==========================
+Test                                                      What it shows                                         Rule
+========================================================  ====================================================  ==========================
+``test_link``: CRC check value, frame CRC                 CRC-32/BZIP2 gives ``0xFC891918`` for ``123456789``,  Link
+                                                          and the model's CRC of random frames equals a
+                                                          bitwise CRC from the polynomial
+``test_link``: lane words, wire order                     sync word, header flags and ``seq``, lanes 0 to 3 in  Link
+                                                          slot order, CRC in lane 4, most significant bit
+                                                          first, ``seq`` wraps at 4096
+``test_link``: hunt at offsets 0 to 79                    lock behind random filler at every bit offset, slots  Link
+                                                          and positions of the written frames
+``test_link``: lock, no lock, invalid frame, unlock       lock on the third good frame and none after two, a    Link
+                                                          bad frame in lock is four invalid zero slots, three
+                                                          bad frames keep lock and four drop it
+``test_link``: band flags                                 a band whose flag is clear is written as zero         Link
+``test_nco``: sine table, symmetry, truncation            quarter-wave table, quadrant rules, ``C(0) =          Sine table
+                                                          131071``, ``S(0) = 0``, ``p = ph >> 20``
+``test_nco``: generator phase                             phase zero at ``k = 100`` for both band plans and     CFR pass (generator)
+                                                          arbitrary words, whole pulse bit-exact
+``test_nco``: placement phase                             phase zero at every ``16 * k_anchor``, combiner       Placement NCO, Combiner
+                                                          output bit-exact
+``test_isolated_peak``: CORDIC and split                  excess and split bit-exact, the parts add to alpha    CFR pass (excess, split)
+``test_isolated_peak``: tolerance over the excess range   a lone peak ends within the isolated-peak tolerance   CFR pass
+                                                          for ``T`` from 4096 to 150000 and an excess up to
+                                                          79593 LSB
+``test_isolated_peak``: every generator                   the same for generators 0, 1 and 2 of a pass, both    CFR pass (allocation)
+                                                          band plans, weights 0 to 1.0
+``test_isolated_peak``: every pass                        the same through the whole path for every generator   CFR pass
+                                                          of passes 1, 2 and 3
+``test_isolated_peak``: faults                            a generator one sample early or late, or one NCO      CFR pass
+                                                          step off, misses the check at both band plans from
+                                                          an excess of 30 LSB, and a fault in another
+                                                          generator does not
+``test_peak_detect``: beating peak                        a two-band peak gives one candidate for ``W = 2..8``  CFR pass (peak test)
+                                                          (``W = 3..8`` at -20/+20 MHz), also through the
+                                                          upsamplers, while a three-sample test splits it
+``test_peak_detect``: random data, per-sample values      candidates equal the reference and lie at least ``W   CFR pass (peak test)
+                                                          + 1`` apart
+``test_peak_detect``: ties, threshold                     the earlier of equal samples wins, and ``m > T*T``    CFR pass (peak test)
+                                                          is strict
+``test_allocation``                                       a fourth candidate within ``L`` is dropped, a         CFR pass (allocation)
+                                                          candidate at ``n0 + 201`` goes to generator 0, the
+                                                          lowest free generator wins, ``L`` holds through a
+                                                          shorter and a longer table, a dropped peak is left
+                                                          in place, a short pulse is centred
+``test_latency``                                          five link histories (clock stop, lanes low, link      Link, Mute, Composite path
+                                                          reset, CRC errors) with the same anchor give equal
+                                                          DAC words at equal indices wherever both depend only
+                                                          on frames both released, also across a ``seq`` wrap,
+                                                          and the output depends on released frames only
+``test_mute``                                             muted until the first anchor and from ``MUTE_INDEX``  Mute, Output stage
+                                                          to the next ``16 * k_anchor``, a second loss keeps
+                                                          the mute, output rounding and saturation
+``test_commit``                                           each pass switches at the commit index for a band B   Commit, CFR pass
+                                                          retune, threshold, window, weight, enable and table   (configuration of a pulse)
+                                                          bank, pulses keep the configuration of their peak,
+                                                          the placement phase stays continuous
+========================================================  ====================================================  ==========================
+
+Choices where the specification is silent
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The latency and mute tests need a ``MUTE_INDEX`` for each loss. The latency
+tests latch the loss of frame ``k`` at ``16 k - 324``, the latest index at
+which the output before it can still depend only on released frames, because
+the pass 3 output at ``n`` needs the combiner output up to
+``n + 3 (H_max + 8)``. The case of a link lost again 3 us (23 frames) after it
+came back uses a lag of 35 frames between a frame's release slot and the
+output stage, so the anchor's resume marker is still in the pipeline at the
+second loss.
+
+The isolated-peak check is taken to hold for ``T >= 4096`` and for an excess
+up to ``262143 / (2 K) = 79593`` LSB, the most that ``E`` can hold. A larger
+excess is clamped and its remainder is left to the next pass.
+
+At the -20/+20 MHz band plan the envelope of a two-band peak beats every 3.07
+samples, so ``W = 2`` splits the peak there and ``W`` must be at least 3. A
+two-band peak with an envelope twice as wide as that of a 20 MHz band (a
+narrow carrier) and its maximum half-way between two samples gives two
+candidates 5 samples apart for ``W = 2..4`` at the -30/+30 MHz plan. That case
+stays in as a failing test (``test_wide_beating_peak_gives_one_candidate``).
+
+Formal verification
+-------------------
+
+Allocator proof
+~~~~~~~~~~~~~~~
+
+The allocator that the pass uses in synthesis (``allocator``) is restructured
+so that its decision loop closes at 122.88 MHz. It must still hand every
+candidate to exactly the generator that the sequential rule of the
+specification (CFR pass, Allocation) picks, and drop exactly the candidates
+that the rule drops. We prove this with SymbiYosys on the harness
+``formal/allocator_equiv.sv``, which runs three machines side by side from one
+candidate input and one reset:
+
+==========================  ================================================================
+Machine                     Form
+==========================  ================================================================
+``allocator``               the restructured allocator, with its free mask a cycle ahead
+``allocator_reference``     the rule as busy counters and a lowest-free pick, from the
+                            design sources (simulation and formal only)
+rule model in the harness   the rule written once more from the specification: a count of
+                            samples since each generator took its last peak, and a generator
+                            is free once that count reaches ``L``
+==========================  ================================================================
+
+Every cycle the grant vectors and the drop flags of all three must be equal.
+The grant and drop of each machine are registered one cycle after the
+candidate, so the comparison is cycle by cycle with no alignment. The rule
+model is there because the reference and the restructured form were written
+together, and a misreading of the rule shared by both would otherwise pass.
+Reading the reference found nothing wrong, and the proof shows that both
+agree with the model.
+
+Assumptions
+^^^^^^^^^^^
+
+The proof starts with ``comp_rst`` asserted in the first cycle. After that the
+reset is a free input, so a composite reset at any point of a stream is
+covered. The candidate input is free except in the ``spaced`` task, which
+assumes what the peak test guarantees:
+
+    A candidate is never followed by another candidate in the next two cycles.
+
+This is ``W + 1 >= 3`` for the smallest window ``W = 2``. It also holds across a
+window change at a commit, because a sample that passes a test with ``W >= 2``
+is larger than the two samples before it, while a candidate two or fewer
+samples earlier was not smaller than it. The spacing history is not cleared by
+a reset. The ``unconstrained`` task drops the assumption, and it also passes,
+so the restructured allocator does not lean on the spacing at all.
+
+Proof method
+^^^^^^^^^^^^
+
+Plain k-induction cannot prove this at any depth. An unreachable state in
+which a restructured generator is marked taken while its counter is already
+zero never frees that generator again, and with no candidates the outputs
+still agree for any number of cycles before the first candidate shows the
+difference. The harness therefore adds invariants (switch ``INVARIANTS``)
+that tie the three states together. Each holds in every reachable state and
+is itself checked as an assertion, so a wrong invariant makes the proof fail
+and cannot make it pass. With ``busy`` the reference counter of a generator:
+
+=================================  ==============================================
+State                              Must equal
+=================================  ==============================================
+``busy``                           at most ``L - 1``
+samples since the peak (model)     ``L`` when ``busy = 0``, else ``L - busy``
+``free`` bit (restructured)        ``busy = 0``
+``expire`` bit (restructured)      ``busy = 1``
+grant bit (reference)              ``busy = L - 1``
+``remaining`` (restructured)       ``busy - 1`` for ``2 <= busy <= L - 2``, else 0
+=================================  ==============================================
+
+The invariants name internal signals of both designs (``free``, ``expire``,
+``remaining``, ``busy``). A renamed or restructured signal makes the proof
+fail to elaborate or fail outright, never pass. With the invariants,
+induction closes at depth 4 for the full ``L = 201`` and three generators.
+
+========================  =======  ======  ==========================================
+Task                      Mode     Depth   Content
+========================  =======  ======  ==========================================
+``spaced``                prove    4       ``L = 201``, spacing assumed, invariants
+``unconstrained``         prove    4       ``L = 201``, any candidate stream,
+                                           invariants
+``short``                 bmc      40      ``L = 7``, spacing assumed, no invariants,
+                                           outputs only
+========================  =======  ======  ==========================================
+
+The ``short`` task does not depend on the invariants. With ``L = 7`` a bounded
+run of 40 cycles reuses every generator several times, so a fault in the
+busy time or in the pick shows up as a difference at the outputs from reset.
+
+We also tried two other routes. IC3 (``abc pdr``) without invariants was still
+running after 30 minutes, and a bounded run to depth 210 at ``L = 201``
+(enough to reuse a generator once) did not finish within 10 minutes. Both were
+stopped. k-induction to depth 30 without the invariants ends undecided, as
+argued above. None of these is part of the checked-in proof.
+
+Running the proofs
+~~~~~~~~~~~~~~~~~~
+
+``python3 formal/run.py`` runs every ``.sby`` file in ``formal/``, each task in
+its own folder under ``build/formal/``. It prints one line per task and
+closes with ``N passed, N failed``. A task passes only when SymbiYosys writes
+``PASS``. A missing tool (``sby``, ``yosys``, ``yosys-smtbmc``,
+``yices-smt2``), a missing source, a time-out (300 s per file), or any other
+status (``FAIL``, ``UNKNOWN``, ``ERROR``) is a failure, and the exit code is
+then non-zero. The three allocator tasks take about 7 s together.
+
+``--replace RTL=COPY`` proves a copy in place of one repository source, which
+is how the faults below were planted without touching the design.
+
+Seen to fail
+~~~~~~~~~~~~
+
+Each fault was planted in a copy under ``build/`` (not committed), one changed
+line each, and run with ``--replace``.
+
+==================================  ===============================================  ==========================================
+Copy of                             Changed line                                     Result
+==================================  ===============================================  ==========================================
+``allocator``                       ``COUNT_START = PULSE_LEN - 2`` (busy one        all three tasks fail, ``short`` with
+                                    sample too long)                                 ``grant_dut != grant_ref`` at step 9
+``allocator``                       ``pick = free & ~(free << 1)`` (wrong            ``spaced`` and ``unconstrained``
+                                    priority pick)                                   undecided (induction step fails on the
+                                                                                     grant comparison), ``short`` fails at step 9
+``allocator_reference``             busy counter loaded with ``PULSE_LEN``           all three tasks fail, ``short`` with both
+                                    instead of ``PULSE_LEN - 1``                     ``grant_dut != grant_ref`` and
+                                                                                     ``grant_rule != grant_ref``
+==================================  ===============================================  ==========================================
+
+In every case ``formal/run.py`` printed ``0 passed, 3 failed`` and returned 1.
+It also fails with ``FAIL tools`` when the tools are not on the path, and
+with ``missing`` when an ``.sby`` file names a source that does not exist.
+
+Limits
+^^^^^^
+
+The proof covers ``GENERATORS = 3``, the only count the design uses, and
+``L = 201`` (``L = 7`` in the bounded task). The candidate input is the
+allocator's own input. That the peak detector really keeps candidates three
+samples apart is left to the pass testbench and the model, and the proof does
+not need it anyway.
+
+Control unit testbench
+----------------------
+
+The control unit (``control_unit``) is tested on its own in
+``tb/unit/control/``, through its QSPI pins only, against the register map of
+the control port. The composite side of a commit is the design's own
+``config_commit``, with a frame boundary every 16 composite cycles and the
+commit marker leaving the output stage 2,000 cycles after the commit is
+applied, so a commit stays busy for about 17 us. Everything else on the
+composite and link side is a simple stimulus: fixed status values, single
+pulses for CRC errors, losses and saturation, and capture points that carry a
+sample count and their point number.
+
+``python3 tb/unit/control/run.py`` builds the testbench with Verilator 5
+(``--binary --timing``) in ``build/tb-control/``, runs it and prints one
+line per test, the failed checks under a failed test, and
+``N passed, N failed``. The exit code is non-zero when any test fails. A test
+that the simulation never reports, a missing source, a missing Verilator, a
+failed build or a time-out counts as failed. The build takes about 45 s and
+the simulation (about 1 ms of simulated time) under a second.
+
+QSPI host
+~~~~~~~~~
+
+The host model runs mode 0 as the register map describes it. For reads it
+models the figures that the SCK limit assumes: the device's IO reaches the
+host 12 ns after it changes (10 ns pad and 2 ns board), and the host samples
+5 ns before its rising SCK edge. The control clock is 50 MHz and the link and
+composite clocks 122.88 MHz, with no fixed phase between them. At 10 MHz the
+host reads ID at seven SCK phases spread over a control clock period. At
+20 MHz the same seven reads must all come back wrong, which shows that the
+limit is real and not an artefact of an ideal host. In this model, without
+metastability, the device needs at most 60 ns from the SCK edge to its new
+nibble. A sweep over 20 phases passed every read at 12.5 MHz (80 ns) and
+failed some at 13.2 MHz (76 ns) and nearly all from 13.9 MHz (72 ns) upwards.
+The register map's 97 ns adds a control clock period for a synchronizer that
+resolves late, and the margins of the pad, board and host.
+
+Choices where the register map is silent
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The capture buffer is read in time order. Index 0 of a tap is the oldest
+sample kept and index 16383 the newest. With ``N`` samples kept after the
+trigger, the trigger sample is at index ``16383 - N``. With the host trigger,
+the trigger sample is the first sample written after the arm.
+
+``CAPTURE_STATUS`` has no field table. The tests read the capture state from
+``STATUS`` bits 4 and 5 instead.
+
+Tests
+~~~~~
+
+===============================  ==============================================================
+Test                             Checks
+===============================  ==============================================================
+id_version                       ID and VERSION
+reset_values                     every RW register and the shadow at its reset value, the
+                                 link setting ports, irq_n released
+status_fields                    STATUS bits, LINK_PHASE, RESUME_SEQ, LAST_SEQ, MUTE_INDEX,
+                                 COMMIT_INDEX, LOSS_COUNT, PASSn_DROPS, GAP_POWER and CCDF
+                                 words as the composite side presents them
+shadow_write_read                FREQ, PASSn fields and widths by single and burst writes,
+                                 read back and seen on ``cfg_shadow``
+shadow_later_write_wins          two writes to one shadow register
+commit_handshake                 ``commit_req`` toggles, ACTIVE.BUSY and STATUS.3 while busy,
+                                 committed copy equals the shadow, busy ends
+commit_bank_swap                 COMMIT bit 1 swaps ACTIVE.0, bit 0 alone does not
+commit_refused_busy              COMMIT while busy: no toggle, ERROR.COMMIT_REFUSED, shadow
+                                 kept and taken by the next commit
+shadow_write_in_flight           a shadow write after an accepted COMMIT does not reach
+                                 that commit
+table_write                      ``tab_we`` with address, 18-bit data and the bank not
+                                 committed, before and after a swap
+table_refused_busy               TABLE write while busy: no ``tab_we``, ERROR.TABLE_REFUSED
+table_read_zero                  TABLE reads as zero without an error
+capture_host_trigger             arm, STATUS.4, read while running gives 0x80000000 and
+                                 ERROR.CAPTURE_READ, done, three taps on chosen points,
+                                 consecutive newest samples, sign extension, trigger sample
+capture_stop                     threshold that never fires, stop, done
+capture_threshold_trigger        a single spike above CAPTURE_THRESHOLD at index 16283 with
+                                 100 samples kept
+capture_alarm_trigger            a link loss as trigger, at index 16333 with 50 kept
+bad_address                      unlisted reads and writes set ERROR.BAD_ADDRESS, reads
+                                 return zero, RW1C clears
+single_read_side_effects         a single read of the last register before a gap sets no
+                                 error
+comp_reset_refused               composite registers read 0x80000000 with
+                                 ERROR.DOMAIN_RESET and STATUS.9, control and link
+                                 registers served
+commit_in_comp_reset             COMMIT (a control register) accepted in composite reset
+table_in_comp_reset              TABLE (a control register) accepted in composite reset
+first_access_after_comp_reset    read of COMMIT_INDEX starting in the first control cycle
+                                 after the composite reset ends
+comp_reset_during_commit         composite reset while a commit is busy: the commit is
+                                 applied once, busy ends, the next commit is accepted
+link_reset_refused               CRC_ERRORS refused with STATUS.8, kept link settings served
+first_access_after_link_reset    CRC_ERRORS in the first control cycle after the link reset,
+                                 count kept over the reset
+kept_over_ctrl_reset             LINK_CTRL, LINK_CFG, FREQ_A, PASS2_THRESHOLD and their
+                                 ports steady through a control reset, ALARM, ERROR and
+                                 IRQ_ENABLE cleared, no commit
+first_access_after_ctrl_reset    control reset in the middle of a write (word dropped), ID
+                                 read from the first cycle after the reset
+ctrl_reset_during_commit         control reset while a commit is busy: a new commit is still
+                                 refused until busy ends, one commit applied
+irq                              ERROR and ALARM bits assert irq_n only when enabled, RW1C
+                                 releases it, CRC_ERRORS counts
+clock_loss                       link and composite clocks stopped: ``alarm_out``, STATUS.6
+                                 and 7, sticky ALARM bits, ``alarm_out`` kept over a control
+                                 reset, released when the clock returns
+link_ctrl                        relink is one pulse and reads back as 0, LINK_CFG ports
+ignored_command                  an unknown command never drives IO
+cut_short_write                  CS_N rising after seven nibbles drops the word
+monitor_ctrl                     MONITOR_CTRL clear bit is a one-cycle pulse and reads back
+                                 as 0, MONITOR_CTRL and GAP_FREQ on their ports
+ctrl_reset_during_read           control reset while the device drives IO: IO released,
+                                 next read served
+crc_errors_saturate              CRC_ERRORS stops at 0xFFFF after 66,000 errors
+sck_10mhz_phases                 ID read at 10 MHz at seven phases
+sck_20mhz_fails                  ID read at 20 MHz is wrong at all seven phases
+===============================  ==============================================================
+
+Known misses
+~~~~~~~~~~~~
+
+Five tests fail on the current RTL. Each is a disagreement between the RTL and
+the register map and stays in the suite until one of them changes.
+
+==============================  ===================================================================
+Test                            Disagreement
+==============================  ===================================================================
+bad_address                     An unlisted address reads 0x80000000. The register map says it
+                                reads as zero.
+single_read_side_effects        The QSPI slave fetches ahead: a read of one word also reads the
+                                next two addresses on the register bus before CS_N rises. A read
+                                of IRQ_ENABLE, ACTIVE or CAPTURE_THRESHOLD therefore sets
+                                ERROR.BAD_ADDRESS, and a read next to a register of a domain in
+                                reset sets ERROR.DOMAIN_RESET, for words the host never read.
+comp_reset_refused              Same cause: in composite reset, single reads of FREQ_A and
+                                CRC_ERRORS set ERROR.DOMAIN_RESET through the fetches of COMMIT
+                                and LOSS_COUNT that follow them.
+commit_in_comp_reset            COMMIT is refused with ERROR.DOMAIN_RESET while the composite
+                                domain is in reset. The register map puts COMMIT in the control
+                                domain, so the access should be served.
+table_in_comp_reset             TABLE writes are refused in composite reset for the same reason,
+                                although the map puts TABLE in the control domain.
+==============================  ===================================================================
+
+For the last two the register map may be the one to change. The commit and the
+table port both end in the composite domain, and refusing them in composite
+reset is a defensible rule, but the map must then list them as composite.
+
+Seen to fail
+~~~~~~~~~~~~
+
+Three faults were planted in copies of ``ctrl_regs`` under ``build/`` (not
+committed) and run with ``--replace rtl/ctrl/ctrl_regs.sv=COPY``, one changed
+line each. Each made its tests fail in addition to the five known misses.
+
+=====================================================  ==============================================
+Changed line                                           Tests that failed
+=====================================================  ==============================================
+commit accepted while busy (``if (busy)`` made false)  commit_refused_busy, ctrl_reset_during_commit
+table write to the committed bank                      table_write
+LINK_CFG cleared by the control reset                  kept_over_ctrl_reset
+=====================================================  ==============================================
+
+Not covered
+~~~~~~~~~~~
+
+The testbench is two-state (Verilator), so it says nothing about unknown
+values after reset. It does not cover the CCDF freeze and clear bits beyond
+their read-back, the gap monitor, the LINK_CFG rule that release offsets below
+8 are taken as 8 (the unit passes the written value on), or an SCK that
+drifts against the control clock. The composite and link sides are stimulus,
+not the real units, so the values they report are only checked for their
+path through the snapshot, not for their meaning.
+
+Sign-off simulation
+-------------------
+
+Three runs complete the top-level testbench for a release. The line coverage
+shows how much of the RTL the testbench reaches, the netlist smoke test runs a
+traffic case on the synthesized netlist instead of the RTL, and the four-state
+run shows that no control output is unknown once reset ends. Each has its own
+entry point, and each prints ``N passed, N failed`` or a pass line and returns a
+non-zero exit code on a failure or when it cannot run.
+
+=======================================================  ================================================  ======================
+Command                                                  Runs                                              Work files
+=======================================================  ================================================  ======================
+``python3 tools/coverage.py --suite ci --threshold 90``  the top-level cases of the suite with line        ``build/coverage/``
+                                                         coverage
+``python3 tb/netlist/run.py``                            ``short_traffic`` on the netlist, and a planted   ``build/netlist/``
+                                                         word
+``python3 tb/fourstate/run.py``                          a 21 us traffic run in Icarus, and two plants     ``build/fourstate/``
+=======================================================  ================================================  ======================
+
+Line coverage
+~~~~~~~~~~~~~
+
+``tools/coverage.py`` builds the top-level testbench exactly as
+``tb/verilate.py`` does, with ``--coverage-line`` added, in its own folder. It
+runs the top-level cases of the chosen suite through the functions of
+``tb/run.py`` (the checker cases are left out, because they repeat a case with
+a planted fault), and every simulation writes its own coverage file. The files
+are merged with ``verilator_coverage`` and written as an lcov record, from
+which the script counts the lines of ``rtl/`` only.
+
+A line counts as reached when any coverage point on it was hit, as lcov counts
+it. Verilator puts coverage points on procedural code only, so continuous
+assignments and instances carry none, and a file made only of them
+(``band_upsampler.sv``, ``link_path.sv``, ``link_rx.sv``) is listed as having
+no coverage points instead of getting a figure. Lines inside
+`` `ifndef SYNTHESIS`` blocks are simulation checks and are not counted (45
+lines at present). A function that is only evaluated at elaboration, such as
+``crc_row`` of the deframer, shows as never reached.
+
+The script prints a table per file and the total, then every file below 90%
+with its unreached line ranges, so that the test writers know what to add. It
+exits with 1 when the total is below ``--threshold`` and with 2 when it cannot
+run (a missing tool, a case that does not finish, fewer coverage files than
+cases, an unparsed lcov line, an RTL file that changed during the run). A case that fails its own checks is listed, and
+its coverage is still counted.
+
+Netlist smoke test
+~~~~~~~~~~~~~~~~~~
+
+``tb/netlist/run.py`` calls the Makefile's ``synth`` target, so the netlist is
+the one that place and route gets, and writes it as Verilog with ``read_json``
+and ``write_verilog -noattr``. The top-level testbench is then built in
+Verilator on that netlist with these models:
+
+===============================  ============================================
+Cells                            Model
+===============================  ============================================
+LUT4, CCU2C, TRELLIS_FF,         yosys's own ``ecp5/common_sim.vh`` and
+TRELLIS_DPR16X4                  ``ecp5/ccu2c_sim.vh``, read from
+                                 ``yosys-config --datdir`` at run time
+``$_TBUF_`` (QSPI lines, IRQ)    yosys's own ``simcells.v``
+DP16KD                           ``tb/netlist/DP16KD.v`` (see below)
+MULT18X18D                       ``tb/netlist/MULT18X18D.v`` (see below)
+EHXPLLL, CLKDIVF, ECLKSYNCB,     the project's ``sim/ecp5/`` models
+IDDRX2F, ODDRX2F, DELAYG
+===============================  ============================================
+
+Before the build the script checks every instance of the netlist against its
+model. Every parameter and port name that the netlist uses must exist in the
+model, and a cell without a model, or whose only model is a black box, fails
+the run.
+
+The ECP5 simulation library of the yosys release in use (0.69) cannot simulate
+two of the cells the netlist uses. Its ``cells_sim.v`` has no MULT18X18D at
+all, and it declares DP16KD with every parameter and port but as a black box
+without behaviour, so every block RAM reads zero. Note that a build with
+``cells_sim.v`` still compiles and runs, and the DAC words are all zero. The
+script therefore reads the two files that ``cells_sim.v`` includes for the
+logic cells, and two models of our own that live in ``tb/netlist/`` and not in
+``sim/ecp5/``. They are our reading of the primitives, not vendor models, and
+each stops the run on a setting it does not cover.
+
+``MULT18X18D.v`` models the A, B and C input registers, the pipeline register
+and the output register, each with its clock, clock enable and reset
+selection, synchronous or asynchronous reset, signed and unsigned operands and
+the shift-chain inputs, with every register cleared at configuration.
+``registered_multiplier`` sets ``REG_INPUTA_CLK``, ``REG_INPUTB_CLK`` and
+``REG_OUTPUT_CLK`` to ``CLK0``, so a product leaves two cycles after its
+operands, as in the RTL's behavioural branch. A missing or extra register
+would move every product by one cycle, and the DAC words would no longer
+match the model.
+
+``DP16KD.v`` holds 1024 words of 18 bits, loaded from ``INITVAL_00`` to
+``INITVAL_3F`` in the layout that yosys writes (word ``w`` is bits
+``20 * (w % 16)`` upwards of row ``w / 16``). It covers the three uses in the
+netlist: 9 bits on both ports (the capture taps), 18 bits on both ports with
+byte enables on AD1 and AD0 (the pulse tables and sine ROMs), and the 36-bit mode in
+which port A writes DIA and DIB with byte enables on AD3 to AD0 and port B
+reads DOA and DOB (the pass delay lines, the link FIFO and the CCDF
+histograms). Reads are
+synchronous without the output register, the write modes NORMAL,
+WRITETHROUGH and READBEFOREWRITE are honoured, and a reset clears the output
+latch. A short Icarus check of a ROM word, a 36-bit write and read and a
+9-bit read-before-write gave the expected words.
+
+The netlist has about 60,000 cells, and gcc had not finished compiling
+Verilator's output at ``-O2`` after 30 minutes. The smoke build therefore compiles at ``-O0``,
+which takes about six minutes in all, and the simulation of ``short_traffic``
+then takes under a minute.
+
+The testbench probes internal nets for the events that the checker needs.
+The netlist is flattened, so ``tb/netlist/tb_probes.svh`` replaces the RTL
+probes with the names the netlist keeps (the commit marker is the composite
+front's ``mark_out``). The probes of the link and composite reset requests are
+left out, because their names are escaped identifiers that a following
+semicolon would run into, so a case with a link or composite reset cannot run
+on the netlist.
+
+The case is ``short_traffic``, the plain traffic case of the CI suite that the
+checker cases also use (``--case`` picks another, and ``pin_latency`` is the
+shortest at 500 frames against 700). The smoke test passes when the checker of
+the top-level testbench passes on the netlist, which compares every DAC word
+with the model exactly as it does for the RTL. The checker is then run once
+more on a copy of the finished run with one DAC word flipped, and this second
+entry passes only when the checker reports the word.
+
+Four-state run
+~~~~~~~~~~~~~~
+
+Icarus Verilog 13 cannot compile the RTL. These constructs fail:
+
+=========================================  =============================================  ==============================
+Construct                                  Where                                          Icarus message
+=========================================  =============================================  ==============================
+assignment pattern with member names       ``rtl/top/fawn_cfr.sv`` lines 277 and 294,     syntax error
+(``'{live: a, resume: b, ...}``)           ``rtl/dsp/output_stage.sv`` line 72,
+                                           ``rtl/dsp/composite_front.sv`` line 145
+packed two-dimensional ``localparam``      ``rtl/dsp/gap_monitor.sv`` line 26             packed array parameters are
+                                                                                          not supported yet
+variable index into an outer dimension of  ``rtl/dsp/halfband.sv`` lines 85, 87, 93 and   array index expressions must
+a multi-dimensional packed array           326 (``history[c][...]``)                      be constant here, then a crash
+unpacked array with a ``'{default: ...}``  ``tb/top/link_tx_model.sv`` line 24            syntax error
+initializer
+=========================================  =============================================  ==============================
+
+The list comes from compiling copies with the earlier constructs rewritten by
+hand. The third construct is used widely, so rewriting the source stops being a
+small change. The four-state run therefore lets yosys elaborate the RTL
+(``read_slang`` with ``SYNTHESIS`` undefined, then ``proc``, ``bwmuxmap`` and
+``write_verilog -noattr``) into one flattened module of plain Verilog, which
+Icarus runs with the ``sim/ecp5/`` models. No optimization runs, initial values
+are kept, and the behavioural multiplier is used. Note that the translation is
+more pessimistic than the RTL. An ``if`` on an unknown condition takes the else
+branch in the RTL, while the translated multiplexer merges both inputs into an
+unknown value, so an unknown select can stick where the RTL would recover.
+
+The testbench (``tb/fourstate/tb_fourstate.sv``) drives the link from the
+frames of ``tests/cases/fourstate/traffic_dropout.toml`` with its own sender
+(``link_sender.sv``), decodes the DAC with the top-level testbench's
+``dac_rx_model`` and reads ID and STATUS with its ``qspi_host_model``. Traffic
+runs from power-up and the link stops at frame 110 (14.3 us), so the run covers
+the mute from configuration, live output and the mute after a loss.
+
+At configuration the device asserts every reset at once. In simulation a reset
+that is high from time 0 gives its flops no edge, so flops with an asynchronous
+reset stay unknown until their first clock edge. The board reset therefore
+falls 1 ns after time 0, and the asynchronous inputs of the link and composite
+reset synchronizers (held high by the clock start-up) are pulled low for the
+first picosecond. Without this the run fails as follows. The
+composite reset stays unknown until the composite clock first ticks (about
+1.8 us, after the PLL locks), ``relink_sync`` samples the unknown
+``relink_req`` at that edge, and its toggle stays unknown because the
+translated toggle multiplexer merges both inputs. The unknown relink pulse
+drives the link clock start-up state unknown at 1.83 us, the link domain
+follows, and the DAC data goes unknown when the output unmutes (7.4 us), while
+STATUS reads ``000000cX``. On the device every flop is cleared at
+configuration, and in the RTL the ``if`` of ``event_sync`` would not toggle on
+an unknown event, so we record it as an artifact of the reset race and the
+translation, not as a design fault.
+
+==================================  ===========================================
+Check (from both resets released)   Pass criterion
+==================================  ===========================================
+``dac_data_out``, ``dac_clk_out``,  never unknown or high impedance (IRQ with
+``dac_frame_out``, ``irq_n``,       its board pull-up)
+``alarm_out``, ``qspi_io_oe``
+``qspi_io`` while driven            never unknown
+DAC data while muted                zero once ``muted`` has been high for 8
+                                    composite cycles (mute register to pins)
+traffic                             DAC words decoded, nonzero data, no receiver
+                                    error, two mute entries
+register reads                      ID ``0x46435231``, STATUS without unknown
+                                    bits
+==================================  ===========================================
+
+Two more runs plant a fault and pass only when the check reports it: an
+unknown ``dac_i`` for 40 ns at 10 us, and a nonzero ``dac_i`` for 40 ns at
+17 us, when the output is muted after the dropout.
+
+Results
+~~~~~~~
+
+The runs below were made on the working tree as this part was written (yosys
+0.69, Verilator 5.046, Icarus Verilog 13.0). Run times are wall-clock times on
+a 15-core machine that was running other jobs at the same time.
+
+========================================  ==========================================  ==========
+Run                                       Result                                      Time
+========================================  ==========================================  ==========
+coverage, ci suite (10 cases)             88.1% (1569 of 1780 lines), fails the       53 s
+                                          90% threshold
+coverage, full suite (19 cases)           91.7% (1632 of 1780 lines), passes          120 s
+netlist smoke, ``short_traffic``          pass, 11,200 DAC words equal to the         10.4 min
+                                          model, latency offset 587 cycles and
+                                          pin-to-pin latency 4,773,817 to
+                                          4,774,117 ps as in the RTL run
+netlist smoke, planted DAC word           caught (1 of 11,200 words differ)           in the above
+four-state run                            pass, no unknown output, 2,392 DAC words,   98 s
+                                          two mute entries, ID read correctly
+four-state, planted X and loud word       both caught                                 in the above
+========================================  ==========================================  ==========
+
+The netlist time is 242 s of synthesis (skipped when the ``synth`` target is up
+to date, as it is after the CI synthesis stage), 347 s of Verilator build and
+32 s of simulation. With both up to date a repeat run takes 51 s. The
+instrumented coverage build takes about a minute and is kept between runs, and
+the four-state run takes 67 to 98 s, of which 30 to 56 s are the translation
+and the Icarus compile.
+
+These files are below 90% in the ci suite: ``clock_start.sv`` (81.5%),
+``capture_buffer.sv`` (68.2%), ``ctrl_regs.sv`` (54.5%), ``qspi_slave.sv``
+(87.8%), ``ccdf_histogram.sv`` (87.3%), ``composite_front.sv`` (87.5%),
+``config_commit.sv`` (71.4%), ``placement_nco.sv`` (82.1%) and
+``link_deframer.sv`` (89.5%). The script lists their unreached lines. Most are
+register writes and reads that no ci case makes (capture, monitors, IRQ enable,
+pass configuration, unknown addresses), the commit path, the clock start-up's
+retry and timeout branches, the saturation branches of the composite front and
+the NCO, and the CCDF clear. In neither suite does a relink request reach
+``clock_start.sv`` while its PLL stays locked (the RUN branch on ``restart``).
+In the full suite ``clock_start.sv``, ``capture_buffer.sv``, ``ctrl_regs.sv``
+(75.8%), ``ccdf_histogram.sv``, ``composite_front.sv`` (89.6%),
+``placement_nco.sv`` and ``link_deframer.sv`` stay below 90%.
+
+Each check was seen to fail:
+
+* The coverage script exits with 1 at the ci figure against the 90% threshold,
+  and with 2 when it cannot run (an older Verilator first in the path, a case
+  name that does not exist).
+* The model check of the netlist fails with yosys's own ``cells_sim.v``
+  (``DP16KD: no simulation model``) and on a hand-made netlist with an unknown
+  parameter, an unknown port and a cell without a model. A first smoke run with
+  the black-box DP16KD compiled and failed with 10,127 of 11,200 DAC words
+  differing from the model (all zero).
+* The planted DAC word is reported by the checker.
+* With the output register of ``MULT18X18D.v`` left out (a copy of the model
+  outside the tree), the smoke run fails with 9,249 of 11,200 DAC words
+  differing from the model.
+* The four-state run fails without the configuration reset edge (unknown
+  ``dac_data_out`` and ``qspi_io``), and it reports both planted faults.
+
+Not run: the reset cases of the top-level testbench on the netlist (no reset
+probes), the full suite on the netlist, and a four-state run longer than 21 us
+or with resets of single domains.
