@@ -66,7 +66,7 @@ at ``x_out``. The total is checked in simulation by an assertion in
 =====================================================================================  ======
 Stage                                                                                  Cycles
 =====================================================================================  ======
-HB1: operand select, staging, multiply, staging, sum over the pair, adder tree, round  14
+HB1: operand select, staging, multiply, staging, pair sum, adder tree (3), round, out  14
 HB2: pre-add, terms, adder tree (4), round, output                                     10
 staging register, frame seen a cycle ahead                                             1
 NCO input register                                                                     1
