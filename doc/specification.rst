@@ -416,5 +416,6 @@ Document                                                    Content
 *Filters, tables and model figures*                         filter and pulse design, stimulus, metrics
 *Bit-exact model*                                           model rules, tolerance derivation, model API
 *Verification*                                              testbenches, model tests, proofs, sign-off runs
+*Floorplan*                                                 fixed sites, hard-block rows, placement
 *Design review*                                             review findings and the tests that cover them
 ==========================================================  ================================================

@@ -1,0 +1,44 @@
+Floorplan
+=========
+
+The image is placed without region constraints. Only the I/O, the PLLs and
+the edge clocks have fixed sites, and nextpnr's static placer spreads the
+logic over the device around the hard blocks that the units need.
+
+Fixed sites
+-----------
+
+===============================  ======================================================
+Resource                         Site
+===============================  ======================================================
+Link lanes and forwarded clock   left side, bank 6, lower-left PLL (X2/Y94), ECLK0 of bank 6
+Radio reference and DAC bus      right side, bank 3, lower-right PLL (X124/Y94), ECLK0 of bank 3
+QSPI, alarms, control clock      top edge, banks 0 and 1
+===============================  ======================================================
+
+Hard blocks
+-----------
+
+The LFE5U-85F has three rows of 52 multipliers (at Y 10, 34 and 58) and four
+rows of 52 EBRs (at Y 22, 46, 70 and 82). The image uses 124 multipliers, so
+two multiplier rows are full, and 134 EBRs, of which the capture takes 96.
+Each pass needs 37 multipliers and 10 EBRs and the composite front 13
+multipliers and 2 EBRs, so a pass cannot sit next to one multiplier row
+without taking most of it.
+
+Placement
+---------
+
+``runs/placement.png`` shows the placement of seed 1 of the second full run,
+one colour per unit: the three passes in red, orange and yellow, the
+composite front in blue, the link path in green, the control unit and
+capture in violet, the monitors in grey and the output stage and DAC
+transmitter in pink. The passes interleave across the middle of the device
+along the multiplier rows, the link path sits at the lower left next to its
+pins, and the monitors take the top.
+
+A band floorplan, with each pass constrained to the band around one
+multiplier row, was tried and made routing slower without a better timing
+estimate (run record *Second full place and route*), so no region constraint
+is used. Routing congestion along the full multiplier rows and the capture's
+EBR rows is what sets the run time.
