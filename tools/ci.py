@@ -22,7 +22,8 @@ STAGES = [
     ("pin and bank check", [PYTHON, "tools/check_lpf.py"]),
     ("place, route and pack", ["make", "--no-print-directory", "pack", "PNR_FLAGS=--timing-allow-fail"]),
     ("clock closure, committed seed", [PYTHON, "tools/pnr_summary.py", "build/pnr/seed1"]),
-    ("clock crossings", ["make", "--no-print-directory", "crossings"]),
+    ("clock crossings", [PYTHON, "tools/crossings.py", "--routed", "build/pnr/seed1/routed.json",
+                         "--report", "build/pnr/seed1/report.json", "--list", "constraints/crossings.tsv"]),
     ("hold", [PYTHON, "tools/hold_check.py", "build/pnr/seed1/routed.sdf"]),
     ("planted faults", [PYTHON, "tools/mutants.py", "run"]),
 ]
