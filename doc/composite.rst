@@ -90,8 +90,9 @@ marker on sample 16k and into ``COMMIT_INDEX``.
 
 ``commit_busy`` (composite domain) is high from the arrival of the request until
 the marker has left the output stage (``commit_done``) and the drain counter has
-run. It drops 130 cycles after ``commit_done``, the specification's 128 plus two
-cycles of registering. ``active_bank`` is ``cfg_committed.table_bank``.
+run. It drops 131 cycles after ``commit_done``, the specification's 128 plus
+three cycles of registering, the last of them the output register that keeps
+the flag free of glitches before the control domain synchronizes it. ``active_bank`` is ``cfg_committed.table_bank``.
 
 The handshake toggles, the transfer copy and ``cfg_committed`` have no reset and
 start from the defaults of ``rtl/cfg_defaults.svh``. A composite reset drops the

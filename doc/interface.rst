@@ -298,8 +298,9 @@ and the PASSn registers) into the composite domain. They take effect at the
 first composite sample of the next frame (its aligned index is latched in
 ``COMMIT_INDEX``) and travel with the data from there. While ``ACTIVE.BUSY``
 is set, a commit is refused and sets ``ERROR.COMMIT_REFUSED``. Busy ends when
-the commit marker has left the output stage and 128 further cycles have
-passed, so every pulse built under the old configuration has ended.
+the commit marker has left the output stage and at least 128 further cycles
+(131 in this image) have passed, so every pulse built under the old
+configuration has ended.
 
 Tables
 ~~~~~~

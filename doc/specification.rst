@@ -268,9 +268,9 @@ Configuration is written to shadow registers and committed. The commit takes
 effect at the first composite sample of the next frame to enter the placement
 NCO (``n = 16k``), and that index is latched (``COMMIT_INDEX``). A marker
 carries the commit through the passes and the output stage. A commit stays
-busy until the marker has left the output stage and 128 more cycles have
-passed (longer than ``H_max``, so every pulse built from the old bank has
-ended). While busy, a further commit and any table write are refused with a
+busy until the marker has left the output stage and at least 128 more cycles
+have passed (longer than ``H_max``, so every pulse built from the old bank
+has ended). This image holds it for 131. While busy, a further commit and any table write are refused with a
 defined error. A reset of the composite domain loads the committed
 configuration into every stage and drops the marker.
 
