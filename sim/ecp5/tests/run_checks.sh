@@ -2,7 +2,7 @@
 # Self-checks of the ECP5 models and the checked-phase clock start-up, in Icarus and Verilator
 set -eu
 cd "$(dirname "$0")/../../.."
-out=build/rtl-top/checks
+out=build/ecp5-model-checks
 mkdir -p "$out"
 command -v iverilog >/dev/null || { echo "iverilog missing"; exit 1; }
 command -v verilator >/dev/null || { echo "verilator missing"; exit 1; }
