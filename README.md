@@ -59,7 +59,8 @@ default configuration*), rerun on commit `4b9f00d` with the same result as
 the recorded run. The simulation figures come from `make tb-full`, `make
 coverage` and `make fourstate` on commit `4b9f00d` and `make netlist-smoke` on
 commit `d80fa59`, and the place-and-route figures from the run record
-*Second full place and route* (commit `33a5342`).
+*Third full place and route, on the fixed RTL* (commit `e4ed40c`, whose RTL is
+that of this commit).
 
 | Target | Figure | State |
 |---|---|---|
@@ -73,16 +74,17 @@ commit `d80fa59`, and the place-and-route figures from the run record
 | RTL bit-exact with the model, including dropouts and resets | every DAC word of 19 top-level cases; 44 of 44 cases pass | met |
 | Isolated peak brought to T within 12 LSB by every generator of every pass | assertion silent in traffic, fires one sample or one NCO step off | met |
 | Restructured allocator makes the decisions of the sequential rule | proved by k-induction, three tasks | met |
-| Every clock met in nextpnr, hold too | seed 3: every clock met (comp_clk 129.4 MHz, link_clk 155.0 MHz, ctrl_clk 108.8 MHz), hold +25 ps; committed seed 1: comp_clk 122.88 MHz at 122.88 MHz (zero slack, reported as FAIL), hold +42 ps; seed 2 did not finish routing | **open** |
-| Every clock crossing listed, synchronized and bounded | listed in `constraints/crossings.tsv`; phase meter resample 4.76 ns against 4.0 ns on seed 1 (listed miss), 3.39 ns on seed 3; clock pins used as data have no routed delay | open in part |
+| Every clock met in nextpnr, hold too | final RTL: seed 4 meets every clock (comp_clk 131.4 MHz, link_clk 150.2 MHz, ctrl_clk 99.8 MHz, hold +102 ps); committed seed 1 misses comp_clk by 49 ps (122.1 MHz), hold +156 ps; seeds 2 and 3 unfinished | **open** |
+| Every clock crossing listed, synchronized and bounded | 1,463 crossings listed in `constraints/crossings.tsv`; on seed 1 all within their bounds; on seed 4 the phase meter resample routes at 4.96 ns against 4.0 ns (listed miss); 11 clock-as-data nets have no routed delay in nextpnr | open in part |
 | Every port has its pin and I/O standard | 28 ports, checked by `tools/check_lpf.py` | met |
 | Line coverage of the RTL at least 90% | 91.7% over the full suite, 88.1% over the CI subset | met on the full suite |
 | Smoke test on the synthesized netlist | `short_traffic` bit-exact on the netlist | met |
 | No unknown control output after reset (four-state run) | none in a 21 us Icarus run | met |
 | Field upgrade latency reserve | 20-cycle pad held inside the 586-cycle latency | held |
 
-Resources on seed 1: 41,042 of 83,640 LUT4 (plan 44,100), 33,234 flip-flops,
-134 of 208 EBRs (plan 132), 124 of 156 multipliers (plan 112 to 118).
+Resources (second run, seed 1): 41,042 of 83,640 LUT4 (plan 44,100), 33,234
+flip-flops, 134 of 208 EBRs (plan 132), 124 of 156 multipliers (plan 112 to
+118).
 
 ## Known issues
 
@@ -98,18 +100,19 @@ Resources on seed 1: 41,042 of 83,640 LUT4 (plan 44,100), 33,234 flip-flops,
 - **Peaks between samples.** The four-times interpolated PAPR is 8.72 dB at
   the reference plan, because the composite is only 1.54 times oversampled.
   PAPR is defined on the 122.88 Msps output.
-- **Clock closure is not shown on the committed seed.** On the RTL of
-  commit `33a5342`, seed 3 met every clock but comp_clk routed exactly at
-  122.88 MHz on the committed seed 1, which nextpnr reports as failing by
-  rounding. The worst path of seed 1 was fixed afterwards, but the fixed RTL
-  has not yet been routed on four seeds. Router1 takes over an hour per seed,
-  and seed 2 had not converged after 77 minutes, because the multiplier rows
-  are full and the capture fills most EBR rows. CI therefore packs with `--timing-allow-fail` and reports clock
-  closure of seed 1 as a listed miss; `make pnr` allows no failure.
+- **Clock closure is not shown on the committed seed.** On the final RTL,
+  seed 4 meets every clock, but the committed seed 1 misses comp_clk by
+  49 ps on two paths from the phase meter's result-valid flag into the
+  reader's quarter latch, and seeds 2 and 3 had not finished routing after
+  45 minutes. The fix (one more register on that flag) is written up but not
+  yet routed. Router1 takes 24 to 75 minutes per seed, because the
+  multiplier rows are full and the capture fills most EBR rows. CI therefore
+  packs with `--timing-allow-fail` and reports clock closure of seed 1 as a
+  listed miss; `make pnr` allows no failure.
 - **Phase meter resample.** The comp_clk_90 to comp_clk resample of the
-  link phase meter routed at 4.76 ns against a 4.0 ns budget on seed 1 (3.39
-  ns on seed 3), so the automatic capture-edge choice can be off on a board
-  placed like seed 1. The edge can be set in `LINK_CFG`.
+  link phase meter routed at 4.96 ns against a 4.0 ns budget on seed 4 (and
+  inside it on seed 1), so the automatic capture-edge choice can be off on a
+  board placed like seed 4. The edge can be set in `LINK_CFG`.
 - **Clock probes are not bounded.** nextpnr gives no delay for the PLL's
   122.88 MHz output used as data by the start-up phase check, so its margin
   (about 800 ps of skew) is not shown from the routed design.
