@@ -40,22 +40,17 @@ def unescape(name):
     return name.replace("\\", "")
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("sdf")
-    parser.add_argument("--margin-ps", type=float, default=0.0)
-    parser.add_argument("--worst", type=int, default=10)
-    args = parser.parse_args()
-    if not os.path.isfile(args.sdf):
-        sys.exit(f"hold_check: {args.sdf} is missing")
+CLOCK_PINS = ("CLK", "CLKA", "CLKB", "CLKW", "CLKR", "CLK0", "WCK")
 
-    root = parse(open(args.sdf).read())
-    if not root or root[0] != "DELAYFILE":
-        sys.exit("hold_check: not an SDF file")
 
-    edges = defaultdict(list)       # node -> [(node, min, max)]
-    clk_to_q = defaultdict(list)    # cell -> [(clock pin, out pin, min)]
-    holds = {}                      # (cell, data pin) -> (clock pin, hold max)
+def read_sdf(root):
+    """Delay arcs, clock-to-output arcs and timing checks of a parsed SDF.
+
+    arcs: (from pin, to pin, min, max) for interconnect and cell paths;
+    launches: (instance, clock pin, output pin, min, max) for clock-to-output paths;
+    checks: (instance, data pin, clock pin, setup max or None, hold max).
+    """
+    arcs, launches, checks = [], [], []
     cells = 0
     for cell in root[1:]:
         if not isinstance(cell, list) or cell[0] != "CELL":
@@ -73,22 +68,50 @@ def main():
                     for entry in absolute[1:]:
                         if entry[0] == "INTERCONNECT":
                             lo, hi = triple(entry[3])
-                            edges[unescape(entry[1])].append((unescape(entry[2]), lo, hi))
+                            arcs.append((unescape(entry[1]), unescape(entry[2]), lo, hi))
                         elif entry[0] == "IOPATH":
                             src = entry[1] if isinstance(entry[1], str) else entry[1][-1]
                             lo, hi = triple(entry[3])
-                            if src in ("CLK", "CLKA", "CLKB", "CLKW", "CLKR", "CLK0", "WCK"):
-                                clk_to_q[instance].append((src, entry[2], lo))
+                            if src in CLOCK_PINS:
+                                launches.append((instance, src, entry[2], lo, hi))
                             else:
-                                edges[f"{instance}/{src}"].append((f"{instance}/{entry[2]}", lo, hi))
+                                arcs.append((f"{instance}/{src}", f"{instance}/{entry[2]}", lo, hi))
             elif item[0] == "TIMINGCHECK":
                 for check in item[1:]:
                     if check[0] in ("SETUPHOLD", "HOLD"):
                         data = check[1][-1] if isinstance(check[1], list) else check[1]
                         clock = check[2][-1] if isinstance(check[2], list) else check[2]
+                        setup = triple(check[3])[1] if check[0] == "SETUPHOLD" else None
                         hold = triple(check[4] if check[0] == "SETUPHOLD" else check[3])[1]
-                        key = (instance, data)
-                        holds[key] = (clock, max(hold, holds.get(key, (clock, -1e9))[1]))
+                        checks.append((instance, data, clock, setup, hold))
+    return {"arcs": arcs, "launches": launches, "checks": checks, "cells": cells}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("sdf")
+    parser.add_argument("--margin-ps", type=float, default=0.0)
+    parser.add_argument("--worst", type=int, default=10)
+    args = parser.parse_args()
+    if not os.path.isfile(args.sdf):
+        sys.exit(f"hold_check: {args.sdf} is missing")
+
+    root = parse(open(args.sdf).read())
+    if not root or root[0] != "DELAYFILE":
+        sys.exit("hold_check: not an SDF file")
+
+    sdf = read_sdf(root)
+    edges = defaultdict(list)       # node -> [(node, min, max)]
+    for src, dst, lo, hi in sdf["arcs"]:
+        edges[src].append((dst, lo, hi))
+    clk_to_q = defaultdict(list)    # cell -> [(clock pin, out pin, min)]
+    for inst, clk, out, lo, _ in sdf["launches"]:
+        clk_to_q[inst].append((clk, out, lo))
+    holds = {}                      # (cell, data pin) -> (clock pin, hold max)
+    for inst, data, clock, _, hold in sdf["checks"]:
+        key = (inst, data)
+        holds[key] = (clock, max(hold, holds.get(key, (clock, -1e9))[1]))
+    cells = sdf["cells"]
     if cells == 0:
         sys.exit("hold_check: no cells in the SDF")
 

@@ -12,7 +12,7 @@ import sys
 from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(__file__))
-from hold_check import parse, triple, unescape  # noqa: E402
+from hold_check import parse, read_sdf  # noqa: E402
 
 
 def main():
@@ -25,38 +25,13 @@ def main():
     if not os.path.isfile(args.sdf):
         sys.exit(f"setup_paths: {args.sdf} is missing")
 
-    root = parse(open(args.sdf).read())
+    sdf = read_sdf(parse(open(args.sdf).read()))
     preds = defaultdict(list)
-    clk_to_q, setups = {}, {}
-    for cell in root[1:]:
-        if not isinstance(cell, list) or cell[0] != "CELL":
-            continue
-        instance = ""
-        for item in cell[1:]:
-            if isinstance(item, list) and item[0] == "INSTANCE":
-                instance = unescape(item[1]) if len(item) > 1 else ""
-        for item in cell[1:]:
-            if not isinstance(item, list):
-                continue
-            if item[0] == "DELAY":
-                for absolute in item[1:]:
-                    for entry in absolute[1:]:
-                        if entry[0] == "INTERCONNECT":
-                            preds[unescape(entry[2])].append((unescape(entry[1]), triple(entry[3])[1]))
-                        elif entry[0] == "IOPATH":
-                            src = entry[1] if isinstance(entry[1], str) else entry[1][-1]
-                            hi = triple(entry[3])[1]
-                            if src in ("CLK", "CLKA", "CLKB", "CLKW", "CLKR", "CLK0", "WCK"):
-                                clk_to_q[f"{instance}/{entry[2]}"] = (f"{instance}/{src}", hi)
-                            else:
-                                preds[f"{instance}/{entry[2]}"].append((f"{instance}/{src}", hi))
-            elif item[0] == "TIMINGCHECK":
-                for check in item[1:]:
-                    if check[0] == "SETUPHOLD":
-                        data = check[1][-1] if isinstance(check[1], list) else check[1]
-                        clock = check[2][-1] if isinstance(check[2], list) else check[2]
-                        setup = triple(check[3])[1]
-                        setups[f"{instance}/{data}"] = (f"{instance}/{clock}", setup)
+    for src, dst, _, hi in sdf["arcs"]:
+        preds[dst].append((src, hi))
+    clk_to_q = {f"{inst}/{out}": (f"{inst}/{clk}", hi) for inst, clk, out, _, hi in sdf["launches"]}
+    setups = {f"{inst}/{data}": (f"{inst}/{clock}", setup)
+              for inst, data, clock, setup, _ in sdf["checks"] if setup is not None}
 
     clock_of = {}
     for pin in set(p for p, _ in clk_to_q.values()) | set(p for p, _ in setups.values()):
