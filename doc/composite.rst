@@ -108,8 +108,11 @@ Output stage
 ------------
 
 The output stage computes ``sat16(round1(y))``, delays it by the fixed 20-cycle
-pad and then writes zero or the word into the DAC register. Its latency from
-``y_in`` to ``dac_i``/``dac_q`` is 22 cycles.
+pad and by the loss stage, and then writes zero or the word into the DAC
+register. The loss stage is one register for the padded word and one for the
+loss flag from the link path, so the mute logic and the DAC register sit next to
+each other and the flag's route across the device ends at a flop. Its latency
+from ``y_in`` to ``dac_i``/``dac_q`` is 23 cycles.
 
 .. table:: output_stage ports
 

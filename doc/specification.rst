@@ -314,9 +314,9 @@ Crossing to the first visible cycle                             2.25 to 3.25
 Release offset R (default 8) and the taking edge                9
 Composite front: HB1, HB2, placement NCO, combiner              35
 Three passes, ``D = H_max + 64 = 164`` each                     492
-Output stage: round, saturate, mute, pad of 20                  22
+Output stage: round, saturate, pad of 20, loss stage, mute      23
 DAC register, ODDRX2F and output buffer                         about 1
-Total                                                           585.85 to 587.65
+Total                                                           586.85 to 588.65
 ==============================================================  ===============
 
 The top-level testbench measures 585.98 to 587.31 cycles (4.769 to 4.780 us)

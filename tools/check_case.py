@@ -371,9 +371,9 @@ def check(run_dir, latency=None, search=(0, 1200), verbose=True):
 
 
 # Cycles from each tap point to the DAC pins: three passes of D = 164, the output stage
-# (22) and the DAC register and ODDRX2F (3), as the specification's latency table counts them
+# (23) and the DAC register and ODDRX2F (3), as the specification's latency table counts them
 PASS_DELAY = 164
-OUTPUT_STAGE = 22
+OUTPUT_STAGE = 23
 DAC_TO_PINS = 3
 POINT_TO_PINS = [DAC_TO_PINS + OUTPUT_STAGE + PASS_DELAY * (3 - point) for point in range(4)] + [DAC_TO_PINS]
 # The three taps are written on the same cycles, so taps at different points hold samples

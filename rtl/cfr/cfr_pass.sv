@@ -111,7 +111,7 @@ module cfr_pass #(
   logic [31:0] freq_a_for_pulse, freq_b_for_pulse;
   logic        bank_for_pulse;
 
-  localparam int AGE_POWER_CFG  = AGE_INPUT + 9;
+  localparam int AGE_POWER_CFG  = AGE_INPUT + 8;
   localparam int AGE_TEST_CFG   = AGE_INPUT + 12;
   localparam int AGE_CORDIC_CFG = AGE_INPUT + 14;
   localparam int AGE_PHASE_CFG  = AGE_START - 3;
@@ -144,7 +144,7 @@ module cfr_pass #(
   end
 
   // derived values, one register per age
-  logic [35:0] threshold_sq;
+  logic [35:0] threshold_sq, threshold_sq_dsp;
   logic [35:0] threshold_product;
   logic [20:0] threshold_k;
 
@@ -152,8 +152,14 @@ module cfr_pass #(
     .clk     (comp_clk),
     .a       (threshold_for_power),
     .b       (threshold_for_power),
-    .product (threshold_sq)
+    .product (threshold_sq_dsp)
   );
+
+  // The square leaves the DSP block through a fabric register, so that the
+  // 36-bit compare of the peak test starts at a flop beside it; the copy of the
+  // threshold reloads one age earlier for it.
+  always_ff @(posedge comp_clk)
+    threshold_sq <= threshold_sq_dsp;
 
   registered_multiplier #(.SIGNED(1'b0)) u_threshold_k (
     .clk     (comp_clk),

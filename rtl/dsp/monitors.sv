@@ -85,14 +85,20 @@ module monitors (
 
   assign monitor_rdata = read_corrected ? count_corrected : count_uncorrected;
 
-  // gap power of the corrected composite
-  logic [31:0] power;
-  logic        power_toggle;
+  // gap power of the corrected composite, taken through one register of its own:
+  // pass 3's output and the monitor are placed apart, and the mixer's quarter turn
+  // sits right behind this input
+  logic [31:0]    power;
+  logic           power_toggle;
+  cfr_pkg::iq18_t gap_sample;
+
+  always_ff @(posedge comp_clk)
+    gap_sample <= corrected;
 
   gap_monitor u_gap (
     .clk          (comp_clk),
     .rst          (comp_rst),
-    .sample       (corrected),
+    .sample       (gap_sample),
     .centre       (centre),
     .width_code   (width_code),
     .power        (power),

@@ -4,6 +4,11 @@
 // markers arriving within RESUME_FLIGHT cycles of one are ignored. MUTE_INDEX is latched
 // at every loss and reset, even when already muted, so that a link-up whose marker was
 // discarded ends before it began.
+//
+// The loss flag comes from the reader on the far side of the device, so the mute logic
+// takes it, the reset and the padded samples through one more register each (the
+// loss stage): the mute decision is that of one cycle earlier, for the same sample,
+// and the stage adds one cycle to the latency.
 module output_stage #(
   parameter int PAD               = 20,
   // slot strobe at the composite front to the same sample at y_in (front + 3 D)
@@ -26,18 +31,24 @@ module output_stage #(
   output logic               saturation
 );
 
-  // slot strobe with slot_resume to the marker at the mute register input
+  // slot strobe with slot_resume to the marker at the last pad register; the loss
+  // stage delays the marker and the loss flag alike, so it does not count here
   localparam int RESUME_FLIGHT = UPSTREAM_LATENCY + 1 + PAD;
 
   // We sample the reset through two flops instead of using it asynchronously, so
   // the first muted sample and MUTE_INDEX come from one clock edge.
+  // in_reset serves the word and pad registers, in_reset_late the mute logic after
+  // the loss stage.
   (* async_reg = "true" *) logic [1:0] reset_sync;
-  logic in_reset;
+  logic in_reset, in_reset_late;
 
   initial reset_sync = 2'b11;
+  initial in_reset_late = 1'b1;
 
-  always_ff @(posedge comp_clk)
-    reset_sync <= {reset_sync[0], comp_rst};
+  always_ff @(posedge comp_clk) begin
+    reset_sync    <= {reset_sync[0], comp_rst};
+    in_reset_late <= reset_sync[1];
+  end
 
   assign in_reset = reset_sync[1];
 
@@ -67,6 +78,9 @@ module output_stage #(
 
   padded_t [PAD-1:0] pad_line;
   padded_t late;
+  logic    loss;
+
+  initial loss = 1'b0;
 
   always_ff @(posedge comp_clk) begin
     pad_line[0] <= '{i: word_i, q: word_q, clipped: word_clipped, mark: in_reset ? '0 : word_mark};
@@ -77,7 +91,11 @@ module output_stage #(
     end
   end
 
-  assign late = pad_line[PAD-1];
+  // loss stage: the last pad word and the loss flag, each one cycle later
+  always_ff @(posedge comp_clk) begin
+    late <= pad_line[PAD-1];
+    loss <= link_loss;
+  end
 
   // resume markers launched before the latest loss or reset are ignored
   logic [$clog2(RESUME_FLIGHT+1)-1:0] ignore_count;
@@ -90,10 +108,10 @@ module output_stage #(
   // ignore_done is ignore_count == 0, kept as its own register because the
   // compare sat on the mute path into the output registers' reset
   always_ff @(posedge comp_clk) begin
-    if (in_reset) begin
+    if (in_reset_late) begin
       ignore_count <= ($clog2(RESUME_FLIGHT+1))'(RESUME_FLIGHT - 2);
       ignore_done  <= RESUME_FLIGHT == 2;
-    end else if (link_loss) begin
+    end else if (loss) begin
       ignore_count <= ($clog2(RESUME_FLIGHT+1))'(RESUME_FLIGHT - 1);
       ignore_done  <= 1'b0;
     end else if (ignore_count != 0) begin
@@ -102,7 +120,7 @@ module output_stage #(
     end
   end
 
-  assign resume_taken = late.mark.resume && ignore_done && !link_loss && !in_reset;
+  assign resume_taken = late.mark.resume && ignore_done && !loss && !in_reset_late;
 
   // aligned index of the sample at the mute register input
   logic [15:0] index_last, index_now;
@@ -122,14 +140,14 @@ module output_stage #(
   initial mute_index = '0;
   initial loss_count = '0;
 
-  assign mute_now = link_loss || in_reset || (muted && !resume_taken);
+  assign mute_now = loss || in_reset_late || (muted && !resume_taken);
 
   always_ff @(posedge comp_clk) begin
     muted      <= mute_now;
-    reset_last <= in_reset;
-    if (link_loss || (in_reset && !reset_last))
+    reset_last <= in_reset_late;
+    if (loss || (in_reset_late && !reset_last))
       mute_index <= index_now;
-    if (link_loss && loss_count != 16'hFFFF)
+    if (loss && loss_count != 16'hFFFF)
       loss_count <= loss_count + 16'd1;
   end
 
@@ -138,7 +156,7 @@ module output_stage #(
     dac_q       <= mute_now ? '0 : late.q;
     mute_start  <= mute_now && !muted;
     saturation  <= !mute_now && late.clipped;
-    commit_done <= !in_reset && late.mark.commit;
+    commit_done <= !in_reset_late && late.mark.commit;
   end
 
   function automatic logic signed [15:0] saturate(input logic signed [17:0] value);
