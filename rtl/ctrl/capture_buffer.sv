@@ -63,7 +63,7 @@ module capture_buffer
   iq18_t       trigger_point;
   iq18_t       tap_sample [3][3];
   logic [17:0] magnitude_i, magnitude_q;
-  logic [1:0]  alarm_delay;
+  logic [2:0]  alarm_delay;
   logic        trigger_now;
 
   always_ff @(posedge comp_clk) begin
@@ -76,12 +76,14 @@ module capture_buffer
 
     magnitude_i <= trigger_point.i[17] ? 18'(-trigger_point.i) : trigger_point.i;
     magnitude_q <= trigger_point.q[17] ? 18'(-trigger_point.q) : trigger_point.q;
-    alarm_delay <= {alarm_delay[0], alarm_event};
+    // the loss flag passes the output stage's loss stage before it mutes, so the
+    // alarm waits as long and fires with the last unmuted DAC word
+    alarm_delay <= {alarm_delay[1:0], alarm_event};
 
     case (trigger_mode)
       2'd0:    trigger_now <= 1'b1;
       2'd1:    trigger_now <= magnitude_i > threshold_held || magnitude_q > threshold_held;
-      2'd2:    trigger_now <= alarm_delay[1];
+      2'd2:    trigger_now <= alarm_delay[2];
       default: trigger_now <= 1'b0;
     endcase
   end
