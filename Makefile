@@ -42,7 +42,7 @@ model-test:
 # are reported as listed misses, any other miss fails
 model-run:
 	$(PYTHON) tools/model_run.py --plan both --seeds $(shell seq 1 20) \
-	    --listed-misses evm_a evm_b gap_change_dac
+	    --listed-misses evm_a evm_b
 
 # simulation
 tb-ci:

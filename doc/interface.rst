@@ -223,7 +223,7 @@ Address    Name                  Width  Reset value   Access  Domain    Takes ef
 0x000030   PASS1_CTRL            8      see defaults  RW      ctrl      shadow, applied by COMMIT, kept
 0x000031   PASS1_THRESHOLD       18     see defaults  RW      ctrl      shadow, applied by COMMIT, kept
 0x000032   PASS1_WEIGHT_A        17     0x08000       RW      ctrl      shadow, applied by COMMIT, kept
-0x000033   PASS1_DROPS           16     0             RO      comp      counts, saturating, kept
+0x000033   PASS1_DROPS           32     0             RO      comp      counts, saturating, kept
 0x000034   PASS2_CTRL ..         ..     ..            ..      ..        as PASS1 at 0x34 to 0x37
 0x000038   PASS3_CTRL ..         ..     ..            ..      ..        as PASS1 at 0x38 to 0x3B
 0x000100   TABLE[0..100]         18     none          WO      comp      writes the bank not in use
@@ -279,7 +279,11 @@ COMMIT             0       commit the shadow configuration
 ACTIVE             0       committed table bank
                    1       commit busy
 PASSn_CTRL         0       pass enable
+                   1       preempt: a candidate that finds every generator busy may take the one
+                           holding the smallest peak
                    7:4     window W (2 to 8, other values are taken as 8)
+PASSn_DROPS        15:0    candidates dropped because no generator was free
+                   31:16   candidates that preempted a busy generator
 CAPTURE_CTRL       0       arm (write 1, self-clearing), the capture runs until stopped or done
                    1       stop (write 1, self-clearing)
                    3:2     trigger: 0 host at arm, 1 threshold, 2 alarm
@@ -300,6 +304,7 @@ stored and read back as written, and the pass takes it as 8.
 Field            Pass 1  Pass 2  Pass 3
 ===============  ======  ======  ======
 enable           1       1       1
+preempt          0       0       1
 window W         8       8       8
 threshold        57700   57750   57800
 weight A         32768   32768   32768
@@ -319,6 +324,14 @@ composite sample) that the output stage's rounding to 16 bits saturated,
 which are the samples that set ALARM.4. Both stop at 65535 and are cleared
 only at configuration, like LOSS_COUNT and PASSn_DROPS, and a composite reset
 neither clears nor advances them.
+
+The two fields of PASSn_DROPS count the candidates of the pass that found
+every generator busy. A candidate that took a busy generator by the
+preemption rule of the specification (*CFR pass*, Preemption) is counted in
+bits 31:16 and never in bits 15:0. Each field stops at 65535 on its own. The
+preempt bit is a shadow field like the rest of PASSn_CTRL, applied by COMMIT
+and taken with the commit marker, so it holds from the first sample made
+under the new configuration.
 
 Commit
 ~~~~~~

@@ -8,7 +8,9 @@ sample. The detection path forms the power ``I*I + Q*Q``, waits for the eight
 samples that follow and decides whether the sample is a candidate. The excess
 path runs the CORDIC on every sample, whether it is a candidate or not, so the
 excess of any candidate is ready at a fixed age. The allocator hands each
-candidate to a free generator. That generator starts just before the split
+candidate to a free generator, or with preemption enabled to the busy one
+holding the smallest peak, if the new peak is larger. That generator starts
+just before the split
 excess arrives, and its first output reaches the subtract together with the
 input sample 100 samples before the peak, which comes out of the delay line.
 
@@ -20,12 +22,14 @@ Module                      Job
 ==========================  ===========================================================
 ``cfr_pass``                input register, marker pipeline, configuration copies,
                             grant delay, pulse sum, subtract
-``peak_detector``           power, windowed peak test with the tie rule
+``peak_detector``           power, windowed peak test with the tie rule, key of
+                            each candidate
 ``cordic_excess``           16-step vectoring, threshold and gain correction,
                             16-step rotation, 39 cycles
 ``band_split``              ``alpha_A = round16(w_A alpha)``, ``alpha_B = alpha -
                             alpha_A``, 4 cycles
-``allocator``               allocation rule with the free mask a cycle ahead
+``allocator``               allocation rule with the free mask a cycle ahead and
+                            a registered preemption victim
 ``allocator_reference``     the rule written directly, for simulation and formal
                             checks only
 ``pulse_generator``         two band NCOs, two sine tables, pulse table, 12 cycles
@@ -54,6 +58,8 @@ Port                 Dir    Clock   Meaning
 ``tab_data``         in     ctrl    18-bit signed entry
 ``drop_pulse``       out    comp    one cycle per dropped candidate, 16 cycles after the
                                     candidate was at ``x_in``
+``preempt_pulse``    out    comp    one cycle per candidate that took a busy generator,
+                                    as ``drop_pulse``
 ``candidate_pulse``  out    comp    one cycle per candidate, 15 cycles after it was at
                                     ``x_in``
 ===================  =====  ======  ========================================================
@@ -92,7 +98,7 @@ Input register                     1       1
 Power (two multipliers, sum)       3       4
 Look-ahead to ``n0 + 8``           8       12        fixed, ``W`` only masks the tests
 Pairwise compare                   1       13
-Decision                           1       14        ``candidate``
+Decision                           1       14        ``candidate`` and its key
 Allocator                          1       15        grant, then held to age 41
 *Excess path*
 CORDIC fold                        1       2
@@ -137,8 +143,9 @@ start at their own copy, so they belong to a sample as well.
 =============================  ====  ===================================================
 Copy                           Age   Use
 =============================  ====  ===================================================
-``threshold``                  10    ``T*T`` for the power test at age 12
+``threshold``                  9     ``T*T`` for the power test at age 12
 ``window``, ``enable``         13    decision of the peak test
+``preempt``                    14    allocator decision
 ``threshold``                  15    ``TK = (T * 107922 + 2^13) >> 14`` for age 18
 ``weight_a``                   40    split, taken as 65536 above 65536
 ``freq_a``, ``freq_b``         38    start phases ``-100 F``, ready at age 41
@@ -146,10 +153,10 @@ Copy                           Age   Use
 ``table_bank``
 =============================  ====  ===================================================
 
-This gives the rule of the specification: the threshold, window and enable of
-the tested sample, and the weight, frequency words and table bank of the peak
-sample ``n0``. A generator latches its words and bank at its start, so a pulse
-keeps them over all 201 samples, also across a later commit.
+This gives the rule of the specification: the threshold, window, enable and
+preempt bit of the tested sample, and the weight, frequency words and table
+bank of the peak sample ``n0``. A generator latches its words and bank at its
+start, so a pulse keeps them over all 201 samples, also across a later commit.
 
 The pass relies on ``cfg_committed`` holding the new configuration from the
 cycle in which the commit marker is at ``mark_in`` until the marker has left
@@ -171,14 +178,54 @@ lowest set bit and the update of the mask, which is two levels of logic. Each
 generator has a counter that is loaded one cycle after its grant, and a
 registered flag that sets the mask bit again in the cycle before sample
 ``n0 + 201``. The counter starts at ``L - 3`` to make up for the two
-registers and the load delay. The restructured form does not depend on the
-spacing of candidates, so it makes the same decisions for any input.
+registers and the load delay. The free mask does not depend on the spacing of
+candidates, so without preemption it makes the same decisions for any input.
+
+Preemption needs the key of each candidate, its power without the low 18
+bits. The peak detector copies the power of the sample under test beside the
+threshold test into two registers, so the key arrives together with
+``candidate``. The allocator stores the key of every grant from the
+registered grant and, a cycle later, registers the victim (the smallest
+stored key, the lowest-numbered generator on a tie) and its key. Both are
+current three cycles after a grant, which is the closest the peak test puts
+two candidates. The decision grows by one 18-bit compare of the new key with
+the registered victim key, gated by an empty free mask, beside the priority
+pick. The victim's grant restarts its generator, and the generator's busy
+time starts again from the new peak.
+
+A preempted generator brings two hazards. Its old pulse may reach the
+expiry flag in the cycle of the decision or the cycle after it, before the
+counter is reloaded from the registered grant. The mask update therefore
+clears the bits taken after it has set the expired ones, and no expiry flag
+is set in the cycle of its own generator's decision or grant. Without these
+two gates a generator preempted on the last samples of its old pulse would
+be marked free again while it runs the new one.
 
 ``allocator`` and ``allocator_reference`` have the same parameters
 (``GENERATORS``, ``PULSE_LEN``) and the same ports (``comp_clk``,
-``comp_rst``, ``candidate``, ``grant``, ``drop``), with grant and drop
-registered one cycle after the candidate in both. A proof of equivalence can
-therefore compare the outputs cycle by cycle. ``PULSE_LEN`` must be at least 4.
+``comp_rst``, ``candidate``, ``key``, ``preempt_enable``, ``grant``,
+``drop``, ``preempt``), with grant, drop and preempt registered one cycle
+after the candidate in both. The reference keeps a busy counter and a key
+per generator and picks the victim directly. ``formal/allocator.sby``
+compares both with a third form of the rule, written in the harness with
+counters that count up, cycle by cycle, from a reset.
+
+=================  =========================  =============================================
+Task               Method                     Candidates
+=================  =========================  =============================================
+``spaced``         k-induction, ``L = 201``   at least three samples apart
+``unconstrained``  k-induction, ``L = 201``   in any cycle, but one with preemption enabled
+                                              at least three samples after the last
+``short``          40 cycles from reset,      at least three samples apart, keys below 4
+                   ``L = 12``
+``reach``          cover, ``L = 12``          as ``short``, must reach a drop, a preemption
+                                              and a preemption on the victim's last sample
+=================  =========================  =============================================
+
+The two k-induction tasks hold the relations between the three forms as
+invariants. Four key values give every order of three stored keys and a new
+one, ties included, and keep the bounded runs short. ``PULSE_LEN`` must be
+at least 4.
 
 Pulse generator
 ---------------
@@ -192,6 +239,15 @@ EBR with bank 0 at entries 0 to 100 and bank 1 at 128 to 228. The table port
 writes through the second port of that EBR on ``ctrl_clk``. The loader must
 write only the bank that is not committed, so the two ports never touch the
 same entry. At configuration both banks hold ``PULSE_FILE``.
+
+A start while a pulse runs is a preemption. Every stage reloads from the
+start that reaches it (phases and words at the start, the excess three
+cycles later, table index and bank six cycles later), so the taps of the old
+pulse already in the pipeline finish with their own excess, phase and table
+entry, and the first output after them is the new pulse's first tap. The old
+pulse keeps exactly the ``n1 - n0`` taps that left before, which is the cut
+of the specification. The unit testbench's preemption cases compare this
+with the model bit for bit.
 
 Reset
 -----
@@ -219,6 +275,12 @@ applies where the model part derives the tolerance, ``T >= 4096`` and
 ``|x| - T <= 79500``, and is skipped for other peaks. Because it uses only the
 generator's own output, it holds for peaks that are not isolated as well.
 
+A peak whose generator was granted again within ``H_max`` cycles of its own
+grant lost its centre tap to the preempting pulse. The check skips it and
+counts it, and at the end of the simulation each pass prints one line with
+the number of peaks it exempted. With the exemption removed, the unit
+testbench's preemption cases fail the check.
+
 Resources and timing
 --------------------
 
@@ -241,3 +303,11 @@ the CORDIC. Every multiplier uses the input and output registers of its DSP
 block, because an unregistered block with routing on both sides does not
 reach 163 MHz. The slowest paths left are the block RAM clock-to-output into
 the register behind each table read.
+
+Preemption was timed the same way on seeds 1 to 3, before and after the
+change, with ``synth_ecp5 -nowidelut``, ``--placer static`` and ``--freq
+163``. It takes the pass from 8,683 to 8,846 LUT4s (carry halves included)
+and from 6,328 to 6,460 flip-flops, and adds no EBR or multiplier. ``comp_clk`` reached 192.0, 175.5 and 185.9 MHz after
+the change against 185.5, 174.7 and 186.3 MHz before. The allocator is on
+none of the critical paths, which after the change all run from a sine
+table's EBR output (4.26 ns) into the register behind it.

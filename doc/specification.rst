@@ -191,8 +191,36 @@ bits.
 Allocation. Candidates are taken in order of ``n``. A generator is busy for
 the ``L`` samples ``n0 .. n0 + L - 1`` after it takes the candidate at ``n0``.
 When a candidate arrives, the lowest-numbered free generator takes it. When
-none is free, the candidate is dropped and counted. ``L`` is fixed by
-``H_max`` and does not depend on the loaded table.
+none is free, the candidate is dropped and counted, unless it preempts. ``L``
+is fixed by ``H_max`` and does not depend on the loaded table.
+
+Preemption. The key of a candidate is ``m(n) >> 18``, an 18-bit value, and a
+generator keeps the key of the candidate it took. When a candidate at ``n1``
+finds every generator busy and ``PREEMPT`` is set for its sample, the victim
+is the generator holding the smallest key, and among equal keys the
+lowest-numbered one. If the candidate's key is strictly larger than the
+victim's, the victim takes ``n1`` and is busy for ``n1 .. n1 + L - 1``, and
+the candidate is counted as a preemption, not as a drop. Otherwise it is
+dropped. The victim's pulse from ``n0`` is cut. It keeps its taps
+``k = 0 .. n1 - n0 - 1`` (samples ``n0 - 100 .. n1 - 101``) and the rest is
+never added, while the new pulse runs its whole window from ``n1 - 100``. No
+pulse moves. For example, with generators 0, 1 and 2 holding peaks of 58,700,
+58,000 and 60,300 LSB at 300, 330 and 360 (keys 13,144, 12,832 and 13,870), a
+peak of 72,800 LSB at 470 (key 20,217) takes generator 1, whose pulse keeps
+its first 140 taps. A second peak of 58,000 LSB in its place would be
+dropped, since its key only equals the victim's.
+
+Preemption is meant for pass 3 only, which is the default. The victims there
+are residuals a little above the threshold, so the cut costs almost nothing,
+while in passes 1 and 2 the victims are real peaks whose cut pulses raise the
+gap power.
+
+The restructured allocator of the RTL is proven to make exactly the
+decisions of these rules. The proof assumes what the peak test guarantees,
+that a candidate that may preempt comes at least three samples after the
+one before (``W + 1`` with ``W >= 2``). The RTL relies on this, because it
+picks the victim in the two cycles after each grant. The details are in
+*CFR pass*.
 
 Generator. A generator that takes candidate ``n0`` contributes for
 ``n = n0 - 100 .. n0 + 100``, with ``k = n - n0 + 100`` running from 0 to 200.
@@ -214,10 +242,10 @@ pass and ``y(n) = sat18(x(n) - round2(s(n)))``. ``y`` is the input of the next
 pass. In the RTL the input is delayed by ``D`` cycles and each generator
 starts ``D - H_max`` cycles after its peak entered the pass.
 
-Configuration of a pulse. The threshold and window used to test sample ``n``,
-and the weight, frequency words and table bank used for a pulse at ``n0``,
-are those in effect for sample ``n`` (``n0``). The RTL carries the commit
-marker with the data to get this.
+Configuration of a pulse. The threshold, window and ``PREEMPT`` used to test
+and allocate sample ``n``, and the weight, frequency words and table bank used
+for a pulse at ``n0``, are those in effect for sample ``n`` (``n0``). The RTL
+carries the commit marker with the data to get this.
 
 Output stage
 ~~~~~~~~~~~~
@@ -239,7 +267,11 @@ and of the split (0.7 LSB), with 0.6 LSB from the rest. The bound holds for
 ``T >= 4096`` and an excess of at most 79,500 LSB, and 23 million random peaks
 in the model stayed between -3.7 and +5.4 LSB. The RTL asserts the same check
 on each generator's own centre output against the delayed peak sample, so it
-also holds when pulses overlap. A generator one sample or one NCO step off
+also holds when pulses overlap. A peak whose generator was taken by a later
+candidate within ``H_max`` samples has lost its centre tap to the new pulse,
+so it is exempt, and the RTL check reports how many peaks it exempted. The
+model check needs no exemption, since it only looks at peaks with no other
+pulse within ``H_max``. A generator one sample or one NCO step off
 fails the check on every peak with an excess of at least 16 LSB at band
 centres -30/+30 MHz and 32 LSB at -20/+20 MHz. The derivation is in
 *Bit-exact model*.
@@ -419,7 +451,9 @@ Total                                                  44,100  -    132  112 to 
 
 Two of the four PLLs are used. The estimate leaves at least 38 multipliers
 free, and the field upgrade is estimated at about 4,400 more LUT4s and 9 more
-EBRs.
+EBRs. Preemption was added after the estimate and needs no EBR or
+multiplier. In one pass placed alone it added 163 LUT4s and 132 flip-flops
+(*CFR pass*, Resources and timing).
 
 Field upgrade
 -------------

@@ -129,9 +129,22 @@ marker per composite cycle, and writes the pulse tables of both banks through
 the table port on the control clock before the samples start. Its output must
 equal ``fawnmodel.cfr.run_pass`` on the same input exactly ``D = 164`` cycles
 later, and the markers must leave exactly ``D`` cycles after they entered. The
-counts of candidate and drop pulses must equal the model's. With
+counts of candidate, drop and preemption pulses must equal the model's, and a
+drop and a preemption never pulse in the same cycle. When a case sets PREEMPT
+in its pass, the model is ``run_pass`` with the allocator option
+``Preemption(rule="peak", level=0, cut=True)``, and PREEMPT must then stay
+the same over the run. With
 ``FAWN_ASSERT`` defined, the isolated-peak assertion is active, and the cases
 that set ``GEN_SAMPLE_SKEW`` or ``GEN_PHASE_SKEW`` pass only when it fires.
+
+The preemption cases build their input from clusters of single peaks on a
+quiet composite, 800 samples apart, so every cluster starts with the three
+generators free. Keys are chosen from ``|x|``: two peaks whose ``|x|`` differ
+by 2 LSB near 58,000 can share a key, and one key more takes about 2 LSB of
+``|x|`` there. Each of these cases also checks its own model run, so that it
+holds the preemptions and drops it claims (``min_preempted``,
+``min_dropped``), and the cut case checks that a victim left to run to its end
+would give a different output for every one of its cuts.
 
 Link path
 ~~~~~~~~~
@@ -252,6 +265,13 @@ register_status          ci     CRC_ERRORS, LINK_CFG and relink, latched sequenc
                                 LOSS_COUNT, refusals during a composite reset
 register_retune_gap             two retunes by commit, gap power of the DAC words at most 0.5 dB
                                 in each stretch
+preempt_pass3            ci     PASS1_CTRL and PASS3_CTRL at their reset values (PREEMPT clear
+                                in pass 1, set in pass 3), pass 3 threshold lowered to 45,000 by a
+                                commit so that pass 3 preempts at least 20 times, bit-exact, both
+                                halves of PASSn_DROPS against the model's drops and preemptions
+preempt_off                     the same traffic with PREEMPT written clear in pass 3 and read
+                                back: at least 20 drops, bit-exact, PASS3_DROPS[31:16] zero and
+                                PASS3_DROPS[15:0] equal to the model's drops
 rate_10ms                       10 ms at the stated rates with drift and wander, no loss, every
                                 DAC word bit-exact (run record *Top-level testbench: 10 ms at
                                 the stated rates*)
@@ -280,6 +300,26 @@ pass_isolated_sample_skew        ci     generator 0 one sample late: assertion f
 pass_isolated_phase_skew         ci     generator 0 one NCO step high: assertion fires
 pass_isolated_sample_skew_early         generator 2 of pass 3 one sample early: fires
 pass_isolated_phase_skew_down           generator 1 of pass 2 one NCO step low: fires
+pass_preempt                     ci     PREEMPT set in pass 3: the victim is the generator
+                                        with the smallest key (generators 0, 1 and 2 in
+                                        turn), cut before and after its centre tap, three
+                                        preemptions in a row, a peak below every key held
+                                        dropped, the preempting pulse keeps its generator
+                                        for a whole L, a new key one above the smallest
+pass_preempt_off                 ci     the input of pass_preempt with PREEMPT clear: the
+                                        10 candidates that find every generator busy are
+                                        dropped, as without preemption
+pass_preempt_tie                 ci     PREEMPT set in pass 1: a new key equal to the
+                                        smallest held is dropped, with equal ``|x|`` and
+                                        with a larger ``|x|`` of the same key, one key
+                                        more preempts
+pass_preempt_equal_victims       ci     PREEMPT set in pass 2: among generators with equal
+                                        keys the lowest-numbered is the victim, also when
+                                        the equal keys come from different ``|x|``
+pass_preempt_cut                 ci     a large victim on generator 0 cut after 30, 99,
+                                        100, 101, 102, 150 and 200 taps, pass 3
+pass_preempt_random                     Gaussian composite with PREEMPT set in pass 3, at
+                                        least 20 preemptions
 ===============================  =====  ======================================================
 
 Link path (``tb/unit/link_path/``)
@@ -330,6 +370,44 @@ scheduled read, and one slot line removed from a link-path log (strobe
 interval). The DAC eye and framing check, the QSPI read-back check, the
 deframer comparison, the link-up count and the anchor-to-loss window check have
 each failed on real runs during development.
+
+The preemption cases were run once on the RTL as it was before the allocator
+preempted, with the ``preempt`` field of the pass configuration and the
+preemption pulse of ``cfr_pass`` present but unused, against the model with
+the preemption rule:
+
+=============================  ==============================================================
+Case                           Result on the allocator without preemption
+=============================  ==============================================================
+pass_preempt                   fails: 1,348 of 5,400 samples differ, 10 drop pulses against
+                               2, no preemption pulse against 8
+pass_preempt_tie               fails: 155 samples differ, 4 drops against 3, 0 preemptions
+                               against 1
+pass_preempt_equal_victims     fails: 980 samples differ, 6 drops against 0
+pass_preempt_cut               fails: 1,396 samples differ, 7 drops against 0
+pass_preempt_random            fails: 4,747 of 20,000 samples differ, 39 drops against 14
+pass_preempt_off               passes, as it must
+preempt_pass3                  fails: 5,460 of 11,200 DAC words differ, PASS3_CTRL reads
+                               0x81 against 0x83, PASS3_DROPS reads 76 drops and 0
+                               preemptions against 41 and 44
+preempt_off                    every DAC word equal, fails only on the reset value of
+                               PASS3_CTRL (0x81 against 0x83)
+=============================  ==============================================================
+
+The new checks were also seen to fail on copies of finished runs. A
+preemption pulse added beside a drop pulse in a pass output file is reported
+twice, as a count that differs from the model and as a drop and a preemption
+in one cycle. A PASS3_DROPS read edited to hold 5 in bits 31:16, or one drop
+more in bits 15:0, is reported against the model's count. A case that asks
+for more drops or preemptions than its model run holds (``drops_min``,
+``preemptions_min``) fails, and so does the cut case when its model output is
+replaced by the output with every victim run to its end. The register
+coverage check fails with ``no case reads PASSn_CTRL.PREEMPT back as set``
+when the two preemption cases are left out. ``test_preempt`` was run against
+copies of the model with one fault each: a tie that preempts, the
+highest-numbered victim among equal keys, a cut one tap late, PREEMPT taken
+from the first configuration only, a key that keeps 17 low bits and a free
+generator passed over. Each fault failed between two and eight of its tests.
 
 Decisions where the specification is silent
 -------------------------------------------
@@ -430,6 +508,22 @@ Test                                                      What it shows         
                                                           retune, threshold, window, weight, enable and table   (configuration of a pulse)
                                                           bank, pulses keep the configuration of their peak,
                                                           the placement phase stays continuous
+``test_preempt``: the rule                                the busy generator with the smallest key (the power   CFR pass (allocation)
+                                                          without its low 18 bits) is the victim when the new
+                                                          key is strictly larger, a tie is dropped, the
+                                                          lowest-numbered generator among equal keys is the
+                                                          victim, a free generator is always taken first, and
+                                                          ``allocate_by_power`` equals a reference of the rule
+                                                          on random streams with many equal keys
+``test_preempt``: the pass                                ``run_pass`` with PREEMPT set equals a reference      CFR pass (allocation,
+                                                          pass built from the reference generator, with each    generator)
+                                                          victim cut before the new pulse's first tap, one tap
+                                                          more or less or the whole pulse differs, the new
+                                                          pulse is not moved, a preemption is not a drop
+``test_preempt``: PREEMPT clear, commit, defaults         PREEMPT clear is the sequential rule, the bit is      CFR pass, Commit
+                                                          taken with the candidate's own sample at a commit,
+                                                          reset defaults preempt in pass 3 only, and in the
+                                                          whole path only the passes that set it preempt
 ========================================================  ====================================================  ==========================
 
 Choices where the specification is silent

@@ -2,55 +2,78 @@
 //
 // The restructured allocator, the reference module and a small model of the
 // rule written here see the same candidate stream and the same reset, and
-// every cycle their grants and drops must agree. Two switches shape the run:
-// SPACED adds the candidate spacing that the peak test guarantees, and
-// INVARIANTS adds the state relations that k-induction needs.
+// every cycle their grants, drops and preemptions must agree. Two switches
+// shape the run: SPACED adds the candidate spacing that the peak test
+// guarantees, and INVARIANTS adds the state relations that k-induction needs.
+// Without SPACED, candidates may come in any cycle, but one that may preempt
+// still comes at least three samples after the one before, because the
+// registered victim is only current from then on.
 module allocator_equiv #(
   parameter int L = cfr_pkg::PULSE_LEN
 ) (
-  input logic comp_clk,
-  input logic comp_rst,
-  input logic candidate
+  input logic        comp_clk,
+  input logic        comp_rst,
+  input logic        candidate,
+  input logic [17:0] key,
+  input logic        preempt_enable
 );
 
   localparam int GENERATORS = cfr_pkg::GENS_PER_PASS;
 
   logic [GENERATORS-1:0] grant_dut, grant_ref, grant_rule;
   logic                  drop_dut, drop_ref, drop_rule;
+  logic                  preempt_dut, preempt_ref, preempt_rule;
 
   allocator #(.PULSE_LEN(L)) dut (
-    .comp_clk, .comp_rst, .candidate, .grant(grant_dut), .drop(drop_dut)
+    .comp_clk, .comp_rst, .candidate, .key, .preempt_enable,
+    .grant(grant_dut), .drop(drop_dut), .preempt(preempt_dut)
   );
 
   allocator_reference #(.PULSE_LEN(L)) reference (
-    .comp_clk, .comp_rst, .candidate, .grant(grant_ref), .drop(drop_ref)
+    .comp_clk, .comp_rst, .candidate, .key, .preempt_enable,
+    .grant(grant_ref), .drop(drop_ref), .preempt(preempt_ref)
   );
 
   // rule model, counting samples since each generator took its peak
   logic [8:0]            since [GENERATORS];
+  logic [17:0]           peak_key [GENERATORS];
   logic [GENERATORS-1:0] idle, take;
+  logic                  larger;
+  int                    smallest;
 
   always_comb begin
-    take = '0;
+    take     = '0;
+    smallest = 0;
     for (int g = 0; g < GENERATORS; g++) idle[g] = since[g] >= 9'(L);
     for (int g = GENERATORS - 1; g >= 0; g--)
       if (idle[g]) take = GENERATORS'(1) << g;
+    for (int g = GENERATORS - 1; g >= 0; g--)
+      if (peak_key[g] <= peak_key[smallest]) smallest = g;
+    larger = idle == '0 && preempt_enable && key > peak_key[smallest];
+    if (larger) take = GENERATORS'(1) << smallest;
     if (!candidate) take = '0;
   end
 
   always_ff @(posedge comp_clk or posedge comp_rst) begin
     if (comp_rst) begin
-      grant_rule <= '0;
-      drop_rule  <= 1'b0;
-      for (int g = 0; g < GENERATORS; g++) since[g] <= 9'(L);
-    end else begin
-      grant_rule <= take;
-      drop_rule  <= candidate && idle == '0;
+      grant_rule   <= '0;
+      drop_rule    <= 1'b0;
+      preempt_rule <= 1'b0;
       for (int g = 0; g < GENERATORS; g++) begin
-        if (take[g])
-          since[g] <= 9'd1;
-        else if (since[g] < 9'(L))
+        since[g]    <= 9'(L);
+        peak_key[g] <= '0;
+      end
+    end else begin
+      grant_rule   <= take;
+      drop_rule    <= candidate && idle == '0 && !larger;
+      preempt_rule <= candidate && larger;
+      for (int g = 0; g < GENERATORS; g++) begin
+        if (take[g]) begin
+          since[g]    <= 9'd1;
+          peak_key[g] <= key;
+        end else if (since[g] < 9'(L)) begin
           since[g] <= since[g] + 1'b1;
+        end
       end
     end
   end
@@ -60,14 +83,33 @@ module allocator_equiv #(
   always_ff @(posedge comp_clk) started <= 1'b1;
   always_comb if (!started) assume (comp_rst);
 
-`ifdef SPACED
   // The peak test makes two candidates at least W + 1 >= 3 samples apart
   // (W is at least 2, and a window change at a commit cannot bring two
   // candidates closer). Resets do not clear this history, so the spacing
   // holds across a reset as well.
   logic [1:0] recent = '0;
   always_ff @(posedge comp_clk) recent <= {recent[0], candidate};
+`ifdef SPACED
   always_comb assume (!(candidate && recent != 2'b00));
+`else
+  always_comb assume (!(candidate && preempt_enable && recent != 2'b00));
+`endif
+
+`ifdef NARROW_KEYS
+  // Four key values are enough for every order of three keys and a new one,
+  // ties included, and keep the long bounded runs fast.
+  always_comb assume (key < 18'd4);
+`endif
+
+`ifdef COVER
+  // a drop, a preemption, and a preemption of a generator on its last sample
+  always_comb begin
+    if (started) begin
+      cover (drop_ref);
+      cover (preempt_ref);
+      cover (candidate && reference.win && reference.busy[reference.victim] == 1);
+    end
+  end
 `endif
 
   // equivalence
@@ -76,13 +118,21 @@ module allocator_equiv #(
     assert (drop_dut == drop_ref);
     assert (grant_rule == grant_ref);
     assert (drop_rule == drop_ref);
+    assert (preempt_dut == preempt_ref);
+    assert (preempt_rule == preempt_ref);
   end
 
 `ifdef INVARIANTS
   // Relations between the states of the three machines. They hold in every
   // reachable state and rule out the unreachable ones that plain k-induction
   // would start from (a restructured generator marked taken with an empty
-  // counter never becomes free again, whatever the depth).
+  // counter never becomes free again, whatever the depth). A generator
+  // preempted in the last cycle still counts down its old pulse, so its
+  // counter is free in the cycle of the grant. The stored keys and the
+  // victim lag the reference by one and two cycles after a grant.
+  logic [GENERATORS-1:0] granted_before = '0;
+  always_ff @(posedge comp_clk) granted_before <= grant_dut;
+
   always_comb begin
     for (int g = 0; g < GENERATORS; g++) begin
       assert (reference.busy[g] <= 8'(L - 1));
@@ -90,8 +140,19 @@ module allocator_equiv #(
       assert (dut.free[g] == (reference.busy[g] == '0));
       assert (dut.expire[g] == (reference.busy[g] == 8'd1));
       assert (grant_ref[g] == (reference.busy[g] == 8'(L - 1)));
-      assert (dut.remaining[g] == ((reference.busy[g] >= 8'd2 && reference.busy[g] <= 8'(L - 2))
-                                   ? reference.busy[g] - 8'd1 : 8'd0));
+      if (!grant_ref[g])
+        assert (dut.remaining[g] == ((reference.busy[g] >= 8'd2 && reference.busy[g] <= 8'(L - 2))
+                                     ? reference.busy[g] - 8'd1 : 8'd0));
+      assert (peak_key[g] == reference.held_key[g]);
+      assert (reference.held_key[g] == (grant_dut[g] ? dut.key_granted : dut.held_key[g]));
+    end
+    if (started && grant_dut != '0)
+      assert (recent[0]);
+    if (started && granted_before != '0)
+      assert (recent[1]);
+    if (granted_before == '0) begin
+      assert (dut.victim == dut.smallest);
+      assert (dut.victim_key == dut.smallest_key);
     end
   end
 `endif

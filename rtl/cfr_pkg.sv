@@ -19,6 +19,7 @@ package cfr_pkg;
 
   typedef struct packed {
     logic               enable;
+    logic               preempt;
     logic [17:0]        threshold;
     logic [3:0]         window;
     logic [16:0]        weight_a;
@@ -43,6 +44,7 @@ package cfr_pkg;
     logic [15:0]        commit_index;
     logic [15:0]        loss_count;
     logic [NUM_PASSES-1:0][15:0] drops;
+    logic [NUM_PASSES-1:0][15:0] preemptions;
   } comp_status_t;
 
 endpackage

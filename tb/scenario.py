@@ -74,7 +74,7 @@ def read_defaults():
     config = {"freq_a": values["FREQ_A"], "freq_b": values["FREQ_B"], "table_bank": values["TABLE_BANK"], "passes": []}
     for p in (1, 2, 3):
         config["passes"].append({key: values[f"PASS{p}_{key.upper()}"]
-                                 for key in ("enable", "threshold", "window", "weight_a")})
+                                 for key in ("enable", "preempt", "threshold", "window", "weight_a")})
     return config
 
 

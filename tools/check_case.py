@@ -993,9 +993,22 @@ def control_checks(run_dir, case, events, accesses, times, dac_i, dac_q, muted, 
         for t_fs, offset, data in reads:
             number = offset // 4
             wanted = min(len(result.info[number]["dropped"]), 0xFFFF)
-            notes.append(f"PASS{number + 1}_DROPS read {data} at {t_fs / 1e9:.1f} us, the model drops {wanted}")
-            if data != wanted:
-                failures.append(f"PASS{number + 1}_DROPS read {data}, the model drops {wanted} peaks")
+            preempted = min(len(model_preemptions(result, epochs, number)), 0xFFFF)
+            drops, preemptions = data & 0xFFFF, data >> 16
+            notes.append(f"PASS{number + 1}_DROPS read {data:#010x} at {t_fs / 1e9:.1f} us: {drops} drops and "
+                         f"{preemptions} preemptions, the model {wanted} and {preempted}")
+            if drops != wanted:
+                failures.append(f"PASS{number + 1}_DROPS[15:0] read {drops}, the model drops {wanted} peaks")
+            if preemptions != preempted:
+                failures.append(f"PASS{number + 1}_DROPS[31:16] read {preemptions}, the model preempts "
+                                f"{preempted} times")
+    for key, name, count in (("preemptions_min", "preempts", lambda p: len(model_preemptions(result, epochs, p))),
+                             ("drops_min", "drops", lambda p: len(result.info[p]["dropped"]))):
+        # the model run must hold what the case claims to exercise
+        for number, least in enumerate(checks.get(key, [])):
+            if count(number) < least:
+                failures.append(f"pass {number + 1} of the model run {name} {count(number)} times, "
+                                f"the case needs at least {least}")
     if checks.get("rates"):
         found, remarks = rate_checks(run_dir, case, muted)
         failures += found
@@ -1071,6 +1084,15 @@ BUSY_AFTER_COMMIT_US = 5.5
 BUSY_MARGIN_US = 1.5
 
 
+def model_preemptions(result, epochs, number):
+    """Preemptions of one pass in the model run, which a pass whose PREEMPT is set must report."""
+    if not any(config.passes[number].preempt for _, config in epochs):
+        return result.info[number].get("preempted", [])
+    if "preempted" not in result.info[number]:
+        raise CheckError(f"the model run of pass {number + 1} reports no preemptions although PREEMPT is set")
+    return result.info[number]["preempted"]
+
+
 def model_config(registers):
     """Model configuration from register values (the shadow copy taken at a commit)."""
     from fawnmodel.cfr import PassConfig
@@ -1080,7 +1102,8 @@ def model_config(registers):
         control = registers[f"PASS{p + 1}_CTRL"]
         window = (control >> 4) & 0xF
         passes.append(PassConfig(bool(control & 1), registers[f"PASS{p + 1}_THRESHOLD"] & 0x3FFFF,
-                                 window if 2 <= window <= 8 else 8, registers[f"PASS{p + 1}_WEIGHT_A"] & 0x1FFFF))
+                                 window if 2 <= window <= 8 else 8, registers[f"PASS{p + 1}_WEIGHT_A"] & 0x1FFFF,
+                                 preempt=bool(control & 2)))
     return Config(registers["FREQ_A"] & 0xFFFFFFFF, registers["FREQ_B"] & 0xFFFFFFFF,
                   registers["BANK"], tuple(passes))
 
@@ -1089,7 +1112,7 @@ def reset_registers():
     defaults = scenario.read_defaults()
     registers = {"FREQ_A": defaults["freq_a"], "FREQ_B": defaults["freq_b"], "BANK": defaults["table_bank"]}
     for p, values in enumerate(defaults["passes"]):
-        registers[f"PASS{p + 1}_CTRL"] = values["enable"] | (values["window"] << 4)
+        registers[f"PASS{p + 1}_CTRL"] = values["enable"] | (values["preempt"] << 1) | (values["window"] << 4)
         registers[f"PASS{p + 1}_THRESHOLD"] = values["threshold"]
         registers[f"PASS{p + 1}_WEIGHT_A"] = values["weight_a"]
     return registers

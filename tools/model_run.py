@@ -36,9 +36,13 @@ DEFAULT_BAND_SAMPLES = 20 * stimulus.SLOT_SAMPLES * 2
 
 
 def build_config(plan, args):
+    """The pass configuration of the registers. With --preempt the study's
+    rule replaces the PREEMPT bits, which are then clear in every pass."""
     low, high = PLANS[plan]
+    preempt_bits = args.preempt_enable if args.preempt == "none" else [0, 0, 0]
     passes = tuple(
-        cfr.PassConfig(bool(args.enable[p]), int(args.threshold[p]), int(args.window[p]), int(args.weight[p]))
+        cfr.PassConfig(bool(args.enable[p]), int(args.threshold[p]), int(args.window[p]), int(args.weight[p]),
+                       bool(preempt_bits[p]))
         for p in range(3)
     )
     return path.Config(filters.frequency_word(low), filters.frequency_word(high), 0, passes)
@@ -76,7 +80,8 @@ def load_table(name, kaiser=None, least_squares=None, spans=None):
 
 def allocation_options(args):
     """Generators, preemption and reserve per pass, or None when the
-    allocator is that of the specification."""
+    allocator is that of the specification (with the PREEMPT bits of
+    --preempt-enable)."""
     preempt = None
     if args.preempt != "none":
         preempt = cfr.Preemption(args.preempt, args.preempt_level, not args.preempt_keep)
@@ -108,9 +113,8 @@ def one_run(job):
     figures["clipped_stimulus"] = band_a.clipped + band_b.clipped
     dac = np.concatenate([result.dac_i, result.dac_q]).astype(np.int64)
     figures["dac_saturated"] = int(np.count_nonzero((dac == 32767) | (dac == -32768)))
-    if allocation and any(allocation[1]):
-        for p, info in enumerate(result.info, start=1):
-            figures[f"preempted_{p}"] = len(info.get("preempted", []))
+    for p, info in enumerate(result.info, start=1):
+        figures[f"preempted_{p}"] = len(info["preempted"])
     figures["seconds"] = time.time() - start
     return plan, seed, figures
 
@@ -132,6 +136,9 @@ ROWS = [
     ("dropped_2", "pass 2 dropped", "{:.0f}"),
     ("candidates_3", "pass 3 candidates", "{:.0f}"),
     ("dropped_3", "pass 3 dropped", "{:.0f}"),
+    ("preempted_1", "pass 1 preempted", "{:.0f}"),
+    ("preempted_2", "pass 2 preempted", "{:.0f}"),
+    ("preempted_3", "pass 3 preempted", "{:.0f}"),
     ("dac_saturated", "saturated DAC words", "{:.0f}"),
     ("clipped_stimulus", "clipped stimulus samples", "{:.0f}"),
 ]
@@ -151,11 +158,7 @@ def report(plan, seeds, results):
     print(head)
     print("-" * len(head))
     misses = []
-    rows = list(ROWS)
-    if "preempted_1" in results[(plan, seeds[0])]:
-        at = [key for key, _, _ in rows].index("dac_saturated")
-        rows[at:at] = [(f"preempted_{p}", f"pass {p} preempted", "{:.0f}") for p in (1, 2, 3)]
-    for key, label, form in rows:
+    for key, label, form in ROWS:
         values = [results[(plan, s)][key] for s in seeds]
         mean, low_v, high_v = metrics.spread(values)
         cells = "".join(f"{form.format(v):>10s}" for v in values)
@@ -182,6 +185,8 @@ def main():
     parser.add_argument("--window", type=int, nargs=3, default=list(defaults.PASS_WINDOW))
     parser.add_argument("--weight", type=int, nargs=3, default=list(defaults.PASS_WEIGHT_A))
     parser.add_argument("--enable", type=int, nargs=3, default=list(defaults.PASS_ENABLE))
+    parser.add_argument("--preempt-enable", type=int, nargs=3, default=list(defaults.PASS_PREEMPT), metavar="BIT",
+                        help="PASSn_CTRL.PREEMPT of passes 1 to 3 (the specified rule, the victim's pulse cut)")
     parser.add_argument("--pulse", default="default", help="pulse table name in model/coef or a file")
     parser.add_argument("--kaiser", type=float, nargs=2, metavar=("CUTOFF_MHZ", "BETA"),
                         help="use a 201-tap Kaiser pulse of this cutoff and window instead of a table")
@@ -197,8 +202,8 @@ def main():
     parser.add_argument("--generators", type=int, nargs=3, default=[cfr.NUM_GENS] * 3, metavar="COUNT",
                         help="pulse generators in passes 1 to 3")
     parser.add_argument("--preempt", choices=["none", "peak", "oldest"], default="none",
-                        help="when every generator is busy, a larger peak takes the generator of the smallest "
-                             "peak or of the oldest pulse")
+                        help="study rule in place of the PREEMPT bits: when every generator is busy, a larger peak "
+                             "takes the generator of the smallest peak or of the oldest pulse")
     parser.add_argument("--preempt-level", type=int, default=0, metavar="LSB",
                         help="only a candidate with |x| above this may preempt")
     parser.add_argument("--preempt-passes", type=int, nargs="+", choices=[1, 2, 3], default=[1, 2, 3],
@@ -239,8 +244,9 @@ def main():
               + (", preempted pulse kept whole" if args.preempt_keep else
                  ", preempted pulse cut" if args.preempt != "none" else "")
               + (f", reserve {' '.join(map(str, args.reserve))}" if args.reserve else ""))
+    preempt_bits = args.preempt_enable if args.preempt == "none" else [0, 0, 0]
     for p in range(3):
-        print(f"  pass {p + 1}: enable {args.enable[p]}, threshold {args.threshold[p]}, "
+        print(f"  pass {p + 1}: enable {args.enable[p]}, preempt {preempt_bits[p]}, threshold {args.threshold[p]}, "
               f"window {args.window[p]}, weight_a {args.weight[p]}")
 
     jobs = [(plan, seed, args) for plan in plans for seed in args.seeds]

@@ -14,6 +14,7 @@ sys.path.insert(0, str(ROOT / "tb"))
 LATCHED = ("RESUME_SEQ", "LAST_SEQ", "MUTE_INDEX", "COMMIT_INDEX")
 
 # registers whose reads the checker compares with the model when a case sets the check
+# (drops_from_model compares both halves of PASSn_DROPS, the drops and the preemptions)
 CHECKED_BY = {
     "drops_from_model": ("PASS1_DROPS", "PASS2_DROPS", "PASS3_DROPS"),
     "gap_power": ("GAP_POWER",),
@@ -21,6 +22,12 @@ CHECKED_BY = {
     "saturation": ("ALARM",),
     "clips": ("COMBINER_CLIPS", "OUTPUT_CLIPS"),
 }
+
+# fields that a case must write and read back as set and as clear, because a read of the
+# register as a whole passes with a field that is stuck
+FIELDS = (
+    ("PASSn_CTRL.PREEMPT", ("PASS1_CTRL", "PASS2_CTRL", "PASS3_CTRL"), 0x2),
+)
 
 ADDRESS = re.compile(r"^0x[0-9A-Fa-f]{6}$")
 NAME = re.compile(r"^([A-Z][A-Z0-9_]*)((?:\[[^\]]+\])*)$")
@@ -143,6 +150,30 @@ def case_accesses(folder):
     return found
 
 
+def field_problems(folder):
+    """Fields of FIELDS that no case writes, or reads back as set and as clear under a checked value."""
+    written, seen = set(), set()
+    for path in sorted(pathlib.Path(folder).glob("*.toml")):
+        with open(path, "rb") as handle:
+            data = tomllib.load(handle)
+        for access in data.get("access", []):
+            for field, names, bits in FIELDS:
+                if access.get("register") not in names:
+                    continue
+                if access.get("op") == "write":
+                    written.add(field)
+                elif "expect" in access and access.get("mask", 0xFFFFFFFF) & bits == bits:
+                    seen.add((field, access["expect"] & bits == bits))
+    problems = []
+    for field, _, _ in FIELDS:
+        if field not in written:
+            problems.append(f"no case writes {field}")
+        for value, text in ((True, "set"), (False, "clear")):
+            if (field, value) not in seen:
+                problems.append(f"no case reads {field} back as {text} with a checked value")
+    return problems
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--map", default=str(ROOT / "doc" / "interface.rst"), help="document with the register map")
@@ -159,6 +190,7 @@ def main():
         return 2
 
     problems = [f"unparsed row of the register map: {row}" for row in unparsed]
+    problems += field_problems(args.cases)
 
     # the scenario loader must know every register at its map address
     for name, address in registers.items():

@@ -13,6 +13,11 @@ PASS_THRESHOLD = (57700, 57750, 57800)
 PASS_WINDOW = (8, 8, 8)
 PASS_WEIGHT_A = (32768, 32768, 32768)
 
+# Only pass 3 preempts. Its victims are residuals a little above its threshold, so
+# cutting them costs almost nothing, while a cut in passes 1 and 2 ends a real
+# pulse early and its truncated tail fills the gap.
+PASS_PREEMPT = (0, 0, 1)
+
 # half-band stages: unique taps per side and passband edge
 # HB1 stays at 19 taps. A cleaner HB1 pulls the gap floor down to the rounding noise
 # of the passes, and the gap change would then measure the arithmetic.

@@ -45,6 +45,7 @@ def defaults_header():
         lines += [
             "",
             f"localparam logic        CFG_DEFAULT_PASS{n}_ENABLE = 1'b{defaults.PASS_ENABLE[p]};",
+            f"localparam logic        CFG_DEFAULT_PASS{n}_PREEMPT = 1'b{defaults.PASS_PREEMPT[p]};",
             f"localparam logic [17:0] CFG_DEFAULT_PASS{n}_THRESHOLD = 18'd{defaults.PASS_THRESHOLD[p]};",
             f"localparam logic [3:0]  CFG_DEFAULT_PASS{n}_WINDOW = 4'd{defaults.PASS_WINDOW[p]};",
             f"localparam logic [16:0] CFG_DEFAULT_PASS{n}_WEIGHT_A = 17'd{defaults.PASS_WEIGHT_A[p]};",
@@ -58,7 +59,7 @@ def defaults_header():
     for n in (3, 2, 1):
         sep = "," if n > 1 else ""
         lines.append(
-            f"  CFG_DEFAULT_PASS{n}_ENABLE, CFG_DEFAULT_PASS{n}_THRESHOLD, "
+            f"  CFG_DEFAULT_PASS{n}_ENABLE, CFG_DEFAULT_PASS{n}_PREEMPT, CFG_DEFAULT_PASS{n}_THRESHOLD, "
             f"CFG_DEFAULT_PASS{n}_WINDOW, CFG_DEFAULT_PASS{n}_WEIGHT_A{sep}"
         )
     lines.append("};")

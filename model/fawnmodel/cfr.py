@@ -29,6 +29,7 @@ class PassConfig:
     threshold: int = 0
     window: int = 2
     weight_a: int = 32768
+    preempt: bool = False
 
 
 def _fits(value, bits, what):
@@ -147,19 +148,28 @@ class Preemption:
     cut: bool = True
 
 
-def allocate_by_power(cands, power, num_gens=NUM_GENS, length=PULSE_LEN, preempt=None, reserve=0):
+# the rule of the specification, taken where PASSn_CTRL.PREEMPT is set
+SPECIFIED_PREEMPTION = Preemption("peak", 0, True)
+
+
+def allocate_by_power(cands, power, num_gens=NUM_GENS, length=PULSE_LEN, preempt=None, reserve=0, enabled=None):
     """allocate with the options that look at each candidate's power |x|^2.
     With preempt (a Preemption) a candidate that finds every generator busy
-    may take one. With reserve, a candidate with |x| of at most reserve is
-    dropped when it would take the last free generator. Returns
-    (allocations, dropped, cuts), where cuts holds (victim n0, generator,
-    taps kept) for every preempted pulse."""
+    may take one, and enabled (one flag per candidate) limits that to the
+    candidates whose flag is set. With reserve, a candidate with |x| of at
+    most reserve is dropped when it would take the last free generator.
+    Returns (allocations, dropped, cuts), where cuts holds (victim n0,
+    generator, taps kept) for every preempted pulse."""
     if preempt is not None and preempt.rule not in ("peak", "oldest"):
         raise ValueError(f"unknown preemption rule {preempt.rule!r}")
+    cands = [int(c) for c in cands]
+    enabled = [True] * len(cands) if enabled is None else [bool(e) for e in enabled]
+    if len(enabled) != len(cands):
+        raise ValueError("one preemption flag per candidate expected")
     start = [None] * num_gens
     key = [0] * num_gens
     allocations, dropped, cuts = [], [], []
-    for n0, pw in zip((int(c) for c in cands), (int(p) for p in power)):
+    for n0, pw, may_preempt in zip(cands, (int(p) for p in power), enabled):
         new_key = pw >> PREEMPT_KEY_SHIFT
         free = [g for g in range(num_gens) if start[g] is None or n0 >= start[g] + length]
         if len(free) == 1 and pw <= reserve * reserve:
@@ -168,7 +178,7 @@ def allocate_by_power(cands, power, num_gens=NUM_GENS, length=PULSE_LEN, preempt
         if free:
             gen = free[0]
         else:
-            if preempt is None:
+            if preempt is None or not may_preempt:
                 dropped.append(n0)
                 continue
             if preempt.rule == "peak":
@@ -226,13 +236,15 @@ def _accumulate(index, values, length):
 
 def run_pass(xi, xq, cfg, table, freq_a, freq_b, inject=None, excess=None, span=None, busy=None,
              generators=NUM_GENS, preempt=None, reserve=None):
-    """One pass. The options replace parts of the specified pass for model
-    studies: excess(i, q, threshold) -> (alpha_i, alpha_q) for the CORDIC,
-    span = (pre, post) for a whole pulse table p(-pre..post), busy for
-    the allocator's busy length (pre + post + 1 by default), generators for
-    their number, preempt (a Preemption) for an allocator that hands a
-    busy generator to a larger peak, and reserve for the level at or below
-    which a candidate may not take the last free generator."""
+    """One pass. A candidate whose sample has the preempt bit of its pass
+    configuration set may take a busy generator by the specified rule. The
+    options replace parts of the specified pass for model studies:
+    excess(i, q, threshold) -> (alpha_i, alpha_q) for the CORDIC, span =
+    (pre, post) for a whole pulse table p(-pre..post), busy for the
+    allocator's busy length (pre + post + 1 by default), generators for
+    their number, preempt (a Preemption) for a rule that every candidate of
+    the pass may use whatever its preempt bit, and reserve for the level at
+    or below which a candidate may not take the last free generator."""
     xi = np.asarray(xi, dtype=np.int64)
     xq = np.asarray(xq, dtype=np.int64)
     n = len(xi)
@@ -243,6 +255,7 @@ def run_pass(xi, xq, cfg, table, freq_a, freq_b, inject=None, excess=None, span=
     window = np.array([c.window for c in cfg_values], dtype=np.int64)[cfg_index]
     enable = np.array([c.enable for c in cfg_values], dtype=bool)[cfg_index]
     weight = np.array([c.weight_a for c in cfg_values], dtype=np.int64)[cfg_index]
+    preempt_bit = np.array([c.preempt for c in cfg_values], dtype=bool)[cfg_index]
     tab_index, tab_values = epoch_values(table, n)
     tab_stack = np.array(tab_values, dtype=np.int64)
     fa_index, fa_values = epoch_values(freq_a, n)
@@ -257,11 +270,15 @@ def run_pass(xi, xq, cfg, table, freq_a, freq_b, inject=None, excess=None, span=
     pre, length = (H_MAX, PULSE_LEN) if span is None else (span[0], span[0] + span[1] + 1)
     busy_length = length if busy is None else busy
     cuts = []
+    enabled = None
+    if preempt is None and preempt_bit[cands].any():
+        preempt, enabled = SPECIFIED_PREEMPTION, preempt_bit[cands]
     if preempt is None and reserve is None:
         allocations, dropped = allocate(cands, generators, busy_length)
     else:
         power = xi[cands] * xi[cands] + xq[cands] * xq[cands]
-        allocations, dropped, cuts = allocate_by_power(cands, power, generators, busy_length, preempt, reserve or 0)
+        allocations, dropped, cuts = allocate_by_power(cands, power, generators, busy_length, preempt, reserve or 0,
+                                                       enabled)
 
     # generators
     total_i = np.zeros(n, dtype=np.int64)
@@ -298,9 +315,8 @@ def run_pass(xi, xq, cfg, table, freq_a, freq_b, inject=None, excess=None, span=
         "alpha": np.stack([alpha_i, alpha_q], axis=1),
         "split": np.stack(parts, axis=1),
         "threshold": threshold[cands],
+        "preempted": cuts,
     }
-    if preempt is not None:
-        info["preempted"] = cuts
     return yi, yq, info
 
 

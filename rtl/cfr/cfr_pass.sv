@@ -31,6 +31,7 @@ module cfr_pass #(
   input  logic signed [17:0] tab_data,
 
   output logic               drop_pulse,
+  output logic               preempt_pulse,
   output logic               candidate_pulse
 );
 
@@ -106,6 +107,7 @@ module cfr_pass #(
   logic [17:0] threshold_for_cordic;
   logic  [3:0] window_for_test;
   logic        enable_for_test;
+  logic        preempt_for_grant;
   logic [16:0] weight_for_split;
   logic [31:0] freq_a_for_phase, freq_b_for_phase;
   logic [31:0] freq_a_for_pulse, freq_b_for_pulse;
@@ -124,6 +126,9 @@ module cfr_pass #(
       window_for_test <= pass_cfg.window;
       enable_for_test <= pass_cfg.enable;
     end
+
+    if (reload || commit_at[AGE_CANDIDATE-1])
+      preempt_for_grant <= pass_cfg.preempt;
 
     if (reload || commit_at[AGE_CORDIC_CFG-1])
       threshold_for_cordic <= pass_cfg.threshold;
@@ -190,8 +195,9 @@ module cfr_pass #(
 
   // peak test and allocation
   logic            candidate;
+  logic     [17:0] key;
   logic [GENS-1:0] grant;
-  logic            drop;
+  logic            drop, preempt;
 
   peak_detector u_detector (
     .comp_clk     (comp_clk),
@@ -200,24 +206,30 @@ module cfr_pass #(
     .threshold_sq (threshold_sq),
     .window       (window_for_test),
     .enable       (enable_for_test),
-    .candidate    (candidate)
+    .candidate    (candidate),
+    .key          (key)
   );
 
   allocator #(.GENERATORS(GENS), .PULSE_LEN(PULSE_LEN)) u_allocator (
-    .comp_clk  (comp_clk),
-    .comp_rst  (comp_rst),
-    .candidate (candidate),
-    .grant     (grant),
-    .drop      (drop)
+    .comp_clk       (comp_clk),
+    .comp_rst       (comp_rst),
+    .candidate      (candidate),
+    .key            (key),
+    .preempt_enable (preempt_for_grant),
+    .grant          (grant),
+    .drop           (drop),
+    .preempt        (preempt)
   );
 
   always_ff @(posedge comp_clk or posedge comp_rst) begin
     if (comp_rst) begin
       candidate_pulse <= 1'b0;
       drop_pulse      <= 1'b0;
+      preempt_pulse   <= 1'b0;
     end else begin
       candidate_pulse <= candidate;
       drop_pulse      <= drop;
+      preempt_pulse   <= preempt;
     end
   end
 
@@ -388,7 +400,9 @@ module cfr_pass #(
   // magnitude T within PEAK_TOLERANCE. The centre instant comes from the
   // grant, not from the generator, so a generator that is late is seen.
   // The bound holds for T of at least 4096 and an excess |x| - T of at most
-  // 79500, below the CORDIC clamp, and other peaks are skipped.
+  // 79500, below the CORDIC clamp, and other peaks are skipped. A peak whose
+  // generator was granted again within H_MAX samples lost its centre tap to
+  // the preempting pulse, so it is exempt and counted.
   localparam int HISTORY = 256;
   localparam int CENTRE_LAG    = D - 1 - AGE_GRANT;
   localparam int PULSE_LAG     = D - 1 - (AGE_PULSE + 1 + H_MAX);
@@ -396,6 +410,7 @@ module cfr_pass #(
 
   int unsigned     cycle;
   int unsigned     since_reset;
+  int unsigned     exempted = 0;
   logic [GENS-1:0] grant_history [HISTORY];
   logic     [17:0] threshold_history [HISTORY];
   logic signed [20:0] late_i_history [GENS][HISTORY];
@@ -437,11 +452,19 @@ module cfr_pass #(
     return (low <= 0 || power >= low * low) && power <= high * high;
   endfunction
 
+  function automatic logic cut_before_centre(int unsigned at, logic [GENS-1:0] generator);
+    for (int k = 1; k <= H_MAX; k++)
+      if ((grant_history[(at + k) % HISTORY] & generator) != '0) return 1'b1;
+    return 1'b0;
+  endfunction
+
   always @(posedge comp_clk) begin
     if (since_reset > CENTRE_LAG + 1) begin
       for (int g = 0; g < GENS; g++) begin
-        if (grant_history[(cycle - CENTRE_LAG) % HISTORY][g] &&
-            checked(x_delayed, threshold_history[(cycle - THRESHOLD_LAG) % HISTORY])) begin
+        if (grant_history[(cycle - CENTRE_LAG) % HISTORY][g] && cut_before_centre(cycle - CENTRE_LAG, GENS'(1) << g)) begin
+          exempted <= exempted + 1;
+        end else if (grant_history[(cycle - CENTRE_LAG) % HISTORY][g] &&
+                     checked(x_delayed, threshold_history[(cycle - THRESHOLD_LAG) % HISTORY])) begin
           assert (on_circle(residual(x_delayed.i, late_i_history[g][(cycle - PULSE_LAG) % HISTORY]),
                             residual(x_delayed.q, late_q_history[g][(cycle - PULSE_LAG) % HISTORY]),
                             threshold_history[(cycle - THRESHOLD_LAG) % HISTORY]))
@@ -454,6 +477,10 @@ module cfr_pass #(
       end
     end
   end
+
+  final
+    $display("pass %0d isolated-peak check: %0d peaks exempt, their generator was taken before the centre tap",
+             PASS + 1, exempted);
 `endif
 `endif
 

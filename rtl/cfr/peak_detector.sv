@@ -3,6 +3,7 @@
 // least as large as the W samples after it. We compare each new power with
 // the eight before it once, keep the results as bits and look at all of them
 // when the eighth later sample has arrived, thirteen cycles after the input.
+// The key beside each candidate is its power without the low 18 bits.
 module peak_detector (
   input  logic          comp_clk,
   input  logic          comp_rst,
@@ -10,7 +11,8 @@ module peak_detector (
   input  logic   [35:0] threshold_sq,  // for the sample eleven cycles after x
   input  logic    [3:0] window,        // for the sample twelve cycles after x
   input  logic          enable,        // as window
-  output logic          candidate
+  output logic          candidate,
+  output logic   [17:0] key
 );
 
   localparam int SPAN = 8;
@@ -98,13 +100,19 @@ module peak_detector (
   end
 
   // threshold, on the power that has just left the history
-  logic above;
+  logic        above;
+  logic [17:0] key_tested;
 
   always_ff @(posedge comp_clk or posedge comp_rst) begin
-    if (comp_rst)
-      above <= 1'b0;
-    else
-      above <= earlier[SPAN] > threshold_sq;
+    if (comp_rst) begin
+      above      <= 1'b0;
+      key_tested <= '0;
+      key        <= '0;
+    end else begin
+      above      <= earlier[SPAN] > threshold_sq;
+      key_tested <= earlier[SPAN][35:18];
+      key        <= key_tested;
+    end
   end
 
   // decision, W outside 2 to 8 is taken as 8

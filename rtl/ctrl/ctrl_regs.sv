@@ -153,8 +153,9 @@ module ctrl_regs
           if (in_pass && pass_index < 2'd3) begin
             case (pass_field)
               2'd0: begin
-                shadow.pass[pass_index].enable <= bus_wdata[0];
-                shadow.pass[pass_index].window <= bus_wdata[7:4];
+                shadow.pass[pass_index].enable  <= bus_wdata[0];
+                shadow.pass[pass_index].preempt <= bus_wdata[1];
+                shadow.pass[pass_index].window  <= bus_wdata[7:4];
               end
               2'd1: shadow.pass[pass_index].threshold <= bus_wdata[17:0];
               2'd2: shadow.pass[pass_index].weight_a  <= bus_wdata[16:0];
@@ -336,10 +337,10 @@ module ctrl_regs
       default: begin
         if (addr >= 24'h000030 && addr <= 24'h00003B) begin
           case (addr[1:0])
-            2'd0: value = {24'd0, shadow.pass[p].window, 3'd0, shadow.pass[p].enable};
+            2'd0: value = {24'd0, shadow.pass[p].window, 2'd0, shadow.pass[p].preempt, shadow.pass[p].enable};
             2'd1: value = {14'd0, shadow.pass[p].threshold};
             2'd2: value = {15'd0, shadow.pass[p].weight_a};
-            default: value = {16'd0, comp_status.drops[p]};
+            default: value = {comp_status.preemptions[p], comp_status.drops[p]};
           endcase
         end else if (addr >= 24'h000400 && addr <= 24'h0005FF) begin
           value = monitor_rdata;

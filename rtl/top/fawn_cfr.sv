@@ -210,9 +210,9 @@ module fawn_cfr
 
   // three CFR passes in series
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [NUM_PASSES-1:0]       drop_pulse, candidate_pulse;
+  logic [NUM_PASSES-1:0]       drop_pulse, preempt_pulse, candidate_pulse;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [NUM_PASSES-1:0][15:0] drop_count;
+  logic [NUM_PASSES-1:0][15:0] drop_count, preempt_count;
 
   for (genvar p = 0; p < NUM_PASSES; p++) begin : g_pass
     cfr_pass #(
@@ -231,15 +231,20 @@ module fawn_cfr
       .tab_addr       (tab_addr),
       .tab_data       (tab_data),
       .drop_pulse     (drop_pulse[p]),
+      .preempt_pulse  (preempt_pulse[p]),
       .candidate_pulse(candidate_pulse[p])
     );
 
-    // dropped peaks, saturating, kept through resets of the composite domain
+    // dropped and preempting peaks, saturating, kept through resets of the composite domain
     initial drop_count[p] = '0;
+    initial preempt_count[p] = '0;
 
-    always_ff @(posedge comp_clk)
+    always_ff @(posedge comp_clk) begin
       if (drop_pulse[p] && drop_count[p] != 16'hffff)
         drop_count[p] <= drop_count[p] + 16'd1;
+      if (preempt_pulse[p] && preempt_count[p] != 16'hffff)
+        preempt_count[p] <= preempt_count[p] + 16'd1;
+    end
   end
 
   // rounding, fixed pad and mute
@@ -311,6 +316,7 @@ module fawn_cfr
   assign comp_status.commit_index  = commit_index;
   assign comp_status.loss_count    = loss_count;
   assign comp_status.drops         = drop_count;
+  assign comp_status.preemptions   = preempt_count;
 
   assign capture_points[0] = pass_x[0];
   assign capture_points[1] = pass_x[1];

@@ -66,7 +66,7 @@ def test_options_that_never_act_leave_the_pass_bit_exact():
 def test_path_with_default_allocation_options_matches_run_plain():
     band_a, band_b = stimulus.band_pair(15360, 3, stimulus.DEFAULT_LEVEL_DBFS)
     args = argparse.Namespace(enable=[1, 1, 1], threshold=[57700, 57750, 57800], window=[8, 8, 8],
-                              weight=[32768] * 3)
+                              weight=[32768] * 3, preempt="none", preempt_enable=[0, 0, 1])
     config = model_run.build_config("30", args)
     table = default_pulse()
     plain = path.run_plain((band_a.i, band_a.q), (band_b.i, band_b.q), config, table)

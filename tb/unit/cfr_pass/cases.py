@@ -26,11 +26,22 @@ def pass_config(config, index):
     return PassConfig(bool(p["enable"]), p["threshold"], window, p["weight_a"])
 
 
+def preemption(configs, index):
+    """The model's allocator option for the pass, or None when PREEMPT is clear. The harness
+    gives run_pass one option for the whole run, so PREEMPT must not change at a commit."""
+    from fawnmodel.cfr import Preemption
+    settings = {bool(config["passes"][index]["preempt"]) for _, config in configs}
+    if len(settings) != 1:
+        raise ValueError("PREEMPT changes at a commit, which this harness cannot model")
+    return Preemption(rule="peak", level=0, cut=True) if settings.pop() else None
+
+
 def config_line(cycle, config):
     fields = [f"{cycle}", f"{config['freq_a'] & 0xFFFFFFFF:x}", f"{config['freq_b'] & 0xFFFFFFFF:x}",
               f"{config['table_bank']:x}"]
     for p in config["passes"]:
-        fields += [f"{p['enable']:x}", f"{p['threshold']:x}", f"{p['window']:x}", f"{p['weight_a']:x}"]
+        fields += [f"{p['enable']:x}", f"{p['threshold']:x}", f"{p['window']:x}", f"{p['weight_a']:x}",
+                   f"{p['preempt']:x}"]
     return " ".join(fields)
 
 
@@ -106,6 +117,113 @@ def directed_allocation(threshold):
     return xi, xq
 
 
+def key_of(magnitude):
+    return (magnitude * magnitude) >> 18
+
+
+def same_key_above(magnitude):
+    """The next larger magnitude with the same 18-bit key."""
+    found = magnitude + 1
+    if key_of(found) != key_of(magnitude):
+        raise ValueError(f"no larger magnitude shares the key of {magnitude}")
+    return found
+
+
+def next_key_above(magnitude):
+    """The smallest magnitude whose key is one above that of magnitude."""
+    found = magnitude + 1
+    while key_of(found) == key_of(magnitude):
+        found += 1
+    return found
+
+
+def lowest_of_key(magnitude):
+    while key_of(magnitude - 1) == key_of(magnitude):
+        magnitude -= 1
+    return magnitude
+
+
+def cluster_stream(clusters, count, seed):
+    """Single peaks on a quiet composite. Each cluster is a list of (offset, |x|) from its own
+    start, and the clusters are 800 samples apart, so every cluster starts with the three
+    generators free. The angle of each peak is random."""
+    rng = np.random.default_rng(seed)
+    xi = np.zeros(count, np.int64)
+    xq = np.zeros(count, np.int64)
+    for number, cluster in enumerate(clusters):
+        base = 300 + 800 * number
+        for offset, magnitude in cluster:
+            angle = rng.uniform(-np.pi, np.pi)
+            n = base + offset
+            if xi[n] or xq[n] or n + 300 > count:
+                raise ValueError(f"cluster {number} does not fit at sample {n}")
+            # round on the circle, then make sure the power stays in the magnitude's key
+            xi[n], xq[n] = int(round(magnitude * np.cos(angle))), int(round(magnitude * np.sin(angle)))
+            if key_of(magnitude) != (int(xi[n]) ** 2 + int(xq[n]) ** 2) >> 18:
+                xi[n], xq[n] = magnitude, 0
+    return xi, xq
+
+
+def preemption_clusters(threshold):
+    """Three generators busy, then larger peaks: the victim is the generator with the smallest
+    key, cut before or after its own centre tap, twice in a row, and a preempting pulse that
+    keeps its generator for a whole L from its own peak."""
+    t = threshold
+    return [
+        # victim generator 1, cut 80 taps in, before its centre
+        [(0, t + 900), (30, t + 200), (60, t + 2500), (110, t + 15000)],
+        # victim generator 0, cut 190 taps in, after its centre
+        [(0, t + 200), (40, t + 900), (80, t + 2500), (190, t + 15000)],
+        # victim generator 2
+        [(0, t + 900), (20, t + 2500), (40, t + 300), (60, t + 5000)],
+        # three preemptions in a row, then a peak smaller than every key held is dropped
+        [(0, t + 300), (20, t + 600), (40, t + 900), (60, t + 4000), (80, t + 5000), (100, t + 950),
+         (120, t + 500)],
+        # the preempting pulse at 60 keeps generator 0 until 260, so the peak at 260 is dropped
+        # and the one at 269 takes generator 0 again
+        [(0, t + 300), (20, t + 600), (40, t + 900), (60, t + 4000), (221, t + 3000), (241, t + 3000),
+         (260, t + 100), (269, t + 3500)],
+        # a new key just one above the smallest held
+        [(0, t + 900), (30, t + 2500), (60, lowest_of_key(t + 200)), (90, next_key_above(t + 200))],
+    ]
+
+
+def tie_clusters(threshold):
+    """A new key equal to the smallest held does not preempt, whether |x| is equal or larger."""
+    t = threshold
+    small = lowest_of_key(t + 200)
+    return [
+        [(0, t + 900), (30, small), (60, t + 2500), (110, small)],
+        [(0, t + 900), (30, small), (60, t + 2500), (110, same_key_above(small))],
+        [(0, small), (30, t + 900), (60, t + 2500), (90, same_key_above(small)), (120, next_key_above(small))],
+    ]
+
+
+def equal_victim_clusters(threshold):
+    """Among generators that hold equal keys the lowest-numbered one is the victim."""
+    t = threshold
+    small = lowest_of_key(t + 200)
+    return [
+        [(0, t + 500), (20, t + 500), (40, t + 500), (60, t + 3000)],
+        [(0, t + 3000), (20, t + 500), (40, t + 500), (60, t + 4000)],
+        [(0, t + 2000), (20, small), (40, same_key_above(small)), (60, t + 3000)],
+        [(0, small), (20, t + 900), (40, same_key_above(small)), (60, t + 3000)],
+        # generator 0 holds the first preempting peak, so the second finds the equal pair 1 and 2
+        [(0, small), (20, same_key_above(small)), (40, small), (60, t + 3000), (80, t + 4000)],
+    ]
+
+
+def cut_clusters(threshold):
+    """A large victim on generator 0, cut d taps in, for d from 30 to 200 around the centre tap."""
+    t = threshold
+    return [[(0, t + 8000), (10, t + 9000), (20, t + 9500), (distance, t + 15000)]
+            for distance in (30, 99, 100, 101, 102, 150, 200)]
+
+
+CLUSTERS = {"preempt": preemption_clusters, "tie": tie_clusters, "equal_victims": equal_victim_clusters,
+            "cut": cut_clusters}
+
+
 def marks(count, commit_at=()):
     mark = np.full(count, 0b100, np.int64)
     for n in commit_at:
@@ -133,6 +251,18 @@ CASES = {
     "pass_isolated_phase_skew_down": dict(suites=("full",), stimulus="isolated", count=3000, pass_index=1,
                                           asserts=True, skew={"GEN_PHASE_SKEW": -1, "GEN_SKEW_INDEX": 1},
                                           expect_assert=True),
+    "pass_preempt": dict(suites=("ci", "full"), stimulus="clusters", clusters="preempt", count=5400, pass_index=2,
+                         asserts=True, preempt=True, min_preempted=8),
+    "pass_preempt_off": dict(suites=("ci", "full"), stimulus="clusters", clusters="preempt", count=5400,
+                             pass_index=2, asserts=True, preempt=False, min_dropped=10),
+    "pass_preempt_tie": dict(suites=("ci", "full"), stimulus="clusters", clusters="tie", count=2800, pass_index=0,
+                             asserts=True, preempt=True, min_preempted=1, min_dropped=3),
+    "pass_preempt_equal_victims": dict(suites=("ci", "full"), stimulus="clusters", clusters="equal_victims",
+                                       count=4400, pass_index=1, asserts=True, preempt=True, min_preempted=6),
+    "pass_preempt_cut": dict(suites=("ci", "full"), stimulus="clusters", clusters="cut", count=6000, pass_index=2,
+                             asserts=True, preempt=True, min_preempted=7, cut_visible=True),
+    "pass_preempt_random": dict(suites=("full",), stimulus="gaussian", count=20000, pass_index=2, preempt=True,
+                                min_preempted=20),
 }
 
 
@@ -155,6 +285,8 @@ def run(name, workdir, plant=None):
     index = spec["pass_index"]
     count = spec["count"]
     threshold = defaults["passes"][index]["threshold"]
+    if "preempt" in spec:
+        defaults["passes"][index]["preempt"] = int(spec["preempt"])
 
     if spec["stimulus"] == "gaussian":
         xi, xq = gaussian(count, threshold / 3.0, seed=len(name))
@@ -162,6 +294,8 @@ def run(name, workdir, plant=None):
         xi, xq = composite_ofdm(count, seed=3)
     elif spec["stimulus"] == "directed":
         xi, xq = directed_allocation(threshold)
+    elif spec["stimulus"] == "clusters":
+        xi, xq = cluster_stream(CLUSTERS[spec["clusters"]](threshold), count, seed=len(name))
     else:
         xi, xq = isolated_peaks(count, threshold, seed=index + 7, spacing=67)
 
@@ -252,7 +386,12 @@ def run(name, workdir, plant=None):
         freq_a, freq_b = defaults["freq_a"], defaults["freq_b"]
     if len(pass_cfgs) == 1:
         pass_cfgs, freq_a, freq_b = pass_cfgs[0][1], defaults["freq_a"], defaults["freq_b"]
-    yi, yq, info = cfr.run_pass(xi, xq, pass_cfgs, table_epochs, freq_a, freq_b)
+    preempt = preemption(configs, index)
+    yi, yq, info = cfr.run_pass(xi, xq, pass_cfgs, table_epochs, freq_a, freq_b, preempt=preempt)
+    info.setdefault("preempted", [])
+    if preempt is None and info["preempted"]:
+        raise ValueError("run_pass preempted with PREEMPT clear")
+    failures += stimulus_checks(spec, xi, xq, pass_cfgs, table_epochs, freq_a, freq_b, yi, yq, info)
 
     checked = compare(workdir, spec, count, mark, yi, yq, info)
     if plant:
@@ -263,16 +402,37 @@ def run(name, workdir, plant=None):
     return checked[0] + failures, checked[1] + notes, count + 400, seconds
 
 
+def stimulus_checks(spec, xi, xq, pass_cfgs, table_epochs, freq_a, freq_b, yi, yq, info):
+    """The model run must contain what the case claims to test."""
+    from fawnmodel import cfr
+    failures = []
+    if len(info["preempted"]) < spec.get("min_preempted", 0):
+        failures.append(f"the model preempts {len(info['preempted'])} times, the case needs "
+                        f"{spec['min_preempted']}")
+    if len(info["dropped"]) < spec.get("min_dropped", 0):
+        failures.append(f"the model drops {len(info['dropped'])} peaks, the case needs {spec['min_dropped']}")
+    if spec.get("cut_visible"):
+        # a victim that ran to its end must give a different output, or the cut is not seen
+        keep = cfr.Preemption(rule="peak", level=0, cut=False)
+        kept_i, kept_q, _ = cfr.run_pass(xi, xq, pass_cfgs, table_epochs, freq_a, freq_b, preempt=keep)
+        for n0, _, taps in info["preempted"]:
+            tail = np.arange(n0 - cfr.H_MAX + taps, n0 + cfr.H_MAX + 1)
+            if np.array_equal(kept_i[tail], yi[tail]) and np.array_equal(kept_q[tail], yq[tail]):
+                failures.append(f"the cut of the pulse at {n0} after {taps} taps does not change the output")
+    return failures
+
+
 def compare(workdir, spec, count, mark, yi, yq, info):
     failures, notes = [], []
     rows = []
     with open(workdir / "output.txt") as handle:
         for line in handle:
             parts = line.split()
-            if len(parts) != 5:
+            if len(parts) != 6:
                 failures.append(f"unparsed output line {line.strip()!r}")
                 return failures, notes
-            rows.append([int(parts[0], 16), int(parts[1], 16), int(parts[2], 16), int(parts[3]), int(parts[4])])
+            rows.append([int(parts[0], 16), int(parts[1], 16), int(parts[2], 16), int(parts[3]), int(parts[4]),
+                         int(parts[5])])
     rows = np.asarray(rows, dtype=np.int64)
     if len(rows) < count + PASS_DELAY:
         failures.append(f"only {len(rows)} output rows")
@@ -301,11 +461,18 @@ def compare(workdir, spec, count, mark, yi, yq, info):
         failures.append("markers do not leave the pass exactly D cycles after they entered")
     candidates = int(rows[:, 4].sum())
     drops = int(rows[:, 3].sum())
+    preemptions = int(rows[:, 5].sum())
     if not spec.get("reset"):
         if candidates != len(info["candidates"]):
             failures.append(f"{candidates} candidate pulses, run_pass finds {len(info['candidates'])}")
         if drops != len(info["dropped"]):
             failures.append(f"{drops} drop pulses, run_pass drops {len(info['dropped'])}")
+        if preemptions != len(info["preempted"]):
+            failures.append(f"{preemptions} preemption pulses, run_pass preempts {len(info['preempted'])}")
+    both = np.flatnonzero(rows[:, 3] & rows[:, 5])
+    if len(both):
+        failures.append(f"drop and preemption pulses together in {len(both)} cycles, the first in row {both[0]}")
     notes.append(f"{int(keep.sum())} samples compared, {len(info['candidates'])} candidates, "
-                 f"{len(info['dropped'])} dropped, {len(info['allocations'])} pulses")
+                 f"{len(info['dropped'])} dropped, {len(info['preempted'])} preempted, "
+                 f"{len(info['allocations'])} pulses")
     return failures, notes

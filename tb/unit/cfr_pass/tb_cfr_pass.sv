@@ -19,7 +19,7 @@ module tb_cfr_pass #(
   logic tab_bank = 1'b0;
   logic [6:0] tab_addr = '0;
   logic signed [17:0] tab_data = '0;
-  logic drop_pulse, candidate_pulse;
+  logic drop_pulse, candidate_pulse, preempt_pulse;
 
   cfr_pass #(
     .PASS(PASS),
@@ -28,7 +28,7 @@ module tb_cfr_pass #(
     .GEN_PHASE_SKEW(GEN_PHASE_SKEW)
   ) dut (
     .comp_clk, .comp_rst, .x_in, .mark_in, .cfg_committed, .y_out, .mark_out,
-    .ctrl_clk, .tab_we, .tab_bank, .tab_addr, .tab_data, .drop_pulse, .candidate_pulse
+    .ctrl_clk, .tab_we, .tab_bank, .tab_addr, .tab_data, .drop_pulse, .candidate_pulse, .preempt_pulse
   );
 
   // 122.88 MHz composite clock and 50 MHz control clock
@@ -61,10 +61,11 @@ module tb_cfr_pass #(
     longint at, length;
     logic [31:0] freq_a, freq_b;
     logic bank;
-    logic [3:0] enable0, enable1, enable2;
-    logic [17:0] threshold0, threshold1, threshold2;
-    logic [3:0] window0, window1, window2;
-    logic [16:0] weight0, weight1, weight2;
+    logic [3:0] enable [3];
+    logic [17:0] threshold [3];
+    logic [3:0] window [3];
+    logic [16:0] weight [3];
+    logic [3:0] preempt [3];
     logic [6:0] address;
     cfr_pkg::cfg_t cfg;
 
@@ -86,17 +87,21 @@ module tb_cfr_pass #(
     if (fd == 0) $fatal(1, "tb_cfr_pass: cannot open %s", path);
     while ($fgets(line, fd) > 0) begin
       if (line.substr(0, 0) == "#") continue;
-      status = $sscanf(line, "%d %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h", at, freq_a, freq_b, bank,
-                       enable0, threshold0, window0, weight0,
-                       enable1, threshold1, window1, weight1,
-                       enable2, threshold2, window2, weight2);
-      if (status != 16) $fatal(1, "tb_cfr_pass: unparsed config line %s", line);
+      status = $sscanf(line, "%d %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h", at, freq_a, freq_b, bank,
+                       enable[0], threshold[0], window[0], weight[0], preempt[0],
+                       enable[1], threshold[1], window[1], weight[1], preempt[1],
+                       enable[2], threshold[2], window[2], weight[2], preempt[2]);
+      if (status != 19) $fatal(1, "tb_cfr_pass: unparsed config line %s", line);
       cfg.freq_a = freq_a;
       cfg.freq_b = freq_b;
       cfg.table_bank = bank;
-      cfg.pass[0] = '{enable0[0], threshold0, window0, weight0};
-      cfg.pass[1] = '{enable1[0], threshold1, window1, weight1};
-      cfg.pass[2] = '{enable2[0], threshold2, window2, weight2};
+      for (int p = 0; p < 3; p++) begin
+        cfg.pass[p].enable    = enable[p][0];
+        cfg.pass[p].threshold = threshold[p];
+        cfg.pass[p].window    = window[p];
+        cfg.pass[p].weight_a  = weight[p];
+        cfg.pass[p].preempt   = preempt[p][0];
+      end
       cfg_cycle.push_back(at);
       cfg_value.push_back(cfg);
     end
@@ -192,7 +197,8 @@ module tb_cfr_pass #(
         x_in = '0;
         mark_in = '0;
       end
-      $fwrite(out_fd, "%h %h %h %0d %0d\n", y_out.i, y_out.q, mark_out, drop_pulse, candidate_pulse);
+      $fwrite(out_fd, "%h %h %h %0d %0d %0d\n", y_out.i, y_out.q, mark_out, drop_pulse, candidate_pulse,
+              preempt_pulse);
       @(posedge comp_clk);
       #1;
     end

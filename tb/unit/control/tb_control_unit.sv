@@ -126,8 +126,14 @@ module tb_control_unit;
     end
   end
 
+  // the alarm trigger takes the sample of the cycle after the loss flag, as the
+  // output stage's loss stage mutes a cycle after it
   logic [14:0] loss_sample;
-  always @(posedge comp_clk) if (comp_loss) loss_sample <= sample_count;
+  logic        loss_last = 1'b0;
+  always @(posedge comp_clk) begin
+    loss_last <= comp_loss;
+    if (loss_last) loss_sample <= sample_count;
+  end
 
   // CCDF memory seen through the monitor port, one cycle of latency
   always @(posedge ctrl_clk) if (monitor_read) monitor_rdata <= 32'hC0DE_0000 | 32'(monitor_addr);
@@ -419,7 +425,7 @@ module tb_control_unit;
     check_read(24'h000021, 32'h3E80_0000, "FREQ_B");
     check_read(24'h000023, 32'h0, "ACTIVE");
     for (int p = 0; p < 3; p++) begin
-      check_read(24'h000030 + 24'(4 * p), 32'h81, $sformatf("PASS%0d_CTRL", p + 1));
+      check_read(24'h000030 + 24'(4 * p), p == 2 ? 32'h83 : 32'h81, $sformatf("PASS%0d_CTRL", p + 1));
       check_read(24'h000031 + 24'(4 * p), 32'(57700 + 50 * p), $sformatf("PASS%0d_THRESHOLD", p + 1));
       check_read(24'h000032 + 24'(4 * p), 32'h0_8000, $sformatf("PASS%0d_WEIGHT_A", p + 1));
     end
