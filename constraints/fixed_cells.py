@@ -1,29 +1,38 @@
 # Fixed sites for the cells that take a clock as data, run by nextpnr-ecp5 --pre-place.
 # The quarter-phase clock is made in fabric, so its flop, the flops it clocks and
-# the comp_clk flops they hand over to sit in neighbouring slices next to the
+# the comp_clk flops they hand over to sit in neighbouring tiles next to the
 # composite clock divider (CLKDIV0 at X126/Y46). The phase probes sample the
 # PLL's 122.88 MHz output next to their PLL (X2/Y94 and X124/Y94). Their clock and
-# data routes then stay short and the same on every seed. A slice shares its clock
-# and clock polarity, so each edge has slices of its own.
+# data routes then stay short and the same on every seed.
+#
+# nextpnr takes the flops of one logic tile to share a clock net and edge, and it
+# does not check the cells fixed here, so every clock and edge below has a tile
+# of its own. A clash would still pack, with the tile on one of the two edges
+# (tools/tile_config.py checks the routed configuration for it).
 
 import re
 
 SITES = [
     (r"comp_clocks\.div_clk_90_TRELLIS_FF_Q$", ["X122/Y47/SLICEA.FF0"]),
+    # rising comp_clk_90
     (r"link\.u_phase\.sample_90_TRELLIS_FF_Q$", ["X121/Y47/SLICEA.FF0"]),
     (r"link\.u_phase\.held_90_TRELLIS_FF_Q$", ["X121/Y47/SLICEA.FF1"]),
     (r"link\.u_phase\.held_270_TRELLIS_FF_Q$", ["X121/Y47/SLICEB.FF0"]),
-    (r"link\.u_phase\.sample_270_TRELLIS_FF_Q$", ["X121/Y47/SLICEC.FF0"]),
+    # falling comp_clk_90
+    (r"link\.u_phase\.sample_270_TRELLIS_FF_Q$", ["X123/Y47/SLICEA.FF0"]),
+    # rising comp_clk
     (r"link\.u_phase\.sample_0_TRELLIS_FF_Q$", ["X120/Y47/SLICEA.FF0"]),
     (r"link\.u_phase\.held_0_TRELLIS_FF_Q$", ["X120/Y47/SLICEA.FF1"]),
-    (r"link\.u_phase\.sample_180_TRELLIS_FF_Q$", ["X120/Y47/SLICEB.FF0"]),
-    (r"link\.u_phase\.held_180_TRELLIS_FF_Q$", ["X120/Y47/SLICEC.FF0"]),
-    (r"comp_clocks\.probe\.ref_at_edge_TRELLIS_FF_Q$", ["X123/Y92/SLICEA.FF0"]),
-    (r"comp_clocks\.probe\.ref_after_edge_TRELLIS_FF_Q$", ["X123/Y92/SLICEB.FF0"]),
-    (r"link_clocks\.probe\.ref_at_edge_TRELLIS_FF_Q$", ["X3/Y92/SLICEA.FF0"]),
-    (r"link_clocks\.probe\.ref_after_edge_TRELLIS_FF_Q$", ["X3/Y92/SLICEB.FF0"]),
+    (r"link\.u_phase\.held_180_TRELLIS_FF_Q$", ["X120/Y47/SLICEB.FF0"]),
     (r"link\.u_phase\.samples_TRELLIS_FF_Q(_\d)?$",
-     ["X120/Y47/SLICEC.FF1", "X120/Y47/SLICED.FF0", "X120/Y47/SLICED.FF1", "X119/Y47/SLICEA.FF0"]),
+     ["X120/Y47/SLICEB.FF1", "X120/Y47/SLICEC.FF0", "X120/Y47/SLICEC.FF1", "X120/Y47/SLICED.FF0"]),
+    # falling comp_clk
+    (r"link\.u_phase\.sample_180_TRELLIS_FF_Q$", ["X119/Y47/SLICEA.FF0"]),
+    # probes: reference taken on the divided clock, and just after the falling fast edge
+    (r"comp_clocks\.probe\.ref_at_edge_TRELLIS_FF_Q$", ["X123/Y92/SLICEA.FF0"]),
+    (r"comp_clocks\.probe\.ref_after_edge_TRELLIS_FF_Q$", ["X124/Y92/SLICEA.FF0"]),
+    (r"link_clocks\.probe\.ref_at_edge_TRELLIS_FF_Q$", ["X3/Y92/SLICEA.FF0"]),
+    (r"link_clocks\.probe\.ref_after_edge_TRELLIS_FF_Q$", ["X2/Y92/SLICEA.FF0"]),
 ]
 
 found = {pattern: [] for pattern, _ in SITES}

@@ -227,12 +227,14 @@ over twenty seeds found the faults below in the image itself.
        (+4.21 dB) and on seed 18 at -20/+20 MHz (+1.13 dB), from words
        saturated at peaks that every pass dropped.
      - high
-     - Preemption in pass 3 (run record *Model study: peaks that every pass
-       drops*) removes every saturated word in the model over 20 seeds; not
-       built.
-     - model run over twenty seeds (run record *Model run: default
-       configuration over twenty seeds*)
-     - open, missed
+     - Preemption in pass 3: a candidate that finds every generator busy
+       takes the one holding the smallest peak if its own is larger, and the
+       victim's pulse is cut (*Specification*, CFR pass).
+     - model run over twenty seeds (run record *Model run: preemption in pass
+       3 as the default*: -0.056 and -0.063 dB, no saturated word), unit
+       cases ``pass_preempt*``, top-level cases ``preempt_pass3`` and
+       ``preempt_off``, allocator proof
+     - passes
    * - V6
      - The reader's loss flag reaches the reset pins of the DAC output
        registers across the die in one cycle and missed comp_clk by 284 ps
@@ -254,6 +256,31 @@ over twenty seeds found the faults below in the image itself.
      - ``make pnr`` on four seeds (run record *Release run on commit
        e07752b*)
      - open, listed
+
+   * - V8
+     - The phase meter's 180 and 270 degree samplers were fixed in logic
+       tiles with rising-edge flops. nextpnr reported one failed validity
+       check as an error and carried on, the routed configuration set each
+       tile's clock inversion twice, and ecppack packed it, so on the device
+       both samplers would have taken the rising edge. Every earlier place
+       and route run has it, and the crossing and timing checks, which read
+       the netlist's edges, could not see it.
+     - high
+     - Each clock and edge of the fixed flops gets a tile of its own
+       (*Floorplan*, Fixed sites). ``make pnr`` fails a seed with any
+       ``ERROR`` line in nextpnr's log or a tile that sets one setting to two
+       values (``tools/tile_config.py``, which fails on the routed
+       configurations of the earlier runs).
+     - ``make pnr`` on four seeds
+     - see the README
+   * - V9
+     - The output stage's rounding adder was shared by synthesis with the
+       corrected-signal histogram's first stage, and one seed placed the
+       shared carry chain between the two and missed comp_clk at 103.65 MHz.
+     - medium
+     - Each monitor takes its stream through a register of its own.
+     - ``make pnr`` on four seeds
+     - see the README
 
 Excess unit and long pass 1 pulse
 ---------------------------------

@@ -26,10 +26,26 @@ than it has sites for.
 Flops                                                Sites
 ===================================================  ===========================
 Quarter-phase clock flop (comp_clk_90)               X122/Y47, beside CLKDIV0 at X126/Y46
-Phase meter samplers, held samples and resample      X119 to X121, Y47
-Composite probe's reference samplers                 X123/Y92, beside the PLL at X124/Y94
-Link probe's reference samplers                      X3/Y92, beside the PLL at X2/Y94
+Phase meter, rising comp_clk (0 degree sampler,      X120/Y47
+held samples of 0 and 180 degrees, resample)
+Phase meter, rising comp_clk_90 (90 degree sampler,  X121/Y47
+held samples of 90 and 270 degrees)
+Phase meter, falling comp_clk (180 degree sampler)   X119/Y47
+Phase meter, falling comp_clk_90 (270 degree         X123/Y47
+sampler)
+Composite probe's reference samplers                 X123/Y92 and X124/Y92, beside the PLL at X124/Y94
+Link probe's reference samplers                      X3/Y92 and X2/Y92, beside the PLL at X2/Y94
 ===================================================  ===========================
+
+Each clock and edge has a logic tile of its own. The slices of a tile take
+their clock from two shared channels, each with one inversion setting, and
+nextpnr puts every flop of a tile on one clock net and edge without checking
+the cells fixed here. In every run before this layout the 180 and 270 degree
+samplers shared a tile with flops on the rising edge: the routed configuration
+set the tile's clock inversion twice, ecppack packed it, and on the device
+those samplers would have run on the rising edge. ``tools/tile_config.py``
+now reads every routed configuration in ``make pnr`` and fails a seed whose
+tile sets one setting to two values.
 
 The composite reset reaches about 7,300 flops and is distributed on a primary
 clock net (a DCCA after its synchronizer), which takes it off the fabric

@@ -415,6 +415,8 @@ In the mixer's CORDIC, a micro-rotation whose residual angle is exactly zero
 turns in the positive direction, as for a positive angle, and the shift right
 by two after the last micro-rotation is a floor (arithmetic) shift.
 
+The monitors take the pass 1 input and the pass 3 output through one register
+each, and a sample counts from the cycle in which it leaves that register.
 A start is a change of GAP_FREQ or of the width code as the monitor takes it,
 or the end of a composite reset. Each start is placed by ``n0``, the first
 sample that the monitor takes after it. After a GAP_FREQ change, ``n0`` is

@@ -351,7 +351,7 @@ DAC register, ODDRX2F and output buffer                         about 1
 Total                                                           586.85 to 588.65
 ==============================================================  ===============
 
-The top-level testbench measures 585.98 to 587.31 cycles (4.769 to 4.780 us)
+The top-level testbench measures 586.98 to 588.31 cycles (4.777 to 4.788 us)
 over the 16 link phases of one cycle (``phase_sweep``), inside the total of the
 table, against the limit of 614 cycles (5 us). On a given board it is a single
 value. The

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Summarize nextpnr seed runs: every clock against its constraint, hold, crossings and resources."""
 import argparse
+import glob
 import json
 import os
 import re
@@ -8,6 +9,7 @@ import subprocess
 import sys
 
 from crossings import interconnect_delays
+from tile_config import conflicts
 
 RESOURCES = ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "EHXPLLL", "TRELLIS_IO"]
 
@@ -52,6 +54,9 @@ def seed_result(folder):
         text = open(log).read()
         if "Program finished normally" not in text:
             problems.append(f"{folder}: nextpnr did not finish normally")
+        # nextpnr goes on after some errors, a failed validity check of a fixed cell among them
+        for line in re.findall(r"^ERROR: .*", text, re.MULTILINE):
+            problems.append(f"{folder}: nextpnr: {line.strip()}")
         # a constraint on a net that does not exist is only a warning in nextpnr
         for line in re.findall(r".*does not exist in design.*", text):
             problems.append(f"{folder}: {line.strip()}")
@@ -75,6 +80,15 @@ def seed_result(folder):
                 releases.append(f"{cell}/{pin} {value:.3f} ns (bound {limit} ns)")
                 if value > limit:
                     problems.append(f"{folder}: release route into {cell}/{pin} {value:.3f} ns over {limit} ns")
+    configs = glob.glob(os.path.join(folder, "*.config"))
+    if len(configs) != 1:
+        problems.append(f"{folder}: {len(configs)} routed configurations, expected one")
+    else:
+        try:
+            for tile, setting, seen in conflicts(configs[0]):
+                problems.append(f"{folder}: tile {tile} sets {setting} to {' and '.join(seen)}")
+        except ValueError as error:
+            problems.append(f"{folder}: {error}")
     crossings = None
     routed = os.path.join(folder, "routed.json")
     if os.path.isfile(routed) and os.path.isfile(sdf):

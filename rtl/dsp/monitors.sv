@@ -48,14 +48,27 @@ module monitors (
 
   assign clear_start = clear_sync[1] && !clear_last;
 
+  // Every monitor takes its stream through a register of its own. The streams
+  // come from the far ends of the passes, and without it synthesis shares the
+  // first adders of the monitors with the output stage's rounding.
+  cfr_pkg::iq18_t uncorrected_in, corrected_in;
+  logic           uncorrected_live, corrected_live;
+
+  always_ff @(posedge comp_clk) begin
+    uncorrected_in   <= uncorrected;
+    uncorrected_live <= uncorrected_mark.live;
+    corrected_in     <= corrected;
+    corrected_live   <= corrected_mark.live;
+  end
+
   // histograms
   logic [31:0] count_uncorrected, count_corrected;
 
   ccdf_histogram u_uncorrected (
     .comp_clk    (comp_clk),
     .comp_rst    (comp_rst),
-    .sample      (uncorrected),
-    .live        (uncorrected_mark.live),
+    .sample      (uncorrected_in),
+    .live        (uncorrected_live),
     .freeze      (freeze_sync[1]),
     .clear       (clear_start),
     .ctrl_clk    (ctrl_clk),
@@ -67,8 +80,8 @@ module monitors (
   ccdf_histogram u_corrected (
     .comp_clk    (comp_clk),
     .comp_rst    (comp_rst),
-    .sample      (corrected),
-    .live        (corrected_mark.live),
+    .sample      (corrected_in),
+    .live        (corrected_live),
     .freeze      (freeze_sync[1]),
     .clear       (clear_start),
     .ctrl_clk    (ctrl_clk),
@@ -85,20 +98,14 @@ module monitors (
 
   assign monitor_rdata = read_corrected ? count_corrected : count_uncorrected;
 
-  // gap power of the corrected composite, taken through one register of its own:
-  // pass 3's output and the monitor are placed apart, and the mixer's quarter turn
-  // sits right behind this input
-  logic [31:0]    power;
-  logic           power_toggle;
-  cfr_pkg::iq18_t gap_sample;
-
-  always_ff @(posedge comp_clk)
-    gap_sample <= corrected;
+  // gap power of the corrected composite
+  logic [31:0] power;
+  logic        power_toggle;
 
   gap_monitor u_gap (
     .clk          (comp_clk),
     .rst          (comp_rst),
-    .sample       (gap_sample),
+    .sample       (corrected_in),
     .centre       (centre),
     .width_code   (width_code),
     .power        (power),
