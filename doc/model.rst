@@ -269,37 +269,111 @@ Pass
 
 ``fawnmodel.cfr``
 
-========================================================  ==================================================
-Call                                                      Result
-========================================================  ==================================================
-``PassConfig(enable, threshold, window, weight_a)``       frozen dataclass, one pass's registers (defaults
-                                                          true, 0, 2, 32768)
-``candidates(i, q, threshold, window, enable)``           candidate indices. The last three may be scalars
-                                                          or per-sample arrays
-``cordic_excess(i, q, threshold)``                        ``(alpha_i, alpha_q)`` arrays
-``split(alpha_i, alpha_q, weight_a)``                     ``(a_i, a_q, b_i, b_q)``
-``allocate(cands, num_gens=3, length=201)``               ``(allocations, dropped)``, a list of ``(n0, gen)``
-                                                          and a list of ``n0``
-``pulses(a_i, a_q, b_i, b_q, freq_a, freq_b, tab)``       generator outputs ``(c_i, c_q)``, arrays of shape
-                                                          (P, 201) for ``n0 - 100 .. n0 + 100``
-``run_pass(xi, xq, cfg, table, freq_a, freq_b, inject)``  ``(yi, yq, info)``
-``isolated_peak_error(i, q, threshold, ...)``             ``|y(n0)| - T`` of one pass on a single peak
-``peak_residual(i, q, threshold, ...)``                   ``(yI, yQ)`` at isolated peaks, vectorised
-``isolated_peaks(xi, xq, yi, yq, info)``                  ``(n0, |y(n0)| - T)`` for every isolated peak of a
-                                                          ``run_pass`` result
-``PEAK_TOLERANCE``                                        tolerance of the isolated-peak check (12 composite
-                                                          LSB)
-``T_CHECK_MIN``, ``EXCESS_CHECK_MAX``                     range of the check (4096 and 79500)
-========================================================  ==================================================
+==============================================================  ==================================================
+Call                                                            Result
+==============================================================  ==================================================
+``PassConfig(enable, threshold, window, weight_a, preempt)``    frozen dataclass, one pass's registers (defaults
+                                                                true, 0, 2, 32768, false)
+``candidates(i, q, threshold, window, enable)``                 candidate indices. The last three may be scalars
+                                                                or per-sample arrays
+``cordic_excess(i, q, threshold)``                              ``(alpha_i, alpha_q)`` arrays
+``split(alpha_i, alpha_q, weight_a)``                           ``(a_i, a_q, b_i, b_q)``
+``allocate(cands, num_gens=3, length=201)``                     ``(allocations, dropped)``, a list of ``(n0, gen)``
+                                                                and a list of ``n0``
+``allocate_by_power(cands, power, ...)``                        ``(allocations, dropped, cuts)``, the allocation
+                                                                with preemption or a reserve
+``Preemption(rule="peak", level=0, cut=True)``                  frozen dataclass, a preemption rule for
+                                                                ``allocate_by_power`` and ``run_pass``
+``SPECIFIED_PREEMPTION``                                        ``Preemption("peak", 0, True)``, the rule of the
+                                                                specification
+``PREEMPT_KEY_SHIFT``                                           18, the key of a candidate is its power
+                                                                ``xI**2 + xQ**2`` shifted right by this
+``pulses(a_i, a_q, b_i, b_q, freq_a, freq_b, tab)``             generator outputs ``(c_i, c_q)``, arrays of shape
+                                                                (P, 201) for ``n0 - 100 .. n0 + 100``
+``run_pass(xi, xq, cfg, table, freq_a, freq_b, inject, ...)``   ``(yi, yq, info)``
+``isolated_peak_error(i, q, threshold, ...)``                   ``|y(n0)| - T`` of one pass on a single peak
+``peak_residual(i, q, threshold, ...)``                         ``(yI, yQ)`` at isolated peaks, vectorised
+``isolated_peaks(xi, xq, yi, yq, info)``                        ``(n0, |y(n0)| - T)`` for every isolated peak of a
+                                                                ``run_pass`` result
+``PEAK_TOLERANCE``                                              tolerance of the isolated-peak check (12 composite
+                                                                LSB)
+``T_CHECK_MIN``, ``EXCESS_CHECK_MAX``                           range of the check (4096 and 79500)
+==============================================================  ==================================================
 
 In ``run_pass``, ``cfg`` is a ``PassConfig`` or an epoch list of them,
 ``table`` is a 101-entry array or an epoch list of arrays, and ``freq_a`` and
 ``freq_b`` are integers or epoch lists. Each value is looked up at the tested
-sample (threshold, window, enable) or at the pulse's ``n0`` (weight, table,
-frequency words). ``info`` contains ``candidates``, ``allocations``,
+sample (threshold, window, enable, preempt) or at the pulse's ``n0`` (weight,
+table, frequency words). ``info`` contains ``candidates``, ``allocations``,
 ``dropped``, ``alpha`` (array of shape (C, 2) for every candidate),
-``split`` (shape (C, 4)) and ``threshold`` (the threshold each candidate was
-tested with).
+``split`` (shape (C, 4)), ``threshold`` (the threshold each candidate was
+tested with) and ``preempted``. ``preempted`` is the list of cuts, one
+``(n0, gen, taps)`` for every pulse that lost its generator, with ``n0`` the
+victim's peak, ``gen`` the generator and ``taps = n1 - n0`` the number of
+taps the victim keeps, ``n1`` being the new peak. It is empty when the pass
+did not preempt. A candidate that preempts is listed in ``allocations`` and
+not in ``dropped``, and its victim stays in ``allocations`` as well.
+
+Preemption follows the preempt bit of each candidate's own sample. When no
+candidate of the run has the bit set, ``run_pass`` allocates with
+``allocate``, the sequential rule. Otherwise it calls ``allocate_by_power``
+with ``SPECIFIED_PREEMPTION`` and one flag per candidate, taken from the
+configuration epoch of that candidate's sample, so a commit that sets or
+clears the bit applies from the first candidate tested in the new epoch. A
+candidate with its flag set that finds every generator busy takes the
+generator holding the smallest key, the lowest-numbered one among equal keys,
+when its own key is strictly larger. Otherwise it is dropped. The victim keeps
+its first ``n1 - n0`` taps (samples ``n0 - 100 .. n1 - 101``), and the rest of
+its pulse is never added, while the new pulse at ``n1`` runs its whole window.
+In the example of the specification (CFR pass, Preemption) the peak at 470
+takes generator 1 from the peak at 330, and ``preempted`` holds
+``(330, 1, 140)``. The ``preempt`` and ``reserve`` keywords below change
+this for model studies.
+
+``allocate_by_power(cands, power, num_gens=3, length=201, preempt=None,
+reserve=0, enabled=None)`` walks the candidates in order with their power
+``|x|**2`` beside them. With ``preempt`` a ``Preemption``, a candidate that
+finds every generator busy may take one. Rule ``"peak"`` picks the generator
+holding the smallest key (lowest-numbered on a tie) and rule ``"oldest"`` the
+one granted first. In both, the candidate takes the victim only when its
+``|x|`` is above ``level`` and its key is strictly larger than the victim's.
+``enabled`` (one flag per candidate, all set when ``None``) limits preemption
+to the candidates whose flag is set. A candidate with ``|x|`` at most
+``reserve`` is dropped when it would take the last free generator. ``cuts``
+has the form of ``info["preempted"]``. With ``preempt=None`` and
+``reserve=0`` the allocations and drops are those of ``allocate``.
+
+The full call is ``run_pass(xi, xq, cfg, table, freq_a, freq_b, inject=None,
+excess=None, span=None, busy=None, generators=3, preempt=None,
+reserve=None)``. The keywords after ``inject`` replace parts of the specified
+pass for model studies, and with all of them at their defaults the pass is the
+one of the specification:
+
+===============  ==================================================================
+Keyword          Replaces
+===============  ==================================================================
+``excess``       the CORDIC, by a function ``excess(i, q, threshold)`` returning
+                 ``(alpha_i, alpha_q)``
+``span``         the 201-tap pulse, by ``span = (pre, post)`` with ``table``
+                 holding the whole pulse ``p(-pre..post)``
+``busy``         the busy length of a generator (``pre + post + 1`` by default)
+``generators``   the number of generators (3)
+``preempt``      the preempt bits, by a ``Preemption`` that every candidate of the
+                 pass may use whatever its bit. With ``cut=False`` a victim runs to
+                 its end, as if a spare generator finished it, which no allocator
+                 of three generators can build
+``reserve``      ``|x|`` at or below which a candidate may not take the last free
+                 generator
+===============  ==================================================================
+
+The run record *Model study: peaks that every pass drops* uses these keywords
+through ``tools/model_run.py``. Its preemption rows set ``preempt``
+(``--preempt``, ``--preempt-level`` and ``--preempt-keep`` for ``rule``,
+``level`` and ``cut=False``) in the passes named by ``--preempt-passes``,
+with every preempt bit clear. Its other rows set
+``generators`` (``--generators``) and ``reserve`` (``--reserve``), and the
+planned configuration sets ``excess`` and ``span`` (``--excess rsqrt``,
+``--span``).
 
 ``inject`` places a fault in one generator for the isolated-peak check. It is
 a dict with ``gen`` and one of ``sample_offset`` (the pulse of that generator

@@ -557,38 +557,40 @@ Allocator proof
 
 The allocator that the pass uses in synthesis (``allocator``) is restructured
 so that its decision loop closes at 122.88 MHz. It must still hand every
-candidate to exactly the generator that the sequential rule of the
-specification (CFR pass, Allocation) picks, and drop exactly the candidates
-that the rule drops. We prove this with SymbiYosys on the harness
+candidate to exactly the generator that the rules of the specification
+(CFR pass, Allocation and Preemption) pick, and drop and preempt exactly
+where those rules do. We prove this with SymbiYosys on the harness
 ``formal/allocator_equiv.sv``, which runs three machines side by side from one
-candidate input and one reset:
+reset and one input stream (``candidate``, ``key`` and ``preempt_enable``):
 
 ==========================  ================================================================
 Machine                     Form
 ==========================  ================================================================
-``allocator``               the restructured allocator, with its free mask a cycle ahead
-``allocator_reference``     the rule as busy counters and a lowest-free pick, from the
-                            design sources (simulation and formal only)
+``allocator``               the restructured allocator, with its free mask a cycle ahead and
+                            the victim and its key in registers
+``allocator_reference``     the rule as busy counters, a lowest-free pick and a key per
+                            generator, with the victim picked directly from the stored
+                            keys, from the design sources (simulation and formal only)
 rule model in the harness   the rule written once more from the specification: a count of
-                            samples since each generator took its last peak, and a generator
-                            is free once that count reaches ``L``
+                            samples since each generator took its last peak, the key of that
+                            peak and the victim picked directly. A generator is free once
+                            its count reaches ``L``
 ==========================  ================================================================
 
-Every cycle the grant vectors and the drop flags of all three must be equal.
-The grant and drop of each machine are registered one cycle after the
+Every cycle the grant vectors, the drop flags and the preempt flags of all
+three must be equal. Each machine registers these outputs one cycle after the
 candidate, so the comparison is cycle by cycle with no alignment. The rule
 model is there because the reference and the restructured form were written
 together, and a misreading of the rule shared by both would otherwise pass.
-Reading the reference found nothing wrong, and the proof shows that both
-agree with the model.
 
 Assumptions
 ^^^^^^^^^^^
 
 The proof starts with ``comp_rst`` asserted in the first cycle. After that the
 reset is a free input, so a composite reset at any point of a stream is
-covered. The candidate input is free except in the ``spaced`` task, which
-assumes what the peak test guarantees:
+covered. ``key`` and ``preempt_enable`` are free in every cycle. The
+``spaced``, ``short`` and ``reach`` tasks assume what the peak test
+guarantees:
 
     A candidate is never followed by another candidate in the next two cycles.
 
@@ -596,8 +598,17 @@ This is ``W + 1 >= 3`` for the smallest window ``W = 2``. It also holds across a
 window change at a commit, because a sample that passes a test with ``W >= 2``
 is larger than the two samples before it, while a candidate two or fewer
 samples earlier was not smaller than it. The spacing history is not cleared by
-a reset. The ``unconstrained`` task drops the assumption, and it also passes,
-so the restructured allocator does not lean on the spacing at all.
+a reset.
+
+The ``unconstrained`` task lets candidates come in any cycle, except that a
+candidate with ``preempt_enable`` set must come at least three samples after
+the candidate before it. The restructured allocator needs this much. It
+stores the key of a grant from the registered grant and registers the victim
+a cycle later, so the victim and its key are current only three cycles after
+a grant, and a candidate that may preempt any earlier would be compared with
+a stale victim. With ``preempt_enable`` clear the candidates are free in
+every cycle, so without preemption the allocator still makes the decisions
+of the rule for any candidate stream.
 
 Proof method
 ^^^^^^^^^^^^
@@ -609,43 +620,72 @@ still agree for any number of cycles before the first candidate shows the
 difference. The harness therefore adds invariants (switch ``INVARIANTS``)
 that tie the three states together. Each holds in every reachable state and
 is itself checked as an assertion, so a wrong invariant makes the proof fail
-and cannot make it pass. With ``busy`` the reference counter of a generator:
+and cannot make it pass. With ``busy`` the reference counter of a generator
+and ``held_key`` the reference's stored key:
 
-=================================  ==============================================
-State                              Must equal
-=================================  ==============================================
-``busy``                           at most ``L - 1``
-samples since the peak (model)     ``L`` when ``busy = 0``, else ``L - busy``
-``free`` bit (restructured)        ``busy = 0``
-``expire`` bit (restructured)      ``busy = 1``
-grant bit (reference)              ``busy = L - 1``
-``remaining`` (restructured)       ``busy - 1`` for ``2 <= busy <= L - 2``, else 0
-=================================  ==============================================
+==========================================  ==============================================
+State                                       Must equal
+==========================================  ==============================================
+``busy``                                    at most ``L - 1``
+samples since the peak (model)              ``L`` when ``busy = 0``, else ``L - busy``
+``free`` bit (restructured)                 ``busy = 0``
+``expire`` bit (restructured)               ``busy = 1``
+grant bit (reference)                       ``busy = L - 1``
+``remaining`` (restructured)                ``busy - 1`` for ``2 <= busy <= L - 2``, else
+                                            0, except in the cycle of the reference's
+                                            grant
+key of the peak (model)                     ``held_key``
+``held_key`` (restructured)                 ``held_key``, except in the cycle of its
+                                            grant, when ``key_granted`` holds it
+``victim``, ``victim_key`` (restructured)   ``smallest``, ``smallest_key`` (the victim
+                                            worked out from the stored keys), unless a
+                                            grant came in the cycle before
+==========================================  ==============================================
+
+The exception for ``remaining`` is a preempted generator, which still counts
+down its old pulse in the cycle of its grant. Two further invariants tie the
+grants to the spacing history: a grant of the restructured allocator follows
+a candidate in the cycle before, and a grant in the cycle before follows a
+candidate two cycles before.
 
 The invariants name internal signals of both designs (``free``, ``expire``,
-``remaining``, ``busy``). A renamed or restructured signal makes the proof
-fail to elaborate or fail outright, never pass. With the invariants,
-induction closes at depth 4 for the full ``L = 201`` and three generators.
+``remaining``, ``held_key``, ``key_granted``, ``victim``, ``victim_key``,
+``smallest`` and ``smallest_key`` of ``allocator``, ``busy`` and
+``held_key`` of the reference). A renamed or restructured signal makes the
+proof fail to elaborate or fail outright, never pass. With the invariants,
+induction closes at depth 4 for the full ``L = 201``, three generators and
+18-bit keys.
 
 ========================  =======  ======  ==========================================
 Task                      Mode     Depth   Content
 ========================  =======  ======  ==========================================
 ``spaced``                prove    4       ``L = 201``, spacing assumed, invariants
-``unconstrained``         prove    4       ``L = 201``, any candidate stream,
+``unconstrained``         prove    4       ``L = 201``, spacing assumed only for a
+                                           candidate with preemption enabled,
                                            invariants
-``short``                 bmc      40      ``L = 7``, spacing assumed, no invariants,
-                                           outputs only
+``short``                 bmc      40      ``L = 12``, keys below 4, spacing
+                                           assumed, no invariants, outputs only
+``reach``                 cover    40      ``L = 12``, keys below 4, spacing
+                                           assumed, must reach a drop, a preemption
+                                           and a preemption of a generator on its
+                                           last busy sample
 ========================  =======  ======  ==========================================
 
-The ``short`` task does not depend on the invariants. With ``L = 7`` a bounded
-run of 40 cycles reuses every generator several times, so a fault in the
-busy time or in the pick shows up as a difference at the outputs from reset.
+The ``short`` task does not depend on the invariants. With ``L = 12`` a
+fourth spaced candidate already finds every generator busy, and a bounded
+run of 40 cycles reuses every generator several times. Four key values give
+every order of three stored keys and a new one, ties included, and keep the
+bounded runs fast. The ``reach`` task shows that these runs get as far as the
+preemption logic. Its three cover statements must each be reached within 40
+cycles, and the last of them is the case that the two gates on the expiry
+flag are for (*CFR pass*, Allocator).
 
-We also tried two other routes. IC3 (``abc pdr``) without invariants was still
-running after 30 minutes, and a bounded run to depth 210 at ``L = 201``
-(enough to reuse a generator once) did not finish within 10 minutes. Both were
-stopped. k-induction to depth 30 without the invariants ends undecided, as
-argued above. None of these is part of the checked-in proof.
+Before preemption was added, we also tried two other routes on the
+allocator. IC3 (``abc pdr``) without invariants was still running after 30
+minutes, and a bounded run to depth 210 at ``L = 201`` (enough to reuse a
+generator once) did not finish within 10 minutes. Both were stopped.
+k-induction to depth 30 without the invariants ends undecided, as argued
+above. None of these is part of the checked-in proof.
 
 Running the proofs
 ~~~~~~~~~~~~~~~~~~
@@ -656,7 +696,15 @@ closes with ``N passed, N failed``. A task passes only when SymbiYosys writes
 ``PASS``. A missing tool (``sby``, ``yosys``, ``yosys-smtbmc``,
 ``yices-smt2``), a missing source, a time-out (300 s per file), or any other
 status (``FAIL``, ``UNKNOWN``, ``ERROR``) is a failure, and the exit code is
-then non-zero. The three allocator tasks take about 7 s together.
+then non-zero. On the sources of commit ``4e5a549`` it printed::
+
+    PASS allocator:spaced: PASS in 47 s, build/formal/allocator/allocator_spaced
+    PASS allocator:unconstrained: PASS in 47 s, build/formal/allocator/allocator_unconstrained
+    PASS allocator:short: PASS in 47 s, build/formal/allocator/allocator_short
+    PASS allocator:reach: PASS in 47 s, build/formal/allocator/allocator_reach
+    4 passed, 0 failed
+
+The time is that of the whole file, so the four tasks took 47 s together.
 
 ``--replace RTL=COPY`` proves a copy in place of one repository source, which
 is how the faults below were planted without touching the design.
@@ -665,7 +713,10 @@ Seen to fail
 ~~~~~~~~~~~~
 
 Each fault was planted in a copy under ``build/`` (not committed), one changed
-line each, and run with ``--replace``.
+line each, and run with ``--replace``. The first three rows were run before
+preemption was added, when the proof had three tasks (``spaced``,
+``unconstrained`` with no assumption, and ``short`` with ``L = 7``). The last
+three were run on the allocator with preemption and its four tasks.
 
 ==================================  ===============================================  ==========================================
 Copy of                             Changed line                                     Result
@@ -678,9 +729,15 @@ Copy of                             Changed line                                
 ``allocator_reference``             busy counter loaded with ``PULSE_LEN``           all three tasks fail, ``short`` with both
                                     instead of ``PULSE_LEN - 1``                     ``grant_dut != grant_ref`` and
                                                                                      ``grant_rule != grant_ref``
+``allocator``                       expiry not gated by the grant of a preempted     ``spaced`` and ``unconstrained``
+                                    generator                                        undecided, ``short`` fails
+``allocator``                       ``key >= victim_key`` (a tie preempts)           ``spaced`` and ``unconstrained``
+                                                                                     undecided, ``short`` fails
+``allocator``                       the highest-numbered generator as the victim     ``spaced``, ``unconstrained`` and
+                                    among equal keys                                 ``short`` fail
 ==================================  ===============================================  ==========================================
 
-In every case ``formal/run.py`` printed ``0 passed, 3 failed`` and returned 1.
+In every case ``formal/run.py`` reported the failing tasks and returned 1.
 It also fails with ``FAIL tools`` when the tools are not on the path, and
 with ``missing`` when an ``.sby`` file names a source that does not exist.
 
@@ -688,10 +745,12 @@ Limits
 ^^^^^^
 
 The proof covers ``GENERATORS = 3``, the only count the design uses, and
-``L = 201`` (``L = 7`` in the bounded task). The candidate input is the
-allocator's own input. That the peak detector really keeps candidates three
-samples apart is left to the pass testbench and the model, and the proof does
-not need it anyway.
+``L = 201`` (``L = 12`` in the ``short`` and ``reach`` tasks). Keys take
+every 18-bit value in the two k-induction tasks and only the values 0 to 3 in
+the bounded ones. The candidate input is the allocator's own input. That the
+peak detector really keeps candidates three samples apart is left to the pass
+testbench and the model. The proof needs it for every candidate that may
+preempt, and without preemption it does not.
 
 Control unit testbench
 ----------------------
