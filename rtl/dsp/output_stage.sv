@@ -53,18 +53,28 @@ module output_stage #(
   assign in_reset = reset_sync[1];
 
   // round by one bit and saturate to 16
-  logic signed [17:0]   half_i, half_q;
+  logic signed [15:0]   half_i, half_q;
   logic signed [15:0]   word_i, word_q;
   logic                 word_clipped;
   cfr_pkg::mark_t       word_mark;
 
-  assign half_i = 18'((19'(y_in.i) + 19'sd1) >>> 1);
-  assign half_q = 18'((19'(y_in.q) + 19'sd1) >>> 1);
+  assign half_i = 16'((19'(y_in.i) + 19'sd1) >>> 1);
+  assign half_q = 16'((19'(y_in.q) + 19'sd1) >>> 1);
+
+  // The clip decisions compare y itself, so they do not wait for the rounding
+  // adder: (y + 1) >> 1 is above 32767 exactly when y >= 65535, and below
+  // -32768 exactly when y <= -65538.
+  logic high_i, low_i, high_q, low_q;
+
+  assign high_i = y_in.i >= 18'sd65535;
+  assign low_i  = y_in.i <= -18'sd65538;
+  assign high_q = y_in.q >= 18'sd65535;
+  assign low_q  = y_in.q <= -18'sd65538;
 
   always_ff @(posedge comp_clk) begin
-    word_i       <= saturate(half_i);
-    word_q       <= saturate(half_q);
-    word_clipped <= clips(half_i) || clips(half_q);
+    word_i       <= high_i ? 16'sd32767 : low_i ? -16'sd32768 : half_i;
+    word_q       <= high_q ? 16'sd32767 : low_q ? -16'sd32768 : half_q;
+    word_clipped <= high_i || low_i || high_q || low_q;
     word_mark    <= in_reset ? '0 : mark_in;
   end
 
@@ -158,18 +168,5 @@ module output_stage #(
     saturation  <= !mute_now && late.clipped;
     commit_done <= !in_reset_late && late.mark.commit;
   end
-
-  function automatic logic signed [15:0] saturate(input logic signed [17:0] value);
-    if (value > 18'sd32767)
-      return 16'sd32767;
-    else if (value < -18'sd32768)
-      return -16'sd32768;
-    else
-      return value[15:0];
-  endfunction
-
-  function automatic logic clips(input logic signed [17:0] value);
-    return value > 18'sd32767 || value < -18'sd32768;
-  endfunction
 
 endmodule
