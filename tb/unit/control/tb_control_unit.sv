@@ -274,6 +274,12 @@ module tb_control_unit;
     check(value === expected, $sformatf("%s: read 0x%06h gave 0x%08h, expected 0x%08h", what, addr, value, expected));
   endtask
 
+  task automatic check_error_bit(input int position, input logic expected, input string what);
+    logic [31:0] value;
+    qspi_read(24'h000004, value);
+    check(value[position] === expected, what);
+  endtask
+
   task automatic end_test();
     if (test_errors == 0) $display("RESULT %s PASS", test_name);
     else $display("RESULT %s FAIL %0d errors", test_name, test_errors);
@@ -521,8 +527,7 @@ module tb_control_unit;
     wait_commit_idle();
     check(cfg_committed === expected, "committed configuration differs from the shadow");
     check_read(24'h000023, 32'h0, "ACTIVE after the commit");
-    qspi_read(24'h000004, value);
-    check(value[0] === 1'b0, "ERROR.COMMIT_REFUSED after an accepted commit");
+    check_error_bit(0, 1'b0, "ERROR.COMMIT_REFUSED after an accepted commit");
     end_test();
 
     begin_test("commit_bank_swap");
@@ -545,8 +550,7 @@ module tb_control_unit;
     request_before = commit_req;
     qspi_write(24'h000022, 32'h3);
     check(commit_req === request_before, "a commit while busy toggled commit_req");
-    qspi_read(24'h000004, value);
-    check(value[0] === 1'b1, "ERROR.COMMIT_REFUSED not set");
+    check_error_bit(0, 1'b1, "ERROR.COMMIT_REFUSED not set");
     check_read(24'h000020, 32'h0A0B_0C0D, "shadow kept after the refusal");
     wait_commit_idle();
     check(active_bank === 1'b0, "refused commit swapped the bank");
@@ -583,8 +587,7 @@ module tb_control_unit;
     qspi_write(24'h000132, 32'h0000_1234);
     check(last_tab_addr === 7'd50 && last_tab_data === 18'h01234, "table write after a swap");
     check(last_tab_bank === !active_bank, "table write after a swap went to the committed bank");
-    qspi_read(24'h000004, value);
-    check(value[1] === 1'b0, "ERROR.TABLE_REFUSED after accepted table writes");
+    check_error_bit(1, 1'b0, "ERROR.TABLE_REFUSED after accepted table writes");
     end_test();
 
     begin_test("table_refused_busy");
@@ -593,8 +596,7 @@ module tb_control_unit;
     writes_before = tab_writes;
     qspi_write(24'h000105, 32'h0000_0555);
     check(tab_writes == writes_before, "table written while a commit is busy");
-    qspi_read(24'h000004, value);
-    check(value[1] === 1'b1, "ERROR.TABLE_REFUSED not set");
+    check_error_bit(1, 1'b1, "ERROR.TABLE_REFUSED not set");
     wait_commit_idle();
     end_test();
 
@@ -619,8 +621,7 @@ module tb_control_unit;
     check(value[4] === 1'b1, "STATUS.4 not set while the capture runs");
     qspi_read(24'h100000, value);
     check(value === 32'h8000_0000, $sformatf("capture read while running gave 0x%08h", value));
-    qspi_read(24'h000004, value);
-    check(value[2] === 1'b1, "ERROR.CAPTURE_READ not set");
+    check_error_bit(2, 1'b1, "ERROR.CAPTURE_READ not set");
     for (int n = 0; n < 100; n++) begin
       qspi_read(24'h000002, value);
       if (value[5]) break;
@@ -648,8 +649,7 @@ module tb_control_unit;
       qspi_read_burst(24'h100000 + 24'(32'h8000 * t) + 24'(2 * (16383 - 4000)), 2, words);
       check(words[0][17:3] == 15'(last_count - 4000), $sformatf("tap %0d: sample 4000 before the newest is not from the same run", t));
     end
-    qspi_read(24'h000004, value);
-    check(value[2] === 1'b0, "ERROR.CAPTURE_READ after reads of a stopped capture");
+    check_error_bit(2, 1'b0, "ERROR.CAPTURE_READ after reads of a stopped capture");
     end_test();
 
     begin_test("capture_stop");
@@ -665,8 +665,7 @@ module tb_control_unit;
     check(value[5:4] === 2'b10, $sformatf("capture not done after the stop, STATUS 0x%08h", value));
     qspi_read(24'h100000 + 24'(2 * 16383), value);
     check(value[2:0] === 3'd0 && value[31:18] === {14{value[17]}}, $sformatf("newest sample after a stop 0x%08h", value));
-    qspi_read(24'h000004, value);
-    check(value[2] === 1'b0, "ERROR.CAPTURE_READ after reads of a stopped capture");
+    check_error_bit(2, 1'b0, "ERROR.CAPTURE_READ after reads of a stopped capture");
     end_test();
 
     begin_test("capture_threshold_trigger");
@@ -712,17 +711,14 @@ module tb_control_unit;
     begin_test("bad_address");
     clear_sticky();
     check_read(24'h000006, 32'h0, "unlisted address reads zero");
-    qspi_read(24'h000004, value);
-    check(value[4] === 1'b1, "ERROR.BAD_ADDRESS not set by a read");
+    check_error_bit(4, 1'b1, "ERROR.BAD_ADDRESS not set by a read");
     clear_sticky();
     check_read(24'h000004, 32'h0, "ERROR.BAD_ADDRESS not cleared by RW1C");
     qspi_write(24'h000165, 32'h1);
-    qspi_read(24'h000004, value);
-    check(value[4] === 1'b1, "ERROR.BAD_ADDRESS not set by a write past the table");
+    check_error_bit(4, 1'b1, "ERROR.BAD_ADDRESS not set by a write past the table");
     clear_sticky();
     check_read(24'h118000, 32'h0, "address past the capture taps");
-    qspi_read(24'h000004, value);
-    check(value[4] === 1'b1, "ERROR.BAD_ADDRESS not set past the capture taps");
+    check_error_bit(4, 1'b1, "ERROR.BAD_ADDRESS not set past the capture taps");
     clear_sticky();
     end_test();
 
@@ -730,16 +726,13 @@ module tb_control_unit;
     begin_test("single_read_side_effects");
     clear_sticky();
     qspi_read(24'h000005, value);
-    qspi_read(24'h000004, value);
-    check(value[4] === 1'b0, "ERROR.BAD_ADDRESS set by a single read of IRQ_ENABLE (0x000005)");
+    check_error_bit(4, 1'b0, "ERROR.BAD_ADDRESS set by a single read of IRQ_ENABLE (0x000005)");
     clear_sticky();
     qspi_read(24'h000023, value);
-    qspi_read(24'h000004, value);
-    check(value[4] === 1'b0, "ERROR.BAD_ADDRESS set by a single read of ACTIVE (0x000023)");
+    check_error_bit(4, 1'b0, "ERROR.BAD_ADDRESS set by a single read of ACTIVE (0x000023)");
     clear_sticky();
     qspi_read(24'h000202, value);
-    qspi_read(24'h000004, value);
-    check(value[4] === 1'b0, "ERROR.BAD_ADDRESS set by a single read of CAPTURE_THRESHOLD (0x000202)");
+    check_error_bit(4, 1'b0, "ERROR.BAD_ADDRESS set by a single read of CAPTURE_THRESHOLD (0x000202)");
     clear_sticky();
     end_test();
   endtask
@@ -757,8 +750,7 @@ module tb_control_unit;
     qspi_read(24'h000002, value);
     check(value[9] === 1'b1, "STATUS.9 not set in composite reset");
     check_read(24'h000016, 32'h8000_0000, "COMMIT_INDEX in composite reset");
-    qspi_read(24'h000004, value);
-    check(value[3] === 1'b1, "ERROR.DOMAIN_RESET not set");
+    check_error_bit(3, 1'b1, "ERROR.DOMAIN_RESET not set");
     clear_sticky();
     check_read(24'h000033, 32'h8000_0000, "PASS1_DROPS in composite reset");
     check_read(24'h000023, 32'h8000_0000, "ACTIVE in composite reset");
@@ -767,8 +759,7 @@ module tb_control_unit;
     clear_sticky();
     check_read(24'h000020, cfg_shadow.freq_a, "FREQ_A (control domain) in composite reset");
     check_read(24'h000017, 32'h0, "CRC_ERRORS (link domain) in composite reset");
-    qspi_read(24'h000004, value);
-    check(value[3] === 1'b0, "ERROR.DOMAIN_RESET set by single reads of FREQ_A and CRC_ERRORS");
+    check_error_bit(3, 1'b0, "ERROR.DOMAIN_RESET set by single reads of FREQ_A and CRC_ERRORS");
     end_test();
 
     // COMMIT and TABLE live in the control domain in the register map
@@ -800,8 +791,7 @@ module tb_control_unit;
     @(posedge ctrl_clk);
     qspi_read(24'h000016, value);
     check(value === 32'h1230, $sformatf("COMMIT_INDEX right after the composite reset gave 0x%08h", value));
-    qspi_read(24'h000004, value);
-    check(value[3] === 1'b0, "ERROR.DOMAIN_RESET right after the composite reset");
+    check_error_bit(3, 1'b0, "ERROR.DOMAIN_RESET right after the composite reset");
     wait_commit_idle();
     end_test();
 
@@ -820,8 +810,7 @@ module tb_control_unit;
     qspi_write(24'h000022, 32'h1);
     wait_commit_idle();
     check(commits == commits_before + 2, "commit after a composite reset not applied");
-    qspi_read(24'h000004, value);
-    check(value[0] === 1'b0, "ERROR.COMMIT_REFUSED after a composite reset");
+    check_error_bit(0, 1'b0, "ERROR.COMMIT_REFUSED after a composite reset");
     end_test();
 
     begin_test("link_reset_refused");
@@ -837,13 +826,11 @@ module tb_control_unit;
     qspi_read(24'h000002, value);
     check(value[8] === 1'b1, "STATUS.8 not set in link reset");
     check_read(24'h000017, 32'h8000_0000, "CRC_ERRORS in link reset");
-    qspi_read(24'h000004, value);
-    check(value[3] === 1'b1, "ERROR.DOMAIN_RESET not set");
+    check_error_bit(3, 1'b1, "ERROR.DOMAIN_RESET not set");
     clear_sticky();
     check_read(24'h000010, 32'h1, "LINK_CTRL (control domain, kept) in link reset");
     check_read(24'h000011, 32'h80, "LINK_CFG (control domain, kept) in link reset");
-    qspi_read(24'h000004, value);
-    check(value[3] === 1'b0, "ERROR.DOMAIN_RESET after control reads in link reset");
+    check_error_bit(3, 1'b0, "ERROR.DOMAIN_RESET after control reads in link reset");
     end_test();
 
     begin_test("first_access_after_link_reset");
@@ -853,8 +840,7 @@ module tb_control_unit;
     @(posedge ctrl_clk);
     qspi_read(24'h000017, value);
     check(value === crc_before, $sformatf("CRC_ERRORS right after the link reset 0x%08h, before 0x%08h", value, crc_before));
-    qspi_read(24'h000004, value);
-    check(value[3] === 1'b0, "ERROR.DOMAIN_RESET right after the link reset");
+    check_error_bit(3, 1'b0, "ERROR.DOMAIN_RESET right after the link reset");
     end_test();
   endtask
 
@@ -868,8 +854,7 @@ module tb_control_unit;
     qspi_write(24'h000022, 32'h1);
     pulse_ctrl_reset();
     qspi_write(24'h000022, 32'h1);
-    qspi_read(24'h000004, value);
-    check(value[0] === 1'b1, "commit while busy after a control reset not refused");
+    check_error_bit(0, 1'b1, "commit while busy after a control reset not refused");
     wait_commit_idle();
     check(commits == commits_before + 1, $sformatf("%0d commits applied around a control reset", commits - commits_before));
     qspi_write(24'h000022, 32'h1);
@@ -933,8 +918,7 @@ module tb_control_unit;
     qspi_read(24'h000000, value);
     check(value === 32'h4643_5231, $sformatf("ID right after the control reset 0x%08h", value));
     check_read(24'h000021, 32'h2222_2222, "FREQ_B after a write cut by the control reset");
-    qspi_read(24'h000004, value);
-    check(value[3] === 1'b0, "ERROR.DOMAIN_RESET right after the control reset");
+    check_error_bit(3, 1'b0, "ERROR.DOMAIN_RESET right after the control reset");
     end_test();
   endtask
 
@@ -1219,12 +1203,10 @@ module tb_control_unit;
     comp_rst <= 1'b1;
     wait_ctrl(4);
     check_read(24'h000303, 32'h8000_0000, "COMBINER_CLIPS in composite reset");
-    qspi_read(24'h000004, value);
-    check(value[3] === 1'b1, "ERROR.DOMAIN_RESET not set by COMBINER_CLIPS in composite reset");
+    check_error_bit(3, 1'b1, "ERROR.DOMAIN_RESET not set by COMBINER_CLIPS in composite reset");
     clear_sticky();
     check_read(24'h000304, 32'h8000_0000, "OUTPUT_CLIPS in composite reset");
-    qspi_read(24'h000004, value);
-    check(value[3] === 1'b1, "ERROR.DOMAIN_RESET not set by OUTPUT_CLIPS in composite reset");
+    check_error_bit(3, 1'b1, "ERROR.DOMAIN_RESET not set by OUTPUT_CLIPS in composite reset");
     clear_sticky();
 
     @(posedge comp_clk);
@@ -1232,8 +1214,7 @@ module tb_control_unit;
     wait_ctrl(20);
     check_read(24'h000303, 32'h0000_0042, "COMBINER_CLIPS after the composite reset");
     check_read(24'h000304, 32'h0000_FFFF, "OUTPUT_CLIPS after the composite reset");
-    qspi_read(24'h000004, value);
-    check(value[3] === 1'b0, "ERROR.DOMAIN_RESET after the composite reset");
+    check_error_bit(3, 1'b0, "ERROR.DOMAIN_RESET after the composite reset");
     wait_commit_idle();
     end_test();
   endtask
