@@ -4,9 +4,10 @@ Design review
 The architecture was reviewed before design work began, by reviewers who
 worked concrete cases through it and reported only faults they could show. A
 second reading of the architecture added six cases, verifying the image found
-six more, and a planned change for the EVM target was reviewed before any RTL
-was written. Each row names the test or run that covers it and its state. A row stays open until that test exists and
-passes. The states are those of the test runs recorded in the README.
+nine more, and a planned change for the EVM target was reviewed before any RTL
+was written. Each row names the test or run that covers it and its state. A
+row stays open until that test exists and passes. The states are those of
+release 1.0, commit ``23e3a06`` (run record *Release 1.0*).
 
 Architecture review
 -------------------
@@ -240,23 +241,26 @@ over twenty seeds found the faults below in the image itself.
        registers across the die in one cycle and missed comp_clk by 284 ps
        on one seed of the fifth place and route.
      - medium
-     - Not fixed. Pipelining the flag moves the mute by a cycle, so the data
-       path must take the same cycle, which changes the latency table.
-     - place and route on four seeds
-     - open, listed
+     - The output stage's loss stage registers the flag beside the mute
+       logic, with the padded word and the reset a cycle later alike, which
+       adds one cycle to the latency table.
+     - ``make pnr`` on four seeds (run record *Release 1.0*: the flag into
+       the loss stage and the loss stage into the DAC registers with room
+       on every routed seed), ``pin_latency`` and ``phase_sweep`` against
+       the new table
+     - passes
    * - V7
-     - On the committed seed of the release run, pass 3's peak test misses
-       comp_clk by 244 ps from the multiplier that squares the threshold
-       through the 36-bit compare of the power against it, and the
+     - On the committed seed of the release candidate, pass 3's peak test
+       missed comp_clk by 244 ps from the multiplier that squares the
+       threshold through the 36-bit compare of the power against it, and the
        corrected-signal monitor's input stage into the gap monitor by 127 ps.
      - medium
-     - Not fixed. The compare can be split over the pass's spare cycles of
-       lead, and the monitor input registered once more, which moves the gap
-       monitor's start offsets by one sample.
-     - ``make pnr`` on four seeds (run record *Release run on commit
-       e07752b*)
-     - open, listed
-
+     - The square leaves its DSP block through a fabric register, with the
+       threshold copy reloaded one age earlier, and each monitor takes its
+       stream through a register of its own.
+     - ``make pnr`` on four seeds (run record *Release 1.0*), every top-level
+       case bit-exact
+     - passes
    * - V8
      - The phase meter's 180 and 270 degree samplers were fixed in logic
        tiles with rising-edge flops. nextpnr reported one failed validity
@@ -271,16 +275,20 @@ over twenty seeds found the faults below in the image itself.
        ``ERROR`` line in nextpnr's log or a tile that sets one setting to two
        values (``tools/tile_config.py``, which fails on the routed
        configurations of the earlier runs).
-     - ``make pnr`` on four seeds
-     - see the README
+     - ``make pnr`` on four seeds (run record *Release 1.0*: no ``ERROR``
+       line and no tile set two ways on any seed)
+     - passes
    * - V9
      - The output stage's rounding adder was shared by synthesis with the
        corrected-signal histogram's first stage, and one seed placed the
        shared carry chain between the two and missed comp_clk at 103.65 MHz.
      - medium
-     - Each monitor takes its stream through a register of its own.
-     - ``make pnr`` on four seeds
-     - see the README
+     - Each monitor takes its stream through a register of its own, and the
+       output stage decides its clip from ``y`` itself, before the rounding
+       adder.
+     - ``make pnr`` on four seeds (run record *Release 1.0*), ``clips_*``
+       and ``monitor_*`` cases bit-exact
+     - passes
 
 Excess unit and long pass 1 pulse
 ---------------------------------

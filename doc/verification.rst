@@ -1133,27 +1133,27 @@ unknown ``dac_i`` for 40 ns at 10 us, and a nonzero ``dac_i`` for 40 ns at
 Results
 ~~~~~~~
 
-The runs below are those of ``make release`` on the release commit
-``e07752b`` from a clean checkout (yosys 0.69, Verilator 5.046, Icarus Verilog
+The runs below are those of ``make release`` on release 1.0, commit
+``23e3a06``, from a clean checkout (yosys 0.69, Verilator 5.046, Icarus Verilog
 13.0). Run times are wall-clock times on a 15-core machine that was also
 running the four place-and-route seeds.
 
 ========================================  ==========================================  ==========
 Run                                       Result                                      Time
 ========================================  ==========================================  ==========
-full suite, 70 unit and top-level cases   70 pass, every DAC word equal to the        764 s
+full suite, 78 unit and top-level cases   78 pass, every DAC word equal to the        894 s
                                           model
-coverage, full suite                      96.5% (1737 of 1800 lines), passes          803 s
-netlist smoke, ``reset_comp``             pass, 16,000 DAC words equal to the model,  499 s
-                                          latency offset 587 cycles as in the RTL
+coverage, full suite                      96.8% (1782 of 1840 lines), passes          880 s
+netlist smoke, ``reset_comp``             pass, 16,000 DAC words equal to the model,  435 s
+                                          latency offset 588 cycles as in the RTL
                                           run
 netlist smoke, planted DAC word           caught (1 of 16,000 words differ)           in the above
-four-state run                            pass, no unknown output, 2,392 DAC words,   104 s
+four-state run                            pass, no unknown output, 2,392 DAC words,   86 s
                                           two mute entries, ID read correctly
 four-state, planted X and loud word       both caught                                 in the above
 ========================================  ==========================================  ==========
 
-The netlist time is mostly the Verilator build of the netlist (414 s), since
+The netlist time is mostly the Verilator build of the netlist (363 s), since
 the ``synth`` target is up to date by then. An earlier coverage run of the ci
 suite alone (10 cases, before the cases of every unit were added) reached
 88.1% and failed the threshold, as the script must.

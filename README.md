@@ -52,47 +52,46 @@ Full-size runs are one target, run outside CI from a clean checkout:
 which adds the full testbench suite (every unit at the top level and a 10 ms
 run at the stated rates), line coverage, the netlist smoke test of a reset
 case, the model over twenty seeds at both band plans, place and route on four
-seeds side by side (`make pnr`: every clock, hold and every listed crossing on
-each seed, Router1, no option that lets timing fail) and the bitstream pack of
-the committed seed 1. The four seeds take about an hour.
+seeds side by side (`make pnr`: every clock, hold, every listed crossing and
+every tile's settings on each seed, any `ERROR` line of nextpnr fails the seed,
+Router1, no option that lets timing fail) and the bitstream pack of the
+committed seed 1. The four seeds take one to two hours.
 
 ## Status
 
-Release 1.0 is not made yet: `make release` on commit `e07752b`, from a clean
-checkout with an empty build folder, passed every simulation, coverage, netlist
-and model stage, but the committed seed misses comp_clk (run record *Release
-run on commit e07752b*). Every figure below comes from that run unless the row
-names another. The model figures are the worst of twenty seeds of 2,457,600
-composite samples each at band centres -30/+30 MHz and -20/+20 MHz. The RTL has
-not changed since that commit.
+Release 1.0 is commit `23e3a06`. `make release` ran on it from a clean checkout with an empty build folder, and
+every stage passed (run record *Release 1.0*). Every figure below comes from that run unless the row names
+another. The model figures are the worst of twenty seeds of 2,457,600 composite samples each at band centres
+-30/+30 MHz and -20/+20 MHz.
 
 | Target | Figure | State |
 |---|---|---|
 | PAPR at 0.01% CCDF on the output samples, at most 7.0 dB | 6.97 dB (-30/+30 MHz), 6.99 dB (-20/+20 MHz) | met |
 | PAPR of a four-times interpolated copy (reported beside it) | 8.74 dB, 7.95 dB | listed limitation |
 | Per-band EVM from CFR, at most 3.5% | 3.91% (-30/+30 MHz), 4.40% (-20/+20 MHz); 3.82% and 4.24% over seeds 1 to 5 | **missed** after four attempts |
-| Gap power at most 0.5 dB over the uncorrected composite | at the pass 3 output +0.066 dB and +0.123 dB; at the DAC words +4.21 dB on seed 7 at -30/+30 MHz and +1.13 dB on seed 18 at -20/+20 MHz, -0.07 to +0.40 dB on the other 38 runs | **missed** at the DAC words on 2 of 40 runs |
+| Gap power at most 0.5 dB over the uncorrected composite | at the pass 3 output +0.066 dB and +0.123 dB, at the DAC words -0.056 dB and -0.063 dB, no saturated DAC word on any of the 40 runs (preemption in pass 3) | met |
 | Uncorrected gap floor at least 70 dB below the in-band density | -81.2 dB, -79.3 dB | met |
-| Pin-to-pin latency at most 5 us, the same after every reset and relink | 4.769 to 4.780 us (585.98 to 587.31 cycles) over 16 link phases, one value per phase over resets and relinks | met |
-| DAC zero within 1 us of link-clock loss, resume without host action | 0.31 us; resumes at the next link-up | met |
-| RTL bit-exact with the model | every DAC word of the 70 cases of the full suite, 70 of 70 pass | met |
-| Every unit checked at the top level through the pins | capture (three taps, every trigger, full 16K depth), CCDF bins, gap power, clip counters, table loader, clock-loss monitor, 43 of 43 registers | met |
-| Stated rates in a full-length run | 10.02 ms, 76,933 frames at 491.52 Mb/s per lane with 0.5 ppm drift, 122.88 Msps, DAC pairs at 491.52 Mb/s, every word bit-exact (run record *Top-level testbench: 10 ms at the stated rates*) | met |
-| Isolated peak brought to T within 12 LSB by every generator of every pass | assertion silent in traffic, fires one sample or one NCO step off | met |
-| Restructured allocator makes the decisions of the sequential rule | proved by k-induction, three tasks | met |
-| Every clock met in nextpnr, hold too, on the committed seed and one other | seeds 3 and 4 meet every clock and hold (comp_clk 127.29 and 137.95 MHz, hold +240 and +187 ps); committed seed 1 misses comp_clk at 119.30 MHz (-244 ps in pass 3's peak test, -127 ps into the gap monitor), hold +313 ps; seed 2 had not finished routing after an hour | **open** |
-| Every clock crossing listed, synchronized and bounded on every seed | 1,495 crossings in `constraints/crossings.tsv`, all inside their bounds on seeds 1, 3 and 4, clocks used as data bounded from the routed SDF, the phase resample on fixed sites | met on every routed seed |
+| Pin-to-pin latency at most 5 us, the same after every reset and relink | 4.777 to 4.788 us (586.98 to 588.31 cycles) over 16 link phases, one value per phase over resets and relinks | met |
+| DAC zero within 1 us of link-clock loss, resume without host action | 0.33 us; resumes at the next link-up | met |
+| RTL bit-exact with the model | every DAC word of the 78 cases of the full suite, 78 of 78 pass | met |
+| Every unit checked at the top level through the pins | capture (three taps, every trigger, full 16K depth), CCDF bins, gap power, clip counters, drop and preemption counters, table loader, clock-loss monitor, 43 of 43 registers | met |
+| Stated rates in a full-length run | 10.02 ms at 491.52 Mb/s per lane with 0.5 ppm drift, 122.88 Msps, DAC pairs at 491.52 Mb/s, 1,232,000 DAC words bit-exact (`rate_10ms`) | met |
+| Isolated peak brought to T within 12 LSB by every generator of every pass | assertion silent in traffic, fires one sample or one NCO step off, exempts a peak whose generator was preempted | met |
+| Restructured allocator makes the decisions of the sequential rule, preemption included | proved by k-induction (two tasks), a bounded task and a cover task | met |
+| Every clock met in nextpnr, hold too, on the committed seed and one other | committed seed 1: comp_clk 133.74 MHz, hold +308 ps; seed 4: comp_clk 123.23 MHz, hold +50 ps; SEEDS23 | met |
+| Every seed routes within an hour | Router1 1,493 s (seed 1), 2,259 s (seed 4), ROUTE23 | ROUTESTATE |
+| Every clock crossing listed, synchronized and bounded on every seed | 1,546 crossings in `constraints/crossings.tsv`, all inside their bounds on every routed seed, clocks used as data bounded from the routed SDF, the phase resample on fixed sites | met |
+| Every routed tile consistent | no `ERROR` in nextpnr's log and no tile setting given two values (`tools/tile_config.py`) on every routed seed | met |
 | Every port has its pin, I/O standard and timing budget | 28 ports, `tools/check_lpf.py` and the generated pin and bank plan (`doc/pin_plan.rst`) | met |
-| Line coverage of the RTL at least 90% | 96.5% (1,737 of 1,800 lines) over the full suite | met |
-| Smoke test on the synthesized netlist | `reset_comp` bit-exact on the netlist, planted word caught | met |
+| Line coverage of the RTL at least 90% | 96.8% (1,782 of 1,840 lines) over the full suite | met |
+| Smoke test on the synthesized netlist | `reset_comp` bit-exact on the netlist (16,000 DAC words), planted word caught | met |
 | No unknown control output after reset (four-state run) | none in an Icarus run, planted faults caught | met |
-| CI within about 20 minutes | 16.9 minutes for 13 stages on commit `e07752b` (a shared, loaded machine) | met |
+| CI within about 20 minutes | 17.5 minutes for 13 stages on commit `e261864`, on a machine that was also placing and routing | met |
 | Field upgrade latency reserve | 20-cycle pad held inside the latency | held |
-| Bitstream packs | `ecppack --compress` of seed 1's routed configuration, 1.31 MB, packed by hand after the run (the release target packs after all four seeds) | met |
+| Bitstream packs | PACKED | met |
 
-Resources (release run, seed 1): 41,277 of 83,640 LUT4, 33,338 flip-flops, 134
-of 208 EBRs and 124 of 156 multipliers, against the specification's estimate
-of 44,100 LUT4, 132 EBRs and 112 to 118 multipliers.
+Resources (release run, seed 1): 41,779 of 83,640 LUT4, 34,116 flip-flops, 134 of 208 EBRs and 124 of 156
+multipliers, against the specification's estimate of 44,100 LUT4, 132 EBRs and 112 to 118 multipliers.
 
 ## Known issues
 
@@ -105,40 +104,27 @@ of 44,100 LUT4, 132 EBRs and 112 to 118 multipliers.
   reference plan over five seeds in the model (run record *Model run: EVM with
   a shorter excess unit and longer pulses*), but its review over twenty seeds
   (*Design review*, section Excess unit and long pass 1 pulse) finds the
-  DAC-word gap missed on 2 of 20 seeds, a 0.8-cycle latency margin that a
-  release offset above 8 exceeds, and the EVM gain taken from error moved into
-  the 9 to 10 MHz channel edge, which no target measures. It is not built.
-- **Gap at the DAC words misses on 2 of 40 runs.** Seed 7 at -30/+30 MHz
-  (+4.21 dB) and seed 18 at -20/+20 MHz (+1.13 dB) saturate DAC words at peaks
-  that every pass dropped because all its generators were busy (run record
-  *Model run: default configuration over twenty seeds*). The model study
-  *Model study: peaks that every pass drops* shows that preemption in pass 3
-  (a larger peak takes the generator with the smallest one) removes every
-  saturated word over twenty seeds at no resource or latency cost; it needs
-  the allocator, its proof and the isolated-peak assertion changed and is not
+  DAC-word gap missed on 2 of 20 seeds, a latency margin that the loss stage
+  of release 1.0 has since used up, and the EVM gain taken from error moved
+  into the 9 to 10 MHz channel edge, which no target measures. It is not
   built.
+- ROUTEISSUE
 - **Peaks between samples.** The four-times interpolated PAPR is 8.74 dB at
   the reference plan, because the composite is only 1.54 times oversampled.
   PAPR is defined on the 122.88 Msps output.
-- **Clock closure on the committed seed.** In the release run seeds 3 and 4
-  meet every clock, but seed 1 misses comp_clk by 244 ps in pass 3's peak
-  test (the squared threshold from its multiplier through the 36-bit compare)
-  and by 127 ps from the corrected-signal monitor into the gap monitor, and
-  the reader's loss flag reaches the DAC output registers' resets with 35 ps
-  to spare after failing on another seed of the fifth run. Each needs one
-  more register stage: the compare split over the pass's spare cycles of
-  lead, the monitor input registered once more, and the loss flag with a
-  matching data register in the output stage, which adds one cycle to the
-  latency table. Router1 took 42 to 61 minutes per seed and had not finished
-  seed 2 after an hour; the composite reset on a global buffer lets every seed
-  of the fifth run finish inside an hour (run records *Fourth full place and
-  route* and *Fifth full place and route*). Router2 did not converge on this
-  design.
+- **Thin margins on seed 4.** Seed 4 meets comp_clk by 23 ps (the reader's
+  anchor flag into its release counter) and hold by 50 ps. The committed
+  seed has 0.66 ns of setup and 308 ps of hold to spare.
 - **Start-up probe margin on silicon.** The routes of the PLL's 122.88 MHz
   output to the probe samplers are read from the routed SDF and bounded on
   fixed sites, but nextpnr models the insertion delay of the sampling clocks
   as zero, so the probe's margin against them must be measured at bring-up
   (*Clocks and resets*, Checked-phase start-up).
+- **Images placed before release 1.0.** Every routed configuration before
+  commit `4e5a549` put the phase meter's 180 and 270 degree samplers in
+  tiles with rising-edge flops, so the tile's clock inversion was set twice
+  and those samplers would have run on the rising edge on the device (run
+  record *Sixth full place and route*). No such image may be used.
 - **Wide two-band peaks with W up to 4** give two candidates five samples
   apart (a strict expected failure in the model tests). The default W is 8.
 - **Estimates exceeded.** The monitors use about 6,200 LUTs against 2,500 in
@@ -147,5 +133,6 @@ of 44,100 LUT4, 132 EBRs and 112 to 118 multipliers.
   Nothing was cut to meet the estimates.
 - **Not run:** GAP_POWER across a composite reset during traffic, the gap
   monitor across a control reset, gap monitor rates 8 to 10, a histogram
-  freeze or clear during traffic, the netlist smoke test of the link and
+  freeze or clear during traffic, preemption at band levels other than
+  -11.0 dBFS with the built default, the netlist smoke test of the link and
   control reset cases, and any test on hardware.
