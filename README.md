@@ -59,8 +59,9 @@ committed seed 1. The four seeds take one to two hours.
 
 ## Status
 
-Release 1.0 is commit `23e3a06`. `make release` ran on it from a clean checkout with an empty build folder, and
-every stage passed (run record *Release 1.0*). Every figure below comes from that run unless the row names
+Release 1.0 is commit `23e3a06`. `make release` ran on it from a clean checkout with an empty build folder; every
+simulation, coverage, netlist and model stage passed and the committed seed and seed 4 met every clock, while
+seeds 2 and 3 were still routing at this commit. Every figure below comes from that run unless the row names
 another. The model figures are the worst of twenty seeds of 2,457,600 composite samples each at band centres
 -30/+30 MHz and -20/+20 MHz.
 
@@ -78,8 +79,8 @@ another. The model figures are the worst of twenty seeds of 2,457,600 composite 
 | Stated rates in a full-length run | 10.02 ms at 491.52 Mb/s per lane with 0.5 ppm drift, 122.88 Msps, DAC pairs at 491.52 Mb/s, 1,232,000 DAC words bit-exact (`rate_10ms`) | met |
 | Isolated peak brought to T within 12 LSB by every generator of every pass | assertion silent in traffic, fires one sample or one NCO step off, exempts a peak whose generator was preempted | met |
 | Restructured allocator makes the decisions of the sequential rule, preemption included | proved by k-induction (two tasks), a bounded task and a cover task | met |
-| Every clock met in nextpnr, hold too, on the committed seed and one other | committed seed 1: comp_clk 133.74 MHz, hold +308 ps; seed 4: comp_clk 123.23 MHz, hold +50 ps; SEEDS23 | met |
-| Every seed routes within an hour | Router1 1,493 s (seed 1), 2,259 s (seed 4), ROUTE23 | ROUTESTATE |
+| Every clock met in nextpnr, hold too, on the committed seed and one other | committed seed 1: comp_clk 133.74 MHz, hold +308 ps; seed 4: comp_clk 123.23 MHz, hold +50 ps; seeds 2 and 3 were still routing at this commit | met |
+| Every seed routes within an hour | Router1 1,493 s (seed 1), 2,259 s (seed 4); seeds 2 and 3 above 2,650 s with over 60,000 arcs left | **open** |
 | Every clock crossing listed, synchronized and bounded on every seed | 1,546 crossings in `constraints/crossings.tsv`, all inside their bounds on every routed seed, clocks used as data bounded from the routed SDF, the phase resample on fixed sites | met |
 | Every routed tile consistent | no `ERROR` in nextpnr's log and no tile setting given two values (`tools/tile_config.py`) on every routed seed | met |
 | Every port has its pin, I/O standard and timing budget | 28 ports, `tools/check_lpf.py` and the generated pin and bank plan (`doc/pin_plan.rst`) | met |
@@ -88,7 +89,7 @@ another. The model figures are the worst of twenty seeds of 2,457,600 composite 
 | No unknown control output after reset (four-state run) | none in an Icarus run, planted faults caught | met |
 | CI within about 20 minutes | 17.5 minutes for 13 stages on commit `e261864`, on a machine that was also placing and routing | met |
 | Field upgrade latency reserve | 20-cycle pad held inside the latency | held |
-| Bitstream packs | PACKED | met |
+| Bitstream packs | `make pack` follows the four seeds and had not run at this commit | open |
 
 Resources (release run, seed 1): 41,779 of 83,640 LUT4, 34,116 flip-flops, 134 of 208 EBRs and 124 of 156
 multipliers, against the specification's estimate of 44,100 LUT4, 132 EBRs and 112 to 118 multipliers.
@@ -108,7 +109,9 @@ multipliers, against the specification's estimate of 44,100 LUT4, 132 EBRs and 1
   of release 1.0 has since used up, and the EVM gain taken from error moved
   into the 9 to 10 MHz channel edge, which no target measures. It is not
   built.
-- ROUTEISSUE
+- **Router1 time.** Seeds 2 and 3 of the release run were still routing after
+  more than 45 minutes of Router1. The slowest arcs sit along the two full
+  multiplier rows (run record *Sixth full place and route*).
 - **Peaks between samples.** The four-times interpolated PAPR is 8.74 dB at
   the reference plan, because the composite is only 1.54 times oversampled.
   PAPR is defined on the 122.88 Msps output.
