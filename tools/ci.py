@@ -14,6 +14,7 @@ STAGES = [
                                        f"{PYTHON} rtl/dsp/gen_halfband_coef.py --check && "
                                        f"{PYTHON} tools/pin_plan.py --check"]),
     ("model tests", [PYTHON, "-m", "pytest", "-q", "tests/model"]),
+    ("flow check tests", [PYTHON, "-m", "pytest", "-q", "tests/tools"]),
     ("register coverage", [PYTHON, "tools/register_coverage.py"]),
     ("allocator proof", [PYTHON, "formal/run.py"]),
     ("control unit testbench", [PYTHON, "tb/unit/control/run.py"]),

@@ -23,7 +23,7 @@ The design is described in `doc/specification.rst`, the ports and registers in
 | `model/` | bit-exact Python model (`fawnmodel`), filter and pulse design scripts and their generated tables |
 | `tb/` | top-level and unit testbenches |
 | `formal/` | SymbiYosys proofs |
-| `tests/` | model tests, test cases written by the project (`tests/cases/`) |
+| `tests/` | model tests, tests of the flow checks (`tests/tools/`), test cases written by the project (`tests/cases/`) |
 | `tools/` | flow checks: crossings, hold, pins and pin plan, register coverage, seed summary, planted faults, CI driver |
 | `runs/` | records of runs that decided something |
 
@@ -38,7 +38,8 @@ The test command is
     make ci
 
 It lints the RTL, checks the generated files and the pin plan, runs the model
-tests and the register coverage check, the allocator proof, the unit and
+tests, the tests of the flow checks, the register coverage check, the allocator
+proof, the unit and
 top-level testbenches (short cases) and the four-state run, synthesizes the
 whole design, checks the pins, packs the netlist onto the device with
 nextpnr's pack step (`make device-pack`: cells, pins and clocks, without
