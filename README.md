@@ -60,11 +60,11 @@ committed seed 1. The four seeds take one to two hours.
 
 ## Status
 
-Release 1.0 is commit `23e3a06`. `make release` ran on it from a clean checkout with an empty build folder; every
-simulation, coverage, netlist and model stage passed and the committed seed and seed 4 met every clock, while
-seeds 2 and 3 were still routing at this commit. Every figure below comes from that run unless the row names
-another. The model figures are the worst of twenty seeds of 2,457,600 composite samples each at band centres
--30/+30 MHz and -20/+20 MHz.
+Release 1.0 is commit `23e3a06`. `make release` ran on it from a clean checkout with an empty build folder and
+passed every stage (run record *Release 1.0*), and the bitstream is that of seed 1. Later commits change
+documents, tests and CI only. Every figure below comes from that run unless the row names another. The model
+figures are the worst of twenty seeds of 2,457,600 composite samples each at band centres -30/+30 MHz and
+-20/+20 MHz.
 
 | Target | Figure | State |
 |---|---|---|
@@ -80,8 +80,8 @@ another. The model figures are the worst of twenty seeds of 2,457,600 composite 
 | Stated rates in a full-length run | 10.02 ms at 491.52 Mb/s per lane with 0.5 ppm drift, 122.88 Msps, DAC pairs at 491.52 Mb/s, 1,232,000 DAC words bit-exact (`rate_10ms`) | met |
 | Isolated peak brought to T within 12 LSB by every generator of every pass | assertion silent in traffic, fires one sample or one NCO step off, exempts a peak whose generator was preempted | met |
 | Restructured allocator makes the decisions of the sequential rule, preemption included | proved by k-induction (two tasks), a bounded task and a cover task | met |
-| Every clock met in nextpnr, hold too, on the committed seed and one other | committed seed 1: comp_clk 133.74 MHz, hold +308 ps; seed 4: comp_clk 123.23 MHz, hold +50 ps; seeds 2 and 3 were still routing at this commit | met |
-| Every seed routes within an hour | Router1 1,493 s (seed 1), 2,259 s (seed 4); seeds 2 and 3 above 2,650 s with over 60,000 arcs left | **open** |
+| Every clock met in nextpnr, hold too, on the committed seed and one other | committed seed 1: comp_clk 133.74 MHz, hold +308 ps; seeds 2, 3 and 4: comp_clk 124.29, 124.01 and 123.23 MHz, hold +281, +133 and +50 ps | met on all four seeds |
+| Every seed routes within an hour | Router1 1,493 s and 2,259 s on seeds 1 and 4, 6,093 s and 6,411 s on seeds 2 and 3 | **missed** on 2 of 4 seeds after three attempts |
 | Every clock crossing listed, synchronized and bounded on every seed | 1,546 crossings in `constraints/crossings.tsv`, all inside their bounds on every routed seed, clocks used as data bounded from the routed SDF, the phase resample on fixed sites | met |
 | Every routed tile consistent | no `ERROR` in nextpnr's log and no tile setting given two values (`tools/tile_config.py`) on every routed seed | met |
 | Every port has its pin, I/O standard and timing budget | 28 ports, `tools/check_lpf.py` and the generated pin and bank plan (`doc/pin_plan.rst`) | met |
@@ -90,7 +90,7 @@ another. The model figures are the worst of twenty seeds of 2,457,600 composite 
 | No unknown control output after reset (four-state run) | none in an Icarus run, planted faults caught | met |
 | CI within about 20 minutes | 17.5 minutes for 13 stages on commit `e261864`, on a machine that was also placing and routing | met |
 | Field upgrade latency reserve | 20-cycle pad held inside the latency | held |
-| Bitstream packs | `make pack` follows the four seeds and had not run at this commit | open |
+| Bitstream packs | `ecppack --compress` of seed 1's routed configuration, 1.32 MB | met |
 
 Resources (release run, seed 1): 41,779 of 83,640 LUT4, 34,116 flip-flops, 134 of 208 EBRs and 124 of 156
 multipliers, against the specification's estimate of 44,100 LUT4, 132 EBRs and 112 to 118 multipliers.
@@ -110,15 +110,22 @@ multipliers, against the specification's estimate of 44,100 LUT4, 132 EBRs and 1
   of release 1.0 has since used up, and the EVM gain taken from error moved
   into the 9 to 10 MHz channel edge, which no target measures. It is not
   built.
-- **Router1 time.** Seeds 2 and 3 of the release run were still routing after
-  more than 45 minutes of Router1. The slowest arcs sit along the two full
-  multiplier rows (run record *Sixth full place and route*).
+- **Router1 takes over an hour on some seeds.** In the release run seeds 1
+  and 4 routed in 25 and 38 minutes, seeds 2 and 3 in 102 and 107 minutes.
+  The arcs with the largest detours gather around the two full multiplier
+  rows, and the last few thousand arcs take most of the time. Router2 (fourth
+  run) did not converge, the composite reset on a global buffer (fifth run)
+  took 3,700 arcs off the fabric without narrowing the spread, and nextpnr's
+  HeAP placer (release run) placed and routed more slowly than the static
+  placer on the same seeds (run record *Release 1.0*, Router time). Every
+  seed still routes to completion and meets timing.
 - **Peaks between samples.** The four-times interpolated PAPR is 8.74 dB at
   the reference plan, because the composite is only 1.54 times oversampled.
   PAPR is defined on the 122.88 Msps output.
-- **Thin margins on seed 4.** Seed 4 meets comp_clk by 23 ps (the reader's
-  anchor flag into its release counter) and hold by 50 ps. The committed
-  seed has 0.66 ns of setup and 308 ps of hold to spare.
+- **Thin margins on seeds 2 to 4.** They meet comp_clk by 92, 74 and 23 ps
+  (the reader's anchor flag into its frame and release counters, the
+  capture's trigger) and seed 4 meets hold by 50 ps. The committed seed has
+  0.66 ns of setup and 308 ps of hold to spare.
 - **Start-up probe margin on silicon.** The routes of the PLL's 122.88 MHz
   output to the probe samplers are read from the routed SDF and bounded on
   fixed sites, but nextpnr models the insertion delay of the sampling clocks
