@@ -74,9 +74,9 @@ Architecture review
      - medium
      - D - H_max is taken from the counted pipeline and the upgrade reserve is
        a fixed 20-cycle pad inside the shipping latency.
-     - the specification's latency table (585.85 to 587.65 cycles),
-       top-level cases ``pin_latency`` and ``phase_sweep`` (585.98 to
-       587.31 cycles over 16 phases)
+     - the specification's latency table (586.85 to 588.65 cycles),
+       top-level cases ``pin_latency`` and ``phase_sweep`` (586.98 to
+       588.31 cycles over 16 phases)
      - passes
    * - 7
      - A composite reset returns the active bank and NCO words to zero, and a
@@ -361,7 +361,8 @@ place and route was run.
        frame's bit position in the IDDRX2F group. Up to six extra stages in
        the excess unit fit in each pass's 6-cycle spare with ``D``
        unchanged, but a register added anywhere outside the passes now breaks
-       the limit.
+       the limit, and the output stage's loss stage of release 1.0 is such a
+       register.
      - high
      - R is held at 8 in this image (or the pass 1 pre-peak half shortened by
        the largest offset allowed), and the latency table made to add up to
