@@ -24,7 +24,7 @@ The design is described in `doc/specification.rst`, the ports and registers in
 | `tb/` | top-level and unit testbenches |
 | `formal/` | SymbiYosys proofs |
 | `tests/` | model tests, tests of the flow checks (`tests/tools/`), test cases written by the project (`tests/cases/`) |
-| `tools/` | flow checks: crossings, hold, pins and pin plan, register coverage, seed summary, planted faults, CI driver |
+| `tools/` | flow checks: crossings, hold, tile settings of a routed configuration, pins and pin plan, register coverage, seed summary, planted faults, CI driver |
 | `runs/` | records of runs that decided something |
 
 ## Build and test
