@@ -88,7 +88,7 @@ figures are the worst of twenty seeds of 2,457,600 composite samples each at ban
 | Line coverage of the RTL at least 90% | 96.8% (1,782 of 1,840 lines) over the full suite | met |
 | Smoke test on the synthesized netlist | `reset_comp` bit-exact on the netlist (16,000 DAC words), planted word caught | met |
 | No unknown control output after reset (four-state run) | none in an Icarus run, planted faults caught | met |
-| CI within about 20 minutes | 17.5 minutes for 13 stages on commit `e261864`, on a machine that was also placing and routing | met |
+| CI within about 20 minutes | 17.8 minutes for 14 stages on commit `53b9451` (`.ci/run` from a clean clone with an empty HOME) | met |
 | Field upgrade latency reserve | 20-cycle pad held inside the latency | held |
 | Bitstream packs | `ecppack --compress` of seed 1's routed configuration, 1.32 MB | met |
 
