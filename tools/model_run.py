@@ -35,14 +35,19 @@ TARGETS = {
 DEFAULT_BAND_SAMPLES = 20 * stimulus.SLOT_SAMPLES * 2
 
 
+def preempt_bits(args):
+    """PASSn_CTRL.PREEMPT of the three passes. With --preempt the study's rule
+    replaces the bits, which are then clear in every pass."""
+    return args.preempt_enable if args.preempt == "none" else [0, 0, 0]
+
+
 def build_config(plan, args):
-    """The pass configuration of the registers. With --preempt the study's
-    rule replaces the PREEMPT bits, which are then clear in every pass."""
+    """The pass configuration of the registers."""
     low, high = PLANS[plan]
-    preempt_bits = args.preempt_enable if args.preempt == "none" else [0, 0, 0]
+    bits = preempt_bits(args)
     passes = tuple(
         cfr.PassConfig(bool(args.enable[p]), int(args.threshold[p]), int(args.window[p]), int(args.weight[p]),
-                       bool(preempt_bits[p]))
+                       bool(bits[p]))
         for p in range(3)
     )
     return path.Config(filters.frequency_word(low), filters.frequency_word(high), 0, passes)
@@ -244,9 +249,9 @@ def main():
               + (", preempted pulse kept whole" if args.preempt_keep else
                  ", preempted pulse cut" if args.preempt != "none" else "")
               + (f", reserve {' '.join(map(str, args.reserve))}" if args.reserve else ""))
-    preempt_bits = args.preempt_enable if args.preempt == "none" else [0, 0, 0]
+    bits = preempt_bits(args)
     for p in range(3):
-        print(f"  pass {p + 1}: enable {args.enable[p]}, preempt {preempt_bits[p]}, threshold {args.threshold[p]}, "
+        print(f"  pass {p + 1}: enable {args.enable[p]}, preempt {bits[p]}, threshold {args.threshold[p]}, "
               f"window {args.window[p]}, weight_a {args.weight[p]}")
 
     jobs = [(plan, seed, args) for plan in plans for seed in args.seeds]

@@ -181,6 +181,33 @@ def allocate(cands, num_gens=3, length=PULSE_LEN):
     return taken, dropped
 
 
+# preemption key of a candidate, and peak magnitudes placed by their key
+PREEMPT_KEY_SHIFT = 18
+
+
+def preempt_key(power):
+    return power >> PREEMPT_KEY_SHIFT
+
+
+def magnitude_key(magnitude):
+    return preempt_key(magnitude * magnitude)
+
+
+def lowest_of_key(magnitude):
+    """The smallest magnitude with the key of magnitude."""
+    while magnitude_key(magnitude - 1) == magnitude_key(magnitude):
+        magnitude -= 1
+    return magnitude
+
+
+def next_key_above(magnitude):
+    """The smallest magnitude whose key is one above that of magnitude."""
+    found = magnitude + 1
+    while magnitude_key(found) == magnitude_key(magnitude):
+        found += 1
+    return found
+
+
 def pulse(parts, freq_a, freq_b, tab, phase_steps=0):
     """Generator output c(k), k = 0..200, as two lists."""
     a_i, a_q, b_i, b_q = parts

@@ -19,29 +19,11 @@ L = ref.PULSE_LEN
 H = ref.H_MAX
 T = 57800
 PLAN = ref.plan_words("30")
-KEY_SHIFT = 18
 PEAK_RULE = cfr.Preemption(rule="peak", level=0, cut=True)
-
-
-def key(power):
-    return power >> KEY_SHIFT
-
-
-def magnitude_key(magnitude):
-    return key(magnitude * magnitude)
-
-
-def lowest_of_key(magnitude):
-    while magnitude_key(magnitude - 1) == magnitude_key(magnitude):
-        magnitude -= 1
-    return magnitude
-
-
-def next_key_above(magnitude):
-    found = magnitude + 1
-    while magnitude_key(found) == magnitude_key(magnitude):
-        found += 1
-    return found
+key = ref.preempt_key
+magnitude_key = ref.magnitude_key
+lowest_of_key = ref.lowest_of_key
+next_key_above = ref.next_key_above
 
 
 # reference rule, typed in from the specification

@@ -11,8 +11,10 @@ import numpy as np
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT / "model"))
 sys.path.insert(0, str(ROOT / "tb"))
+sys.path.insert(0, str(ROOT / "tests" / "model"))
 
 import verilate  # noqa: E402
+from spec_reference import lowest_of_key, magnitude_key, next_key_above, preempt_key  # noqa: E402
 from scenario import read_defaults  # noqa: E402
 
 PASS_DELAY = 164
@@ -117,30 +119,12 @@ def directed_allocation(threshold):
     return xi, xq
 
 
-def key_of(magnitude):
-    return (magnitude * magnitude) >> 18
-
-
 def same_key_above(magnitude):
     """The next larger magnitude with the same 18-bit key."""
     found = magnitude + 1
-    if key_of(found) != key_of(magnitude):
+    if magnitude_key(found) != magnitude_key(magnitude):
         raise ValueError(f"no larger magnitude shares the key of {magnitude}")
     return found
-
-
-def next_key_above(magnitude):
-    """The smallest magnitude whose key is one above that of magnitude."""
-    found = magnitude + 1
-    while key_of(found) == key_of(magnitude):
-        found += 1
-    return found
-
-
-def lowest_of_key(magnitude):
-    while key_of(magnitude - 1) == key_of(magnitude):
-        magnitude -= 1
-    return magnitude
 
 
 def cluster_stream(clusters, count, seed):
@@ -159,7 +143,7 @@ def cluster_stream(clusters, count, seed):
                 raise ValueError(f"cluster {number} does not fit at sample {n}")
             # round on the circle, then make sure the power stays in the magnitude's key
             xi[n], xq[n] = int(round(magnitude * np.cos(angle))), int(round(magnitude * np.sin(angle)))
-            if key_of(magnitude) != (int(xi[n]) ** 2 + int(xq[n]) ** 2) >> 18:
+            if magnitude_key(magnitude) != preempt_key(int(xi[n]) ** 2 + int(xq[n]) ** 2):
                 xi[n], xq[n] = magnitude, 0
     return xi, xq
 
