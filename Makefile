@@ -73,11 +73,19 @@ formal:
 	$(PYTHON) formal/run.py
 
 # synthesis
+# The ABC of this Yosys aborts in abc9's &mfs on this netlist (assertion Lit >= 0),
+# and Yosys then goes on with the mapping that ABC wrote before &mfs. We run abc9's
+# own script with a redundancy-removal pass of &mfs (-d) ahead of the full one, which
+# completes here, and the log check fails any run in which ABC stops.
+ABC9_SCRIPT := +&scorr;&sweep;&dc2;&dch,-f,-r;&ps;&if,{W},{D},{R},-v;&mfs,-d;&mfs
+
 $(BUILD)/synth/$(TOP).json: FORCE
 	@mkdir -p $(BUILD)/synth
-	$(STAGE) synth --inputs $(RTL) $(RTL_INC) --outputs $@ -- \
-	    yosys -l $(BUILD)/synth/yosys.log -p "read_slang -D SYNTHESIS -Irtl -Imodel/coef -v $(CELLS) $(RTL) --top $(TOP); \
-	    synth_ecp5 -top $(TOP) -nowidelut -json $@; tee -o $(BUILD)/synth/stat.txt stat"
+	$(STAGE) synth --inputs $(RTL) $(RTL_INC) tools/synth_log_check.py --outputs $@ -- \
+	    sh -c 'yosys -l $(BUILD)/synth/yosys.log -p "read_slang -D SYNTHESIS -Irtl -Imodel/coef -v $(CELLS) $(RTL) --top $(TOP); \
+	    scratchpad -set abc9.script $(ABC9_SCRIPT); \
+	    synth_ecp5 -top $(TOP) -nowidelut -json $@; tee -o $(BUILD)/synth/stat.txt stat" && \
+	    $(PYTHON) tools/synth_log_check.py $(BUILD)/synth/yosys.log || { rm -f $@; exit 1; }'
 
 synth: $(BUILD)/synth/$(TOP).json
 
@@ -138,6 +146,7 @@ $(FALLBACK)/release1.bit: FORCE
 	$(STAGE) fallback-tree --outputs $(FALLBACK)/src/Makefile -- \
 	    sh -c "rm -rf $(FALLBACK)/src && mkdir $(FALLBACK)/src && git archive $$commit | tar -x -C $(FALLBACK)/src"
 	env -i PATH="$$PATH" HOME="$$HOME" TMPDIR=/tmp make --no-print-directory -C $(FALLBACK)/src synth BUILD=$(FALLBACK)/build
+	$(PYTHON) tools/synth_log_check.py $(FALLBACK)/build/synth/yosys.log
 	env -i PATH="$$PATH" HOME="$$HOME" TMPDIR=/tmp make --no-print-directory -C $(FALLBACK)/src pnr-one SEED=1 BUILD=$(FALLBACK)/build
 	$(STAGE) fallback-pack --inputs $(FALLBACK)/build/pnr/seed1/$(TOP).config --outputs $@ -- \
 	    ecppack --usercode $$(($(GOLDEN_USERCODE))) $(FLASH_PACK) $(FALLBACK)/build/pnr/seed1/$(TOP).config --bit $@
