@@ -42,7 +42,7 @@ model-test:
 # are reported as listed misses, any other miss fails
 model-run:
 	$(PYTHON) tools/model_run.py --plan all --seeds $(shell seq 1 20) \
-	    --listed-misses evm_a evm_b evm_A0 evm_A1 evm_B0 evm_B1 4c20:gap_change_dac
+	    --listed-misses evm_a evm_b
 
 # simulation
 tb-ci:

@@ -594,8 +594,10 @@ below is in the specification before any RTL of the upgrade was written.
        (``test_share_without_the_class_cost_misses_the_tolerance``), and the
        run record *Model run: EVM at the four-carrier plans* (every carrier
        within 2.0 % of its share at 4c30 and 5.3 % at 4c20 over 20 seeds)
-     - passes; every carrier's EVM is still over its allowance at both plans
-       (listed in that record)
+     - passes; every carrier's EVM was still over its allowance at both
+       plans (listed in that record). Release 2.1 replaces this formula by the
+       minimax of R1 to R3, and the test now compares each carrier's
+       correction energy with the formula's prediction
    * - U2
      - One bank bit swapped both classes' tables. Loading both tables into
        bank 1 and swapping, then reloading table 0 alone into bank 0 and
@@ -705,3 +707,105 @@ below is in the specification before any RTL of the upgrade was written.
        ``test_carrier_subcarriers_carry_its_symbols`` and
        ``test_gap_of_a_four_carrier_plan_lies_between_the_inner_band_edges``
      - passes
+
+Release 2.1: class tables chosen per plan
+-----------------------------------------
+
+Release 2.0 missed every carrier's EVM at both four-carrier plans because a
+class was a carrier pair and every peak was cancelled by a pulse as narrow as
+one carrier. The plan for release 2.1 keeps the RTL and lets the host choose a
+pulse shape and a centre for each class per plan, with a minimax host formula.
+A reviewer who had no part in it, given the requirements and the plan, worked
+both plans through the new formula and found R1 to R5. R1 to R3 and R5 changed
+the plan, and R4 was already covered by the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R1
+     - With release 2.0's tables, moving ``s_1`` trades one carrier against
+       the other. At plan 4c30, calibrated on release 2.0's 1.23 times at
+       ``s_1 = 0.31``, A0's load is about ``1.21 - 1.13 s_1`` and A1's about
+       ``0.20 + 4.68 s_1``. They cross at ``s_1 = 0.17`` with both near 1.01
+       times the allowance (3.52 % and 8.04 %), so no share meets both.
+     - high
+     - Class 0's table is designed per plan for the minimax, over the band's
+       occupied span and within release 2.0's gap and outside budgets,
+       raised where it mirrors the carrier with the larger allowance. A table
+       that followed each allowance exactly would be complex and need 18
+       more multipliers, outside the upgrade's budget, so it is not taken.
+     - run record *Model run: class tables chosen per plan* (20 seeds: 4c30
+       at 3.376 % and 7.820 %, 4c20 at 3.053 %), model tests
+       ``test_minimax_plans_match_a_search_of_the_grid`` and
+       ``test_minimax_share_is_the_best_of_a_dense_scan`` in
+       ``tests/model/test_minimax.py``
+     - met in the model at both plans
+   * - R2
+     - The minimax has no unique answer with one band empty (every load is
+       zero at ``w = 0`` for any ``s_1``), divides by zero for a carrier of
+       zero allowance, and is not found by end points and crossings when the
+       bands differ.
+     - medium
+     - An empty band's weight gives it no correction, a zero-power carrier is
+       absent, a zero allowance is refused, ties go to the smallest ``s_1``
+       and then to the weights nearest 0.5, and unlike bands are searched on
+       the grid ``i / 256`` (*Interface*, Host formula).
+     - model tests in ``tests/model/test_minimax.py``:
+       ``test_minimax_band_without_carriers_gets_no_correction``,
+       ``test_minimax_band_of_carriers_without_power_gets_no_correction``,
+       ``test_minimax_carrier_without_power_is_absent``,
+       ``test_minimax_zero_allowance_with_power_is_rejected``,
+       ``test_minimax_ties_go_to_the_smallest_share``,
+       ``test_minimax_ties_go_to_the_weight_nearest_one_half`` and
+       ``test_minimax_unlike_bands_match_a_search_of_the_grid``, and the
+       worked examples with band B empty and with B1 at zero power
+       (*Interface*, Worked examples)
+     - the rules pass; the B1 example misses the correction-energy test
+       (26 % and 39 % off on seeds 1 and 2 of its short run, tolerance 10 %)
+       and, in a full-length run, PAPR and the DAC-word gap
+   * - R3
+     - The plans hold pass 3 at class 0, so one ``s_1`` written to passes 1
+       and 2 realises ``s_1 (1 - f)`` overall, with ``f`` pass 3's fraction
+       of the measure. At ``f = 0.2`` the realised share is 0.14 instead of
+       0.17, A0's load rises to about 1.05 and the correction-energy test
+       misses by 4 % and 16 %.
+     - medium
+     - The formula is solved per pass, ``s_1`` at most the class 1 passes'
+       fraction ``S`` and each of those passes writing ``s_1 / S``, at most
+       1.0, with the fractions from the model at the plan's thresholds.
+     - model tests ``test_minimax_pass_shares_at_the_plans``,
+       ``test_minimax_pass_shares_by_hand``, ``test_minimax_pass_share_is_capped``
+       and ``test_correction_energy_follows_the_prediction`` in
+       ``tests/model/test_minimax.py``, and the run record (each carrier's
+       correction energy within 3.1 % of the prediction at the realised
+       shares over 20 seeds, tolerance 10 %)
+     - passes at both plans and with band B empty; fails for B1 at zero power
+       (R2)
+   * - R4
+     - A commit from 4c30 to 4c20 in traffic followed by a composite reset
+       while the commit marker is between pass 1 and pass 2 could leave
+       passes 2 and 3 on the old plan.
+     - medium
+     - None needed. The specification already says that a composite reset
+       loads the committed configuration into every stage, drops the marker
+       and clears the credits.
+     - top-level case ``fourc_commit_reset_r4`` (the reset in that window
+       and an access in the first cycle after it ends)
+     - case in the tree, not run with the release 2.1 configuration here
+   * - R5
+     - At plan 4c20 the uncorrected gap floor is 1.7 dB below release 1.0's
+       -20/+20 MHz plan (-81.0 against -79.3 dB), so the same pulse leakage
+       counts about 1.5 times as much against the +0.5 dB target.
+     - low
+     - The 4c20 class 0 table is designed against that floor (gap share
+       -77.9 dB of its energy against a limit of -77.7 dB).
+     - run record *Model run: class tables chosen per plan* (20 seeds: at
+       most +0.242 dB at the pass 3 output and +0.455 dB at the DAC words)
+     - met, with 0.045 dB to spare at the DAC words on seed 15

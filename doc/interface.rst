@@ -393,81 +393,170 @@ reads 1.
 Four carriers
 ~~~~~~~~~~~~~
 
-The rules of the four carriers are in the specification (*Field upgrade: four
-carriers*). A host written for release 1.0 leaves ``PASSn_SHARE1`` at zero,
-so every pulse is class 0 and the DAC words are release 1.0's. To serve four
-carriers the host writes the offsets, both tables, the weights and the
-shares and commits once with bits 1 and 2 set (``COMMIT = 0x7``).
+The rules of the two classes are in the specification (*Field upgrade: four
+carriers*). A class is a pulse shape and a centre, both chosen by the host for
+the plan in use. The host loads class ``t``'s table through ``TABLE0`` or
+``TABLE1`` and writes the centre of class ``t``'s pulse, relative to the band
+centre, to ``OFFSET_At`` and ``OFFSET_Bt``. The carriers' own positions are
+not written to any register. The host needs them only for the formula below.
+A host written for release 1.0 leaves ``PASSn_SHARE1`` at zero, so every pulse
+is class 0 and the DAC words are release 1.0's. To serve four carriers the
+host writes the offsets, the weights, the shares and the thresholds, loads both
+tables and commits once with bits 1 and 2 set (``COMMIT = 0x7``).
 
-Host formula. For each carrier ``c`` take its EVM allowance ``a_c`` and its
-power ``P_c`` (any common unit). Its target correction energy is
-``G_c = a_c**2 * P_c``, so that every carrier ends at the same fraction of
-its allowance. With ``K_t = tab_t(0)**2 + 2 * sum(tab_t(h)**2, h = 1..100)``,
-the energy of table ``t``:
+At the reference plans the host configures the classes as follows.
 
-====================================================  ========================================
-Value                                                 Register
-====================================================  ========================================
-``w_t = sqrt(G_At) / (sqrt(G_At) + sqrt(G_Bt))``      ``PASSn_WEIGHT_A`` (t = 0) and
-                                                      ``PASSn_WEIGHT_A1`` (t = 1), ``round(65536 w_t)``
-``k_t = K_t * (w_t**2 + (1 - w_t)**2)``               class cost
-``G_t = G_At + G_Bt``                                 class target
-``s_1 = (G_1 / k_1) / (G_0 / k_0 + G_1 / k_1)``       ``PASSn_SHARE1``, ``round(65536 s_1)``
-====================================================  ========================================
+=====  ========================  ==============================  =====================
+Plan   Class 0 table, centres    Class 1 table, centres          ``PASSn_THRESHOLD``
+=====  ========================  ==============================  =====================
+4c30   band_4c30, 0 and 0        5mhz, +7.5 MHz and -7.5 MHz     57850, 57900, 57950
+4c20   band_4c20, 0 and 0        5mhz_4c20, +5.0 and -5.0 MHz    57750, 57800, 57850
+=====  ========================  ==============================  =====================
 
-When a class has no carrier, or its carriers have no allowance (``G_t = 0``),
-its share is zero and its weight does not matter (32768 is written). So
-``s_1 = 0`` when ``G_1 = 0``, which includes two-carrier operation, and
-``s_1 = 65536`` when only ``G_0 = 0``. A band with only one carrier of the class gives
-``w_t`` of 0 or 1.0 and needs no special case.
+Class 0 is a pulse over the occupied span of each band at the band centre,
+and class 1 is release 2.0's table of the carriers with the largest allowance
+per unit of power, centred on them. Pass 3 is held at class 0
+(``PASS3_SHARE1 = 0``), because a narrow pulse that preemption cuts in pass 3
+spills its tail into the gap and nothing after pass 3 takes it back.
 
-The weight splits a class's energy between its carriers as ``w_t**2`` to
-``(1 - w_t)**2``, which is ``G_At`` to ``G_Bt``. The share makes the sum of
-``e`` of class ``t`` follow ``s_t``, and a pulse costs about ``e * k_t``, so
-the class energies follow ``G_0`` to ``G_1``. Dividing by ``k_t`` matters: a
-5 MHz table has about twice the energy of a 10 MHz one, and a class with one
-band empty (``w_t`` of 0 or 1) costs twice as much per unit of ``e`` as a
-balanced one. The formula gives the same values for all three passes.
+Host formula
+^^^^^^^^^^^^
 
-As an example, take the two reference plans of the specification, with each
-band at -11 dBFS and ``P_c`` as a fraction of full-scale power. Both plans are
-symmetric, so ``w_0 = w_1 = 0.5`` and ``k_t = K_t / 2``. ``K_t`` is in
-units of ``tab_t(0)**2 = 131071**2``.
+Each carrier ``c`` with power ``P_c > 0`` (any common unit) and EVM allowance
+``a_c`` gets the target ``G_c = a_c**2 * P_c``. A carrier of zero power counts
+as absent. A carrier with power and a zero allowance is refused, since no
+correction meets it.
 
-=====================  ================  ================
-Value                  Plan 4c30         Plan 4c20
-=====================  ================  ================
-``P_A0 = P_B0``        0.059575          0.052955
-``P_A1 = P_B1``        0.019858          0.026478
-``a_A0``, ``a_A1``     3.5 %, 8 %        3.5 %, 3.5 %
-``G_0``                1.459578e-04      1.297403e-04
-``G_1``                2.541850e-04      6.487014e-05
-Table 0, ``K_0``       15 MHz, 8.8743    10 MHz, 10.2893
-Table 1, ``K_1``       5 MHz, 34.4513    5 MHz, 17.7145
-``G_0 / k_0``          1.914742e-15      1.467926e-15
-``G_1 / k_1``          8.589373e-16      4.263182e-16
-``s_1``                0.309674          0.225060
-``PASSn_SHARE1``       20295             14750
-``PASSn_WEIGHT_A``     32768             32768
-``PASSn_WEIGHT_A1``    32768             32768
-=====================  ================  ================
+The host charges each class for the energy that its pulse puts on each
+carrier's used subcarriers, and for nothing else, because energy on spectrum
+that no carrier uses (guard bands, an empty part of a band) costs no EVM. With
+``p_t(h) = tab_t(|h|) / tab_t(0)`` for ``h = -100..100`` and the composite rate
+``R = 122.88 MHz``, the energy of table ``t`` between ``f1`` and ``f2``
+relative to its centre is::
 
-The ``G_t / k_t`` rows use ``K_t`` in raw table units (``K_0 = 152,456,922,297``
-for the 15 MHz table). ``python3 tools/model_run.py --plan four --registers``
-prints every step and every register value from the tables of this tree.
-Without the division by ``k_t``, plan 4c20 would get ``s_1 = 1/3``, and its
-5 MHz carriers would take ``(k_1 / 3) / (k_1 / 3 + 2 k_0 / 3)``, 46 % of the
-correction energy, instead of their target of 33 %.
+    E_t(f1, f2) = r_t(0) (f2 - f1) / R
+                  + sum(r_t(d) (sin(2 pi f2 d / R) - sin(2 pi f1 d / R)) / (pi d), d = 1..200)
+    r_t(d)      = sum(p_t(h) p_t(h + d))
 
-The reference plans' host setting departs from the formula in pass 3 and in
-the thresholds. It writes ``PASS3_SHARE1 = 0``, so every pass 3 pulse is
-class 0, because a 5 MHz pulse that preemption cuts in pass 3 spills its
-tail into the gap and nothing after pass 3 takes it back. It also raises the
-three thresholds together, to 57850, 57900 and 57950 at plan 4c30 and to
-57750, 57800 and 57850 at plan 4c20, which spends part of the PAPR margin on
-less correction energy. The run record *Model run: EVM at the four-carrier
-plans* gives the causes and the figures, and ``fawnmodel.host`` holds the
-setting.
+which is exact for the 201 taps and gives ``K_t / tab_t(0)**2`` over the
+whole composite band. ``E_t(c)`` is this energy over carrier ``c``'s used
+subcarriers, each taken as its 15 kHz bin, with the carrier's centre taken
+relative to class ``t``'s centre in the carrier's band. A carrier of ``N``
+used subcarriers spans ``(N/2 + 0.5) * 15 kHz`` either side of its centre,
+less the DC bin of ``+-7.5 kHz``. The band weight then gives
+``k(t, c) = w_t**2 * E_t(c)`` for a carrier in band A and
+``k(t, c) = (1 - w_t)**2 * E_t(c)`` for one in band B.
+
+A grant of measure ``e`` costs about ``e * k(t, c)`` on carrier ``c``, so
+with class 1 taking the share ``s_1`` of the measure, carrier ``c`` receives
+about ``lambda ((1 - s_1) k(0, c) + s_1 k(1, c))``, with ``lambda`` common to
+all carriers. The host takes the ``s_1``, ``w_0`` and ``w_1`` that minimise
+the largest ratio ``((1 - s_1) k(0, c) + s_1 k(1, c)) / G_c`` over the
+carriers:
+
+1. ``s_1`` lies between 0 and ``S``, the fraction of the measure carried by
+   the passes that may grant class 1. At the reference plans pass 3 is held
+   at class 0, so ``S = f_1 + f_2``, with ``f_n`` pass ``n``'s fraction of
+   the measure at the plan's thresholds, from the model.
+2. For given weights each carrier's ratio is a line in ``s_1``, so the least
+   largest ratio lies at ``s_1 = 0``, at ``s_1 = S`` or where two lines
+   cross inside that range. The host evaluates all of them.
+3. When every carrier is in band A, ``w_0 = w_1 = 1.0``, and when every
+   carrier is in band B, ``w_0 = w_1 = 0``, so that the empty band gets no
+   correction. Otherwise the host repeats step 2 for every pair of weights on
+   the grid ``w = i / 256`` (``i = 0`` to 256) and takes the best pair. When
+   band B mirrors band A, the best pair is ``w_0 = w_1 = 0.5``.
+4. Results within a relative ``1e-9`` of the least ratio tie. A tie goes to
+   the smallest ``s_1``, then to the pair with the smallest
+   ``|w_0 - 0.5| + |w_1 - 0.5|``, and then to the smaller ``w_0`` and the
+   smaller ``w_1``.
+
+======================================  ======================================================
+Register                                Value
+======================================  ======================================================
+``OFFSET_At``, ``OFFSET_Bt``            class ``t``'s centre relative to its band centre
+``PASSn_WEIGHT_A``                      ``round(65536 w_0)`` in every pass
+``PASSn_WEIGHT_A1``                     ``round(65536 w_1)`` in every pass
+``PASSn_SHARE1``, class 1 passes        ``round(65536 s_1 / S)``, at most 65536
+``PASSn_SHARE1``, other passes          0
+======================================  ======================================================
+
+The credit rule holds each pass's shares over its own grants, so the share
+realised over the three passes is ``sum(f_n * PASSn_SHARE1 / 65536)``. A plan
+of two carriers loads the same table at the same centre into both classes,
+every ``s_1`` then ties, and the host writes ``s_1 = 0`` and weights of 32768,
+which are release 1.0's registers. When every carrier has the same allowance
+and class 0's pulse lands energy in proportion to power, ``s_1`` is zero as
+well.
+
+Worked examples
+^^^^^^^^^^^^^^^
+
+Take the two reference plans of the specification with each band at -11 dBFS
+and ``P_c`` as a fraction of full-scale power. Both plans are mirrored, so
+``w_0 = w_1 = 0.5`` and ``k(t, c) = E_t(c) / 4``. Energies are in units of
+``tab_t(0)**2 = 131071**2``, and the ratios are ``k / G_c``.
+
+=============================  =======================  =======================
+Value                          Plan 4c30                Plan 4c20
+=============================  =======================  =======================
+``P_A0 = P_B0``                0.059575                 0.052955
+``P_A1 = P_B1``                0.019858                 0.026478
+``a_A0``, ``a_A1``             3.5 %, 8 %               3.5 %, 3.5 %
+``G_A0 = G_B0``                7.297891e-05             6.487014e-05
+``G_A1 = G_B1``                1.270925e-04             3.243507e-05
+Table 0, ``K_0``               band_4c30, 6.8630        band_4c20, 7.2475
+Table 1, ``K_1``               5mhz, 34.4513            5mhz_4c20, 17.7145
+``E_0(A0)``, ``E_0(A1)``       4.3027, 2.1862           2.3140, 1.1604
+``E_1(A0)``, ``E_1(A1)``       0.0000, 34.3348          0.1768, 14.1804
+Ratios at ``s_1 = 0``          14739.7, 4300.5          8917.9, 8944.4
+``f_1``, ``f_2``, ``f_3``      0.9469, 0.0476, 0.0055   0.9206, 0.0649, 0.0145
+``S``                          0.9945                   0.9855
+``s_1``                        0.133873 (crossing)      0 (end point)
+Largest ratio                  12766.4 (every carrier)  8944.4 (A1, B1)
+``PASSn_SHARE1``               8822, 8822, 0            0, 0, 0
+``PASSn_WEIGHT_A``, ``_A1``    32768, 32768             32768, 32768
+``OFFSET_A0``, ``OFFSET_B0``   0, 0                     0, 0
+``OFFSET_A1``, ``OFFSET_B1``   0x0FA00000, 0xF0600000   0x0A6AAAAB, 0xF5955555
+=============================  =======================  =======================
+
+At plan 4c30 class 0 alone loads A0 3.4 times as much as A1 for its target,
+so ``s_1`` moves measure to the 5 MHz pulse until the lines of A0 and A1
+cross, at ``s_1 = (14739.7 - 4300.5) / (14739.7 - 4300.5 + 34.3348 / 4 /
+1.270925e-04) = 0.133873``. Passes 1 and 2 then write
+``round(65536 * 0.133873 / 0.9945) = 8822``. At plan 4c20 every carrier has
+the same allowance and class 0 loads them nearly in proportion to power, and
+any class 1 share adds to A1, which binds already, so ``s_1 = 0``.
+
+With band B empty (plan 4c30 with A0 and A1 only), both weights are 1.0
+(65536), every ``k(t, c)`` equals ``E_t(c)``, the ratios at ``s_1 = 0`` are
+58958.7 and 17201.9, and the lines cross at the same ``s_1 = 0.133873``, so
+the shares are again 8822, 8822 and 0.
+
+With carrier B1 at zero power (plan 4c20, the other carriers unchanged), B1
+is absent and the bands differ, so the weights are searched. The search
+takes ``w_0 = 0.921875`` (60416), ``w_1 = 0.066406`` (4352) and
+``s_1 = 0.985393``, so passes 1 and 2 write 65529. Class 1's band B copy sits
+at -5 MHz on the spectrum that B1 leaves free, and most of the correction goes
+there: the largest ratio falls to 2343.9 (A1 and B0) against 8944.4 with B1
+on. This example shows the arithmetic at the limit and is not a configuration
+to use. On seeds 1 and 2 at the plan's thresholds the model missed PAPR
+(7.74 and 7.78 dB, in part because the composite power is 0.8 dB lower while
+the thresholds stay), and the gap at the DAC words (+1.46 and +2.69 dB), and
+the carriers' correction energy was up to 32 % off the prediction (run record
+*Model run: class tables chosen per plan*).
+
+``python3 tools/model_run.py --plan four --registers`` prints every step and
+register of the reference plans from the tables of this tree, and
+``--plan examples --registers`` the two cases at the limits.
+
+Release 2.0's host put class ``t`` on the carrier pair ``(A_t, B_t)`` at the
+carriers' own offsets and wrote ``w_t = sqrt(G_At) / (sqrt(G_At) +
+sqrt(G_Bt))`` and ``s_1 = (G_1 / k_1) / (G_0 / k_0 + G_1 / k_1)`` with
+``k_t = K_t (w_t**2 + (1 - w_t)**2)``. The registers keep their meaning, so
+that configuration still runs, and the model keeps it for comparison
+(``fawnmodel.host.RELEASE2_PLANS``). It misses every carrier's EVM at both
+plans (run record *Model run: EVM at the four-carrier plans*).
 
 
 Capture

@@ -525,43 +525,97 @@ Host
 ``fawnmodel.host`` holds the reference band plans and computes the registers
 that a host writes for them. ``PLANS`` maps ``"30"`` and ``"20"`` (release
 1.0's plans at -30/+30 and -20/+20 MHz) and ``"4c30"`` and ``"4c20"`` (the
-four-carrier plans) to ``Plan`` records. A ``Plan`` has its band centres
-``band_hz``, its ``carriers`` (``PlanCarrier(name, width_hz, centre_hz,
-allowance)``, named ``A0``, ``A1``, ``B0`` and ``B1`` by band and class),
-the band level ``level_dbfs``, the names of its two class tables, the passes
-that get the class 1 share (``class1_passes``, passes 1 and 2 in the
-four-carrier plans) and its own pass thresholds, if any.
+four-carrier plans, in release 2.1's shipping configuration) to ``Plan``
+records, and ``RELEASE2_PLANS`` maps ``"4c30"`` and ``"4c20"`` to release
+2.0's configuration of the same plans, so that a host written for release 2.0
+can still be run. ``plan_by_name(name)`` accepts the four names of ``PLANS``
+and ``"release2:4c30"`` and ``"release2:4c20"``, and raises ``ValueError`` for
+any other.
 
-==============================================================  ==================================================
-Call                                                            Result
-==============================================================  ==================================================
-``registers(plan)``                                             dict of ``FREQ_A``, ``FREQ_B``, the four
-                                                                ``OFFSET_*`` and ``PASSn_WEIGHT_A``,
-                                                                ``PASSn_WEIGHT_A1`` and ``PASSn_SHARE1``, the
-                                                                share zero in a pass not in ``class1_passes``
-``path_config(plan, threshold, window, enable, preempt)``       ``path.Config`` of the plan's registers, with the
-                                                                other pass settings given per pass and both
-                                                                classes on bank 0
-``plan_tables(plan)``                                           ``(class 0 table, class 1 table)``
-``pass_thresholds(plan, default)``                              the plan's ``PASSn_THRESHOLD`` or ``default``
-``class_setting(allowance, power, table0, table1)``             the host formula as a ``ClassSetting``: targets
-                                                                ``G_c``, weights, table energies ``K_t``, class
-                                                                costs ``k_t``, class targets, ``s_1`` and the
-                                                                register values
-``plan_setting(plan)``                                          ``class_setting`` for the plan's allowances,
-                                                                carrier powers and tables
-``stimulus_carriers(plan)``                                     the plan's carriers as ``stimulus.Carrier``
-``frequency_word(hz)``                                          ``round(hz / 122.88e6 * 2**32) mod 2**32``
-``worked_example(plan)``                                        every step of the host formula as text lines
-==============================================================  ==================================================
+A ``Plan`` has its band centres ``band_hz``, its ``carriers``
+(``PlanCarrier(name, width_hz, centre_hz, allowance)``, named ``A0``, ``A1``,
+``B0`` and ``B1`` by band), the band level ``level_dbfs`` and the host's
+choices: the names of its two class tables (``tables``), the class centres
+(``class_centres_hz``, the values of ``OFFSET_A0``, ``OFFSET_A1``,
+``OFFSET_B0`` and ``OFFSET_B1`` in Hz), the passes that may grant class 1
+(``class1_passes``), its own pass thresholds, each pass's fraction of the
+measure ``e`` at those thresholds (``pass_fractions``, with the run that gave
+them in ``fractions_run``), the carriers configured at zero power (``muted``)
+and the formula (``"2.1"`` or ``"2.0"``). A plan without tables or centres
+puts class ``t`` on the carrier pair ``(A_t, B_t)``, at the carriers' own
+offsets with the table of the narrower width, as release 2.0 did.
+``EXAMPLE_PLANS`` holds the two worked examples at the formula's limits.
 
-``allowance`` and ``power`` are dicts by carrier name, and an absent carrier
-counts as zero. A class whose carriers have no allowance or power gets the
-share 0 and the weight 0.5 (register 32768), and a class with a carrier in one
-band only gets the whole weight in that band. The carrier levels split each
-band's level by used subcarriers, so the power density is equal over the
-used subcarriers of the band. The formula raises ``ValueError`` for a negative power and when no
-carrier has both an allowance and a power.
+================================================================  ==================================================
+Call                                                              Result
+================================================================  ==================================================
+``registers(plan)``                                               dict of every register the host writes:
+                                                                  ``FREQ_A``, ``FREQ_B``, the four ``OFFSET_*``
+                                                                  (class centres), ``PASSn_WEIGHT_A``,
+                                                                  ``PASSn_WEIGHT_A1``, ``PASSn_SHARE1`` and, when the
+                                                                  plan has thresholds, ``PASSn_THRESHOLD``
+``table_name(plan, cls)``                                         name of class ``cls``'s table in ``model/coef``
+``plan_tables(plan)``                                             ``(class 0 table, class 1 table)``
+``plan_setting(plan)``                                            the plan's formula: a ``MinimaxSetting``, or a
+                                                                  ``ClassSetting`` for release 2.0's
+``minimax_setting(allowance, power, on_carrier,``                 release 2.1's formula as a ``MinimaxSetting``
+``class1_passes, pass_fractions)``
+``class_carrier_energy(plan, tabs=None)``                         ``E_t(c)`` of both classes, two dicts by carrier
+``spectrum_energy(tab, low_hz, high_hz)``                         energy of a table's pulse between two frequencies
+                                                                  from its centre, in units of ``tab(0)**2``
+``carrier_loads(on_carrier, weights, share1)``                    ``(1 - s_1) k(0, c) + s_1 k(1, c)`` per carrier
+``predicted_shares(plan, share1, weight_registers=None)``         each carrier's predicted share of the correction
+                                                                  energy at a class 1 share of the measure
+``realised_share1(info)``                                         class 1's share of ``e`` over the passes of a run,
+                                                                  and each pass's fraction of ``e``
+``share1_registers(plan)``                                        ``PASSn_SHARE1`` of passes 1 to 3
+``class_setting(allowance, power, table0, table1)``               release 2.0's formula as a ``ClassSetting``
+``path_config(plan, threshold, window, enable, preempt)``         ``path.Config`` of the plan's registers, with the
+                                                                  other pass settings given per pass and both
+                                                                  classes on bank 0
+``pass_thresholds(plan, default)``                                the plan's ``PASSn_THRESHOLD`` or ``default``
+``stimulus_carriers(plan)``                                       the plan's carriers with power as
+                                                                  ``stimulus.Carrier``
+``frequency_word(hz)``                                            ``round(hz / 122.88e6 * 2**32) mod 2**32``
+``worked_example(plan)``                                          every step of the plan's formula as text lines
+================================================================  ==================================================
+
+``allowance`` and ``power`` are dicts by carrier name. A carrier without
+power is absent, a carrier with power and a zero allowance raises
+``ValueError``, and so do a negative power and a plan in which no carrier has
+power. ``on_carrier`` holds ``E_t(c)`` at band weight 1, so the band weight
+enters only through ``w_t**2`` or ``(1 - w_t)**2``. The carrier levels split
+each band's level by used subcarriers, so the power density is equal over the
+used subcarriers of the band.
+
+========================  ==============================================================
+``MinimaxSetting``        Content
+========================  ==============================================================
+``target``                ``G_c`` of each carrier with power
+``on_carrier``            ``E_t(c)``, one dict per class
+``weight``                ``(w_0, w_1)``
+``share1``                ``s_1`` of the whole measure
+``share_limit``           ``S``, the fraction of the measure in the class 1 passes
+``energy``                ``k(t, c)`` at the weights, one dict per class
+``load``, ``ratio``       ``(1 - s_1) k(0, c) + s_1 k(1, c)`` and that over ``G_c``
+``worst``, ``binding``    the largest ratio and the carriers at it
+``pass_fractions``        each pass's fraction of ``e``, summing to 1
+``pass_share1``           each pass's share, ``s_1 / S`` in the class 1 passes
+``weight_registers``      ``PASSn_WEIGHT_A`` and ``PASSn_WEIGHT_A1``
+``share1_registers``      ``PASSn_SHARE1`` of passes 1 to 3
+``realised_share1``       ``sum(f_n * PASSn_SHARE1 / 65536)``
+========================  ==============================================================
+
+The class 0 band tables are designed by ``model/design/class_tables.py``,
+which ``model/design/generate.py`` runs. Each is the 201-tap symmetric pulse of
+least weighted energy with ``p(0) = 1``: A0's used subcarriers weigh 1, A1's
+``10**-level``, spectrum that no carrier uses half the dearer carrier, and the
+gap and the spectrum outside the bands a keep-out weight. The script searches
+the level on a grid of 0.02 for the least largest ratio of the host's minimax,
+with the plan's class 1 table, and for each level the least keep-out weight
+that holds the gap and the outside to release 2.0's spill budget for class 0's
+energy at the allowances. ``defaults.BAND_PULSES`` holds the result, and the
+script prints each table's energy, its energy on each carrier and its spill.
 
 Carriers
 ~~~~~~~~

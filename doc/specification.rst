@@ -472,26 +472,31 @@ allowance into register values.
 Classes
 ~~~~~~~
 
-Pulses are served in two classes. Class ``t`` (0 or 1) is the carrier pair
-``(A_t, B_t)``. Each class has its own pulse table ``tab_t`` with its own two
-banks, its own pair of generator frequency words and its own band weight per
-pass. A pulse still carries both bands and still cancels its whole excess at
-the peak, because the split is unchanged:
-``alpha_A = round16(w_t * alpha)`` and ``alpha_B = alpha - alpha_A``, with
-``w_0`` from ``PASSn_WEIGHT_A`` and ``w_1`` from ``PASSn_WEIGHT_A1``, each
-taken as at most 65536. Table ``t`` is designed for the narrower carrier of
-its pair, and the host numbers the carriers so that similar widths share a
-class. A band with only one carrier leaves the other class's weight at 0 or
-65536 for that band.
+Pulses are served in two classes. A class is a pulse shape and a centre in
+each band, both chosen by the host for the plan in use: class ``t`` (0 or 1)
+has its own pulse table ``tab_t`` with its own two banks, its own pair of
+generator frequency words, which place its pulse's centre in each band, and
+its own band weight per pass. A class is not tied to a carrier. At the
+reference plans class 0 is a pulse over the occupied span of each band at the
+band centre, and class 1 a narrow pulse on the carriers with the largest
+allowance per unit of power (*Interface*, Four carriers). A pulse still
+carries both bands and still cancels its whole excess at the peak, because the
+split is unchanged: ``alpha_A = round16(w_t * alpha)`` and
+``alpha_B = alpha - alpha_A``, with ``w_0`` from ``PASSn_WEIGHT_A`` and
+``w_1`` from ``PASSn_WEIGHT_A1``, each taken as at most 65536. A weight of
+65536 or 0 gives one band no correction from that class.
 
-The generator frequency words of class ``t`` are
+``OFFSET_At`` holds the centre of class ``t``'s pulse in band A relative to
+the band centre, and ``OFFSET_Bt`` the same in band B. The generator
+frequency words of class ``t`` are
 
 ``F_A,t = (FREQ_A + OFFSET_At) mod 2**32`` and
 ``F_B,t = (FREQ_B + OFFSET_Bt) mod 2**32``,
 
 formed once from the committed registers, never per pulse. The placement NCOs
-keep using ``FREQ_A`` and ``FREQ_B``. The offsets reset to zero, so class 0's
-words are release 1.0's words.
+keep using ``FREQ_A`` and ``FREQ_B``, and no register holds a carrier's own
+position. The offsets reset to zero, so class 0's words are release 1.0's
+words.
 
 The generator keeps its arithmetic. For a pulse of class ``t``::
 
@@ -534,10 +539,14 @@ below ``2**39``, and ``|c'|`` stays below ``1.5 * 65536 * e_max < 2**41``, so
 ``c = s_0 * S - 65536 * S_0`` with ``S`` the sum of ``e`` since the last
 clear and ``S_0`` the part of it charged to class 0, the charged sums never
 stray from their shares by more than ``e_max / 2``:
-``|S_t - s_t * S / 65536| <= e_max / 2``. Because a pulse's correction
-energy is about ``e`` times ``k_t = K_t (w_t**2 + (1 - w_t)**2)``, with
-``K_t`` the energy of table ``t``, the host sets ``s_1`` from each class's
-target energy divided by ``k_t`` (*Interface*, Host formula).
+``|S_t - s_t * S / 65536| <= e_max / 2``. A class ``t`` pulse puts about
+``e * k(t, c)`` of correction energy on carrier ``c``, where ``k(t, c)`` is
+the energy of table ``t``'s spectrum, at class ``t``'s centre, over the
+carrier's used subcarriers, times ``w_t**2`` in band A or ``(1 - w_t)**2`` in
+band B. The host therefore chooses ``s_1`` and the weights so that the
+largest ratio of a carrier's energy to ``a_c**2 P_c`` is least (*Interface*,
+Host formula). Each pass holds its own share over its own grants, so a pass
+with ``PASSn_SHARE1 = 0`` takes no class 1 pulse whatever the others do.
 
 ``c`` is zero at configuration. It is set to zero once before the first grant
 whose peak is at or after each commit sample (``COMMIT_INDEX``), and once
@@ -654,8 +663,8 @@ own 2048-point grid with the normal cyclic prefix, shaped to stay inside its
 own channel, and moved to its offset by a mixer whose phase is zero at band
 sample 0, and the symbols of all carriers start at the same samples. The
 carriers of a band have equal power spectral density, and each band carries
-release 1.0's band power (-11 dBFS). Table 0 is designed for the class 0
-width and table 1 for 5 MHz.
+release 1.0's band power (-11 dBFS). The host's tables and class centres at
+each plan are given in *Interface* (Four carriers).
 
 Plan 4c30, band centres -30/+30 MHz:
 
@@ -679,10 +688,13 @@ B1       5      +15.0 MHz  -5.0 MHz    1/3 (-4.77 dB)  3.5 %
 B0       10     +22.5 MHz  +2.5 MHz    2/3 (-1.76 dB)  3.5 %
 =======  =====  =========  ==========  ==============  =========
 
-The frequency words, rounded to the nearest integer, are:
+The band words and the words of each carrier's offset from its band centre,
+rounded to the nearest integer, are below. Release 2.0 wrote the carrier
+offsets to the ``OFFSET`` registers, and release 2.1 writes the class
+centres there instead.
 
 =====  ==========  ==========  ==========  ==========  ==========  ==========
-Plan   FREQ_A      FREQ_B      OFFSET_A0   OFFSET_A1   OFFSET_B0   OFFSET_B1
+Plan   FREQ_A      FREQ_B      A0          A1          B0          B1
 =====  ==========  ==========  ==========  ==========  ==========  ==========
 4c30   0xC1800000  0x3E800000  0xFACAAAAB  0x0FA00000  0x05355555  0xF0600000
 4c20   0xD6555555  0x29AAAAAB  0xFACAAAAB  0x0A6AAAAB  0x05355555  0xF5955555

@@ -22,10 +22,13 @@ import filters  # noqa: E402
 import long_pulse  # noqa: E402
 from fawnmodel import cfr, host, metrics, path, stimulus, tables  # noqa: E402
 
-PLANS = host.PLANS
 RELEASE_PLANS = ("30", "20")
 FOUR_CARRIER_PLANS = ("4c30", "4c20")
-PLAN_GROUPS = {"both": RELEASE_PLANS, "four": FOUR_CARRIER_PLANS, "all": RELEASE_PLANS + FOUR_CARRIER_PLANS}
+RELEASE2_PLANS = ("release2:4c30", "release2:4c20")
+PLAN_GROUPS = {"both": RELEASE_PLANS, "four": FOUR_CARRIER_PLANS, "all": RELEASE_PLANS + FOUR_CARRIER_PLANS,
+               "release2": RELEASE2_PLANS, "examples": tuple(host.EXAMPLE_PLANS)}
+PLANS = {name: host.plan_by_name(name) for name in RELEASE_PLANS + FOUR_CARRIER_PLANS + RELEASE2_PLANS}
+PLANS.update(host.EXAMPLE_PLANS)
 TARGETS = {
     "papr_out": 7.0,
     "evm_a": 3.5,
@@ -42,7 +45,7 @@ SHARE_TOLERANCE = 10.0
 
 
 def four_carrier(plan):
-    return plan in FOUR_CARRIER_PLANS
+    return plan in FOUR_CARRIER_PLANS + RELEASE2_PLANS
 
 
 def plan_targets(plan):
@@ -158,10 +161,16 @@ def four_carrier_run(plan, seed, args):
     result = path.run_path((band_a.i, band_a.q), (band_b.i, band_b.q), [(0, config)], (table0, table0),
                            tables1=(table1, table1))
     figures = metrics.evaluate(result, config, args.samples, carriers)
-    setting = host.plan_setting(PLANS[plan])
-    total = sum(setting.target.values())
+
+    # each carrier's correction energy against the formula's prediction at the realised class 1 share
+    realised, fractions = host.realised_share1(result.info)
+    weights = (config.passes[0].weight_a, config.passes[0].weight_a1)
+    predicted = host.predicted_shares(PLANS[plan], realised, weights)
+    figures["share1_realised"] = realised
+    for p, fraction in enumerate(fractions, start=1):
+        figures[f"measure_fraction_{p}"] = fraction
     for carrier in carriers:
-        target = setting.target[carrier.name] / total
+        target = predicted[carrier.name]
         figures[f"share_target_{carrier.name}"] = target
         figures[f"share_error_{carrier.name}"] = 100 * abs(figures[f"correction_share_{carrier.name}"] / target - 1)
     figures["clipped_stimulus"] = band_a.clipped + band_b.clipped
@@ -235,10 +244,12 @@ def four_carrier_rows(plan):
     rows = [by_key[key] for key in ("rms_dbfs", "papr_in", "papr_out", "papr_in_x4", "papr_out_x4")]
     rows += [(f"evm_{name}", f"EVM {name} (%)", "{:.2f}") for name in carriers]
     rows += [by_key[key] for key in ("gap_change", "gap_change_dac", "gap_floor")]
+    rows += [("share1_realised", "class 1 share of e, realised", "{:.4f}")]
+    rows += [(f"measure_fraction_{p}", f"pass {p} fraction of e", "{:.4f}") for p in (1, 2, 3)]
     for name in carriers:
         rows += [(f"correction_share_{name}", f"correction share {name}", "{:.4f}"),
-                 (f"share_target_{name}", f"  target share {name}", "{:.4f}"),
-                 (f"share_error_{name}", f"  {name} off its target (%)", "{:.1f}")]
+                 (f"share_target_{name}", f"  predicted share {name}", "{:.4f}"),
+                 (f"share_error_{name}", f"  {name} off its prediction (%)", "{:.1f}")]
     for p in (1, 2, 3):
         rows += [(f"candidates_{p}", f"pass {p} candidates", "{:.0f}"),
                  (f"dropped_{p}", f"pass {p} dropped", "{:.0f}"),
@@ -285,9 +296,14 @@ def report(plan, seeds, results):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--plan", choices=["30", "20", "both", "4c30", "4c20", "four", "all"], default="both",
+    parser.add_argument("--plan", choices=["30", "20", "both", "4c30", "4c20", "four", "all"] + list(RELEASE2_PLANS)
+                        + ["release2", "examples"], default="both",
                         help="band centres at +-30 MHz, +-20 MHz or both (one 20 MHz carrier per band), the "
-                             "four-carrier plans 4c30, 4c20 or four (both), or all four plans")
+                             "four-carrier plans 4c30, 4c20 or four (both), or all four plans; release2:4c30, "
+                             "release2:4c20 or release2 (both) for release 2.0's class configuration, or examples "
+                             "(with --registers only) for the worked examples at the formula's limits")
+    parser.add_argument("--release2", action="store_true",
+                        help="also run release 2.0's class configuration of each four-carrier plan on the same seeds")
     parser.add_argument("--registers", action="store_true",
                         help="print the host formula's worked example and registers of each plan, run nothing")
     parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3])
@@ -343,10 +359,14 @@ def main():
         args.seeds = [1, 2, 3, 4, 5]
 
     plans = list(PLAN_GROUPS.get(args.plan, [args.plan]))
+    if args.release2:
+        plans += [f"release2:{plan}" for plan in plans if plan in FOUR_CARRIER_PLANS]
     if args.registers:
         for plan in plans:
             print("\n".join(host.worked_example(PLANS[plan])) + "\n")
         return 0
+    if any(plan in host.EXAMPLE_PLANS for plan in plans):
+        raise SystemExit("the example plans only print their registers (--registers)")
     studies = study_options(args)
     if studies and any(four_carrier(plan) for plan in plans):
         raise SystemExit(f"the four-carrier plans take no study option ({', '.join(studies)})")
@@ -386,6 +406,8 @@ def main():
             print(f"  plan {plan}: each carrier 64QAM OFDM at its own width (allowances "
                   + ", ".join(f"{c.name} {100 * c.allowance:g}%" for c in PLANS[plan].carriers)
                   + f"), tables {host.table_name(PLANS[plan], 0)} and {host.table_name(PLANS[plan], 1)}, "
+                  + "class centres " + ", ".join(f"{name} {host.class_centre_hz(PLANS[plan], name) / 1e6:+.2f} MHz"
+                                                 for name in host.CARRIER_NAMES) + "; "
                   + "; ".join(f"{name} " + ", ".join(str(value) for value in values_by_pass)
                               for name, values_by_pass in (
                                   ("PASSn_THRESHOLD", plan_thresholds(plan, args)),

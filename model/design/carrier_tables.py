@@ -62,15 +62,22 @@ def wrap(freq):
     return (freq + RATE / 2) % RATE - RATE / 2
 
 
+def band_regions(plan, freq):
+    """Masks of the frequencies inside band A's channel and inside the gap."""
+    low, high = sorted(plan.band_hz)
+    return (np.abs(freq - plan.band_hz[0]) <= CHANNEL_HALF_WIDTH,
+            (freq > low + CHANNEL_HALF_WIDTH) & (freq < high - CHANNEL_HALF_WIDTH))
+
+
 def kind_of(plan, cls, offset):
     """Region index (into KINDS) of each offset from class cls's carrier in
     band A. Band B's copy of the pulse sees the mirror image at both plans."""
     centre = plan.carrier(f"A{cls}").centre_hz
     freq = wrap(centre + offset)
-    low, high = sorted(plan.band_hz)
     kind = np.full(freq.shape, KINDS.index("outside"))
-    kind[np.abs(freq - plan.band_hz[0]) <= CHANNEL_HALF_WIDTH] = KINDS.index("free")
-    kind[(freq > low + CHANNEL_HALF_WIDTH) & (freq < high - CHANNEL_HALF_WIDTH)] = KINDS.index("gap")
+    channel, gap = band_regions(plan, freq)
+    kind[channel] = KINDS.index("free")
+    kind[gap] = KINDS.index("gap")
     for carrier in plan.carriers:
         if carrier.band == 0:
             inside = np.abs(freq - carrier.centre_hz) <= used_half_width(carrier.width_hz)

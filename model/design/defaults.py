@@ -46,3 +46,11 @@ CARRIER_PULSES = {
     "10mhz": ("4c20", 0, 4.96, 0.88),
     "5mhz_4c20": ("4c20", 1, 4.72, 1.0),
 }
+
+# class 0 band pulses: table name, its plan, the power of ten of its keep-out weight on
+# the gap and outside the bands, and A1's level against A0 (A1 weighs 10**-level), as
+# class_tables.py finds them
+BAND_PULSES = {
+    "band_4c30": ("4c30", 4.62, 0.66),
+    "band_4c20": ("4c20", 5.3, 0.0),
+}

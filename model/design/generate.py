@@ -10,6 +10,7 @@ import pathlib
 import sys
 
 import carrier_tables
+import class_tables
 import defaults
 import filters
 
@@ -80,6 +81,10 @@ def carrier_pulses():
     files = {}
     for name in defaults.CARRIER_PULSES:
         pulse = carrier_tables.carrier_table(name)
+        files[f"model/coef/pulse_{name}.txt"] = text_file(pulse)
+        files[f"model/coef/pulse_{name}.hex"] = hex_file(pulse)
+    for name in defaults.BAND_PULSES:
+        pulse = class_tables.band_table(name)
         files[f"model/coef/pulse_{name}.txt"] = text_file(pulse)
         files[f"model/coef/pulse_{name}.hex"] = hex_file(pulse)
     return files

@@ -1,7 +1,7 @@
 """Reference band plans and the class registers a host writes for them."""
 
 import math
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 
 import numpy as np
 
@@ -14,6 +14,12 @@ CARRIER_NAMES = ("A0", "A1", "B0", "B1")
 # pulse table of a class by the width of its narrower carrier, for a plan that names
 # no tables of its own; the 5 MHz table is the one designed next to the gap
 TABLE_BY_WIDTH = {5.0e6: "5mhz", 10.0e6: "10mhz", 15.0e6: "15mhz", 20.0e6: "default"}
+
+# band weights of the minimax when the bands differ: w = i / WEIGHT_STEPS
+WEIGHT_STEPS = 256
+
+# ratios within this relative distance of the least count as a tie
+TIE = 1e-9
 
 
 @dataclass(frozen=True)
@@ -41,6 +47,11 @@ class Plan:
     tables: tuple = None
     class1_passes: tuple = (1, 2, 3)
     thresholds: tuple = None
+    class_centres_hz: tuple = None
+    pass_fractions: tuple = None
+    fractions_run: str = None
+    formula: str = "2.1"
+    muted: tuple = ()
 
     def carrier(self, name):
         for c in self.carriers:
@@ -49,33 +60,76 @@ class Plan:
         return None
 
 
-# The four-carrier plans keep class 1 out of pass 3. Its narrow pulses push the samples
-# next to them above the threshold where no later pass can take them, and a cut one
-# spills far more into the gap than a class 0 pulse. Pass 3 carries about 1 % of the
-# excess energy, so the carriers' shares hardly move. The thresholds spend the PAPR
-# margin that this leaves, in the 50 LSB steps of the reset defaults.
-PLANS = {
-    "30": Plan("30", (-30.0e6, 30.0e6), (
-        PlanCarrier("A0", 20.0e6, -30.0e6, 0.035),
-        PlanCarrier("B0", 20.0e6, 30.0e6, 0.035),
-    )),
-    "20": Plan("20", (-20.0e6, 20.0e6), (
-        PlanCarrier("A0", 20.0e6, -20.0e6, 0.035),
-        PlanCarrier("B0", 20.0e6, 20.0e6, 0.035),
-    )),
-    "4c30": Plan("4c30", (-30.0e6, 30.0e6), (
-        PlanCarrier("A0", 15.0e6, -32.5e6, 0.035),
-        PlanCarrier("A1", 5.0e6, -22.5e6, 0.08),
-        PlanCarrier("B0", 15.0e6, 32.5e6, 0.035),
-        PlanCarrier("B1", 5.0e6, 22.5e6, 0.08),
-    ), tables=("15mhz", "5mhz"), class1_passes=(1, 2), thresholds=(57850, 57900, 57950)),
-    "4c20": Plan("4c20", (-20.0e6, 20.0e6), (
-        PlanCarrier("A0", 10.0e6, -22.5e6, 0.035),
-        PlanCarrier("A1", 5.0e6, -15.0e6, 0.035),
-        PlanCarrier("B0", 10.0e6, 22.5e6, 0.035),
-        PlanCarrier("B1", 5.0e6, 15.0e6, 0.035),
-    ), tables=("10mhz", "5mhz_4c20"), class1_passes=(1, 2), thresholds=(57750, 57800, 57850)),
+CARRIERS_30 = (
+    PlanCarrier("A0", 20.0e6, -30.0e6, 0.035),
+    PlanCarrier("B0", 20.0e6, 30.0e6, 0.035),
+)
+CARRIERS_20 = (
+    PlanCarrier("A0", 20.0e6, -20.0e6, 0.035),
+    PlanCarrier("B0", 20.0e6, 20.0e6, 0.035),
+)
+CARRIERS_4C30 = (
+    PlanCarrier("A0", 15.0e6, -32.5e6, 0.035),
+    PlanCarrier("A1", 5.0e6, -22.5e6, 0.08),
+    PlanCarrier("B0", 15.0e6, 32.5e6, 0.035),
+    PlanCarrier("B1", 5.0e6, 22.5e6, 0.08),
+)
+CARRIERS_4C20 = (
+    PlanCarrier("A0", 10.0e6, -22.5e6, 0.035),
+    PlanCarrier("A1", 5.0e6, -15.0e6, 0.035),
+    PlanCarrier("B0", 10.0e6, 22.5e6, 0.035),
+    PlanCarrier("B1", 5.0e6, 15.0e6, 0.035),
+)
+
+# Release 2.0's configuration: a class is a carrier pair at the carriers' own offsets,
+# with the host formula of class_setting. Class 1 stays out of pass 3, because its
+# narrow pulses push the samples next to them above the threshold where no later pass
+# can take them, and a cut one spills far more into the gap than a class 0 pulse.
+RELEASE2_PLANS = {
+    "4c30": Plan("release2:4c30", (-30.0e6, 30.0e6), CARRIERS_4C30, tables=("15mhz", "5mhz"),
+                 class1_passes=(1, 2), thresholds=(57850, 57900, 57950), formula="2.0"),
+    "4c20": Plan("release2:4c20", (-20.0e6, 20.0e6), CARRIERS_4C20, tables=("10mhz", "5mhz_4c20"),
+                 class1_passes=(1, 2), thresholds=(57750, 57800, 57850), formula="2.0"),
 }
+
+# Release 2.1: class 0 is a pulse over the band's occupied span at the band centre,
+# class 1 release 2.0's table of the carriers with the largest allowance per unit of
+# power, at their centre. OFFSET_At holds class t's centre, in the order A0, A1, B0, B1.
+# pass_fractions is each pass's share of the measure e at the plan's thresholds.
+FRACTIONS_RUN = "Model run: class tables chosen per plan, mean of seeds 1 to 5"
+PLANS = {
+    "30": Plan("30", (-30.0e6, 30.0e6), CARRIERS_30),
+    "20": Plan("20", (-20.0e6, 20.0e6), CARRIERS_20),
+    "4c30": Plan("4c30", (-30.0e6, 30.0e6), CARRIERS_4C30, tables=("band_4c30", "5mhz"),
+                 class1_passes=(1, 2), thresholds=(57850, 57900, 57950),
+                 class_centres_hz=(0.0, 7.5e6, 0.0, -7.5e6), pass_fractions=(0.9469, 0.0476, 0.0055),
+                 fractions_run=FRACTIONS_RUN),
+    "4c20": Plan("4c20", (-20.0e6, 20.0e6), CARRIERS_4C20, tables=("band_4c20", "5mhz_4c20"),
+                 class1_passes=(1, 2), thresholds=(57750, 57800, 57850),
+                 class_centres_hz=(0.0, 5.0e6, 0.0, -5.0e6), pass_fractions=(0.9205, 0.0649, 0.0145),
+                 fractions_run=FRACTIONS_RUN),
+}
+
+
+# worked examples at the limits of the formula: band B without carriers, and a
+# carrier configured at zero power
+EXAMPLE_PLANS = {
+    "4c30-band-b-empty": replace(PLANS["4c30"], name="4c30-band-b-empty", carriers=CARRIERS_4C30[:2]),
+    "4c20-b1-muted": replace(PLANS["4c20"], name="4c20-b1-muted", muted=("B1",)),
+}
+
+
+def plan_by_name(name):
+    """A plan by its name: "30", "20", "4c30", "4c20" (release 2.1) or
+    "release2:4c30", "release2:4c20" (release 2.0's configuration)."""
+    name = str(name)
+    if name in PLANS:
+        return PLANS[name]
+    release, _, plan = name.partition(":")
+    if release == "release2" and plan in RELEASE2_PLANS:
+        return RELEASE2_PLANS[plan]
+    known = ", ".join(list(PLANS) + [f"release2:{p}" for p in RELEASE2_PLANS])
+    raise ValueError(f"unknown band plan {name!r} (known: {known})")
 
 
 def frequency_word(hz):
@@ -92,24 +146,45 @@ def offset_hz(plan, carrier):
     return carrier.centre_hz - plan.band_hz[carrier.band]
 
 
+def class_centre_hz(plan, name):
+    """Centre of class int(name[1])'s pulse in band name[0], relative to the
+    band centre (the value of OFFSET_<name>). Without centres of its own a
+    plan puts each class on its carrier, and an absent carrier at 0."""
+    if plan.class_centres_hz is not None:
+        return float(plan.class_centres_hz[CARRIER_NAMES.index(name)])
+    carrier = plan.carrier(name)
+    return offset_hz(plan, carrier) if carrier else 0.0
+
+
 def carrier_level_dbfs(plan, carrier):
     """Equal power density over the used subcarriers, each band at the plan's level."""
     band_used = sum(stimulus.CARRIER_SUBCARRIERS[c.width_hz] for c in plan.carriers if c.band == carrier.band)
     return plan.level_dbfs + 10 * math.log10(stimulus.CARRIER_SUBCARRIERS[carrier.width_hz] / band_used)
 
 
+def carrier_powers(plan):
+    """P_c of each carrier, zero for a muted one, which leaves the others' levels as they are."""
+    return {c.name: 0.0 if c.name in plan.muted else 10 ** (carrier_level_dbfs(plan, c) / 10)
+            for c in plan.carriers}
+
+
 def stimulus_carriers(plan):
     return tuple(stimulus.Carrier(c.name, c.band, c.width_hz, frequency_word(offset_hz(plan, c)),
                                   carrier_level_dbfs(plan, c))
-                 for c in plan.carriers)
+                 for c in plan.carriers if c.name not in plan.muted)
 
 
 def table_name(plan, cls):
-    """The table designed for the plan's class, or else the one of its narrower carrier's width."""
+    """The table of the plan's class, or else the one of its narrower carrier's width."""
     if plan.tables:
         return plan.tables[cls]
     widths = [c.width_hz for c in plan.carriers if c.cls == cls]
     return TABLE_BY_WIDTH[min(widths)] if widths else "default"
+
+
+def plan_tables(plan):
+    """(class 0 table, class 1 table) of a plan."""
+    return tables.load_pulse(table_name(plan, 0)), tables.load_pulse(table_name(plan, 1))
 
 
 def table_energy(tab):
@@ -122,6 +197,205 @@ def register_fraction(value):
     """round(65536 * value), halves rounded up."""
     return math.floor(ONE * value + 0.5)
 
+
+# spectrum of a table
+
+def spectrum_energy(tab, low_hz, high_hz):
+    """Energy of the table's pulse p(h) = tab(|h|) / tab(0) between two
+    frequencies relative to its centre, exact for the 201 taps: the whole
+    composite band gives K / tab(0)**2."""
+    taps = np.asarray(tab, dtype=float)
+    taps = np.concatenate([taps[:0:-1], taps]) / taps[0]
+    lag = np.correlate(taps, taps, "full")[len(taps) - 1:]
+    d = np.arange(1, len(lag))
+    low, high = 2 * np.pi * low_hz / COMPOSITE_RATE, 2 * np.pi * high_hz / COMPOSITE_RATE
+    return float(lag[0] * (high - low) / (2 * np.pi)
+                 + np.sum(2 * lag[1:] * (np.sin(high * d) - np.sin(low * d)) / (2 * np.pi * d)))
+
+
+def used_span_hz(carrier):
+    """(low, high) of a carrier's used subcarriers, each 15 kHz wide, around its centre."""
+    half = stimulus.CARRIER_SUBCARRIERS[carrier.width_hz] // 2
+    return -(half + 0.5) * stimulus.SUBCARRIER_SPACING, (half + 0.5) * stimulus.SUBCARRIER_SPACING
+
+
+def carrier_spectrum_energy(plan, tab, cls, carrier):
+    """Energy of a class cls pulse with table tab and band weight 1 on the
+    carrier's used subcarriers (DC unused), in units of tab(0)**2."""
+    centre = offset_hz(plan, carrier) - class_centre_hz(plan, f"{carrier.name[0]}{cls}")
+    low, high = used_span_hz(carrier)
+    dc = 0.5 * stimulus.SUBCARRIER_SPACING
+    return spectrum_energy(tab, centre + low, centre - dc) + spectrum_energy(tab, centre + dc, centre + high)
+
+
+def class_carrier_energy(plan, tabs=None):
+    """(class 0, class 1) dicts by carrier name of carrier_spectrum_energy for
+    the plan's tables and centres, or for tabs = (table 0, table 1)."""
+    tabs = plan_tables(plan) if tabs is None else tabs
+    return tuple({c.name: carrier_spectrum_energy(plan, tabs[cls], cls, c) for c in plan.carriers}
+                 for cls in (0, 1))
+
+
+def band_factor(name, weight):
+    """Share of a pulse's energy in the band of carrier name: w**2 in band A, (1 - w)**2 in band B."""
+    return weight ** 2 if name[0] == "A" else (1 - weight) ** 2
+
+
+def carrier_loads(on_carrier, weights, share1):
+    """(1 - s_1) k(0, c) + s_1 k(1, c) per carrier, with k(t, c) the class t
+    energy on carrier c at band weight w_t."""
+    return {name: (1 - share1) * on_carrier[0][name] * band_factor(name, weights[0])
+            + share1 * on_carrier[1][name] * band_factor(name, weights[1])
+            for name in on_carrier[0]}
+
+
+# release 2.1 host formula
+
+@dataclass(frozen=True)
+class MinimaxSetting:
+    target: dict
+    on_carrier: tuple
+    weight: tuple
+    share1: float
+    share_limit: float
+    energy: tuple
+    load: dict
+    ratio: dict
+    worst: float
+    binding: tuple
+    pass_fractions: tuple
+    pass_share1: tuple
+    weight_registers: tuple
+    share1_registers: tuple
+    realised_share1: float
+
+
+def carrier_targets(allowance, power):
+    """G_c = a_c**2 P_c of each carrier with power. A zero allowance is refused."""
+    target = {}
+    for name in CARRIER_NAMES:
+        p = float(power.get(name, 0.0))
+        a = float(allowance.get(name, 0.0))
+        if p < 0:
+            raise ValueError(f"carrier {name}: a power is never negative")
+        if a < 0:
+            raise ValueError(f"carrier {name}: an EVM allowance is never negative")
+        if p == 0:
+            continue
+        if a == 0:
+            raise ValueError(f"carrier {name} has power but a zero EVM allowance, which no correction can meet")
+        target[name] = a * a * p
+    if not target:
+        raise ValueError("no carrier has power")
+    return target
+
+
+def pass_share_limit(class1_passes, pass_fractions):
+    """Share of the measure e that the class 1 passes carry, and the fractions per pass."""
+    if pass_fractions is None:
+        if tuple(sorted(class1_passes)) != (1, 2, 3):
+            raise ValueError("a plan that holds a pass at class 0 needs each pass's fraction of the measure e")
+        pass_fractions = (1 / 3, 1 / 3, 1 / 3)
+    fractions = tuple(float(f) for f in pass_fractions)
+    if len(fractions) != 3 or min(fractions) < 0 or sum(fractions) <= 0:
+        raise ValueError("three pass fractions of the measure e, none negative, are needed")
+    total = sum(fractions)
+    fractions = tuple(f / total for f in fractions)
+    return sum(fractions[p - 1] for p in class1_passes), fractions
+
+
+def best_share(low, slope, limit):
+    """Least s in [0, limit] minimising max(low + slope * s) along the last
+    axis, and that maximum: the end points and the crossings of the lines."""
+    count = low.shape[-1]
+    points = [np.zeros(low.shape[:-1]), np.full(low.shape[:-1], float(limit))]
+    for i in range(count):
+        for j in range(i + 1, count):
+            step = slope[..., j] - slope[..., i]
+            with np.errstate(divide="ignore", invalid="ignore"):
+                cross = (low[..., i] - low[..., j]) / step
+            points.append(np.where((step != 0) & (cross > 0) & (cross < limit), cross, 0.0))
+    points = np.stack(points, axis=-1)
+    value = np.max(low[..., None, :] + slope[..., None, :] * points[..., :, None], axis=-1)
+    least = value.min(axis=-1, keepdims=True)
+    tied = value <= least * (1 + TIE)
+    share = np.where(tied, points, np.inf).min(axis=-1)
+    return share, least[..., 0]
+
+
+def mirrored(target, on_carrier):
+    """Whether band B's carriers match band A's (A0 with B0, A1 with B1) in
+    target and in both classes' energy."""
+    for name in CARRIER_NAMES[:2]:
+        other = "B" + name[1]
+        if (name in target) != (other in target):
+            return False
+        if name in target:
+            pairs = [(target[name], target[other])] + [(e[name], e[other]) for e in on_carrier]
+            if any(not math.isclose(a, b, rel_tol=1e-12, abs_tol=0.0) for a, b in pairs):
+                return False
+    return True
+
+
+def weight_grid(target, on_carrier):
+    """Candidate weights of a class: the band that holds every carrier gets
+    all of it, mirrored bands 0.5 (where the grid's search lands, since every
+    ratio is convex in the weights and the mirror image of a pair of weights
+    gives the same largest ratio), otherwise i / WEIGHT_STEPS for i = 0 to
+    WEIGHT_STEPS."""
+    bands = {name[0] for name in target}
+    if bands == {"A"}:
+        return np.array([1.0])
+    if bands == {"B"}:
+        return np.array([0.0])
+    if mirrored(target, on_carrier):
+        return np.array([0.5])
+    return np.arange(WEIGHT_STEPS + 1) / WEIGHT_STEPS
+
+
+def minimax_setting(allowance, power, on_carrier, class1_passes=(1, 2, 3), pass_fractions=None):
+    """The release 2.1 host formula. allowance and power are dicts by carrier
+    name (a carrier without power is absent), on_carrier the two classes'
+    dicts of pulse energy on each carrier at band weight 1 (class_carrier_energy).
+    s_1 is limited to the share of the measure that class1_passes carry."""
+    target = carrier_targets(allowance, power)
+    limit, fractions = pass_share_limit(class1_passes, pass_fractions)
+    names = [name for name in CARRIER_NAMES if name in target]
+    grid = weight_grid(target, on_carrier)
+    w0, w1 = np.meshgrid(grid, grid, indexing="ij")
+
+    # lines of each carrier's ratio over s_1 for every pair of weights
+    low = np.stack([on_carrier[0][n] * band_factor(n, w0) / target[n] for n in names], axis=-1)
+    high = np.stack([on_carrier[1][n] * band_factor(n, w1) / target[n] for n in names], axis=-1)
+    share, value = best_share(low, high - low, limit)
+
+    # least ratio, then least s_1, then weights nearest 0.5
+    tied = value <= value.min() * (1 + TIE)
+    share_tied = tied & (share <= share[tied].min() * (1 + TIE) + 1e-15)
+    distance = np.where(share_tied, np.abs(w0 - 0.5) + np.abs(w1 - 0.5), np.inf)
+    i, j = np.unravel_index(np.argmin(distance), distance.shape)
+    weights = (float(w0[i, j]), float(w1[i, j]))
+    share1 = float(share[i, j])
+    return finish_setting(target, on_carrier, weights, share1, limit, class1_passes, fractions)
+
+
+def finish_setting(target, on_carrier, weights, share1, limit, class1_passes, fractions):
+    """MinimaxSetting of a solution, with its registers per pass."""
+    energy = tuple({name: on_carrier[t][name] * band_factor(name, weights[t]) for name in target} for t in (0, 1))
+    load = {name: (1 - share1) * energy[0][name] + share1 * energy[1][name] for name in target}
+    ratio = {name: load[name] / target[name] for name in target}
+    worst = max(ratio.values())
+    binding = tuple(name for name in target if ratio[name] >= worst * (1 - 1e-6))
+    per_pass = share1 / limit if limit > 0 else 0.0
+    pass_share1 = tuple(min(per_pass, 1.0) if p in class1_passes else 0.0 for p in (1, 2, 3))
+    share1_registers = tuple(min(register_fraction(s), ONE) for s in pass_share1)
+    realised = sum(f * r / ONE for f, r in zip(fractions, share1_registers))
+    return MinimaxSetting(target, tuple(dict(d) for d in on_carrier), weights, share1, limit, energy, load, ratio,
+                          worst, binding, fractions, pass_share1,
+                          tuple(register_fraction(w) for w in weights), share1_registers, realised)
+
+
+# release 2.0 host formula
 
 @dataclass(frozen=True)
 class ClassSetting:
@@ -136,9 +410,9 @@ class ClassSetting:
 
 
 def class_setting(allowance, power, table0, table1):
-    """The host formula. allowance and power are dicts by carrier name
-    (A0, A1, B0, B1), an absent carrier having neither or zero; table0 and
-    table1 are the classes' tables tab(0..100)."""
+    """Release 2.0's host formula. allowance and power are dicts by carrier
+    name (A0, A1, B0, B1), an absent carrier having neither or zero; table0
+    and table1 are the classes' tables tab(0..100)."""
     target = {name: float(allowance.get(name, 0.0)) ** 2 * float(power.get(name, 0.0)) for name in CARRIER_NAMES}
     if any(value < 0 for value in target.values()):
         raise ValueError("a power is never negative")
@@ -160,25 +434,42 @@ def class_setting(allowance, power, table0, table1):
                         tuple(register_fraction(w) for w in weights), register_fraction(share1))
 
 
+# plan settings and registers
+
 def plan_setting(plan):
+    """The host formula of the plan's release: a MinimaxSetting, or a
+    ClassSetting for release 2.0's configuration."""
     allowance = {c.name: c.allowance for c in plan.carriers}
-    power = {c.name: 10 ** (carrier_level_dbfs(plan, c) / 10) for c in plan.carriers}
-    return class_setting(allowance, power, tables.load_pulse(table_name(plan, 0)),
-                         tables.load_pulse(table_name(plan, 1)))
+    power = carrier_powers(plan)
+    if plan.formula == "2.0":
+        return class_setting(allowance, power, *plan_tables(plan))
+    return minimax_setting(allowance, power, class_carrier_energy(plan), plan.class1_passes, plan.pass_fractions)
+
+
+def share1_registers(plan, setting=None):
+    """PASSn_SHARE1 of passes 1 to 3."""
+    setting = plan_setting(plan) if setting is None else setting
+    if isinstance(setting, ClassSetting):
+        return tuple(setting.share1_register if n in plan.class1_passes else 0 for n in (1, 2, 3))
+    return setting.share1_registers
 
 
 def registers(plan):
-    """Register values of a plan. The weights are the same in every pass, and
-    so is the share, except in a pass that the plan keeps to class 0."""
+    """Every register value the host writes for a plan. The weights are the
+    same in every pass, and so are the thresholds when the plan has none."""
     setting = plan_setting(plan)
+    shares = share1_registers(plan, setting)
     values = {"FREQ_A": frequency_word(plan.band_hz[0]), "FREQ_B": frequency_word(plan.band_hz[1])}
     for name in CARRIER_NAMES:
-        carrier = plan.carrier(name)
-        values[f"OFFSET_{name}"] = frequency_word(offset_hz(plan, carrier)) if carrier else 0
+        values[f"OFFSET_{name}"] = frequency_word(class_centre_hz(plan, name))
     for n in (1, 2, 3):
         values[f"PASS{n}_WEIGHT_A"] = setting.weight_registers[0]
         values[f"PASS{n}_WEIGHT_A1"] = setting.weight_registers[1]
-        values[f"PASS{n}_SHARE1"] = setting.share1_register if n in plan.class1_passes else 0
+        values[f"PASS{n}_SHARE1"] = shares[n - 1]
+        # release 2.0's host left the thresholds at reset, its plans' thresholds being
+        # a setting of the model runs only, so its configuration writes none
+        if plan.thresholds and plan.formula != "2.0":
+            values[f"PASS{n}_THRESHOLD"] = int(plan.thresholds[n - 1])
     return values
 
 
@@ -199,28 +490,101 @@ def path_config(plan, threshold, window, enable, preempt):
     return path.Config(values["FREQ_A"], values["FREQ_B"], 0, passes, offsets=offsets, table_bank1=0)
 
 
-def plan_tables(plan):
-    """(class 0 table, class 1 table) of a plan."""
-    return tables.load_pulse(table_name(plan, 0)), tables.load_pulse(table_name(plan, 1))
+def realised_share1(info):
+    """Share of the measure e that went to class 1 over the passes of a run
+    (run_pass info dicts), and the share of e in each pass."""
+    energy = [np.asarray(i["energy"], dtype=float) for i in info]
+    classes = [np.asarray(i["classes"]) for i in info]
+    total = sum(e.sum() for e in energy)
+    if total == 0:
+        return 0.0, (0.0, 0.0, 0.0)
+    class1 = sum(e[c == 1].sum() for e, c in zip(energy, classes))
+    return class1 / total, tuple(e.sum() / total for e in energy)
 
+
+def predicted_shares(plan, share1, weight_registers=None):
+    """Each carrier's predicted share of the correction energy with class 1
+    taking share1 of the measure, at the plan's weights or the given ones."""
+    if weight_registers is None:
+        weight_registers = plan_setting(plan).weight_registers
+    weights = tuple(min(w, ONE) / ONE for w in weight_registers)
+    loads = carrier_loads(class_carrier_energy(plan), weights, share1)
+    powers = carrier_powers(plan)
+    loads = {name: value for name, value in loads.items() if powers[name] > 0}
+    total = sum(loads.values())
+    return {name: value / total for name, value in loads.items()}
+
+
+# worked examples
 
 def worked_example(plan):
-    """Every intermediate number of the host formula for a plan, as text lines."""
+    """Every intermediate number of the plan's host formula, as text lines."""
+    if plan.formula == "2.0":
+        return release2_example(plan)
     setting = plan_setting(plan)
     values = registers(plan)
     lines = [f"plan {plan.name}: bands at {plan.band_hz[0] / 1e6:+.1f} and {plan.band_hz[1] / 1e6:+.1f} MHz, "
              f"each band at {plan.level_dbfs:.1f} dBFS, P_c as a fraction of full-scale power"]
-    lines.append(f"{'carrier':8s}{'width':>8s}{'centre':>10s}{'offset':>9s}{'a_c':>8s}{'level':>10s}"
-                 f"{'P_c':>12s}{'G_c = a_c^2 P_c':>18s}")
+    lines += carrier_lines(plan, setting.target)
+    tabs = plan_tables(plan)
+    for cls in (0, 1):
+        lines.append(f"class {cls}: table {table_name(plan, cls)}, K_{cls} = {table_energy(tabs[cls])} "
+                     f"({table_energy(tabs[cls]) / tables.SINE_AMPLITUDE ** 2:.4f} tab(0)^2), centre "
+                     f"{class_centre_hz(plan, f'A{cls}') / 1e6:+.2f} MHz in band A and "
+                     f"{class_centre_hz(plan, f'B{cls}') / 1e6:+.2f} MHz in band B")
+    lines.append(f"{'carrier':8s}{'E_0(c)':>10s}{'E_1(c)':>10s}{'k(0,c)':>10s}{'k(1,c)':>10s}"
+                 f"{'load/G_c':>12s}")
+    for name in CARRIER_NAMES:
+        if name not in setting.target:
+            lines.append(f"{name:8s}{'absent (no carrier or no power)':>34s}")
+            continue
+        lines.append(f"{name:8s}{setting.on_carrier[0][name]:>10.4f}{setting.on_carrier[1][name]:>10.4f}"
+                     f"{setting.energy[0][name]:>10.4f}{setting.energy[1][name]:>10.4f}"
+                     f"{setting.ratio[name]:>12.1f}")
+    lines.append(f"w_0 = {setting.weight[0]:.6f}, w_1 = {setting.weight[1]:.6f}, s_1 = {setting.share1:.6f} "
+                 f"(at most {setting.share_limit:.4f}), largest load/G_c {setting.worst:.1f} on "
+                 + ", ".join(setting.binding))
+    lines.append("pass fractions of e " + ", ".join(f"{f:.4f}" for f in setting.pass_fractions)
+                 + (f" ({plan.fractions_run})" if plan.fractions_run else "")
+                 + ", pass shares " + ", ".join(f"{s:.6f}" for s in setting.pass_share1)
+                 + f", realised s_1 {setting.realised_share1:.6f}")
+    lines += register_lines(plan, values)
+    return lines
+
+
+def carrier_lines(plan, target):
+    lines = [f"{'carrier':8s}{'width':>8s}{'centre':>10s}{'offset':>9s}{'a_c':>8s}{'level':>10s}"
+             f"{'P_c':>12s}{'G_c = a_c^2 P_c':>18s}"]
     for name in CARRIER_NAMES:
         c = plan.carrier(name)
         if c is None:
             lines.append(f"{name:8s}{'none':>8s}")
             continue
-        level = carrier_level_dbfs(plan, c)
+        level = f"{carrier_level_dbfs(plan, c):>9.3f} dBFS" if name not in plan.muted else f"{'muted':>14s}"
         lines.append(f"{name:8s}{c.width_hz / 1e6:>5.0f} MHz{c.centre_hz / 1e6:>+7.1f} MHz"
-                     f"{offset_hz(plan, c) / 1e6:>+6.1f} MHz{100 * c.allowance:>7.1f}%{level:>9.3f} dBFS"
-                     f"{10 ** (level / 10):>12.6f}{setting.target[name]:>18.6e}")
+                     f"{offset_hz(plan, c) / 1e6:>+6.1f} MHz{100 * c.allowance:>7.1f}%{level}"
+                     f"{carrier_powers(plan)[name]:>12.6f}{target.get(name, 0.0):>18.6e}")
+    return lines
+
+
+def register_lines(plan, values):
+    lines = ["registers:"]
+    for key in ("FREQ_A", "FREQ_B", "OFFSET_A0", "OFFSET_A1", "OFFSET_B0", "OFFSET_B1"):
+        lines.append(f"  {key:16s} 0x{values[key]:08X}  ({signed_word(values[key])})")
+    for key in ("WEIGHT_A", "WEIGHT_A1", "SHARE1", "THRESHOLD"):
+        if f"PASS1_{key}" in values:
+            lines.append(f"  PASSn_{key:10s} " + ", ".join(str(values[f"PASS{n}_{key}"]) for n in (1, 2, 3))
+                         + " in passes 1 to 3")
+    return lines
+
+
+def release2_example(plan):
+    """Every intermediate number of release 2.0's host formula for a plan."""
+    setting = plan_setting(plan)
+    values = registers(plan)
+    lines = [f"plan {plan.name}: bands at {plan.band_hz[0] / 1e6:+.1f} and {plan.band_hz[1] / 1e6:+.1f} MHz, "
+             f"each band at {plan.level_dbfs:.1f} dBFS, P_c as a fraction of full-scale power"]
+    lines += carrier_lines(plan, setting.target)
     for cls in (0, 1):
         name = table_name(plan, cls)
         w = setting.weight[cls]
@@ -239,12 +603,5 @@ def worked_example(plan):
             f"G_{cls} / k_{cls} = {setting.class_target[cls] / setting.cost[cls]:.6e}",
         ]
     lines.append(f"s_1 = (G_1/k_1) / (G_0/k_0 + G_1/k_1) = {setting.share1:.6f}, register {setting.share1_register}")
-    lines.append("registers:")
-    for key in ("FREQ_A", "FREQ_B", "OFFSET_A0", "OFFSET_A1", "OFFSET_B0", "OFFSET_B1"):
-        lines.append(f"  {key:16s} 0x{values[key]:08X}  ({signed_word(values[key])})")
-    for key in ("WEIGHT_A", "WEIGHT_A1", "SHARE1"):
-        lines.append(f"  PASSn_{key:10s} " + ", ".join(str(values[f"PASS{n}_{key}"]) for n in (1, 2, 3))
-                     + " in passes 1 to 3")
-    if plan.thresholds:
-        lines.append("  PASSn_THRESHOLD  " + ", ".join(map(str, plan.thresholds)) + " in passes 1 to 3")
+    lines += register_lines(plan, values)
     return lines

@@ -17,6 +17,7 @@ import model_run  # noqa: E402
 from fawnmodel import host, metrics, path, stimulus, tables  # noqa: E402
 
 PLANS = host.PLANS
+RELEASE2 = host.RELEASE2_PLANS
 ONE = host.ONE
 
 
@@ -24,10 +25,10 @@ def setting(allowance, power, table0="15mhz", table1="5mhz"):
     return host.class_setting(allowance, power, tables.load_pulse(table0), tables.load_pulse(table1))
 
 
-# worked examples
+# release 2.0's worked examples
 
 def test_worked_example_4c30():
-    s = host.plan_setting(PLANS["4c30"])
+    s = host.plan_setting(RELEASE2["4c30"])
     assert s.table_energy == (152456922297, 591859370193)
     assert s.target["A0"] == pytest.approx(0.035 ** 2 * 0.75 * 10 ** -1.1, rel=1e-12)
     assert s.target["A0"] == pytest.approx(7.297891e-05, rel=1e-6)
@@ -40,7 +41,7 @@ def test_worked_example_4c30():
 
 
 def test_worked_example_4c20():
-    s = host.plan_setting(PLANS["4c20"])
+    s = host.plan_setting(RELEASE2["4c20"])
     assert s.table_energy == (176766830645, 304327346023)
     assert s.target["A0"] == pytest.approx(6.487014e-05, rel=1e-6)
     assert s.target["B1"] == pytest.approx(3.243507e-05, rel=1e-6)
@@ -51,7 +52,7 @@ def test_worked_example_4c20():
 def test_share_by_hand():
     """s_1 depends only on G_1 / G_0 and K_0 / K_1 when both classes are balanced."""
     for plan in ("4c30", "4c20"):
-        s = host.plan_setting(PLANS[plan])
+        s = host.plan_setting(RELEASE2[plan])
         ratio = s.class_target[1] / s.class_target[0] * s.table_energy[0] / s.table_energy[1]
         assert s.share1 == pytest.approx(ratio / (1 + ratio), rel=1e-12)
 
@@ -65,13 +66,30 @@ PLAN_WORDS = {
 
 
 @pytest.mark.parametrize("plan", ["4c30", "4c20"])
-def test_plan_words(plan):
-    values = host.registers(PLANS[plan])
+def test_release2_plan_words(plan):
+    values = host.registers(RELEASE2[plan])
     assert {key: values[key] for key in PLAN_WORDS[plan]} == PLAN_WORDS[plan]
     for p in (2, 3):
         for key in ("WEIGHT_A", "WEIGHT_A1"):
             assert values[f"PASS{p}_{key}"] == values[f"PASS1_{key}"]
-    assert values["PASS2_SHARE1"] == values["PASS1_SHARE1"] == host.plan_setting(PLANS[plan]).share1_register
+    assert values["PASS2_SHARE1"] == values["PASS1_SHARE1"] == host.plan_setting(RELEASE2[plan]).share1_register
+    assert values["PASS3_SHARE1"] == 0
+    # release 2.0's host wrote no thresholds, so its configuration leaves them at reset
+    assert not any(key.endswith("_THRESHOLD") for key in values)
+
+
+@pytest.mark.parametrize("plan", ["4c30", "4c20"])
+def test_plan_words(plan):
+    """Release 2.1 keeps the band words and puts class 0 at the band centres."""
+    values = host.registers(PLANS[plan])
+    words = PLAN_WORDS[plan]
+    assert (values["FREQ_A"], values["FREQ_B"]) == (words["FREQ_A"], words["FREQ_B"])
+    assert values["OFFSET_A0"] == values["OFFSET_B0"] == 0
+    assert (values["OFFSET_A1"], values["OFFSET_B1"]) == (words["OFFSET_A1"], words["OFFSET_B1"])
+    for p in (2, 3):
+        for key in ("WEIGHT_A", "WEIGHT_A1"):
+            assert values[f"PASS{p}_{key}"] == values[f"PASS1_{key}"]
+    assert values["PASS2_SHARE1"] == values["PASS1_SHARE1"]
     assert values["PASS3_SHARE1"] == 0
 
 
@@ -116,8 +134,11 @@ def test_four_carrier_plans_are_as_specified():
     for name, carriers in expected.items():
         plan = PLANS[name]
         assert {c.name: (c.width_hz, c.centre_hz, c.allowance) for c in plan.carriers} == carriers
-        assert host.table_name(plan, 0) == ("15mhz" if name == "4c30" else "10mhz")
-        assert host.table_name(plan, 1) == ("5mhz" if name == "4c30" else "5mhz_4c20")
+        assert RELEASE2[name].carriers == plan.carriers
+        assert host.table_name(RELEASE2[name], 0) == ("15mhz" if name == "4c30" else "10mhz")
+        assert host.table_name(RELEASE2[name], 1) == ("5mhz" if name == "4c30" else "5mhz_4c20")
+        assert host.table_name(plan, 0) == f"band_{name}"
+        assert host.table_name(plan, 1) == host.table_name(RELEASE2[name], 1)
         assert host.table_name(dataclasses.replace(plan, tables=None), 1) == "5mhz"
     offsets = {c.name: host.offset_hz(PLANS["4c30"], c) for c in PLANS["4c30"].carriers}
     assert offsets == {"A0": -2.5e6, "A1": 7.5e6, "B1": -7.5e6, "B0": 2.5e6}
@@ -220,10 +241,13 @@ ONE_BAND_EMPTY = host.Plan("one band empty", PLANS["4c30"].band_hz, (
 RUN_SLOTS = 4
 
 
-def model_run_shares(plan, seed=1, share1=None):
+def model_run_shares(plan, seed=1, share1=None, against="prediction"):
     """(share off its target in percent per carrier, path result) of a
     short run at the default thresholds with the plan's registers, or with
-    share1 in place of the formula's PASSn_SHARE1."""
+    share1 in place of the formula's PASSn_SHARE1. The target is the
+    formula's prediction at the realised class 1 share, or with against =
+    "targets" each carrier's share of sum(G_c), which release 2.0's formula
+    aimed at."""
     n = RUN_SLOTS * stimulus.SLOT_SAMPLES
     carriers = host.stimulus_carriers(plan)
     band_a, band_b = stimulus.carrier_pair(n, seed, carriers)
@@ -237,28 +261,34 @@ def model_run_shares(plan, seed=1, share1=None):
                            tables1=(table1, table1))
     figures = metrics.carrier_figures(metrics.as_complex(result.passes[2]), metrics.as_complex(result.x1), config,
                                       carriers, n)
-    s = host.plan_setting(plan)
-    total = sum(s.target.values())
-    errors = {c.name: 100 * (figures[f"correction_share_{c.name}"] / (s.target[c.name] / total) - 1)
-              for c in carriers}
+    if against == "targets":
+        s = host.plan_setting(plan)
+        total = sum(s.target.values())
+        target = {name: value / total for name, value in s.target.items()}
+    else:
+        realised, _ = host.realised_share1(result.info)
+        target = host.predicted_shares(plan, realised, (config.passes[0].weight_a, config.passes[0].weight_a1))
+    errors = {c.name: 100 * (figures[f"correction_share_{c.name}"] / target[c.name] - 1) for c in carriers}
     return errors, result
 
 
-@pytest.mark.parametrize("plan", [PLANS["4c30"], PLANS["4c20"], ASYMMETRIC, ONE_BAND_EMPTY],
-                         ids=["4c30", "4c20", "asymmetric", "one-band-empty"])
+@pytest.mark.parametrize("plan", [PLANS["4c30"], PLANS["4c20"], RELEASE2["4c30"], RELEASE2["4c20"], ASYMMETRIC,
+                                  ONE_BAND_EMPTY],
+                         ids=["4c30", "4c20", "release2-4c30", "release2-4c20", "asymmetric", "one-band-empty"])
 def test_each_carrier_takes_its_share_of_the_correction(plan):
     errors, result = model_run_shares(plan)
+    values = host.registers(plan)
     for p, info in enumerate(result.info, start=1):
-        assert sum(info["pulses"]) > 0 and (info["pulses"][1] > 0) == (p in plan.class1_passes)
+        assert sum(info["pulses"]) > 0 and (info["pulses"][1] > 0) == (values[f"PASS{p}_SHARE1"] > 0)
     assert max(abs(e) for e in errors.values()) <= model_run.SHARE_TOLERANCE, errors
 
 
 def test_share_without_the_class_cost_misses_the_tolerance():
     """The share of the review's fault, s_1 = G_1 / (G_0 + G_1), puts the
     5 MHz carriers of 4c20 far over their share, so the test above can fail."""
-    s = host.plan_setting(PLANS["4c20"])
+    s = host.plan_setting(RELEASE2["4c20"])
     naive = host.register_fraction(s.class_target[1] / sum(s.class_target))
-    errors, _ = model_run_shares(PLANS["4c20"], share1=naive)
+    errors, _ = model_run_shares(RELEASE2["4c20"], share1=naive, against="targets")
     assert errors["A1"] > 3 * model_run.SHARE_TOLERANCE and errors["B1"] > 3 * model_run.SHARE_TOLERANCE
 
 
