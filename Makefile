@@ -20,7 +20,7 @@ NEXTPNR_ARGS := --85k --package CABGA756 --speed 8 --placer static $(addprefix -
 PNR_FLAGS ?=
 
 .PHONY: ci test lint model-test tb-ci tb-full tb-rate register-coverage synth device-pack pnr pnr-one pack crossings \
-        fallback flash formal mutants model-run coverage netlist-smoke fourstate release clean
+        fallback flash formal mutants model-run coverage netlist-smoke fourstate pulse-wrap release clean
 
 # CI: every stage that must pass on every landing, one total line at the end
 ci:
@@ -63,10 +63,14 @@ coverage:
 	$(PYTHON) tools/coverage.py --suite full --threshold 90
 
 netlist-smoke:
-	$(PYTHON) tb/netlist/run.py --case reset_comp
+	$(PYTHON) tb/netlist/run.py --build $(BUILD) --case reset_comp --case reset_link --case reset_ctrl
 
 fourstate:
 	$(PYTHON) tb/fourstate/run.py
+
+# grant counters deposited near 2**32 in the top-level testbench
+pulse-wrap:
+	$(PYTHON) tb/unit/pulse_wrap/run.py
 
 # formal
 formal:
@@ -190,7 +194,7 @@ rtl-compare:
 # Everything a release needs, from an empty build folder. The four seeds and the
 # fallback run in the background while the simulations run, and every stage is
 # reported at the end.
-RELEASE_STAGES := lint model-test formal tb-full coverage netlist-smoke fourstate model-run rtl-compare
+RELEASE_STAGES := lint model-test formal tb-full coverage netlist-smoke fourstate pulse-wrap model-run rtl-compare
 
 release:
 	@mkdir -p $(BUILD)/release

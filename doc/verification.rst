@@ -98,6 +98,15 @@ Link-ups and commits                           numbers as stated in the scenario
                                                read, and exact for at least one read of each
                                                register read
 ``ACTIVE`` after a composite reset             bits 0 and 2 equal to the banks committed last
+``GAP_POWER`` across resets                    every read equal to the model's block published
+                                               last, each start placed by a search (below)
+Histograms in traffic                          every bin of both histograms in each frozen
+                                               spell equal to the model's count of the live
+                                               samples of the counting spells since the last
+                                               clear, each spell edge placed by a search
+Deposited ``PASSn_PULSESt``                    the deposit plus the model's grants of that
+                                               class before the read, modulo ``2**32``, and one
+                                               counter read as 0xFFFFFFFF and then as 0
 Assertions                                     no assertion message in the log (every
                                                top-level build defines ``FAWN_ASSERT``)
 =============================================  ==============================================
@@ -123,15 +132,55 @@ phase sweep allows a one-cycle step between link-ups only in exactly that
 situation and reports it. The case ``phase_forced_edge`` runs at that phase with
 the edge set by ``LINK_CFG`` and must keep one latency.
 
+Monitors across resets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The monitors take their settings through synchronizers, so the sample at which
+a write or a reset takes effect is known only to a few cycles from the logged
+time. The checks therefore place each such event by a search from 16 cycles
+before to 48 cycles after its estimate, and a read passes when some placement
+gives every read the model's value. Events are placed one after another, and
+every placement that fits is carried on to the next.
+
+For ``GAP_POWER`` (key ``gap_power_resets``) a start is a change of GAP_FREQ,
+the end of a composite reset, or a control reset that clears a nonzero
+GAP_FREQ. A composite reset starts the phase from zero. After a control reset
+or a write the phase carries on from the one reached at the start before, and
+while GAP_FREQ is zero it stands still. The model's ``monitors.gap_power``
+takes a phase origin and one GAP_FREQ, so the checker finds the origin that
+gives the carried phase (the step's inverse modulo ``2**32``). It cannot turn
+a held phase that is not zero, so a case must write GAP_FREQ again before the
+first block of a control reset's start is published. Every later write is
+placed within 3 cycles of the offset that the first write fitted, because all
+writes come through the same synchronizer. The model keeps the frames up to
+eight past ``MUTE_INDEX / 16`` of a link-up that a composite reset ends, while
+the reset clears them from the path, so the checker sets the model's pass 3
+output to zero from the sample at that output when the reset started up to the
+first 64 zero samples after it. Without this the first block after the reset
+in ``monitor_gap_comp_reset`` reads 81,371 against 81,380 in the model.
+
+For the histograms (key ``ccdf_traffic``) a frozen spell runs from a freeze to
+the next change of MONITOR_CTRL. A counting spell starts at configuration, at
+an unfreeze, 256 cycles after a clear, or at a control reset that releases the
+freeze, and ends at a freeze. Both histograms are placed at the same cycle, so
+``CCDF_OUT`` is counted 492 aligned samples (three pass delays) behind
+``CCDF_IN``. At most two edges may be new at each frozen spell, and every edge
+must lie in traffic, or the case does not show what it claims. A histogram
+read outside a frozen spell cannot be judged and fails the case.
+
 Four carriers
 ~~~~~~~~~~~~~
 
 A four-carrier case takes its bands from ``fawnmodel.stimulus.carrier_pair``
 with the carriers of a reference plan from ``fawnmodel.host`` (stimulus kind
 ``carriers``, ``plan = "4c30"`` or ``"4c20"``, optionally at another band
-level). A ``setup`` entry does what a host does for a plan. It writes the
-band words, the four offsets and the weights and shares of every pass that
-``fawnmodel.host.registers`` gives, 2 us apart, optionally reads each one back
+level). A ``setup`` entry does what a host does for a plan. It takes the plan
+by any name of ``fawnmodel.host.plan_by_name``, so ``"4c30"`` and ``"4c20"``
+are the shipping configuration of release 2.1 and ``"release2:4c30"`` and
+``"release2:4c20"`` are release 2.0's. It writes every register that
+``fawnmodel.host.registers`` gives (the band words, the four offsets, the
+weights and shares of every pass and, where the plan has its own, the three
+thresholds), 2 us apart, optionally reads each one back
 with its value checked, loads the plan's table of each class listed in
 ``tables`` through ``TABLE0`` or ``TABLE1`` (84 us per table at 10 MHz), and
 commits with the swap bit of every loaded class. A ``values`` table adds or
@@ -171,6 +220,14 @@ Check                          Pass criterion
 ``assertion_classes``          every isolated-peak message falls on a grant of its generator
                                in the model run, and with ``expect_assertion`` at least one
                                falls on a class 1 grant
+``class_grants_min``           the model run grants at least this many pulses of each class
+                               per pass from the last commit on
+``reset_in_commit_pass``       a composite reset starts while the last commit marker is in
+                               pass p, at age 42 to 161, after the last configuration copy of
+                               the pass has reloaded (age 40) and before the marker reaches
+                               pass p + 1 (age 164), by the commit probe and by the latency
+                               of the DAC words alike (within 2 cycles), and the model's words
+                               change with the passes after p left on the old configuration
 =============================  ==============================================================
 
 Verilator takes no ``defparam`` into a generate block, and the top level sets
@@ -233,6 +290,35 @@ offsets, class 1 weights and class 1 bank are random and change at the two
 commits, one on a candidate sample and one a sample after a candidate. Every
 output row (sample, marker, drop, candidate and preemption pulses) must be
 equal, and every grant must be class 0.
+
+Grant counter wrap
+~~~~~~~~~~~~~~~~~~
+
+``PASSn_PULSESt`` would take 39 minutes of traffic to reach ``2**32``, and the
+image has no port that sets it. ``tb/unit/pulse_wrap/run.py`` therefore builds
+the top-level testbench under a small top, ``tb_pulse_wrap``, which forces each
+counter to a value from the case for one composite cycle and releases it. A
+released variable keeps the forced value until its next assignment, so this is
+a deposit, and the counter logic and the read path are those of the image. The
+case is ``tests/cases/pulse_wrap/pulse_wrap.toml``. It deposits every counter
+a few grants below ``2**32`` at 2 us, before the link comes up, sets
+``PASS2_SHARE1`` and ``PASS3_SHARE1`` to 32768 so that both classes of passes
+2 and 3 take grants, and reads the four counters of passes 2 and 3 every 10 us
+each and all six after the traffic. The checker (key ``pulses_deposit``)
+compares every read with the deposit plus the model's grants of that class
+decided before it, with the read windows of the ``PASSn_PULSESt`` check. The
+runner then changes the first read of 0 that follows a read of 0xFFFFFFFF to
+0xFFFFFFFF, as a counter that saturates would read, and passes only when the
+checker reports it.
+
+The runner is not part of ``tb/run.py``, CI or ``make release``, because its
+build differs from the top-level testbench's. On the working tree over commit
+``27359d4`` it built in 114 s and simulated 0.98 ms in 11 s. All 374 reads
+equalled the model, 81 to 92 of the 93 reads of each counter of passes 2 and 3
+where the model's count is exact. ``PASS3_PULSES1`` read 0xFFFFFFFF and at its
+next read 0 with one grant of class 1 between them, ``PASS1_PULSES0`` ended at
+0x00000181 (0xFFFFFF9B and 486 grants), and ``PASS1_PULSES1`` kept 0xFFFFFFFF,
+since pass 1's share is zero. The 119,824 DAC words equalled the model.
 
 Link path
 ~~~~~~~~~
@@ -334,6 +420,14 @@ monitor_long                    all 512 CCDF bins and every GAP_POWER read equal
                                 ALARM.4 clear
 monitor_gap_narrow              GAP_POWER at -5 MHz and rate 128
 monitor_gap_reset               GAP_POWER held through a composite reset, blocks restarted
+monitor_gap_comp_reset          the same with the composite reset in mid-traffic, halfway through
+                                a block, the block in progress dropped
+monitor_gap_ctrl_reset          control reset in traffic: GAP_POWER kept, the mixer phase held
+                                while GAP_FREQ is zero and carried on from the next write, the
+                                histogram freeze released
+monitor_ccdf_traffic            histograms cleared, frozen, unfrozen and frozen again in
+                                traffic, and cleared while frozen, all 512 bins of each frozen
+                                spell equal to the model
 monitor_saturation              hot bands: ALARM.4, clip counters, a saturation capture and the
                                 histograms against the model
 monitor_clock_stop              histograms over a link-up that ends in a forwarded clock loss
@@ -367,8 +461,9 @@ fourc_4c30               ci     VERSION 2.0 and the reset values of the new regi
                                 4c30 written, read back and committed with both tables (COMMIT
                                 0x7, ACTIVE 0x7 then 0x5), bit-exact, ``PASSn_PULSESt`` in and
                                 after traffic and ``PASSn_DROPS`` against the model
-fourc_4c20                      plan 4c20 with the 10 MHz and 5 MHz tables, bit-exact, counts
-                                against the model
+fourc_4c20                      release 2.0's configuration of plan 4c20 with the 10 MHz and
+                                5 MHz tables, bit-exact, counts against the model (the shipping
+                                configuration gives class 1 no share at this plan)
 fourc_table1_swap               the 5 MHz table into class 1's bank 1 and COMMIT 0x5, then the
                                 10 MHz table into its bank 0 and COMMIT 0x5 again, class 0 left
                                 on bank 0 (ACTIVE 0x4, then 0x0), a TABLE1 read returns zero
@@ -381,14 +476,16 @@ fourc_reload_class0      ci     design review finding U2: both tables into bank 
                                 words
 fourc_commit_midpulse           one commit changes shares, weights of both classes (one written
                                 as 0x1FFFF, taken as 1.0) and all four offsets while pulses of
-                                both classes run over its sample
+                                both classes run over its sample, from release 2.0's
+                                configuration so that class 0's centre moves too
 fourc_reset_comp         ci     composite reset alone in four-carrier traffic, ACTIVE in its
                                 first cycle shows both banks, counts across the reset
 fourc_reset_ctrl                control reset alone in four-carrier traffic, ACTIVE read after it
                                 still 0x4, counts across the reset against the model
 fourc_loss_reset                design review finding U4: link loss, a composite reset 7 us into
                                 it, relink, credits cleared at the anchor
-fourc_preempt_class1     ci     pass 3 threshold 45,000 under plan 4c30: at least 20
+fourc_preempt_class1     ci     pass 3 threshold 45,000 under release 2.0's configuration of
+                                plan 4c30 with its class 1 share in pass 3 too: at least 20
                                 preemptions, at least 5 of them cut class 1 pulses, both halves
                                 of ``PASSn_DROPS`` and the counts against the model
 fourc_commit7            ci     design review finding U8: a release 1.0 host loads ``TABLE`` and
@@ -406,46 +503,93 @@ fourc_phase_sweep               plan 4c30 committed at each of the 16 link phase
                                 each, one latency per phase inside the specification's table
 fourc_phase_sweep_r15           the same with R = 15 (``LINK_CFG`` 0xF0 before the first
                                 link-up), latency 7 cycles above the table
+fourc_ship_4c30                 plan 4c30's shipping configuration (class 0 at the band centre,
+                                the per-pass shares with pass 3 at class 0, the plan's
+                                thresholds) written, read back and committed with both tables,
+                                20.8 ms of traffic with at least 1,000 grants of each class in
+                                passes 1 and 2, bit-exact, counts and drops against the model
+fourc_ship_4c20                 the same at plan 4c20 over 7.3 ms, where the formula gives
+                                class 1 no share: at least 1,000 class 0 grants in passes 1 and
+                                2, every ``PASSn_PULSES1`` zero
+fourc_commit_reset_r4           design review finding R4: a commit from plan 4c30 to 4c20 in
+                                traffic and a composite reset while its marker is in pass 1,
+                                after the last configuration copy, placed by the commit probe
+                                and by the latency, ACTIVE in the first cycle after the reset,
+                                every later word under plan 4c20
+fourc_release2_4c30             release 2.0's configuration of plan 4c30 as a release 2.0 host
+                                writes it (thresholds at their reset values), read back,
+                                bit-exact, counts and drops against the model
+fourc_release2_4c20             the same at plan 4c20
 =======================  =====  ================================================================
 
 Release 1.0's cases run unchanged on the upgrade with its reset defaults,
 except that ``register_config`` now expects VERSION 0x00020000.
 
-The figures below come from a run of the full suite on commit ``fff2ddd``
-(99 cases, all passing, six jobs while place and route ran beside it). Every
-DAC word and every register read of these cases equalled the model, except
-the words of the two skewed cases, which must differ. Grants are those of the
-model run, and the ``PASSn_PULSESt`` reads matched the model's counters
-exactly after the traffic.
+Release 2.1 changes only what the host writes. The setup of plans 4c30 and
+4c20 therefore writes the shipping configuration, the plan's thresholds
+included, in every four-carrier case that names them. Three cases need release 2.0's class
+configuration for what they show and name ``release2:4c30`` or
+``release2:4c20``: ``fourc_4c20`` (class 1 grants at 4c20),
+``fourc_commit_midpulse`` (a commit that moves class 0's centre) and
+``fourc_preempt_class1`` (class 1 victims in pass 3 at release 2.0's share).
+Release 2.0's configuration writes no threshold, as its host wrote none.
+The three threshold writes make a setup of the shipping configuration 6 us
+longer, so the reads and writes that follow it moved by that much (12 us
+after a read-back).
+
+The figures below come from our run of the 21 four-carrier cases on the
+working tree over commit ``27359d4``, with the release 2.1 host of that tree
+(``python3 tb/run.py --jobs 4`` with every ``fourc_`` case named, all
+passing, four jobs on a machine shared with other runs). Every DAC word and
+every register read of these cases equalled the model, except the words of the
+two skewed cases, which must differ. Grants are those of the model run, and
+the ``PASSn_PULSESt`` reads matched the model's counters exactly after the
+traffic. The time of a case is its wall
+time (stimulus, simulation, model run and check), and the simulation alone is
+given for the long cases.
 
 =======================  ==============================================================
 Case                     Figures
 =======================  ==============================================================
-fourc_4c30               grants of class 0 and 1 by pass 179/48, 22/28, 7/0, and 60/76
+fourc_4c30               grants of class 0 and 1 by pass 184/40, 27/17, 7/0, and 67/57
                          of all passes after the commit
-fourc_4c20               142/46, 20/20, 7/0, and 54/66 after the commit
-fourc_table1_swap        49/25 and 60/49 under the two class 1 tables, 4,996 words would
+fourc_4c20               142/46, 20/20, 7/0, and 54/66 after the commit, as on commit
+                         ``fff2ddd``
+fourc_table1_swap        40/37 and 44/54 under the two class 1 tables, 5,577 words would
                          change with class 1 on its other bank
-fourc_table1_busy        8/7 after the first commit and 57/57 after the second
-fourc_reload_class0      27/43 under both new tables and 27/54 after the class 0 reload,
-                         5,796 words would change with class 1 on bank 0
+fourc_table1_busy        5/5 after the first commit and 57/39 after the second
+fourc_reload_class0      38/33 under both new tables and 31/35 after the class 0 reload,
+                         4,080 words would change with class 1 on bank 0
 fourc_commit_midpulse    7 pulses of class 0 and 2 of class 1 over the first commit, 2 and
                          4 over the second, 101 preemptions in pass 3
-fourc_reset_comp         ``PASS1_PULSES`` 119/34 against 119/31 grants in the model's
+fourc_reset_comp         ``PASS1_PULSES`` 126/22 against 126/19 grants in the model's
                          output, the three more decided before the reset on peaks that
                          it removed, which the model's counters count too
-fourc_reset_ctrl         99/62, 16/23, 8/0, every DAC word across the reset equal to the model,
-                         ACTIVE 0x4 at 206.2 us after the reset (added after that run, run
-                         on its own on commit ``98c6a02``; the same read expecting 0x0 fails)
+fourc_reset_ctrl         112/48, 17/22, 1/0, every DAC word across the reset equal to the
+                         model, ACTIVE 0x4 at 206.2 us after the reset
 fourc_preempt_class1     140 preemptions and 119 drops in pass 3, 66 of the victims class 1,
-                         220/141 grants in pass 3
+                         220/141 grants in pass 3, as on commit ``fff2ddd``
 fourc_commit7            114/0, 11/0, 3/0, the words equal with class 1 on either bank
 fourc_skew_sample        212 assertion messages, on all 212 grants of the skewed generator,
-                         146 of them class 1
+                         143 of them class 1
 fourc_skew_phase         the same
-fourc_phase_sweep        587.37 to 588.31 cycles over the 16 phases, each phase equal to
-                         ``phase_sweep`` to 0.01 cycle
+fourc_phase_sweep        587.37 to 588.31 cycles over the 16 phases, as in the run on
+                         commit ``fff2ddd``
 fourc_phase_sweep_r15    594.37 to 595.31 cycles, 7.00 cycles above R = 8 at every phase
+fourc_ship_4c30          from the commit on 6,174/4,840 grants in pass 1, 1,228/1,879 in
+                         pass 2 and 609/0 in pass 3, ``PASSn_PULSESt`` 6,305/4,840,
+                         1,250/1,879 and 613/0 with the 157 grants before the commit,
+                         2,563,024 DAC words compared, 395 s (234 s simulated)
+fourc_ship_4c20          from the commit on 3,851, 1,526 and 428 class 0 grants and no
+                         class 1 grant, ``PASSn_PULSES0`` 3,958, 1,550 and 429, every
+                         ``PASSn_PULSES1`` zero, 899,024 words, 155 s (85 s simulated)
+fourc_commit_reset_r4    reset at age 99.3 of pass 1 by the commit probe and 100 by the
+                         latency, ACTIVE 0x2 in its first cycle (banks of the second
+                         commit, busy), 132/0 grants under plan 4c20 after the relink,
+                         3,973 words would change with passes 2 and 3 on plan 4c30,
+                         73,007 words, 17 s
+fourc_release2_4c30      195/51, 26/26, 7/0, and 56/77 after the commit, 57,424 words, 16 s
+fourc_release2_4c20      174/49, 30/23, 4/0, and 75/72 after the commit, 57,424 words, 11 s
 =======================  ==============================================================
 
 ``tools/rtl_compare.py`` ran ``phase_sweep`` on release 1.0 (``23e3a06``) and
@@ -454,6 +598,30 @@ with the same value, so the four-carrier latency is release 1.0's at every
 phase. Release 1.0's record gives 586.98 to 588.31 cycles for the same case,
 where the checker of this tree measures 587.37 on the same words, and the
 difference was not traced.
+
+The three monitor cases below were added later and ran on their own with
+``python3 tb/run.py --case NAME`` on the working tree over commit ``27359d4``.
+Every DAC word and every register read equalled the model. Offsets are those of
+the fitting placements from the estimates, and times are wall-clock times with
+the Verilator build in place, on four cores shared with other runs.
+
+===========================  ==========================================================
+Case                         Figures
+===========================  ==========================================================
+monitor_gap_comp_reset       GAP_POWER 0, then 87,524 four times across the reset, then
+                             81,371 and 86,305, the write placed at +5 cycles and the
+                             reset at -2, 151 samples of the model's pass 3 output
+                             cleared, 241,600 DAC words, 46 s
+monitor_gap_ctrl_reset       0, 89,934 and 82,563 before the reset, 82,563 twice after
+                             it, 88,860 and 86,155 after GAP_FREQ is written again (one
+                             placement fits), 85,626 and 85,134 samples counted up to
+                             the first freeze and 122,690 and 122,198 at the second,
+                             the release placed at -8 cycles, 305,600 DAC words, 263 s
+monitor_ccdf_traffic         24,314, 37,826, 0 and 14,741 samples in each histogram in
+                             the four frozen spells, one placement each (end of the
+                             clear -5, freezes -11, unfreezes -6 and -7 cycles),
+                             240,000 DAC words, 176 s
+===========================  ==========================================================
 
 CFR pass (``tb/unit/cfr_pass/``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -641,6 +809,19 @@ the checker takes it, 110 words differ. A skewed run whose assertion messages
 after the commit are removed fails with ``no isolated-peak assertion fired on
 a class 1 grant``.
 
+The checks added with the release 2.1 cases were seen to fail on copies of
+the runs above. With the composite reset of ``fourc_commit_reset_r4`` moved 80
+cycles later in its event log, the marker is at age 179 and
+``reset_in_commit_pass`` finds no reset in the window, and with the commit
+event moved 6 cycles earlier the probe (105.3) and the latency (100) disagree.
+With the pass 2 and pass 3 writes of that case's second setup replaced in the
+QSPI log by plan 4c30's, the checker keeps passes 2 and 3 on plan 4c30, 3,973
+of the RTL's words differ from that model, and the check reports that the old
+configuration leaves the model's words unchanged. ``class_grants_min`` asking
+for 1,600 class 0 grants in pass 2 of ``fourc_ship_4c20`` fails against its
+1,526, and a ``PASS2_PULSES1`` read of that case edited to 1 fails both its
+expected zero and the model's count.
+
 ``fourc_loss_reset`` and both phase sweeps failed on the model as it first
 stood, which cleared the credits only at a link-up after one that a composite
 reset had ended. From the first relink on, 1,645 of 39,407 words of
@@ -656,6 +837,20 @@ cases were added, among them ``no case writes COMMIT.SWAP1 as set``, ``no case
 reads ACTIVE.BANK1 back as set with a checked value`` and one line for each of
 the 17 new registers, and its parser of the map first failed on the
 ``PASSn_SHARE1 ..`` rows that copy the second PASS1 block.
+
+The monitor and deposit checks were seen to fail on copies of finished runs.
+One GAP_POWER read after the composite reset of ``monitor_gap_comp_reset``
+edited one higher (81,372) is reported at every placement of the reset, and so
+is the last but one read of ``monitor_gap_ctrl_reset`` (86,156). With the phase
+taken as cleared at every start, the reads after GAP_FREQ is written again in
+``monitor_gap_ctrl_reset`` differ from the model (88,860 and 86,155 against
+86,081 and 89,594), so the case tells a held phase from a cleared one. One bin
+of ``CCDF_OUT`` in the second frozen spell of ``monitor_ccdf_traffic`` edited
+one higher is reported, with that bin named at the nearest placement. The
+deposit check failed on a first run of ``tb/unit/pulse_wrap/run.py`` in which
+no deposit took effect, because Verilator takes an unsized ``-G`` value above
+``2**31`` as negative, and it reported all 374 reads and the missing wrap. The
+runner's planted saturation is reported as well.
 
 Decisions where the specification is silent
 -------------------------------------------
@@ -788,11 +983,20 @@ Test                                                      What it shows         
                                                           victim by key whatever its class, each class uses
                                                           its own words, weight and bank, class 1 keeps its
                                                           bank when class 0 is reloaded alone
-``test_host``                                             the worked examples and words of both plans, the      Reference plans, and the
-                                                          formula's properties and empty classes, each          host formula of the
-                                                          carrier's share of the correction within 10 % of its  interface
-                                                          target in a short run, and the share without the
-                                                          class cost failing that tolerance
+``test_host``                                             the registers of both plans in release 2.1 and in     Reference plans, and the
+                                                          release 2.0's configuration, release 2.0's worked     host formula of the
+                                                          examples and formula, each carrier's share of the     interface
+                                                          correction within 10 % of the prediction in a short
+                                                          run, and release 2.0's share without its class cost
+                                                          failing that tolerance
+``test_minimax``                                          the host formula at its limits (ties, an empty band,  Host formula of the
+                                                          a carrier without power, a zero allowance, unlike     interface
+                                                          bands against a search of the grid, the share
+                                                          against a dense scan, pass shares), each carrier's
+                                                          energy against an FFT of its table, and each
+                                                          carrier's correction share within 10 % of the
+                                                          prediction. The example with B1 at zero power misses
+                                                          it (strict expected failure)
 ``test_carriers``                                         carrier stimulus (levels, channel, own symbols),      Reference plans
                                                           per-carrier EVM and correction, the gap between the
                                                           inner band edges, the carrier tables against their
@@ -1495,14 +1699,15 @@ then takes under a minute.
 The testbench probes internal nets for the events that the checker needs.
 The netlist is flattened, so ``tb/netlist/tb_probes.svh`` replaces the RTL
 probes with the names the netlist keeps (the commit marker is the composite
-front's ``mark_out``). The probes of the link and composite reset requests are
-left out, because their names are escaped identifiers that a following
-semicolon would run into, so a case with a link or composite reset cannot run
-on the netlist.
+front's ``mark_out``). The link and composite reset requests are forced on the
+Q output of their flops, because the escaped net names would run into a
+following semicolon.
 
-The case is ``short_traffic``, the plain traffic case of the CI suite that the
-checker cases also use (``--case`` picks another, and ``pin_latency`` is the
-shortest at 500 frames against 700). The smoke test passes when the checker of
+Without ``--case`` the script runs ``short_traffic``, the plain traffic case of
+the CI suite that the checker cases also use. ``--case`` may be given more than
+once, and the cases then run one after another on the same netlist build.
+``make netlist-smoke`` runs ``reset_comp``, ``reset_link`` and ``reset_ctrl``
+on the netlist of its build folder. The smoke test passes when the checker of
 the top-level testbench passes on the netlist, which compares every DAC word
 with the model exactly as it does for the RTL. The checker is then run once
 more on a copy of the finished run with one DAC word flipped, and this second
@@ -1630,8 +1835,33 @@ Each check was seen to fail:
 * The four-state run fails without the configuration reset edge (unknown
   ``dac_data_out`` and ``qspi_io``), and it reports both planted faults.
 
-Not run: the reset cases of the top-level testbench on the netlist (no reset
-probes), the full suite on the netlist, and a four-state run longer than 21 us
+The three reset cases ran on the netlist of the working tree over commit
+``27359d4`` with ``make netlist-smoke`` in a build folder of their own, on four
+cores shared with other runs. The ``synth`` target ran inside the target with
+the ABC script that runs ``&mfs -d`` ahead of ``&mfs``, and its log holds no
+ABC assertion.
+
+========================================  ==========================================  ==========
+Run                                       Result                                      Time
+========================================  ==========================================  ==========
+synthesis and ``write_verilog``           38,905 flip-flops, 16,721 LUT4, 12,366      282 s
+                                          CCU2C (yosys)
+netlist build at ``-O0``                  every primitive matches its model           521 s
+netlist smoke, ``reset_comp``             pass, 16,000 DAC words, offset 588 cycles   71 s
+netlist smoke, ``reset_link``             pass, 16,000 DAC words, two link-ups        68 s
+netlist smoke, ``reset_ctrl``             pass, 12,800 DAC words                      49 s
+netlist smoke, planted DAC word           caught in the ``reset_comp`` run            in the above
+whole target                              5 passed, 0 failed                          995 s
+========================================  ==========================================  ==========
+
+An earlier run of the same three cases used the netlist of the synthesis
+script before that change, whose log holds ABC's assertion inside ``&mfs``
+(``Assertion `Lit >= 0' failed``, return code 134), after which yosys read
+back the mapping that ABC had written before that step (16,825 LUT4 and 12,556
+CCU2C). It passed as well, 5 passed and 0 failed in 1,076 s with the synthesis
+already done (build 689 s, cases 133, 157 and 82 s).
+
+Not run: the full suite on the netlist, and a four-state run longer than 21 us
 or with resets of single domains.
 
 RTL against RTL

@@ -202,15 +202,20 @@ def carrier_pair(count, seed, plan, level_db=None):
     """Four carriers of a reference plan, each at its own width and offset, cut to count band samples."""
     import dataclasses
     from fawnmodel import host, stimulus
-    if plan not in host.PLANS:
-        raise ValueError(f"unknown band plan {plan!r}")
-    plan = host.PLANS[plan]
+    plan = band_plan(plan)
     if level_db is not None:
         plan = dataclasses.replace(plan, level_dbfs=float(level_db))
     slot = stimulus.SLOT_SAMPLES
     length = -(-count // slot) * slot
     band_a, band_b = stimulus.carrier_pair(length, seed, host.stimulus_carriers(plan))
     return band_a.samples[:count], band_b.samples[:count]
+
+
+def band_plan(name):
+    """The host's band plan of a name: a reference plan, or release 2.0's configuration of one
+    ("release2:4c30")."""
+    from fawnmodel import host
+    return host.plan_by_name(name)
 
 
 # QSPI at 10 MHz: a single write takes 1.6 us and a burst of 101 table words 81.6 us
@@ -220,16 +225,18 @@ SETUP_ORDER = ("FREQ_A", "FREQ_B", "OFFSET_A0", "OFFSET_A1", "OFFSET_B0", "OFFSE
 
 
 def expand(case):
-    """The case with every setup entry turned into the host's writes of a band plan: its registers,
-    optional read-backs, its class tables and one commit that swaps the loaded classes."""
+    """The case with every setup entry turned into the host's writes of a band plan: every register
+    the host gives for it (the thresholds too, where the plan has its own), optional read-backs, its
+    class tables and one commit that swaps the loaded classes."""
     if not case["setup"]:
         return case
     from fawnmodel import host
     case = json.loads(json.dumps(case))
     for setup in case.pop("setup"):
-        if setup["plan"] not in host.PLANS:
-            raise ValueError(f"{case['name']}: unknown band plan {setup['plan']!r}")
-        plan = host.PLANS[setup["plan"]]
+        try:
+            plan = band_plan(setup["plan"])
+        except ValueError as error:
+            raise ValueError(f"{case['name']}: {error}") from None
         values = host.registers(plan)
         values.update({name: int(value) for name, value in setup.get("values", {}).items()})
         order = [name for name in SETUP_ORDER if name in values]

@@ -455,6 +455,8 @@ def monitor_checks(case, result, clock, events, accesses, epochs, links, meta):
         (case["capture"], lambda: check_captures(case, result, clock, events, accesses)),
         (checks.get("ccdf"), lambda: check_ccdf(case, result, clock, accesses, links, meta)),
         (checks.get("gap_power"), lambda: check_gap(case, result, clock, events, accesses)),
+        (checks.get("ccdf_traffic"), lambda: check_ccdf_traffic(case, result, clock, events, accesses, links, meta)),
+        (checks.get("gap_power_resets"), lambda: check_gap_resets(case, result, clock, events, accesses)),
         (checks.get("saturation"), lambda: check_saturation(case, result, clock, events, accesses, epochs, links)),
         (checks.get("clips"), lambda: check_clips(result, clock, accesses, epochs, links)),
     ]
@@ -785,6 +787,366 @@ def check_gap(case, result, clock, events, accesses):
         earlier += current
     if not any(all_values):
         failures.append("no GAP_POWER read falls after a published block")
+    return failures, notes
+
+
+# A block is published about this many cycles after its newest input passes the pass 3 output
+GAP_PUBLISH_LAG = 70
+# Every GAP_FREQ write reaches the monitor through the same synchronizer, so later writes are
+# searched this many samples either side of the offset that the first write fitted
+GAP_WRITE_JITTER = 3
+# A stretch of zeros this long ends what a link-up ended by a composite reset left in the model
+RESIDUAL_GAP = 64
+
+
+def reset_spans(events, domain):
+    """(start, end) of every logged reset of one domain."""
+    starts = [t for t, kind, args in events if kind == "reset_start" and args and args[0] == domain]
+    ends = [t for t, kind, args in events if kind == "reset_end" and args and args[0] == domain]
+    spans = []
+    for start in starts:
+        end = min([t for t in ends if t > start], default=None)
+        if end is None:
+            raise CheckError(f"a {domain} reset has no logged end")
+        spans.append((start, end))
+    return spans
+
+
+def gap_origin(phase, gap_freq, n0):
+    """The index that monitors.gap_power takes as phase zero, so that sample n0 is turned with
+    the given phase and each later sample gap_freq further, or None if no index does that."""
+    step = gap_freq & 0xFFFFFFFF
+    phase &= 0xFFFFFFFF
+    if phase == 0:
+        return n0
+    if step == 0:
+        return None
+    zeros = (step & -step).bit_length() - 1
+    if phase % (1 << zeros):
+        return None
+    modulus = 1 << (32 - zeros)
+    return n0 - ((phase >> zeros) * pow(step >> zeros, -1, modulus)) % modulus
+
+
+def pass3_after_resets(result, clock, events):
+    """Pass 3 output as the gap monitor sees it. A composite reset clears the path, so what the
+    model keeps of the frames of a link-up that the reset ended is set to zero from the sample
+    that was at the pass 3 output when the reset started."""
+    y_i, y_q = (np.array(values, dtype=np.int64) for values in result.passes[2])
+    cleared = 0
+    for start, _ in reset_spans(events, "comp"):
+        first = max(clock.index_at(start, 3), 0)
+        quiet = (y_i[first:] == 0) & (y_q[first:] == 0)
+        runs = np.flatnonzero(np.convolve(quiet, np.ones(RESIDUAL_GAP, dtype=int), "valid") == RESIDUAL_GAP)
+        if not len(runs):
+            raise CheckError(f"the model's pass 3 output never rests after the composite reset at "
+                             f"{start / 1e9:.2f} us")
+        stop = first + int(runs[0])
+        cleared += int(np.count_nonzero(y_i[first:stop] | y_q[first:stop]))
+        y_i[first:stop] = 0
+        y_q[first:stop] = 0
+    return (y_i, y_q), cleared
+
+
+def gap_blocks(values, clock, gap_freq, origin, first_output, t_end):
+    """(publication time, GAP_POWER) of each block of a start published before t_end."""
+    from fawnmodel import monitors
+    y_i, y_q = values
+    low = max(first_output, 0)
+    high = len(y_i) if t_end is None else min(len(y_i), clock.index_at(t_end, 3) + 1)
+    if high <= low:
+        return []
+    blocks = monitors.gap_power(y_i[low:high], y_q[low:high], gap_freq, 0, origin - low, first_output - low)
+    published = [(int(clock.time_of(block.last_input + low + GAP_PUBLISH_LAG, 3)), block.power) for block in blocks]
+    return [(t, power) for t, power in published if t_end is None or t < t_end]
+
+
+def gap_read_value(published, t):
+    done = [(p, power) for p, power in published if p < t]
+    return max(done)[1] if done else 0
+
+
+def check_gap_resets(case, result, clock, events, accesses):
+    """GAP_POWER reads against the model across composite and control resets in traffic.
+
+    Every change of GAP_FREQ, end of a composite reset and control reset that clears a nonzero
+    GAP_FREQ is a start, placed by a search around its estimate. The phase is cleared by a
+    composite reset only, so after a control reset and after a GAP_FREQ write it carries on from
+    the phase of the start before. A start drops the block in progress, and a read returns the
+    block published last. Starts are fitted in turn, keeping every placement that gives each read
+    the model's value."""
+    from fawnmodel import monitors
+    failures, notes = [], []
+    if any((data >> 8) & 0xF for _, data in monitor_writes(accesses, "MONITOR_CTRL")):
+        raise CheckError("the gap check across resets covers the reset width code (R = 64) only")
+    reads = [(t, data) for t, op, address, data, tag in accesses
+             if op == "rd" and address == scenario.REGISTERS["GAP_POWER"]]
+    if not reads:
+        raise CheckError("no GAP_POWER read")
+    comp_resets, ctrl_resets = reset_spans(events, "comp"), reset_spans(events, "ctrl")
+
+    # starts: (time that ends the start before, time of the start, reason, GAP_FREQ after it)
+    starts = [(begin, end, "composite reset", None) for begin, end in comp_resets]
+    starts += [(begin, begin, "control reset", 0) for begin, _ in ctrl_resets]
+    starts += [(t, t, "GAP_FREQ write", data & 0xFFFFFFFF) for t, data in monitor_writes(accesses, "GAP_FREQ")]
+    starts.sort(key=lambda start: start[0])
+    in_force, kept = 0, []
+    for begin, at, reason, value in starts:
+        if reason == "GAP_FREQ write" and any(low - READ_MARGIN_FS < at < high + READ_MARGIN_FS
+                                              for low, high in ctrl_resets + comp_resets):
+            raise CheckError(f"GAP_FREQ write at {at / 1e9:.2f} us is too close to a reset")
+        value = in_force if value is None else value
+        if reason == "composite reset" or value != in_force:
+            kept.append((begin, at, reason, value))
+        in_force = value
+    starts = kept
+    block_fs = (monitors.GAP_SKIPPED + monitors.GAP_BLOCK) * 64 * scenario.COMP_FS
+    if not starts or starts[0][0] > block_fs:
+        raise CheckError("the first start comes after the first block from configuration would be published")
+    for t, _ in reads:
+        if any(low <= t <= high for low, high in comp_resets + ctrl_resets):
+            raise CheckError(f"GAP_POWER read at {t / 1e9:.2f} us falls inside a reset")
+    if reads[0][0] < starts[0][1]:
+        raise CheckError("a GAP_POWER read comes before the first start")
+
+    values, cleared = pass3_after_resets(result, clock, events)
+    if cleared:
+        notes.append(f"{cleared} samples of the model's pass 3 output cleared by the composite resets")
+
+    # each state: (phase of sample n as (step, origin, held), blocks published so far)
+    def phase_at(phase, n):
+        step, origin, held = phase
+        return (held + (n - origin) * step) & 0xFFFFFFFF
+
+    states = {((0, 0, 0), ()): None}
+    write_offsets = None
+    for number, (begin, at, reason, gap_freq) in enumerate(starts):
+        t_end = starts[number + 1][0] if number + 1 < len(starts) else None
+        if reason == "GAP_FREQ write":
+            estimate = clock.index_at(at - write_tail_fs(case), 3)
+        else:
+            estimate = clock.index_at(at, 3)
+        window = range(estimate + GAP_SEARCH[0], estimate + GAP_SEARCH[1] + 1)
+        if reason == "GAP_FREQ write" and write_offsets:
+            window = range(estimate + min(write_offsets) - GAP_WRITE_JITTER,
+                           estimate + max(write_offsets) + GAP_WRITE_JITTER + 1)
+        lag = gap_first_output_lag(reason, gap_freq, 0)
+        span = [(t, got) for t, got in reads if t > at and (t_end is None or t < t_end)]
+
+        survivors, offsets, best = {}, set(), None
+        for (phase, published) in states:
+            for n0 in window:
+                if reason == "composite reset":
+                    held = 0
+                else:
+                    held = phase_at(phase, n0)
+                origin = gap_origin(held, gap_freq, n0)
+                if origin is None:
+                    # the model's gap_power turns a held phase only when it is zero
+                    blocks = gap_blocks(values, clock, 0, n0, n0 + lag, t_end)
+                    if blocks:
+                        raise CheckError(f"a block at GAP_FREQ {gap_freq:#x} with a held phase is published "
+                                         f"after the {reason} at {at / 1e9:.2f} us")
+                    new_phase = (0, n0, held)
+                else:
+                    blocks = gap_blocks(values, clock, gap_freq, origin, n0 + lag, t_end)
+                    modulus = (1 << 32) >> ((gap_freq & -gap_freq).bit_length() - 1) if gap_freq else 1
+                    new_phase = (gap_freq, origin % modulus, 0)
+                for p, _ in blocks:
+                    if any(abs(t - p) < READ_MARGIN_FS for t, _ in span):
+                        raise CheckError(f"GAP_POWER read is too close to a block published at {p / 1e9:.2f} us")
+                    if t_end is not None and t_end - p < CLEAR_MARGIN_FS:
+                        raise CheckError(f"a block is published too close to the start at {t_end / 1e9:.2f} us")
+                history = published + tuple(blocks)
+                wanted = [gap_read_value(history, t) for t, _ in span]
+                misses = sum(1 for (_, got), want in zip(span, wanted) if got != want)
+                if best is None or misses < best[0]:
+                    best = (misses, n0, wanted)
+                if not misses:
+                    survivors[(new_phase, history)] = None
+                    offsets.add(n0 - estimate)
+        misses, n0, wanted = best
+        reads_text = ", ".join(f"{got} (model {want})" for (_, got), want in zip(span, wanted))
+        if not survivors:
+            failures.append(f"{misses} of {len(span)} GAP_POWER reads after the {reason} at {at / 1e9:.2f} us differ "
+                            f"from the model at every placement of the start: {reads_text}")
+            return failures, notes
+        notes.append(f"gap monitor after the {reason} at {at / 1e9:.2f} us (GAP_FREQ {gap_freq}): "
+                     f"start {min(offsets):+d} to {max(offsets):+d} from the estimate, {len(survivors)} fitting "
+                     f"states, reads " + (reads_text or "none"))
+        if reason == "GAP_FREQ write" and write_offsets is None and span:
+            write_offsets = sorted(offsets)
+        states = survivors
+
+    # every reset must be followed by a read of a block published after it
+    _, history = next(iter(states))
+    for begin, at, reason, _ in starts:
+        if reason == "GAP_FREQ write":
+            continue
+        fresh = [t for t, _ in reads if t > at and max([p for p, _ in history if p < t], default=-1) > at]
+        if not fresh:
+            failures.append(f"no GAP_POWER read after the {reason} at {at / 1e9:.2f} us returns a block "
+                            f"published after it")
+    return failures, notes
+
+
+# The histograms of the pass 1 input and the pass 3 output see a change of MONITOR_CTRL in the
+# same cycle, which holds samples three pass delays apart
+CCDF_POINTS = (("CCDF_IN", 0), ("CCDF_OUT", 3))
+CCDF_SEARCH = (-16, 48)
+CLEAR_CYCLES = 256
+
+
+def check_ccdf_traffic(case, result, clock, events, accesses, links, meta):
+    """Histogram reads in each frozen spell against the model's counts of the live samples in the
+    counting spells since the last clear.
+
+    Counting stops at a freeze, starts again when FREEZE is written clear or a control reset
+    clears it, and a clear empties both histograms and pauses counting for the 256 cycles of its
+    walk, frozen or not. Each edge of a counting spell is placed by a search around its estimate,
+    with the same cycle for both histograms, and the edges are fitted spell by spell."""
+    from fawnmodel import monitors
+    failures, notes = [], []
+    if reset_spans(events, "comp"):
+        raise CheckError("the histogram check in traffic covers no composite reset")
+    changes = [(t, data & 3, t - write_tail_fs(case), "MONITOR_CTRL write")
+               for t, data in monitor_writes(accesses, "MONITOR_CTRL")]
+    changes += [(begin, 0, begin, "control reset") for begin, _ in reset_spans(events, "ctrl")]
+    changes.sort()
+
+    live = monitors.live_samples(links, len(result.x1[0]), meta["invalid"])
+    bins = [monitors.magnitude_bins(*(result.x1 if point == 0 else result.passes[2])) for _, point in CCDF_POINTS]
+
+    tables = {}
+
+    def counts_below(edge):
+        """Counts of the live samples before the aligned index of the edge, both histograms side by
+        side, for every offset of the search window."""
+        if edge in tables:
+            return tables[edge]
+        estimate, label = edge
+        rows = []
+        for hist, (_, point) in zip(bins, CCDF_POINTS):
+            first = estimate - POINT_LAG[point] + CCDF_SEARCH[0]
+            if first < 0:
+                raise CheckError(f"the {label} comes before the first sample of the model run")
+            base = np.bincount(hist[:first][live[:first]], minlength=monitors.HISTOGRAM_BINS)
+            steps = np.zeros((CCDF_SEARCH[1] - CCDF_SEARCH[0] + 1, monitors.HISTOGRAM_BINS), dtype=np.int64)
+            for row in range(1, len(steps)):
+                index = first + row - 1
+                steps[row] = steps[row - 1]
+                if index < len(live) and live[index]:
+                    steps[row, hist[index]] += 1
+            rows.append(base + steps)
+        tables[edge] = np.concatenate(rows, axis=1)
+        return tables[edge]
+
+    def in_traffic(edge):
+        estimate, _ = edge
+        low, high = estimate + CCDF_SEARCH[0], estimate + CCDF_SEARCH[1]
+        return 0 <= low and high < len(live) and bool(live[low:high + 1].all())
+
+    # counting spells since the last clear as (start edge, stop edge); an edge is (estimate at
+    # point 0, label), and None stands for configuration
+    spells, frozen, running = [], False, (None, "configuration")
+    frozen_spells = []
+    for number, (t, bits, t_take, reason) in enumerate(changes):
+        estimate = clock.index_at(t_take, 0)
+        freeze, clear = bool(bits & 1), bool(bits & 2)
+        if clear:
+            spells, running = [], None
+        elif freeze and not frozen and running is not None:
+            spells.append((running, (estimate, f"freeze at {t / 1e9:.1f} us")))
+            running = None
+        if not freeze and (frozen or clear or running is None):
+            delay = CLEAR_CYCLES if clear else 0
+            label = "end of the clear" if clear else ("control reset" if reason == "control reset"
+                                                       else "unfreeze")
+            running = (estimate + delay, f"{label} at {t / 1e9:.1f} us")
+        frozen = freeze
+        if frozen:
+            t_next = changes[number + 1][0] if number + 1 < len(changes) else None
+            frozen_spells.append((t, t_next, list(spells)))
+
+    names = {scenario.REGISTERS[name] + b: (column, b) for column, (name, _) in enumerate(CCDF_POINTS)
+             for b in range(monitors.HISTOGRAM_BINS)}
+    outside = [t for t, op, address, _, _ in accesses if op == "rd" and address in names
+               and not any(t0 + READ_MARGIN_FS < t and (t1 is None or t < t1 - READ_MARGIN_FS)
+                           for t0, t1, _ in frozen_spells)]
+    if outside:
+        raise CheckError(f"a histogram read at {outside[0] / 1e9:.2f} us is not inside a frozen spell")
+
+    # fitted edges: {edge: offset}, one assignment per fitting state
+    states = [{}]
+    checked = 0
+    for t_freeze, t_next, closed in frozen_spells:
+        words = {}
+        for t, op, address, data, _ in accesses:
+            if op == "rd" and address in names and t > t_freeze and (t_next is None or t < t_next):
+                words[names[address]] = data
+        if not words:
+            continue
+        label = f"histograms frozen at {t_freeze / 1e9:.1f} us"
+        if len(words) != 2 * monitors.HISTOGRAM_BINS:
+            failures.append(f"{label}: {len(words)} of {2 * monitors.HISTOGRAM_BINS} bins read back")
+            continue
+        observed = np.asarray([words[(column, b)] for column in range(2) for b in range(monitors.HISTOGRAM_BINS)],
+                              dtype=np.int64)
+        edges = [edge for spell in closed for edge in spell if edge[0] is not None]
+        fresh = sorted({edge for edge in edges if edge not in states[0]})
+        if len(fresh) > 2:
+            raise CheckError(f"{label}: {len(fresh)} edges not yet placed, the case must read between them")
+        for edge in fresh:
+            if not in_traffic(edge):
+                failures.append(f"{label}: the {edge[1]} falls outside traffic, so it is not placed")
+        sign = {edge: 0 for edge in fresh}
+        for start, stop in closed:
+            if start[0] is not None:
+                sign[start] = sign.get(start, 0) - 1
+            sign[stop] = sign.get(stop, 0) + 1
+        found, nearest = [], None
+        for state in states:
+            known = sum((sign[edge] * counts_below(edge)[state[edge] - CCDF_SEARCH[0]] for edge in sign
+                         if edge in state), np.zeros(2 * monitors.HISTOGRAM_BINS, dtype=np.int64))
+            target = observed - known
+            if not fresh:
+                if nearest is None or np.count_nonzero(target) < nearest[0]:
+                    nearest = (int(np.count_nonzero(target)), target, {})
+                if not target.any():
+                    found.append(dict(state))
+                continue
+            first, rest = fresh[0], fresh[1:]
+            for a, row_a in enumerate(counts_below(first)):
+                remainder = target - sign[first] * row_a
+                others = sign[rest[0]] * counts_below(rest[0]) if rest else np.zeros((1, len(target)), dtype=np.int64)
+                misses = np.count_nonzero(others - remainder, axis=1)
+                b = int(np.argmin(misses))
+                if nearest is None or misses[b] < nearest[0]:
+                    placement = {first: a + CCDF_SEARCH[0]} | ({rest[0]: b + CCDF_SEARCH[0]} if rest else {})
+                    nearest = (int(misses[b]), remainder - others[b], placement)
+                for b in np.flatnonzero(misses == 0):
+                    found.append({**state, first: a + CCDF_SEARCH[0]}
+                                 | ({rest[0]: int(b) + CCDF_SEARCH[0]} if rest else {}))
+        checked += 1
+        totals = [int(observed[:256].sum()), int(observed[256:].sum())]
+        if not found:
+            misses, excess, placement = nearest
+            bad = np.flatnonzero(excess)
+            detail = ", ".join(f"{CCDF_POINTS[b // 256][0]} bin {b % 256} read {observed[b]}, model "
+                               f"{observed[b] - excess[b]}" for b in bad[:4])
+            where = ", ".join(f"{edge[1]} {offset:+d}" for edge, offset in placement.items())
+            failures.append(f"{label}: the bins fit the model at no placement of the {len(fresh)} new edges "
+                            f"within {CCDF_SEARCH[0]:+d} to {CCDF_SEARCH[1]:+d} cycles; the nearest"
+                            + (f" ({where})" if where else "") + f" leaves {misses} of 512 bins different: {detail}")
+            return failures, notes
+        states = found
+        placed = ", ".join(f"{edge[1]} {min(s[edge] for s in found):+d} to {max(s[edge] for s in found):+d}"
+                           for edge in fresh)
+        notes.append(f"{label}: {len(closed)} counting spells, {totals[0]} and {totals[1]} samples counted in "
+                     f"CCDF_IN and CCDF_OUT, equal to the model with {len(found)} placements"
+                     + (f" ({placed} cycles from the estimates)" if placed else ""))
+    if not checked:
+        failures.append("no frozen spell with the histograms read back")
     return failures, notes
 
 
@@ -1125,6 +1487,11 @@ def class_checks(run_dir, case, result, clock, events, accesses, setting, links,
         failures += found
         notes += remarks
 
+    if checks.get("pulses_deposit"):
+        found, remarks = check_pulse_deposit(case, grants, clock, events, accesses)
+        failures += found
+        notes += remarks
+
     # ACTIVE read in the first cycle after a composite reset shows the banks committed last
     for t_fs, op, address, data, tag in accesses:
         if op == "rd" and tag == "first_after_comp_reset" and address == scenario.REGISTERS["ACTIVE"]:
@@ -1210,6 +1577,85 @@ def class_checks(run_dir, case, result, clock, events, accesses, setting, links,
         notes += remarks
         if checks.get("expect_assertion") and not placed[1]:
             failures.append("no isolated-peak assertion fired on a class 1 grant")
+
+    # grants under the configuration of the last commit, which a case claims to exercise
+    least = checks.get("class_grants_min")
+    if least:
+        start = epochs[-1][0]
+        last = [[sum(1 for g in pass_grants if g[0] >= start and g[2] == cls) for cls in (0, 1)]
+                for pass_grants in grants]
+        notes.append(f"grants of class 0 and 1 from the last commit (n={start}) on, passes 1 to 3: " +
+                     "; ".join(f"{zero}/{one}" for zero, one in last))
+        for number, wanted in enumerate(least):
+            for cls, count in enumerate(wanted):
+                if last[number][cls] < count:
+                    failures.append(f"pass {number + 1} of the model run grants {last[number][cls]} pulses to "
+                                    f"class {cls} from the last commit on, the case needs at least {count}")
+
+    if checks.get("reset_in_commit_pass"):
+        found, remarks = check_reset_in_commit_pass(run_dir, case, result, clock, events, setting, links, meta)
+        failures += found
+        notes += remarks
+    return failures, notes
+
+
+# The last configuration copy of a pass (the table banks, age 40) reloads when the commit marker is
+# at age 39, and the marker reaches the next pass at age PASS_DELAY. The testbench logs a commit four
+# cycles after its marker enters pass 1. The reset's own edge and the rounding of both estimates
+# take up to MARKER_MARGIN cycles.
+LAST_COPY_AGE = 40
+COMMIT_PROBE_LAG = 4
+MARKER_MARGIN = 2
+
+
+def check_reset_in_commit_pass(run_dir, case, result, clock, events, setting, links, meta):
+    """A composite reset that starts while the latest commit marker is inside pass p (the case's
+    reset_in_commit_pass), after every configuration copy of that pass has reloaded and before the
+    marker reaches pass p + 1. Its age is taken from the commit probe and, independently, from the
+    commit sample and the latency of the DAC words. The model run with the passes after p left on
+    the configuration before that commit must give other words, or the case could not tell."""
+    failures, notes = [], []
+    number = int(case["checks"]["reset_in_commit_pass"])
+    commits = list(zip([t for t, kind, _ in events if kind == "commit"], observed_commits(case, events)))
+    resets = [t for t, kind, args in events if kind == "reset_start" and args and args[0] == "comp"]
+    low, high = LAST_COPY_AGE + MARKER_MARGIN, PASS_DELAY - 1 - MARKER_MARGIN
+    placed = []
+    for t_reset in resets:
+        before = [(t, index) for t, index in commits if t < t_reset]
+        if not before:
+            continue
+        t_commit, index = before[-1]
+        probe = (t_reset - t_commit) / scenario.COMP_FS + COMMIT_PROBE_LAG - (number - 1) * PASS_DELAY
+        model = clock.index_at(t_reset, number - 1) - index
+        notes.append(f"composite reset at {t_reset / 1e9:.3f} us: the commit marker of n={index} is at age "
+                     f"{probe:.1f} of pass {number} by the commit probe and {model} by the DAC words' latency")
+        if abs(probe - model) > MARKER_MARGIN:
+            failures.append(f"commit marker age {probe:.1f} by the probe and {model} by the latency differ by more "
+                            f"than {MARKER_MARGIN} cycles")
+        if low <= probe <= high and low <= model <= high:
+            placed.append(index)
+    if not placed:
+        failures.append(f"no composite reset starts while a commit marker is at age {low} to {high} of pass "
+                        f"{number}, between its last configuration copy and pass {number + 1}")
+        return failures, notes
+
+    # the passes after p on the configuration before the commit
+    epochs = list(setting.epochs)
+    starts = [start for start, _ in epochs]
+    if placed[-1] not in starts or starts.index(placed[-1]) == 0:
+        raise CheckError(f"no configuration epoch starts at the commit sample n={placed[-1]}")
+    at = starts.index(placed[-1])
+    old, new = epochs[at - 1][1], epochs[at][1]
+    passes = tuple(new.passes[p] if p < number else old.passes[p] for p in range(3))
+    stale = epochs[:at] + [(placed[-1], dataclasses.replace(new, passes=passes))] + epochs[at + 1:]
+    other = model_run(run_dir, case, setting, links, meta, epochs=stale)
+    differ = int(np.count_nonzero((np.asarray(other.dac_i) != np.asarray(result.dac_i)) |
+                                  (np.asarray(other.dac_q) != np.asarray(result.dac_q))))
+    notes.append(f"the passes after pass {number} left on the configuration before the commit would change "
+                 f"{differ} DAC words")
+    if not differ:
+        failures.append(f"the passes after pass {number} on the old configuration leave the model's DAC words "
+                        f"unchanged")
     return failures, notes
 
 
@@ -1293,6 +1739,57 @@ def check_pulse_counts(case, grants, clock, events, accesses, links):
     for name in read_names:
         if not exact[name]:
             failures.append(f"no read of {name} falls where the model's count is exact")
+    return failures, notes
+
+
+def check_pulse_deposit(case, grants, clock, events, accesses):
+    """PASSn_PULSESt reads after the testbench has deposited a value in the counter: the value plus
+    the model's grants of that class decided before the read, modulo 2**32, with the read windows
+    of check_pulse_counts. Some counter must be read as 0xFFFFFFFF and at its next read as 0."""
+    failures, notes = [], []
+    deposit = dict(case["checks"]["pulses_deposit"])
+    t_deposit = int(round(deposit.pop("at_us") * 1e9))
+    if reset_spans(events, "comp"):
+        raise CheckError("the deposit check covers no composite reset")
+    cycle = scenario.COMP_FS
+    wrapped = []
+    for name, value in sorted(deposit.items()):
+        found = re.fullmatch(r"PASS([123])_PULSES([01])", name)
+        if not found:
+            raise CheckError(f"unknown deposit {name}")
+        number, cls = int(found.group(1)) - 1, int(found.group(2))
+        spans = [tuple(float(clock.time_of(n0, number)) + age * cycle for age in DECIDE_AGES)
+                 for n0, _, kind in grants[number] if kind == cls]
+        if any(first < t_deposit + CLIPS_BEFORE_FS for first, _ in spans):
+            raise CheckError(f"a grant of {name} is decided before its deposit has settled")
+        reads = [(t, data) for t, op, address, data, tag in accesses
+                 if op == "rd" and tag == "scheduled" and address == scenario.REGISTERS[name]]
+        if not reads:
+            failures.append(f"no read of the deposited {name}")
+            continue
+        exact, row = 0, []
+        for t, data in reads:
+            low = sum(1 for first, last in spans if last < t - CLIPS_BEFORE_FS)
+            high = sum(1 for first, last in spans if first < t + CLIPS_AFTER_FS)
+            allowed = [(int(value) + count) & 0xFFFFFFFF for count in range(low, high + 1)]
+            exact += low == high
+            row.append((data, allowed[0] if low == high else None))
+            if data not in allowed:
+                failures.append(f"{name} read {data:#010x} at {t / 1e9:.1f} us, the deposit {int(value):#010x} "
+                                f"and the model's {low if low == high else f'{low} to {high}'} grants give "
+                                + " or ".join(f"{word:#010x}" for word in allowed[:4]))
+        ends = [f"{data:#010x}" for data, _ in row[:1] + row[-1:]]
+        notes.append(f"{name} deposited as {int(value):#010x}: {len(reads)} reads, {exact} exact, from {ends[0]} "
+                     f"to {ends[-1]}, {len(spans)} grants in the model run")
+        for (before, want_before), (after, want_after) in zip(row, row[1:]):
+            if (want_before, want_after) == (0xFFFFFFFF, 0) and (before, after) == (want_before, want_after):
+                wrapped.append(name)
+                break
+    if wrapped:
+        notes.append("read as 0xFFFFFFFF and at the next read as 0: " + ", ".join(wrapped))
+    else:
+        failures.append("no deposited counter is read as 0xFFFFFFFF and at its next read as 0, where the "
+                        "model's count is exact at both")
     return failures, notes
 
 

@@ -30,6 +30,7 @@ LANES = [
         ("unit testbenches", [PYTHON, "tb/run.py", "--suite", "unit"]),
         ("top-level testbench", [PYTHON, "tb/run.py", "--suite", "top"]),
         ("four-state run", [PYTHON, "tb/fourstate/run.py"]),
+        ("grant counter wrap", [PYTHON, "tb/unit/pulse_wrap/run.py"]),
     ],
     [
         ("synthesis", ["make", "--no-print-directory", "synth"]),

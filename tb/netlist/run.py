@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Netlist smoke test: python3 tb/netlist/run.py [--case NAME] [--build DIR] [--no-plant]."""
+"""Netlist smoke test: python3 tb/netlist/run.py [--case NAME ...] [--build DIR] [--no-plant]."""
 
 import argparse
 import pathlib
@@ -143,24 +143,35 @@ def build_netlist(netlist, models, cells_dir, work):
     top_case.build = build
 
 
+def report(title, failures, notes):
+    print(f"{'PASS' if not failures else 'FAIL'} {title}", flush=True)
+    for text in notes:
+        print(f"    {text}")
+    for text in failures:
+        print(f"    FAIL {text}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--case", default="short_traffic", help="top-level case to run on the netlist")
+    parser.add_argument("--case", action="append", default=[],
+                        help="top-level case to run on the netlist, repeatable (default short_traffic)")
     parser.add_argument("--build", default="build", help="build folder of the synth target")
     parser.add_argument("--no-plant", action="store_true", help="skip the run with a planted DAC word")
     args = parser.parse_args()
+    cases = args.case or ["short_traffic"]
 
     work = ROOT / "build" / "netlist"
     if args.build != "build":
         work = pathlib.Path(args.build).resolve() / "netlist"
     work.mkdir(parents=True, exist_ok=True)
-    case_path = ROOT / "tests" / "cases" / "tb" / f"{args.case}.toml"
+    case_paths = [ROOT / "tests" / "cases" / "tb" / f"{case}.toml" for case in cases]
 
     passed = failed = 0
     started = time.time()
     try:
-        if not case_path.is_file():
-            raise SmokeError(f"{case_path} is missing")
+        for case_path in case_paths:
+            if not case_path.is_file():
+                raise SmokeError(f"{case_path} is missing")
         netlist = synthesize(args.build, work)
         print(f"netlist written in {time.time() - started:.0f} s: {netlist}", flush=True)
         models, cells_dir = library()
@@ -186,25 +197,25 @@ def main():
         print(f"{passed} passed, {failed + 1} failed")
         return 1
 
-    name = "netlist_" + args.case
-    outdir = work / "runs" / name
-    if outdir.exists():
-        shutil.rmtree(outdir)
-    outdir.mkdir(parents=True)
-    begun = time.time()
-    try:
-        failures, notes, _, _ = top_case.run(case_path, outdir)
-    except Exception as error:  # a run that cannot finish fails
-        failures, notes = [f"could not run: {error}"], []
-    print(f"{'PASS' if not failures else 'FAIL'} {name} ({time.time() - begun:.0f} s)")
-    for text in notes:
-        print(f"    {text}")
-    for text in failures:
-        print(f"    FAIL {text}")
-    if failures:
-        failed += 1
-    else:
-        passed += 1
+    # one netlist build for every case, run one after another
+    finished = []
+    for case, case_path in zip(cases, case_paths):
+        name = "netlist_" + case
+        outdir = work / "runs" / name
+        if outdir.exists():
+            shutil.rmtree(outdir)
+        outdir.mkdir(parents=True)
+        begun = time.time()
+        try:
+            failures, notes, _, _ = top_case.run(case_path, outdir)
+        except Exception as error:  # a run that cannot finish fails
+            failures, notes = [f"could not run: {error}"], []
+        report(f"{name} ({time.time() - begun:.0f} s)", failures, notes)
+        if failures:
+            failed += 1
+        else:
+            passed += 1
+            finished.append((case, outdir))
 
     # the checker must see one flipped DAC word in a copy of the finished run
     if not args.no_plant:
@@ -213,20 +224,17 @@ def main():
         if planted.exists():
             shutil.rmtree(planted)
         try:
-            if failures:
-                raise SmokeError("the netlist run failed, so the planted word cannot be judged")
-            shutil.copytree(outdir / args.case, planted)
+            if not finished:
+                raise SmokeError("no netlist run passed, so the planted word cannot be judged")
+            case, outdir = finished[0]
+            shutil.copytree(outdir / case, planted)
             selftest.flip_dac_word(planted)
             found, _ = check_case.check(planted)
             caught = [text for text in found if "differ from the model" in text]
             problems = [] if caught else ["the planted DAC word was not caught"]
         except (SmokeError, check_case.CheckError, OSError) as error:
             caught, problems = [], [f"could not run: {error}"]
-        print(f"{'PASS' if not problems else 'FAIL'} netlist_planted_word")
-        for text in caught[:1]:
-            print(f"    planted fault caught: {text}")
-        for text in problems:
-            print(f"    FAIL {text}")
+        report("netlist_planted_word", problems, [f"planted fault caught: {text}" for text in caught[:1]])
         if problems:
             failed += 1
         else:
