@@ -14,7 +14,7 @@ SIMLIB  := $(wildcard sim/ecp5/models.vlt) $(sort $(wildcard sim/ecp5/*.v sim/ec
 LPF     := constraints/fawn_cfr.lpf
 CELLS   := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 
-PREPLACE := constraints/fixed_cells.py constraints/dsp_rows.py
+PREPLACE := constraints/fixed_cells.py constraints/dsp_rows.py constraints/constant_drivers.py
 NEXTPNR_ARGS := --85k --package CABGA756 --speed 8 --placer static $(addprefix --pre-place ,$(PREPLACE))
 # make pnr takes no options that let timing fail
 PNR_FLAGS ?=

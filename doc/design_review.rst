@@ -796,9 +796,11 @@ the plan, and R4 was already covered by the specification.
      - None needed. The specification already says that a composite reset
        loads the committed configuration into every stage, drops the marker
        and clears the credits.
-     - top-level case ``fourc_commit_reset_r4`` (the reset in that window
-       and an access in the first cycle after it ends)
-     - case in the tree, not run with the release 2.1 configuration here
+     - top-level case ``fourc_commit_reset_r4`` (the reset at age 99 to 100
+       of pass 1, checked from the commit probe and from the DAC words'
+       latency, and an ACTIVE read in the first control cycle after it ends)
+     - passes: every later DAC word from plan 4c20, and with passes 2 and 3
+       left on 4c30 the model's words would differ in 3,973 places
    * - R5
      - At plan 4c20 the uncorrected gap floor is 1.7 dB below release 1.0's
        -20/+20 MHz plan (-81.0 against -79.3 dB), so the same pulse leakage

@@ -43,8 +43,9 @@ byte, which is 1,927,630 bytes. Every block RAM with initial contents adds
 so all 208 add 482,144 bytes. With about 100 bytes of header and commands, no
 LFE5U-85F image exceeds 2.30 MiB, and each half of the flash holds it more than
 three times over. Release 1.0 initialises 134 block RAMs and takes 2,238,589
-bytes of flash (``tools/flash_image.py check`` on the release run's seed 1
-configuration packed for the flash). Compressed it would be 1,317,112 bytes,
+bytes of flash, the 256 erased bytes at the start of its slot and 2,238,333
+bytes up to its DONE command (``tools/flash_image.py check`` on the release
+run's seed 1 configuration packed for the flash, a file of 2,238,341 bytes). Compressed it would be 1,317,112 bytes,
 but ecpmulti would unpack it.
 
 The golden image must start on a 64 KiB boundary, because BOOTADDR holds only

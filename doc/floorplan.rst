@@ -81,6 +81,15 @@ Only the multipliers are constrained; the placer puts the rest of each pass
 where its nets pull it. The script stops the run if a pattern matches another
 number of multipliers than its row is given, or a multiplier matches none.
 
+Every multiplier ties its reset, clock enable, source and sign pins to
+constants, and nextpnr routes each of them from one GND cell or one VCC cell.
+A net that spans the device has the same wirelength wherever its driver is,
+so the placer left the GND cell in the top left corner on every seed of
+release 2.0, and on seed 4 Router1 spent two hours on GND arcs from there into
+the multipliers' reset pins (run record *Router1's tail on seed 4*).
+``constraints/constant_drivers.py`` runs last and holds both cells to the
+region X 58 to 64, Y 44 to 48, between the rows.
+
 Placement
 ---------
 

@@ -124,6 +124,6 @@ age moved from 30 to 32, and the full suite).
 The flash commands of `make flash` were run by hand on seed 2's configuration of run D and release 1.0 built by
 `make fallback` from commit `23e3a06` (133.74 MHz, hold +308 ps, Router1 1,601 s, the release run's figures).
 `tools/flash_image.py check` passed on the assembled image: the upgrade at 0x000000 with USERCODE 0x00020000,
-release 1.0 at 0x800000 with USERCODE 0x00010000, each 2,238,589 bytes and equal to its own packed file, IDCODE
+release 1.0 at 0x800000 with USERCODE 0x00010000, each taking 2,238,589 bytes of its slot and equal to its own packed file as ecpmulti writes it, IDCODE
 0x41113043, and the jump page at 0xFFFF00 pointing to 0x800000. `make flash` itself was not run end to end on
 this run.

@@ -124,8 +124,12 @@ flash image check: passed
 release: passed
 ```
 
-Each image in the flash equals its separately packed file, and each USERCODE equals the VERSION of its own
-`ctrl_regs.sv`. The flash size, the SPI mode and the configuration clock are assumed board figures (*Flash
+Each image in the flash equals its separately packed file as ecpmulti packs it again (multi-boot on, the next
+boot address set, the SPI mode command left out), and each USERCODE equals the VERSION of its own
+`ctrl_regs.sv`. The size column counts from the slot's address to the end of the image's DONE command, which is
+the 256 erased bytes that ecpmulti leaves at the start of each slot and 2,238,333 bytes of configuration data. Both
+packed files are 2,238,341 bytes (`ls -l` after the run). In the flash copy the 4-byte SPI mode command is left
+out, and 4 padding bytes follow DONE in both. The flash size, the SPI mode and the configuration clock are assumed board figures (*Flash
 image*).
 
 ## Run F: the class input with three mute registers
