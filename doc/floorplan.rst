@@ -93,21 +93,23 @@ region X 58 to 64, Y 44 to 48, between the rows.
 Placement
 ---------
 
-``runs/placement.png`` shows the placement of seed 1 of the release 2.0 run
-on commit ``570087c``, one colour per unit, with Y 0 at the top: the three
+``runs/placement.png`` shows the placement of seed 1 of the release 2.1 run
+on commit ``b8d625a``, one colour per unit, with Y 0 at the top: the three
 passes in red, orange and yellow, the composite front in blue, the link path
 in green, the control unit and capture in violet, the monitors in grey and the
 output stage and DAC transmitter in pink. With the multipliers held to their
 rows, each pass takes a band of the device around its row, pass 1 at the top
 around Y 10, pass 2 and the composite front around Y 34 and pass 3 around
-Y 58. The link path sits at the left next to its pins, and the control unit,
-the capture and the monitors take the right half between and below the
-passes.
+Y 58, with some logic of passes 1 and 2 in the bottom left corner. The link
+path sits at the left next to its pins, and the control unit, the capture and
+the monitors take the right half between and below the passes.
 
 A band floorplan that held every cell of a pass to a region was tried on
 release 1.0 and made routing slower without a better timing estimate (run
 record *Second full place and route*). Holding only the multipliers gives the
 bands without constraining the logic. Router1 then finished three of the
-four seeds of the release run in 10 to 21 minutes, where release 1.0 needed
-25 to 107, but the fourth took 2.7 hours on its last few hundred arcs (run
-record *Release 2.0*).
+four seeds of the release 2.0 run in 10 to 21 minutes, where release 1.0
+needed 25 to 107, but the fourth took 2.7 hours on its last few hundred arcs
+(run record *Release 2.0*). With the constant drivers in the middle as well,
+every seed of the release 2.1 run routed in 518 to 607 s (run record
+*Release 2.1*).

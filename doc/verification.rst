@@ -540,7 +540,9 @@ after a read-back).
 The figures below come from our run of the 21 four-carrier cases on the
 working tree over commit ``27359d4``, with the release 2.1 host of that tree
 (``python3 tb/run.py --jobs 4`` with every ``fourc_`` case named, all
-passing, four jobs on a machine shared with other runs). Every DAC word and
+passing, four jobs on a machine shared with other runs). The full suite of the
+release 2.1 run on commit ``b8d625a`` passed all of them again (run record
+*Release 2.1*). Every DAC word and
 every register read of these cases equalled the model, except the words of the
 two skewed cases, which must differ. Grants are those of the model run, and
 the ``PASSn_PULSESt`` reads matched the model's counters exactly after the
@@ -1853,6 +1855,9 @@ netlist smoke, ``reset_ctrl``             pass, 12,800 DAC words                
 netlist smoke, planted DAC word           caught in the ``reset_comp`` run            in the above
 whole target                              5 passed, 0 failed                          995 s
 ========================================  ==========================================  ==========
+
+In the release 2.1 run on commit ``b8d625a`` the target passed again in 530 s
+(cases 41, 41 and 36 s, run record *Release 2.1*).
 
 An earlier run of the same three cases used the netlist of the synthesis
 script before that change, whose log holds ABC's assertion inside ``&mfs``
