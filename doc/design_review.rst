@@ -330,6 +330,30 @@ over twenty seeds found the faults below in the image itself.
        top-level case bit-exact, ``make pnr`` on four seeds (run record
        *Release 2.0*)
      - passes
+   * - V13
+     - ABC aborted inside ``&mfs`` on release 2.0's sources, and Yosys went on
+       with the mapping written before that step, with only a warning, so
+       release 2.0's netlist lost ``&mfs`` (580 LUT4 after packing) and CI
+       passed over it.
+     - medium
+     - ``make synth`` and the fallback's synthesis fail on any ABC call that
+       stops, and abc9 runs a redundancy-removal pass of ``&mfs`` ahead of the
+       full one, which completes.
+     - ``tests/tools/test_synth_log_check.py`` (an excerpt of the aborted log
+       fails), every ``make synth`` (run record *Synthesis: ABC aborts in
+       &mfs*)
+     - worked around
+   * - V14
+     - Router1 spent 2.7 hours of seed 4 of the release 2.0 run on GND arcs
+       into the multipliers' reset pins, all from the GND cell that the placer
+       had left in the top left corner.
+     - low
+     - The GND and VCC cells are held to a region between the multiplier rows
+       (``constraints/constant_drivers.py``).
+     - the same netlist and seed in 604 s, the four seeds of the release 2.1
+       run in 518 to 607 s (run records *Router1's tail on seed 4* and
+       *Release 2.1*)
+     - passes on five seeds
 
 Excess unit and long pass 1 pulse
 ---------------------------------

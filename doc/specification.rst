@@ -645,12 +645,12 @@ registers, counters and their snapshot take the other 866, against 1,000.
 
 Two timing fixes came after that pack, the output stage's mute decided one
 cycle ahead and two registers on the class decision's input. The release 2.0
-run (commit ``570087c``, seed 1) uses 46,432 LUT4s and 38,905 flip-flops, so
-the upgrade adds 4,653 LUT4s (11.1% of release 1.0), 253 above the budget,
-and 4,789 flip-flops. Whole-design synthesis gave 182 more carry cells and
-135 more LUT4s than at ``97a4830``. The output stage synthesized alone
-accounts for 17 and 4 of them, and the rest comes from how synthesis maps
-the whole design after the change, which was not traced further.
+run (commit ``570087c``) used 46,432 LUT4s, but its synthesis had lost ABC's
+``&mfs`` step to an abort inside ABC. With that step completing, the release
+2.1 run (commit ``b8d625a``, every seed) uses 45,852 LUT4s and 38,905
+flip-flops, so the upgrade adds 4,073 LUT4s (9.7% of release 1.0), within the
+budget, and 4,789 flip-flops. The two fixes account for 21 of the LUT4s (run
+record *Synthesis: ABC aborts in &mfs*).
 
 Reference plans
 ~~~~~~~~~~~~~~~

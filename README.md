@@ -192,6 +192,10 @@ multipliers, against the specification's estimate of 44,100 LUT4, 132 EBRs and 1
   seed 4*), and the four seeds of the release run in 518 to 607 s. The
   slow tail also came and went with the driver in the corner, so four seeds
   do not prove it gone.
+- **Release 2.0 and 2.1 look alike to a host.** Both carry VERSION and
+  USERCODE 0x00020000, since the RTL did not change, so a host can tell them
+  apart only by the configuration it wrote. Only release 2.1 and release 1.0
+  are in the flash image.
 - **Class decision proved at reduced widths.** The `classes` proof runs `E` at
   12 bits and shares of 8 bits (the design has 18 and 16), and its base case
   reaches only two cycles past reset, so the planted class faults end it
