@@ -113,7 +113,7 @@ the row names another. The model figures are the worst of twenty seeds of 2,457,
 | Line coverage of the RTL at least 90% | 97.0% of 1,963 lines over the full suite | met |
 | Smoke test on the synthesized netlist, four-state run | `reset_comp`, `reset_link` and `reset_ctrl` bit-exact on the netlist (16,000, 16,000 and 12,800 DAC words), planted word caught; no unknown control output | met |
 | Resources within about a tenth more LUTs (estimate 4,400 LUT4), 9 EBRs and no multiplier over release 1.0 | 45,852 LUT4, 38,905 flip-flops, 134 EBRs and 124 multipliers on every seed, against release 1.0's 41,779, 34,116, 134 and 124: 4,073 LUT4 (9.7%) and no EBR or multiplier added | met |
-| CI within about 20 minutes | 13.4 minutes for 15 stages in four lanes on commit `e78d93f` (`make ci` from a clean clone with an empty HOME, two single-seed place and route runs beside it) | met |
+| CI within about 20 minutes | 11.9 minutes for 15 stages in four lanes on commit `2f59a93` (`.ci/run` from a clean clone with an empty HOME, an RTL comparison of three jobs beside it) | met |
 | Flash image with the upgrade primary and release 1.0 golden, read back | release 2.1 at 0x000000 (USERCODE 0x00020000) and release 1.0 at 0x800000 (USERCODE 0x00010000), each a 2,238,341-byte packed file taking 2,238,589 bytes of its slot, jump page at 0xFFFF00 to 0x800000, IDCODE 0x41113043; `tools/flash_image.py check` passed | met |
 
 Fallback on a device was not run. Nothing was run on hardware.
