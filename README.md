@@ -99,7 +99,7 @@ the row names another. The model figures are the worst of twenty seeds of 2,457,
 | Gap power at most 0.5 dB over the uncorrected composite | pass 3 output +0.066, +0.123, +0.124 and +0.242 dB; DAC words -0.056, -0.063, +0.031 and +0.455 dB (4c20, seed 15, one saturated word) | met, with 0.045 dB to spare at 4c20 |
 | Each carrier's correction energy within 10% of the host formula's prediction | worst seed 3.1% (4c30) and 1.5% (4c20) off, at the realised class 1 share | met at the plans; the example with one carrier at zero power misses (listed) |
 | Each plan's shipping configuration bit-exact at the top level | `fourc_ship_4c30` (20.8 ms, passes 1 and 2 with 6,174/4,840 and 1,228/1,879 grants of class 0/1) and `fourc_ship_4c20` (7.3 ms, class 1 unused as the formula gives it no share), every DAC word and count equal to the model; `fourc_commit_reset_r4` (composite reset with the commit marker between passes 1 and 2) and release 2.0's configuration (`fourc_release2_4c30`, `_4c20`) as well | met |
-| Release 1.0's DAC words with two carriers configured | model: digests of the release 1.0 model on every top-level case's stimulus equal (71 cases; the 51 cases whose inputs did not change kept their digests); RTL: every DAC word of `long_traffic` and the 16 runs of `phase_sweep` against release 1.0's RTL built from its commit identical (`make rtl-compare`) | met |
+| Release 1.0's DAC words with two carriers configured | model: digests of the release 1.0 model on every top-level case's stimulus equal (71 cases; the 51 cases whose inputs did not change kept their digests); RTL: every DAC word of `long_traffic` and the 16 runs of `phase_sweep` against release 1.0's RTL built from its commit identical (`make rtl-compare`); a run of `--all` on the same commit found all 47 cases of release 1.0 identical in 66 runs, 57,480,107 DAC words and 529,378 register reads compared, VERSION apart | met |
 | Pin-to-pin latency at most 5 us, the same after every reset and relink, equal to release 1.0 | 587.37 to 588.31 cycles (4.780 to 4.788 us) over 16 link phases with four carriers, each phase equal to `phase_sweep`; 7.00 cycles more at R = 15 | met |
 | DAC zero within 1 us of link-clock loss, resume without host action | 0.322 us with four carriers (`fourc_loss_reset`) | met |
 | RTL bit-exact with the model | every DAC word and register read of the 108 cases of the full suite, 108 of 108 pass (71 top-level cases, 21 of them with four carriers, and the unit cases) | met |

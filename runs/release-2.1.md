@@ -126,8 +126,10 @@ bytes of configuration data. Each image in the flash equals its packed file as e
 USERCODE equals the VERSION of its own `ctrl_regs.sv`. Release 2.1 keeps VERSION 0x00020000, so its bitstream
 carries release 2.0's USERCODE.
 
-## Not checked
+## After the run, and not checked
 
-The fallback was not run on a device, and nothing was run on hardware. `tools/rtl_compare.py --all` (every
-release 1.0 case against release 1.0's RTL) was not run again on this commit. The RTL is release 2.0's, on
-which it passed.
+After the run, `tools/rtl_compare.py --all --jobs 3` on the same clone found all 47 cases of release 1.0
+identical with release 1.0's RTL in 66 runs, 57,480,107 DAC words and 529,378 register reads compared and
+VERSION listed apart (2,164 s, beside a CI run for its first 12 minutes), the same counts as on release 2.0.
+
+The fallback was not run on a device, and nothing was run on hardware.
