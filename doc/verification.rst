@@ -311,8 +311,10 @@ runner then changes the first read of 0 that follows a read of 0xFFFFFFFF to
 0xFFFFFFFF, as a counter that saturates would read, and passes only when the
 checker reports it.
 
-The runner is not part of ``tb/run.py``, CI or ``make release``, because its
-build differs from the top-level testbench's. On the working tree over commit
+The runner is not part of ``tb/run.py``, because its build differs from the
+top-level testbench's. CI runs it as a stage of its own (grant counter wrap),
+and ``make release`` as ``make pulse-wrap``, which passed in 52 s in the release
+2.1 run (run record *Release 2.1*). On the working tree over commit
 ``27359d4`` it built in 114 s and simulated 0.98 ms in 11 s. All 374 reads
 equalled the model, 81 to 92 of the 93 reads of each counter of passes 2 and 3
 where the model's count is exact. ``PASS3_PULSES1`` read 0xFFFFFFFF and at its
