@@ -202,20 +202,13 @@ def carrier_pair(count, seed, plan, level_db=None):
     """Four carriers of a reference plan, each at its own width and offset, cut to count band samples."""
     import dataclasses
     from fawnmodel import host, stimulus
-    plan = band_plan(plan)
+    plan = host.plan_by_name(plan)
     if level_db is not None:
         plan = dataclasses.replace(plan, level_dbfs=float(level_db))
     slot = stimulus.SLOT_SAMPLES
     length = -(-count // slot) * slot
     band_a, band_b = stimulus.carrier_pair(length, seed, host.stimulus_carriers(plan))
     return band_a.samples[:count], band_b.samples[:count]
-
-
-def band_plan(name):
-    """The host's band plan of a name: a reference plan, or release 2.0's configuration of one
-    ("release2:4c30")."""
-    from fawnmodel import host
-    return host.plan_by_name(name)
 
 
 # QSPI at 10 MHz: a single write takes 1.6 us and a burst of 101 table words 81.6 us
@@ -234,7 +227,7 @@ def expand(case):
     case = json.loads(json.dumps(case))
     for setup in case.pop("setup"):
         try:
-            plan = band_plan(setup["plan"])
+            plan = host.plan_by_name(setup["plan"])
         except ValueError as error:
             raise ValueError(f"{case['name']}: {error}") from None
         values = host.registers(plan)

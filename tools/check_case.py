@@ -640,13 +640,8 @@ def dropped_in_comp_reset(case, events, t_write):
     (the interface document's Requests that meet). The control side sees the reset through a
     synchronizer, so a write within 1 us of either reset edge cannot be placed."""
     t_effect = t_write - write_tail_fs(case)
-    starts = [t for t, kind, args in events if kind == "reset_start" and args and args[0] == "comp"]
-    ends = [t for t, kind, args in events if kind == "reset_end" and args and args[0] == "comp"]
     margin = 1_000_000_000
-    for start in starts:
-        end = min([t for t in ends if t > start], default=None)
-        if end is None:
-            raise CheckError("a composite reset has no logged end")
+    for start, end in reset_spans(events, "comp"):
         if start - margin < t_effect < start + margin or end - margin < t_effect < end + margin:
             raise CheckError(f"CAPTURE_CTRL write at {t_write / 1e9:.2f} us is within 1 us of a composite reset edge")
         if start < t_effect < end:
@@ -799,6 +794,9 @@ GAP_WRITE_JITTER = 3
 RESIDUAL_GAP = 64
 
 
+DOMAIN_NAMES = {"comp": "composite", "ctrl": "control", "link": "link"}
+
+
 def reset_spans(events, domain):
     """(start, end) of every logged reset of one domain."""
     starts = [t for t, kind, args in events if kind == "reset_start" and args and args[0] == domain]
@@ -807,7 +805,7 @@ def reset_spans(events, domain):
     for start in starts:
         end = min([t for t in ends if t > start], default=None)
         if end is None:
-            raise CheckError(f"a {domain} reset has no logged end")
+            raise CheckError(f"a {DOMAIN_NAMES[domain]} reset has no logged end")
         spans.append((start, end))
     return spans
 
