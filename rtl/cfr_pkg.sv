@@ -35,6 +35,7 @@ package cfr_pkg;
     logic [31:0]        freq_b;
     logic [CLASSES-1:0][31:0] offset_a;   // carrier At of class t
     logic [CLASSES-1:0][31:0] offset_b;
+    logic [1:0]         gain;         // composite gain 2**gain
     logic               table_bank1;
     logic               table_bank;
     pass_cfg_t [NUM_PASSES-1:0] pass;

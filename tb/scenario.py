@@ -28,6 +28,7 @@ REGISTERS = {
     "CRC_ERRORS": 0x000017, "LOSS_COUNT": 0x000018, "FREQ_A": 0x000020,
     "FREQ_B": 0x000021, "COMMIT": 0x000022, "ACTIVE": 0x000023,
     "OFFSET_A0": 0x000024, "OFFSET_A1": 0x000025, "OFFSET_B0": 0x000026, "OFFSET_B1": 0x000027,
+    "COMPOSITE_GAIN": 0x000028,
     "PASS1_CTRL": 0x000030, "PASS1_THRESHOLD": 0x000031, "PASS1_WEIGHT_A": 0x000032,
     "PASS1_DROPS": 0x000033, "PASS2_CTRL": 0x000034, "PASS2_THRESHOLD": 0x000035,
     "PASS2_WEIGHT_A": 0x000036, "PASS2_DROPS": 0x000037, "PASS3_CTRL": 0x000038,
@@ -87,7 +88,7 @@ def read_defaults():
         values[name] = int(digits.replace("_", ""), {"h": 16, "d": 10, "b": 2}[base])
     config = {"freq_a": values["FREQ_A"], "freq_b": values["FREQ_B"], "table_bank": values["TABLE_BANK"],
               "table_bank1": values["TABLE_BANK1"],
-              "offsets": [values[f"OFFSET_{name}"] for name in CARRIERS], "passes": []}
+              "offsets": [values[f"OFFSET_{name}"] for name in CARRIERS], "gain": values["GAIN"], "passes": []}
     for p in (1, 2, 3):
         config["passes"].append({key: values[f"PASS{p}_{key.upper()}"] for key in
                                  ("enable", "preempt", "threshold", "window", "weight_a", "share1", "weight_a1")})

@@ -1854,13 +1854,14 @@ def model_config(registers):
                                  weight_a1=registers[f"PASS{p + 1}_WEIGHT_A1"] & 0x1FFFF))
     offsets = tuple(registers[f"OFFSET_{name}"] & 0xFFFFFFFF for name in scenario.CARRIERS)
     return Config(registers["FREQ_A"] & 0xFFFFFFFF, registers["FREQ_B"] & 0xFFFFFFFF,
-                  registers["BANK"], tuple(passes), offsets=offsets, table_bank1=registers["BANK1"])
+                  registers["BANK"], tuple(passes), offsets=offsets, table_bank1=registers["BANK1"],
+                  gain=min(registers["COMPOSITE_GAIN"] & 0x3, 2))
 
 
 def reset_registers():
     defaults = scenario.read_defaults()
     registers = {"FREQ_A": defaults["freq_a"], "FREQ_B": defaults["freq_b"], "BANK": defaults["table_bank"],
-                 "BANK1": defaults["table_bank1"]}
+                 "BANK1": defaults["table_bank1"], "COMPOSITE_GAIN": defaults["gain"]}
     for name, value in zip(scenario.CARRIERS, defaults["offsets"]):
         registers[f"OFFSET_{name}"] = value
     for p, values in enumerate(defaults["passes"]):

@@ -5,6 +5,9 @@ FREQ_A_HZ = -30.0e6
 FREQ_B_HZ = 30.0e6
 TABLE_BANK = 0
 
+# composite gain 2**g of the combiner, undone at the output; 0 keeps release 1.0's words
+COMPOSITE_GAIN = 0
+
 # passes 1 to 3
 # Each threshold is 50 LSB above the one before, so a pass does not take the peaks
 # that the previous pass left a few LSB above its own threshold.

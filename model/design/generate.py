@@ -42,6 +42,7 @@ def defaults_header():
         f"localparam logic [31:0] CFG_DEFAULT_FREQ_B = 32'h{freq_b:08X};  // {freq_comment(defaults.FREQ_B_HZ)}",
         f"localparam logic        CFG_DEFAULT_TABLE_BANK = 1'b{defaults.TABLE_BANK};",
         f"localparam logic        CFG_DEFAULT_TABLE_BANK1 = 1'b{defaults.TABLE_BANK1};",
+        f"localparam logic [1:0]  CFG_DEFAULT_GAIN = 2'd{defaults.COMPOSITE_GAIN};",
     ]
     for name, hz in zip(("A0", "A1", "B0", "B1"), defaults.OFFSET_HZ):
         word = filters.frequency_word(hz) & 0xFFFFFFFF
@@ -64,7 +65,7 @@ def defaults_header():
         "localparam cfr_pkg::cfg_t CFG_DEFAULT = {",
         "  CFG_DEFAULT_FREQ_A, CFG_DEFAULT_FREQ_B,",
         "  CFG_DEFAULT_OFFSET_A1, CFG_DEFAULT_OFFSET_A0, CFG_DEFAULT_OFFSET_B1, CFG_DEFAULT_OFFSET_B0,",
-        "  CFG_DEFAULT_TABLE_BANK1, CFG_DEFAULT_TABLE_BANK,",
+        "  CFG_DEFAULT_GAIN, CFG_DEFAULT_TABLE_BANK1, CFG_DEFAULT_TABLE_BANK,",
     ]
     for n in (3, 2, 1):
         sep = "," if n > 1 else ""

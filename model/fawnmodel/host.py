@@ -52,6 +52,9 @@ class Plan:
     fractions_run: str = None
     formula: str = "2.1"
     muted: tuple = ()
+    level_b_dbfs: float = None
+    ratio_db: tuple = (0.0, 0.0)
+    operating: bool = False
 
     def carrier(self, name):
         for c in self.carriers:
@@ -156,16 +159,92 @@ def class_centre_hz(plan, name):
     return offset_hz(plan, carrier) if carrier else 0.0
 
 
+def band_level_dbfs(plan, band):
+    """Configured level of a band with every carrier of the plan on: level_dbfs for band A,
+    level_b_dbfs (or level_dbfs) for band B."""
+    if band == 1 and plan.level_b_dbfs is not None:
+        return plan.level_b_dbfs
+    return plan.level_dbfs
+
+
 def carrier_level_dbfs(plan, carrier):
-    """Equal power density over the used subcarriers, each band at the plan's level."""
-    band_used = sum(stimulus.CARRIER_SUBCARRIERS[c.width_hz] for c in plan.carriers if c.band == carrier.band)
-    return plan.level_dbfs + 10 * math.log10(stimulus.CARRIER_SUBCARRIERS[carrier.width_hz] / band_used)
+    """Equal power density over the used subcarriers, each band at its level, with
+    carrier 1 of a band ratio_db[band] above the plan's ratio to carrier 0 and the
+    band's sum kept."""
+    peers = [c for c in plan.carriers if c.band == carrier.band]
+    ratio = 10 ** (plan.ratio_db[carrier.band] / 10)
+    weight = {c.name: stimulus.CARRIER_SUBCARRIERS[c.width_hz] * (ratio if c.cls == 1 else 1.0) for c in peers}
+    return band_level_dbfs(plan, carrier.band) + 10 * math.log10(weight[carrier.name] / sum(weight.values()))
 
 
 def carrier_powers(plan):
     """P_c of each carrier, zero for a muted one, which leaves the others' levels as they are."""
     return {c.name: 0.0 if c.name in plan.muted else 10 ** (carrier_level_dbfs(plan, c) / 10)
             for c in plan.carriers}
+
+
+def band_powers(plan):
+    """(P_A, P_B), the sum of each band's carrier powers."""
+    powers = carrier_powers(plan)
+    return tuple(sum(value for name, value in powers.items() if name[0] == band) for band in "AB")
+
+
+# operating range
+
+# reference composite power: both bands at the reference level with every carrier on
+REFERENCE_POWER = 2 * 10 ** (stimulus.DEFAULT_LEVEL_DBFS / 10)
+GAIN_MAX = 2
+
+# PASSn_THRESHOLD at reset, those of model/design/defaults.py (a model test holds them equal)
+RESET_THRESHOLDS = (57700, 57750, 57800)
+
+
+def operating_point(plan, level_a_dbfs=stimulus.DEFAULT_LEVEL_DBFS, level_b_dbfs=stimulus.DEFAULT_LEVEL_DBFS,
+                    off=(), ratio_db=(0.0, 0.0)):
+    """A plan at a point of the operating range: each band's level with every carrier
+    on, the carriers switched off (a whole band off leaves it empty), and each band's
+    carrier 1 ratio_db above the plan's ratio to carrier 0. The host derives the
+    thresholds and the composite gain of such a point and writes both."""
+    plan = plan_by_name(plan) if isinstance(plan, str) else plan
+    unknown = [name for name in off if plan.carrier(name) is None]
+    if unknown:
+        raise ValueError(f"plan {plan.name} has no carrier {', '.join(unknown)}")
+    name = (f"{plan.name}@{level_a_dbfs:g}/{level_b_dbfs:g}"
+            + "".join(f"-{c}" for c in sorted(off))
+            + "".join(f",{band}{r:+g}dB" for band, r in zip("AB", ratio_db) if r))
+    return replace(plan, name=name, level_dbfs=float(level_a_dbfs), level_b_dbfs=float(level_b_dbfs),
+                   muted=tuple(sorted(set(plan.muted) | set(off))), ratio_db=tuple(float(r) for r in ratio_db),
+                   operating=True)
+
+
+def composite_gain(plan):
+    """The largest g of 0 to GAIN_MAX with 4**g (P_A + P_B) at most the reference power."""
+    total = sum(band_powers(plan))
+    if total <= 0:
+        raise ValueError("no carrier has power")
+    gain = 0
+    while gain < GAIN_MAX and 4 ** (gain + 1) * total <= REFERENCE_POWER * (1 + 1e-12):
+        gain += 1
+    return gain
+
+
+def reference_thresholds(plan):
+    """The plan's thresholds at the reference point: its own, or the reset defaults."""
+    if plan.thresholds:
+        return tuple(int(t) for t in plan.thresholds)
+    return RESET_THRESHOLDS
+
+
+def threshold_ratios(plan):
+    """rho_n of passes 1 to 3, which give the reference thresholds at the reference power."""
+    return tuple(t / math.sqrt(REFERENCE_POWER) for t in reference_thresholds(plan))
+
+
+def derived_thresholds(plan, gain=None):
+    """T_n = round(rho_n 2**g sqrt(P_A + P_B)), the thresholds of the scaled composite."""
+    gain = composite_gain(plan) if gain is None else gain
+    root = 2 ** gain * math.sqrt(sum(band_powers(plan)))
+    return tuple(int(math.floor(rho * root + 0.5)) for rho in threshold_ratios(plan))
 
 
 def stimulus_carriers(plan):
@@ -468,13 +547,19 @@ def registers(plan):
         values[f"PASS{n}_SHARE1"] = shares[n - 1]
         # release 2.0's host left the thresholds at reset, its plans' thresholds being
         # a setting of the model runs only, so its configuration writes none
-        if plan.thresholds and plan.formula != "2.0":
+        if plan.operating:
+            values[f"PASS{n}_THRESHOLD"] = derived_thresholds(plan)[n - 1]
+        elif plan.thresholds and plan.formula != "2.0":
             values[f"PASS{n}_THRESHOLD"] = int(plan.thresholds[n - 1])
+    if plan.operating:
+        values["COMPOSITE_GAIN"] = composite_gain(plan)
     return values
 
 
 def pass_thresholds(plan, default):
-    """PASSn_THRESHOLD of passes 1 to 3: the plan's own, or default."""
+    """PASSn_THRESHOLD of passes 1 to 3: derived at an operating point, else the plan's own, or default."""
+    if plan.operating:
+        return derived_thresholds(plan)
     return tuple(plan.thresholds) if plan.thresholds else tuple(default)
 
 
@@ -487,7 +572,8 @@ def path_config(plan, threshold, window, enable, preempt):
                                   weight_a1=values[f"PASS{p + 1}_WEIGHT_A1"])
                    for p in range(3))
     offsets = tuple(values[f"OFFSET_{name}"] for name in CARRIER_NAMES)
-    return path.Config(values["FREQ_A"], values["FREQ_B"], 0, passes, offsets=offsets, table_bank1=0)
+    return path.Config(values["FREQ_A"], values["FREQ_B"], 0, passes, offsets=offsets, table_bank1=0,
+                       gain=values.get("COMPOSITE_GAIN", 0))
 
 
 def realised_share1(info):

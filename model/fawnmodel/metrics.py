@@ -2,7 +2,7 @@
 
 import numpy as np
 
-from . import stimulus
+from . import path, stimulus
 
 COMPOSITE_RATE = 122.88e6
 OVERSAMPLE = 4
@@ -19,14 +19,23 @@ def as_complex(stream):
     return np.asarray(i, dtype=np.float64) + 1j * np.asarray(q, dtype=np.float64)
 
 
+def dac_scale(result):
+    """Composite LSB per DAC LSB of each sample, 2**(1 + g) with the composite gain g."""
+    gain = getattr(result, "gain", None)
+    gain = np.zeros(len(result.dac_i), dtype=np.int64) if gain is None else gain
+    return (np.int64(2) << gain).astype(np.float64)
+
+
 def dac_stream(result):
-    """DAC words in composite LSB (one DAC LSB is two)."""
-    return 2 * as_complex((result.dac_i, result.dac_q))
+    """DAC words in composite LSB (one DAC LSB is 2**(1 + g))."""
+    return dac_scale(result) * as_complex((result.dac_i, result.dac_q))
 
 
 def rounded_reference(result):
     """Uncorrected composite rounded to DAC words without saturation, in composite LSB."""
-    return 2 * as_complex([(np.asarray(v, dtype=np.int64) + 1) >> 1 for v in result.x1])
+    gain = getattr(result, "gain", None)
+    gain = np.zeros(len(result.x1[0]), dtype=np.int64) if gain is None else gain
+    return dac_scale(result) * as_complex([path.round_gain(v, gain) for v in result.x1])
 
 
 def frequency(word):
@@ -235,6 +244,7 @@ def evaluate(result, config, num_band_samples, carriers=None):
             return carrier_regions(freq, config, carriers)
     figures = {
         "rms_dbfs": 10 * np.log10(np.mean(np.abs(reference) ** 2) / 65536.0 ** 2),
+        "rms_dac_dbfs": 10 * np.log10(np.mean(np.abs(dac) ** 2 / dac_scale(result) ** 2) / 32768.0 ** 2),
         "papr_in": papr_db(reference),
         "papr_out": papr_db(dac),
         "papr_out_x4": papr_db(interpolate(dac)),

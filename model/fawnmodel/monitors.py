@@ -5,8 +5,8 @@ from dataclasses import dataclass
 
 import numpy as np
 
-from .fixed import epoch_values, round_shift, saturate
-from .path import nco_phase, place, released_frames
+from .fixed import epoch_values, saturate
+from .path import nco_phase, place, released_frames, round_gain
 
 # Capture
 CAPTURE_DEPTH = 16384
@@ -241,15 +241,16 @@ def gap_power_db(power, reference):
 # Saturation
 
 def combiner_sums(result, epochs, links):
-    """Placed bands before the combiner's saturation, as the path builds them."""
+    """Placed bands scaled by the composite gain before the combiner's saturation, as the path builds them."""
     n = len(result.x1[0])
     index, configs = epoch_values(epochs, n)
     freq_a = np.array([c.freq_a for c in configs], dtype=np.int64)[index]
     freq_b = np.array([c.freq_b for c in configs], dtype=np.int64)[index]
+    gain = np.array([c.gain for c in configs], dtype=np.int64)[index]
     clears = [16 * up.k_anchor for up in links]
     pa = place(*result.up_a, nco_phase(freq_a, clears))
     pb = place(*result.up_b, nco_phase(freq_b, clears))
-    return pa[0] + pb[0], pa[1] + pb[1]
+    return (pa[0] + pb[0]) << gain, (pa[1] + pb[1]) << gain
 
 
 def clipped(values_i, values_q, bits):
@@ -268,7 +269,9 @@ def combiner_saturation(result, epochs, links):
 def output_saturation(result):
     """Per sample: the output stage clipped an unmuted word."""
     y_i, y_q = result.passes[2]
-    return clipped(round_shift(y_i, 1), round_shift(y_q, 1), 16) & ~np.asarray(result.mute, dtype=bool)
+    gain = getattr(result, "gain", None)
+    gain = np.zeros(len(y_i), dtype=np.int64) if gain is None else gain
+    return clipped(round_gain(y_i, gain), round_gain(y_q, gain), 16) & ~np.asarray(result.mute, dtype=bool)
 
 
 def clip_count(flags, upto=None):

@@ -20,6 +20,7 @@ class Config:
     passes: tuple = (cfr.PassConfig(), cfr.PassConfig(), cfr.PassConfig())
     offsets: tuple = (0, 0, 0, 0)
     table_bank1: int = 0
+    gain: int = 0
 
     def generator_words(self, cls):
         """(F_A,t, F_B,t) of class t; offsets are in the order A0, A1, B0, B1."""
@@ -65,6 +66,7 @@ class PathResult:
     mute: np.ndarray
     dac_i: np.ndarray
     dac_q: np.ndarray
+    gain: np.ndarray = None
 
 
 def halfband(u, coef):
@@ -171,7 +173,10 @@ def run_path(band_a, band_b, epochs, tables, links=None, invalid=(), tables1=Non
     clears = [16 * up.k_anchor for up in links]
     pa = place(*up_a, nco_phase(freq_a, clears))
     pb = place(*up_b, nco_phase(freq_b, clears))
-    x1 = (saturate(pa[0] + pb[0], 18), saturate(pa[1] + pb[1], 18))
+    gain = np.array([c.gain for c in configs], dtype=np.int64)[index]
+    if np.any((gain < 0) | (gain > 2)):
+        raise ValueError("the composite gain is 0, 1 or 2")
+    x1 = (saturate((pa[0] + pb[0]) << gain, 18), saturate((pa[1] + pb[1]) << gain, 18))
 
     # banks and generator words of each class
     if tables1 is None:
@@ -200,9 +205,15 @@ def run_path(band_a, band_b, epochs, tables, links=None, invalid=(), tables1=Non
 
     # output stage
     mute = mute_mask(links, n)
-    dac_i = np.where(mute, 0, saturate(round_shift(stage[0], 1), 16)).astype(np.int16)
-    dac_q = np.where(mute, 0, saturate(round_shift(stage[1], 1), 16)).astype(np.int16)
-    return PathResult(up_a, up_b, x1, outputs, infos, mute, dac_i, dac_q)
+    dac_i = np.where(mute, 0, saturate(round_gain(stage[0], gain), 16)).astype(np.int16)
+    dac_q = np.where(mute, 0, saturate(round_gain(stage[1], gain), 16)).astype(np.int16)
+    return PathResult(up_a, up_b, x1, outputs, infos, mute, dac_i, dac_q, gain)
+
+
+def round_gain(value, gain):
+    """(y + 2**g) >> (1 + g), the output stage's rounding that undoes the composite gain."""
+    value = np.asarray(value, dtype=np.int64)
+    return (value + (np.int64(1) << gain)) >> (1 + gain)
 
 
 def run_plain(band_a, band_b, config, table):

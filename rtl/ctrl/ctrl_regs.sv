@@ -78,7 +78,7 @@ module ctrl_regs
   `include "cfg_defaults.svh"
 
   localparam logic [31:0] ID_VALUE      = 32'h4643_5231;
-  localparam logic [31:0] VERSION_VALUE = 32'h0002_0000;
+  localparam logic [31:0] VERSION_VALUE = 32'h0002_0200;
   localparam logic [31:0] REFUSED       = 32'h8000_0000;
   localparam int          READ_LATENCY  = 4;
 
@@ -132,7 +132,7 @@ module ctrl_regs
 
   function automatic logic known(input logic [23:0] addr);
     return addr <= 24'h000005 || (addr >= 24'h000010 && addr <= 24'h000018) ||
-           (addr >= 24'h000020 && addr <= 24'h000027) ||
+           (addr >= 24'h000020 && addr <= 24'h000028) ||
            (addr >= 24'h000030 && addr <= 24'h00003B) ||
            (addr >= 24'h000040 && addr <= 24'h00004B) ||
            (addr >= 24'h000100 && addr <= 24'h000164) ||
@@ -162,6 +162,7 @@ module ctrl_regs
         24'h000025: shadow.offset_a[1] <= bus_wdata;
         24'h000026: shadow.offset_b[0] <= bus_wdata;
         24'h000027: shadow.offset_b[1] <= bus_wdata;
+        24'h000028: shadow.gain <= bus_wdata[1:0] > 2'd2 ? 2'd2 : bus_wdata[1:0];
         default: begin
           if (in_pass_class) begin
             case (pass_field)
@@ -356,6 +357,7 @@ module ctrl_regs
       24'h000025: value = shadow.offset_a[1];
       24'h000026: value = shadow.offset_b[0];
       24'h000027: value = shadow.offset_b[1];
+      24'h000028: value = {30'd0, shadow.gain};
       24'h000200: value = capture_ctrl;
       24'h000201: value = {30'd0, capture_done, capture_running};
       24'h000202: value = {14'd0, capture_threshold};

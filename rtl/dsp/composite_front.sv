@@ -20,6 +20,7 @@ module composite_front (
   // configuration
   input  logic [31:0]        freq_a,
   input  logic [31:0]        freq_b,
+  input  logic [1:0]         gain,
   output logic               frame_next,
   input  logic               commit_apply,
 
@@ -171,15 +172,43 @@ module composite_front (
     .out_tag (placed_b_mark)
   );
 
-  // combiner
+  // Composite gain copy. Like the passes' copies it has no reset, reloads throughout
+  // a reset and in the cycle after it, and takes the committed value with the commit
+  // marker, so the sample that carries the marker is the first one scaled by it.
+  logic       reload;
+  logic [1:0] gain_kept, gain_now;
+
+  always_ff @(posedge comp_clk or posedge comp_rst) begin
+    if (comp_rst)
+      reload <= 1'b1;
+    else
+      reload <= 1'b0;
+  end
+
+  assign gain_now = reload || placed_mark.commit ? gain : gain_kept;
+
+  always_ff @(posedge comp_clk)
+    gain_kept <= gain_now;
+
+  // combiner, scaled by 2**gain
   logic signed [18:0] sum_i, sum_q;
+  logic signed [20:0] scaled_i, scaled_q;
+  logic               over_i, over_q;
 
   assign sum_i = 19'(placed_a_i) + 19'(placed_b_i);
   assign sum_q = 19'(placed_a_q) + 19'(placed_b_q);
 
+  assign scaled_i = 21'(sum_i) <<< gain_now;
+  assign scaled_q = 21'(sum_q) <<< gain_now;
+
+  // a scaled sum leaves the 18-bit range exactly when its top four bits differ,
+  // which takes a LUT where a compare would take two carry chains
+  assign over_i = !(&scaled_i[20:17] || !(|scaled_i[20:17]));
+  assign over_q = !(&scaled_q[20:17] || !(|scaled_q[20:17]));
+
   always_ff @(posedge comp_clk) begin
-    x_out.i <= saturate(sum_i);
-    x_out.q <= saturate(sum_q);
+    x_out.i <= over_i ? {scaled_i[20], {17{!scaled_i[20]}}} : scaled_i[17:0];
+    x_out.q <= over_q ? {scaled_q[20], {17{!scaled_q[20]}}} : scaled_q[17:0];
   end
 
   always_ff @(posedge comp_clk or posedge comp_rst) begin
@@ -188,20 +217,9 @@ module composite_front (
       x_clipped <= 1'b0;
     end else begin
       mark_out  <= placed_mark;
-      // a sum leaves the 18-bit range exactly when its top two bits differ,
-      // which takes one LUT where a compare would take two carry chains
-      x_clipped <= sum_i[18] != sum_i[17] || sum_q[18] != sum_q[17];
+      x_clipped <= over_i || over_q;
     end
   end
-
-  function automatic logic signed [17:0] saturate(input logic signed [18:0] value);
-    if (value > 19'sd131071)
-      return 18'sd131071;
-    else if (value < -19'sd131072)
-      return -18'sd131072;
-    else
-      return value[17:0];
-  endfunction
 
 `ifndef SYNTHESIS
 `ifdef FAWN_ASSERT

@@ -1,4 +1,5 @@
-// Output stage: rounds pass 3 to 16 bits, holds the fixed pad and applies the mute.
+// Output stage: undoes the composite gain in its rounding to 16 bits, holds the fixed pad
+// and applies the mute.
 // The output is muted from configuration, from each link loss and during a composite
 // reset, until a resume marker arrives that was launched after the latest of these, so
 // markers arriving within RESUME_FLIGHT cycles of one are ignored. MUTE_INDEX is latched
@@ -18,6 +19,7 @@ module output_stage #(
   input  logic               comp_rst,
   input  cfr_pkg::iq18_t     y_in,
   input  cfr_pkg::mark_t     mark_in,
+  input  logic [1:0]         gain,
   input  logic               link_loss,
   input  logic [11:0]        anchor_seq,
 
@@ -52,24 +54,61 @@ module output_stage #(
 
   assign in_reset = reset_sync[1];
 
-  // round by one bit and saturate to 16
+  // Gain copy, reloaded with the commit marker at y_in and throughout a reset, so
+  // each sample is rounded with the gain the combiner gave it.
+  logic [1:0] gain_kept, gain_now;
+
+  assign gain_now = in_reset || mark_in.commit ? gain : gain_kept;
+
+  always_ff @(posedge comp_clk)
+    gain_kept <= gain_now;
+
+  // round by 1 + gain bits and saturate to 16
+  logic signed [18:0]   rounded_i, rounded_q;
   logic signed [15:0]   half_i, half_q;
   logic signed [15:0]   word_i, word_q;
   logic                 word_clipped;
   cfr_pkg::mark_t       word_mark;
 
-  assign half_i = 16'((19'(y_in.i) + 19'sd1) >>> 1);
-  assign half_q = 16'((19'(y_in.q) + 19'sd1) >>> 1);
+  assign rounded_i = 19'(y_in.i) + (19'sd1 <<< gain_now);
+  assign rounded_q = 19'(y_in.q) + (19'sd1 <<< gain_now);
+
+  always_comb begin
+    case (gain_now)
+      2'd0:    begin half_i = 16'(rounded_i >>> 1); half_q = 16'(rounded_q >>> 1); end
+      2'd1:    begin half_i = 16'(rounded_i >>> 2); half_q = 16'(rounded_q >>> 2); end
+      default: begin half_i = 16'(rounded_i >>> 3); half_q = 16'(rounded_q >>> 3); end
+    endcase
+  end
 
   // The clip decisions compare y itself, so they do not wait for the rounding
-  // adder: (y + 1) >> 1 is above 32767 exactly when y >= 65535, and below
-  // -32768 exactly when y <= -65538.
+  // adder. At gain 0, (y + 1) >> 1 is above 32767 exactly when y >= 65535 and
+  // below -32768 exactly when y <= -65538; at gain 1, (y + 2) >> 2 is above
+  // 32767 exactly when y >= 131070 and never below; at gain 2 it never clips.
   logic high_i, low_i, high_q, low_q;
 
-  assign high_i = y_in.i >= 18'sd65535;
-  assign low_i  = y_in.i <= -18'sd65538;
-  assign high_q = y_in.q >= 18'sd65535;
-  assign low_q  = y_in.q <= -18'sd65538;
+  always_comb begin
+    case (gain_now)
+      2'd0: begin
+        high_i = y_in.i >= 18'sd65535;
+        low_i  = y_in.i <= -18'sd65538;
+        high_q = y_in.q >= 18'sd65535;
+        low_q  = y_in.q <= -18'sd65538;
+      end
+      2'd1: begin
+        high_i = y_in.i >= 18'sd131070;
+        low_i  = 1'b0;
+        high_q = y_in.q >= 18'sd131070;
+        low_q  = 1'b0;
+      end
+      default: begin
+        high_i = 1'b0;
+        low_i  = 1'b0;
+        high_q = 1'b0;
+        low_q  = 1'b0;
+      end
+    endcase
+  end
 
   always_ff @(posedge comp_clk) begin
     word_i       <= high_i ? 16'sd32767 : low_i ? -16'sd32768 : half_i;

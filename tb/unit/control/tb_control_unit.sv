@@ -473,7 +473,7 @@ module tb_control_unit;
   task automatic test_id_version();
     begin_test("id_version");
     check_read(24'h000000, 32'h4643_5231, "ID");
-    check_read(24'h000001, 32'h0002_0000, "VERSION");
+    check_read(24'h000001, 32'h0002_0200, "VERSION");
     end_test();
   endtask
 
@@ -1307,7 +1307,7 @@ module tb_control_unit;
     join
     check(dut_oe === 1'b0, "IO driven after a read cut by the control reset");
     qspi_read_burst(24'h000000, 2, words);
-    check(words[0] === 32'h4643_5231 && words[1] === 32'h0002_0000, "ID and VERSION after a read cut by the control reset");
+    check(words[0] === 32'h4643_5231 && words[1] === 32'h0002_0200, "ID and VERSION after a read cut by the control reset");
     end_test();
   endtask
 
@@ -1378,6 +1378,10 @@ module tb_control_unit;
     check_read(24'h000025, 32'h0FA0_0000, "OFFSET_A1");
     check_read(24'h000026, 32'h0535_5555, "OFFSET_B0");
     check_read(24'h000027, 32'hF060_0000, "OFFSET_B1");
+    qspi_write(24'h000028, 32'hFFFF_FFFF);
+    check_read(24'h000028, 32'h0000_0002, "COMPOSITE_GAIN above 2 is taken as 2");
+    qspi_write(24'h000028, 32'h0000_0001);
+    check_read(24'h000028, 32'h0000_0001, "COMPOSITE_GAIN");
     check_read(24'h000040, 32'h0001_FFFF, "PASS1_SHARE1 keeps 17 bits as written");
     check_read(24'h000041, 32'h0001_2345, "PASS1_WEIGHT_A1");
     check_read(24'h000044, 32'h0000_4000, "PASS2_SHARE1 from a burst");
@@ -1391,6 +1395,7 @@ module tb_control_unit;
     expected.offset_a[1] = 32'h0FA0_0000;
     expected.offset_b[0] = 32'h0535_5555;
     expected.offset_b[1] = 32'hF060_0000;
+    expected.gain        = 2'd1;
     expected.pass[0].share1    = 17'h1_FFFF;
     expected.pass[0].weight_a1 = 17'h1_2345;
     expected.pass[1].share1    = 17'h0_4000;
@@ -1400,6 +1405,7 @@ module tb_control_unit;
     check(cfg_shadow === expected, "cfg_shadow differs beyond the written fields");
     qspi_read(24'h000004, value);
     check(value[4:0] === 5'b0, $sformatf("ERROR 0x%02h after the carrier register writes and reads", value));
+    qspi_write(24'h000028, 32'h0);
     end_test();
   endtask
 
@@ -1504,7 +1510,7 @@ module tb_control_unit;
     wait_commit_idle();
     qspi_read(24'h000023, value);
     if (value[2]) commit_and_wait(32'h5);
-    check_read(24'h000001, 32'h0002_0000, "VERSION");
+    check_read(24'h000001, 32'h0002_0200, "VERSION");
 
     // the host knows FREQ, PASSn and COMMIT only
     qspi_read(24'h000023, active_before);
@@ -1586,7 +1592,7 @@ module tb_control_unit;
     logic [31:0] value;
     int          writes_before;
     begin_test("carrier_bad_address");
-    unlisted = '{24'h000028, 24'h00002F, 24'h00003C, 24'h00003F, 24'h00004C,
+    unlisted = '{24'h000029, 24'h00002F, 24'h00003C, 24'h00003F, 24'h00004C,
                  24'h00004F, 24'h000165, 24'h00017F, 24'h0001E5, 24'h0001FF};
     foreach (unlisted[n]) begin
       clear_sticky();
