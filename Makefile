@@ -38,11 +38,14 @@ lint:
 model-test:
 	$(PYTHON) -m pytest -q tests/model
 
-# twenty seeds at the four plans; the missed targets of the README's known issues
-# are reported as listed misses, any other miss fails
+# twenty seeds at the four plans and at the 56 corners of the operating range, whose
+# reference corners are the plans' own runs; the missed targets of the README's known
+# issues are reported as listed misses, any other miss fails
+MODEL_JOBS ?= 8
+MODEL_JSON ?=
 model-run:
-	$(PYTHON) tools/model_run.py --plan all --seeds $(shell seq 1 20) \
-	    --listed-misses evm_a evm_b
+	$(PYTHON) tools/model_run.py --plan all --range --seeds $(shell seq 1 20) --jobs $(MODEL_JOBS) \
+	    --listed-misses evm_a evm_b $(if $(MODEL_JSON),--json $(MODEL_JSON))
 
 # simulation
 tb-ci:
@@ -135,7 +138,7 @@ FLASH            := $(BUILD)/flash
 FLASH_MBIT       := 128
 FLASH_PACK       := --spimode qspi --freq 38.8
 GOLDEN_ADDRESS   := 0x800000
-UPGRADE_USERCODE := 0x00020000
+UPGRADE_USERCODE := 0x00020200
 GOLDEN_USERCODE  := 0x00010000
 RELEASE1         := 23e3a06
 FALLBACK         := $(abspath $(BUILD))/fallback

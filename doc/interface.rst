@@ -202,7 +202,7 @@ only at configuration.
 Address    Name                  Width  Reset value   Access  Domain    Takes effect, survives resets
 =========  ====================  =====  ============  ======  ========  ====================================
 0x000000   ID                    32     0x46435231    RO      ctrl      constant ("FCR1")
-0x000001   VERSION               32     0x00020000    RO      ctrl      constant (2.0)
+0x000001   VERSION               32     0x00020200    RO      ctrl      constant (2.2)
 0x000002   STATUS                32     see below     RO      mixed     live, snapshots below
 0x000003   ALARM                 8      0             RW1C    ctrl      sticky, cleared by ctrl reset
 0x000004   ERROR                 8      0             RW1C    ctrl      sticky, cleared by ctrl reset
@@ -224,6 +224,7 @@ Address    Name                  Width  Reset value   Access  Domain    Takes ef
 0x000025   OFFSET_A1             32     0             RW      ctrl      shadow, applied by COMMIT, kept
 0x000026   OFFSET_B0             32     0             RW      ctrl      shadow, applied by COMMIT, kept
 0x000027   OFFSET_B1             32     0             RW      ctrl      shadow, applied by COMMIT, kept
+0x000028   COMPOSITE_GAIN        2      0             RW      ctrl      shadow, applied by COMMIT, kept
 0x000030   PASS1_CTRL            8      see defaults  RW      ctrl      shadow, applied by COMMIT, kept
 0x000031   PASS1_THRESHOLD       18     see defaults  RW      ctrl      shadow, applied by COMMIT, kept
 0x000032   PASS1_WEIGHT_A        17     0x08000       RW      ctrl      shadow, applied by COMMIT, kept
@@ -291,6 +292,9 @@ COMMIT             0       commit the shadow configuration
 ACTIVE             0       class 0's committed table bank
                    1       commit busy
                    2       class 1's committed table bank
+COMPOSITE_GAIN     1:0     composite gain g: the combiner scales the composite by ``2**g``,
+                           the output stage divides it out again; a value above 2 is stored
+                           and read back as 2
 PASSn_CTRL         0       pass enable
                    1       preempt: a candidate that finds every generator busy may take the one
                            holding the smallest peak
@@ -339,8 +343,8 @@ the trigger sample is at index 16383 - N. A capture word holds one sample, I in 
 tap covers 0x8000 words.
 
 COMBINER_CLIPS counts the composite samples in which the combiner's sum of
-the two placed bands saturated to 18 bits in I, Q or both, one count per
-sample. OUTPUT_CLIPS counts the unmuted DAC words (one I and Q pair per
+the two placed bands, scaled by the composite gain, saturated to 18 bits in I,
+Q or both, one count per sample. OUTPUT_CLIPS counts the unmuted DAC words (one I and Q pair per
 composite sample) that the output stage's rounding to 16 bits saturated,
 which are the samples that set ALARM.4. Both stop at 65535 and are cleared
 only at configuration, like LOSS_COUNT and PASSn_DROPS, and a composite reset
@@ -366,7 +370,7 @@ Commit
 ~~~~~~
 
 A write of 1 to ``COMMIT`` bit 0 takes the shadow registers (FREQ_A, FREQ_B,
-the four OFFSET registers and the PASSn registers) into the composite domain. They take effect at the
+the four OFFSET registers, COMPOSITE_GAIN and the PASSn registers) into the composite domain. They take effect at the
 first composite sample of the next frame (its aligned index is latched in
 ``COMMIT_INDEX``) and travel with the data from there. While ``ACTIVE.BUSY``
 is set, a commit is refused and sets ``ERROR.COMMIT_REFUSED``. Busy ends when
@@ -558,6 +562,77 @@ that configuration still runs, and the model keeps it for comparison
 (``fawnmodel.host.RELEASE2_PLANS``). It misses every carrier's EVM at both
 plans (run record *Model run: EVM at the four-carrier plans*).
 
+
+Operating range
+~~~~~~~~~~~~~~~
+
+The specification's targets hold over its operating range (*Operating
+range*): each band from -11.0 down to -21.0 dBFS on its own, a carrier off,
+the carriers of a band at another power ratio, or a band empty. The host sets
+three things from the configured powers instead of writing the plan's
+constants: the thresholds, the composite gain and the class shares and
+weights. ``P_A`` and ``P_B`` below are the configured band powers as a
+fraction of full-scale power (0 dBFS is 1.0), each the sum of the band's
+carriers that are on.
+
+The host takes the largest ``g`` of 0, 1 and 2 for which
+``4**g (P_A + P_B)`` is at most the reference power ``P_ref = 2 * 10**-1.1``
+(both bands at -11.0 dBFS), so the composite RMS after the gain stays at or
+below the reference's -7.99 dBFS and the headroom for the uncorrected peaks is
+kept. A product within a relative ``1e-12`` of ``P_ref`` counts as equal, so
+a point that lies on a step (plan 4c30 at -21/-21 dBFS with A0 or B0 off) takes
+the higher ``g``, and a power above ``P_ref`` takes ``g = 0``. The host writes
+``COMPOSITE_GAIN = g``. The thresholds are then
+
+::
+
+    T_n = round(rho_n * 2**g * sqrt(P_A + P_B))
+    rho_n = T_n,ref / sqrt(P_ref)
+
+rounded half up, with ``T_n,ref`` the plan's reference thresholds (*Four carriers*, and the
+reset defaults at the plans of one carrier per band), so at the reference the
+host writes exactly the values of release 2.1 and every earlier case keeps its
+DAC words. The shares and weights come from the host formula with the gap and
+outer constraints below. Some operating points:
+
+============================  ===============  ====  ======================
+Plan, band A / band B (dBFS)  Composite power  g     ``PASSn_THRESHOLD``
+============================  ===============  ====  ======================
+4c20, -11 / -11 (reference)   -7.99 dBFS       0     57750, 57800, 57850
+4c20, -21 / -21               -17.99 dBFS      1     36524, 36556, 36588
+4c20, -11 / -21               -10.59 dBFS      0     42829, 42866, 42903
+4c20, -11 / -11, B1 off       -8.78 dBFS       0     52718, 52764, 52810
+4c30, -21 / empty             -21.00 dBFS      2     51743, 51787, 51832
+30, -21 / -21                 -17.99 dBFS      1     36493, 36524, 36556
+20, -11 / empty               -11.00 dBFS      0     40800, 40835, 40871
+============================  ===============  ====  ======================
+
+Everything ahead of the output stage sees the scaled composite: the pass
+thresholds, ``CAPTURE_THRESHOLD`` and capture tap points 0 to 3, the bins of
+``CCDF_IN`` and ``CCDF_OUT``, ``GAP_POWER`` (which reads ``4**g`` times the
+unscaled figure) and ``COMBINER_CLIPS``, which counts saturation of the scaled
+sum. The DAC words, tap point 4 and ``OUTPUT_CLIPS`` are not scaled. The gain
+takes effect at the commit's sample at the combiner and at the same sample at
+the output stage, so no sample is scaled at one end and not at the other.
+
+The order of a level change and its commit matters, because the thresholds
+follow the configured power. If the baseband raises its level before the
+host commits the higher thresholds, a 10 dB step leaves the thresholds about
+3 dB under the RMS for the tens of microseconds until the commit, every
+generator is busy and both bands' EVM is in the tens of percent. A carrier
+switched on before its commit gets the correction that the configuration
+without it sent into its empty slot. The host therefore follows this rule:
+
+=============================================  =====================================================
+Change                                         Order
+=============================================  =====================================================
+Power rises, or a carrier is switched on       commit first, change the baseband only after the
+                                               commit's sample (``COMMIT_INDEX``)
+Power falls, or a carrier is switched off      change the baseband first, then commit
+=============================================  =====================================================
+
+The model's figures for the wrong order are in the run record *Model run:
+operating range*.
 
 Capture
 ~~~~~~~

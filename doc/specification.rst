@@ -145,7 +145,11 @@ with ``p = phi(n) >> 20``. A change of ``F_b`` keeps the phase continuous.
 Combiner
 ~~~~~~~~
 
-``x_1(n) = sat18(P_A(n) + P_B(n))`` for I and Q. ``x_1`` is the input of pass 1.
+``x_1(n) = sat18((P_A(n) + P_B(n)) * 2**g(n))`` for I and Q, with ``g(n)``
+the composite gain (``COMPOSITE_GAIN``, 0 to 2) in effect for sample ``n``.
+``x_1`` is the input of pass 1. The gain is a committed register like the pass
+settings, so it changes at a commit's sample and travels with the commit
+marker. At ``g = 0`` (reset) the combiner is release 1.0's.
 
 CFR pass
 ~~~~~~~~
@@ -250,7 +254,11 @@ carries the commit marker with the data to get this.
 Output stage
 ~~~~~~~~~~~~
 
-``dac(n) = 0`` while muted, otherwise ``sat16(round1(y_3(n)))`` for I and Q.
+``dac(n) = 0`` while muted, otherwise ``sat16(round_(1+g(n))(y_3(n)))`` for I
+and Q, with the same ``g(n)`` as the combiner gave sample ``n``. The gain is
+undone in the rounding that the stage makes anyway, so it adds no register and
+no cycle. At ``g = 1`` only ``y >= 131070`` saturates, and at ``g = 2`` nothing
+does.
 
 Isolated-peak check
 ~~~~~~~~~~~~~~~~~~~
@@ -710,6 +718,60 @@ model figures*). In plan 4c20 they end 2.75 MHz from it. The targets at each
 plan are the image's own: PAPR 7.0 dB at 0.01 %, each carrier's EVM from CFR
 within its allowance, measured over its own occupied subcarriers, and gap
 power at most 0.5 dB over the uncorrected composite.
+
+Operating range
+---------------
+
+Every target holds over the operating range below, not only at the reference
+point of each plan (both bands at -11.0 dBFS, every carrier on, the plan's
+power ratio). A band's configured power is the sum of its carriers' powers,
+and the stimulus is at full load at that power.
+
+==========================  =======================================================================
+Setting                     Range
+==========================  =======================================================================
+Band power                  -11.0 dBFS (reference) down to -21.0 dBFS, chosen for each band on its
+                            own, so the bands can differ by up to 10 dB
+Carrier on or off           at the four-carrier plans any one carrier can be off
+Carrier power ratio         at the four-carrier plans the two carriers of a band can differ from the
+                            plan's ratio by up to 3 dB either way, the band's power kept
+Empty band                  at each of the four plans either band can be empty
+==========================  =======================================================================
+
+The targets over the range are those of the reference: PAPR at 0.01 % of at
+most 7.0 dB against the output's own RMS, each carrier's EVM from CFR within
+its allowance, gap power at most 0.5 dB over the uncorrected composite at the
+pass 3 output and at the DAC words, each carrier's correction energy within
+10 % of the host formula's prediction, and the emission outside the two bands
+(the spectrum beyond each band's outer channel edge, up to the composite's
+Nyquist frequency) measured like the gap and held to the same 0.5 dB. The
+uncorrected composite is always the pass 1 input, and at the DAC words that
+input rounded to DAC words. It is never a copy put through the passes'
+roundings, which would ease the target.
+
+The model checks the corners below at each plan, twenty seeds each, with the
+host's configuration of each corner (*Interface*, Operating range).
+
+==========================================================  =========  =========
+Corner (band A, band B in dBFS)                             30, 20     4c30, 4c20
+==========================================================  =========  =========
+-11/-11 (reference), -21/-21, -11/-21, -21/-11               4          4
+Band A alone at -11 and -21, band B alone at -11 and -21     4          4
+One carrier off at -11/-11                                   none       4
+Carrier 1 of band A, then of band B, at +3 and -3 dB,        none       8
+at -11/-11 and at -21/-21
+Corners per plan                                             8          20
+==========================================================  =========  =========
+
+Backing off lowers the signal against fixed LSBs while the roundings stay. With
+the composite at -18 dBFS the DAC's rounding noise is about 85 dB under the
+in-band density, 4 dB under plan 4c20's uncorrected gap floor, and each pass
+that is busy adds a rounding of a quarter of that power. The composite gain
+``2**g`` raises the composite ahead of pass 1 and the output stage takes it
+out again, so every pass rounding costs 6 dB less per step of ``g`` while the
+DAC words stay where they were. The host chooses ``g`` so that the composite
+RMS after the gain stays at or below the reference's, which keeps the
+headroom for the uncorrected peaks (*Interface*, Operating range).
 
 Unit documents
 --------------

@@ -525,7 +525,8 @@ fourc_release2_4c20             the same at plan 4c20
 =======================  =====  ================================================================
 
 Release 1.0's cases run unchanged on the upgrade with its reset defaults,
-except that ``register_config`` now expects VERSION 0x00020000.
+except that ``register_config`` expects the upgrade's VERSION (0x00020200
+from release 2.2 on).
 
 Release 2.1 changes only what the host writes. The setup of plans 4c30 and
 4c20 therefore writes the shipping configuration, the plan's thresholds
@@ -1424,7 +1425,7 @@ Tests
 ======================================  ==============================================================
 Test                                    Checks
 ======================================  ==============================================================
-id_version                              ID and VERSION (0x00020000)
+id_version                              ID and VERSION (0x00020200)
 reset_values                            every RW register and the shadow at its reset value, the
                                         offsets, shares and class 1 weights included, committed
                                         words equal to FREQ_A and FREQ_B, both banks 0, the link
@@ -1899,7 +1900,7 @@ Three outputs of every run are compared:
 * every DAC word together with its time at the receiver, so a word that comes
   one cycle late is a mismatch,
 * every register read in time, address and data, except VERSION, which reads
-  ``0x00010000`` in release 1.0 and ``0x00020000`` in the upgrade by design
+  ``0x00010000`` in release 1.0 and ``0x00020200`` in release 2.2 by design
   (its reads are printed with both values and not compared),
 * the event log, which holds the anchors with ``RESUME_SEQ`` and the measured
   phase, the losses with ``LAST_SEQ`` and ``MUTE_INDEX``, the commits, the
