@@ -140,7 +140,8 @@ module composite_front (
   cfr_pkg::mark_t     nco_mark;
   logic signed [17:0] placed_a_i, placed_a_q, placed_b_i, placed_b_q;
   /* verilator lint_off UNUSEDSIGNAL */
-  cfr_pkg::mark_t     placed_b_mark;
+  cfr_pkg::mark_t     placed_b_mark, placed_b_mark_next;
+  cfr_pkg::mark_t     placed_mark_next;
   /* verilator lint_on UNUSEDSIGNAL */
   cfr_pkg::mark_t     placed_mark;
 
@@ -156,7 +157,8 @@ module composite_front (
     .in_tag  (nco_mark),
     .out_i   (placed_a_i),
     .out_q   (placed_a_q),
-    .out_tag (placed_mark)
+    .out_tag (placed_mark),
+    .out_tag_next (placed_mark_next)
   );
 
   placement_nco #(.TAG_W($bits(cfr_pkg::mark_t))) u_nco_b (
@@ -169,14 +171,16 @@ module composite_front (
     .in_tag  (nco_mark),
     .out_i   (placed_b_i),
     .out_q   (placed_b_q),
-    .out_tag (placed_b_mark)
+    .out_tag (placed_b_mark),
+    .out_tag_next (placed_b_mark_next)
   );
 
   // Composite gain copy. Like the passes' copies it has no reset, reloads throughout
   // a reset and in the cycle after it, and takes the committed value with the commit
-  // marker, so the sample that carries the marker is the first one scaled by it.
-  logic       reload;
-  logic [1:0] gain_kept, gain_now;
+  // marker, so the sample that carries the marker is the first one scaled by it. It
+  // loads from the marker one NCO stage early, so that the scaling reads flops.
+  logic reload;
+  logic gain_step1, gain_step2;   // gain >= 1, gain == 2
 
   always_ff @(posedge comp_clk or posedge comp_rst) begin
     if (comp_rst)
@@ -185,30 +189,34 @@ module composite_front (
       reload <= 1'b0;
   end
 
-  assign gain_now = reload || placed_mark.commit ? gain : gain_kept;
-
-  always_ff @(posedge comp_clk)
-    gain_kept <= gain_now;
+  always_ff @(posedge comp_clk) begin
+    if (reload || placed_mark_next.commit) begin
+      gain_step1 <= gain != 2'd0;
+      gain_step2 <= gain[1];
+    end
+  end
 
   // combiner, scaled by 2**gain
   logic signed [18:0] sum_i, sum_q;
-  logic signed [20:0] scaled_i, scaled_q;
+  logic signed [17:0] scaled_i, scaled_q;
   logic               over_i, over_q;
 
   assign sum_i = 19'(placed_a_i) + 19'(placed_b_i);
   assign sum_q = 19'(placed_a_q) + 19'(placed_b_q);
 
-  assign scaled_i = 21'(sum_i) <<< gain_now;
-  assign scaled_q = 21'(sum_q) <<< gain_now;
+  assign scaled_i = gain_step2 ? {sum_i[15:0], 2'b00} : gain_step1 ? {sum_i[16:0], 1'b0} : sum_i[17:0];
+  assign scaled_q = gain_step2 ? {sum_q[15:0], 2'b00} : gain_step1 ? {sum_q[16:0], 1'b0} : sum_q[17:0];
 
-  // a scaled sum leaves the 18-bit range exactly when its top four bits differ,
-  // which takes a LUT where a compare would take two carry chains
-  assign over_i = !(&scaled_i[20:17] || !(|scaled_i[20:17]));
-  assign over_q = !(&scaled_q[20:17] || !(|scaled_q[20:17]));
+  // the scaled sum leaves the 18-bit range exactly when one of the top bits that
+  // the shift drops differs from the sign
+  assign over_i = (sum_i[18] != sum_i[17]) || (gain_step1 && sum_i[17] != sum_i[16])
+                  || (gain_step2 && sum_i[16] != sum_i[15]);
+  assign over_q = (sum_q[18] != sum_q[17]) || (gain_step1 && sum_q[17] != sum_q[16])
+                  || (gain_step2 && sum_q[16] != sum_q[15]);
 
   always_ff @(posedge comp_clk) begin
-    x_out.i <= over_i ? {scaled_i[20], {17{!scaled_i[20]}}} : scaled_i[17:0];
-    x_out.q <= over_q ? {scaled_q[20], {17{!scaled_q[20]}}} : scaled_q[17:0];
+    x_out.i <= over_i ? {sum_i[18], {17{!sum_i[18]}}} : scaled_i;
+    x_out.q <= over_q ? {sum_q[18], {17{!sum_q[18]}}} : scaled_q;
   end
 
   always_ff @(posedge comp_clk or posedge comp_rst) begin
@@ -226,6 +234,14 @@ module composite_front (
   // the resume slot reaches x_out exactly LATENCY cycles later, and both bands agree
   logic [LATENCY-1:0] resume_age;
 
+  // the gain as a copy loaded with the marker at the NCO outputs would hold it
+  logic [1:0] gain_kept, gain_used;
+
+  assign gain_used = reload || placed_mark.commit ? gain : gain_kept;
+
+  always_ff @(posedge comp_clk)
+    gain_kept <= gain_used;
+
   always_ff @(posedge comp_clk or posedge comp_rst) begin
     if (comp_rst) begin
       resume_age <= '0;
@@ -235,6 +251,8 @@ module composite_front (
         else $error("composite_front: resume marker is not %0d cycles after its slot", LATENCY);
       assert (placed_mark == placed_b_mark)
         else $error("composite_front: placement NCOs out of step");
+      assert (reload || (gain_step1 == (gain_used != 2'd0) && gain_step2 == (gain_used == 2'd2)))
+        else $error("composite_front: gain loaded ahead differs from the gain of the marker's sample");
     end
   end
 `endif

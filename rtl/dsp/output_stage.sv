@@ -54,27 +54,29 @@ module output_stage #(
 
   assign in_reset = reset_sync[1];
 
-  // Gain copy, reloaded with the commit marker at y_in and throughout a reset, so
-  // each sample is rounded with the gain the combiner gave it.
-  logic [1:0] gain_kept, gain_now;
+  // The word register takes y as it is, with the gain of its sample, and the rounding
+  // is made on the way into the pad, where the path is short. The gain copy reloads
+  // with the commit marker at y_in and throughout a reset, so each sample is rounded
+  // with the gain the combiner gave it.
+  cfr_pkg::iq18_t word_y;
+  logic [1:0]     word_gain;
+  cfr_pkg::mark_t word_mark;
 
-  assign gain_now = in_reset || mark_in.commit ? gain : gain_kept;
-
-  always_ff @(posedge comp_clk)
-    gain_kept <= gain_now;
+  always_ff @(posedge comp_clk) begin
+    word_y    <= y_in;
+    word_gain <= in_reset || mark_in.commit ? gain : word_gain;
+    word_mark <= in_reset ? '0 : mark_in;
+  end
 
   // round by 1 + gain bits and saturate to 16
-  logic signed [18:0]   rounded_i, rounded_q;
-  logic signed [15:0]   half_i, half_q;
-  logic signed [15:0]   word_i, word_q;
-  logic                 word_clipped;
-  cfr_pkg::mark_t       word_mark;
+  logic signed [18:0] rounded_i, rounded_q;
+  logic signed [15:0] half_i, half_q;
 
-  assign rounded_i = 19'(y_in.i) + (19'sd1 <<< gain_now);
-  assign rounded_q = 19'(y_in.q) + (19'sd1 <<< gain_now);
+  assign rounded_i = 19'(word_y.i) + (19'sd1 <<< word_gain);
+  assign rounded_q = 19'(word_y.q) + (19'sd1 <<< word_gain);
 
   always_comb begin
-    case (gain_now)
+    case (word_gain)
       2'd0:    begin half_i = 16'(rounded_i >>> 1); half_q = 16'(rounded_q >>> 1); end
       2'd1:    begin half_i = 16'(rounded_i >>> 2); half_q = 16'(rounded_q >>> 2); end
       default: begin half_i = 16'(rounded_i >>> 3); half_q = 16'(rounded_q >>> 3); end
@@ -88,17 +90,17 @@ module output_stage #(
   logic high_i, low_i, high_q, low_q;
 
   always_comb begin
-    case (gain_now)
+    case (word_gain)
       2'd0: begin
-        high_i = y_in.i >= 18'sd65535;
-        low_i  = y_in.i <= -18'sd65538;
-        high_q = y_in.q >= 18'sd65535;
-        low_q  = y_in.q <= -18'sd65538;
+        high_i = word_y.i >= 18'sd65535;
+        low_i  = word_y.i <= -18'sd65538;
+        high_q = word_y.q >= 18'sd65535;
+        low_q  = word_y.q <= -18'sd65538;
       end
       2'd1: begin
-        high_i = y_in.i >= 18'sd131070;
+        high_i = word_y.i >= 18'sd131070;
         low_i  = 1'b0;
-        high_q = y_in.q >= 18'sd131070;
+        high_q = word_y.q >= 18'sd131070;
         low_q  = 1'b0;
       end
       default: begin
@@ -110,12 +112,12 @@ module output_stage #(
     endcase
   end
 
-  always_ff @(posedge comp_clk) begin
-    word_i       <= high_i ? 16'sd32767 : low_i ? -16'sd32768 : half_i;
-    word_q       <= high_q ? 16'sd32767 : low_q ? -16'sd32768 : half_q;
-    word_clipped <= high_i || low_i || high_q || low_q;
-    word_mark    <= in_reset ? '0 : mark_in;
-  end
+  logic signed [15:0] word_i, word_q;
+  logic               word_clipped;
+
+  assign word_i       = high_i ? 16'sd32767 : low_i ? -16'sd32768 : half_i;
+  assign word_q       = high_q ? 16'sd32767 : low_q ? -16'sd32768 : half_q;
+  assign word_clipped = high_i || low_i || high_q || low_q;
 
   // fixed pad reserved for the field upgrade
   typedef struct packed {

@@ -12,7 +12,8 @@ module placement_nco #(
   input  logic [TAG_W-1:0]   in_tag,
   output logic signed [17:0] out_i,
   output logic signed [17:0] out_q,
-  output logic [TAG_W-1:0]   out_tag
+  output logic [TAG_W-1:0]   out_tag,
+  output logic [TAG_W-1:0]   out_tag_next   // the tag that reaches out_tag in the next cycle
 );
 
   localparam int ROM_LATENCY = 3;
@@ -59,7 +60,8 @@ module placement_nco #(
       tag_pipe[d] <= tag_pipe[d-1];
   end
 
-  assign out_tag = tag_pipe[LATENCY-1];
+  assign out_tag      = tag_pipe[LATENCY-1];
+  assign out_tag_next = tag_pipe[LATENCY-2];
 
   // complex multiply on four MULT18X18D with their own registers
   logic [35:0] i_cos, q_sin, i_sin, q_cos;
