@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Full-length model run of the default configuration at the reference band plans."""
+"""Full-length model run at the reference band plans and the corners of the operating range."""
 
 import argparse
 import concurrent.futures
 import dataclasses
+import fnmatch
 import json
 import os
 import sys
@@ -36,7 +37,10 @@ TARGETS = {
     "gap_change": 0.5,
     "gap_change_dac": 0.5,
     "gap_floor": -70.0,
+    "outer_change": 0.5,
+    "outer_change_dac": 0.5,
 }
+PATH_TARGETS = ("papr_out", "gap_change", "gap_change_dac", "gap_floor", "outer_change", "outer_change_dac")
 
 # A carrier's correction energy may differ from its share of the targets a_c^2 P_c
 # by this much (percent of that share). Without the division by the class cost the
@@ -51,11 +55,98 @@ def four_carrier(plan):
 def plan_targets(plan):
     if not four_carrier(plan):
         return TARGETS
-    targets = {key: TARGETS[key] for key in ("papr_out", "gap_change", "gap_change_dac", "gap_floor")}
+    targets = {key: TARGETS[key] for key in PATH_TARGETS}
     for carrier in PLANS[plan].carriers:
         targets[f"evm_{carrier.name}"] = round(100 * carrier.allowance, 6)
         targets[f"share_error_{carrier.name}"] = SHARE_TOLERANCE
     return targets
+
+# operating range: band levels of every plan, a band alone, and at the four-carrier
+# plans one carrier off and carrier 1 of a band away from the plan's ratio
+RANGE_LEVELS = ((-11.0, -11.0), (-21.0, -21.0), (-11.0, -21.0), (-21.0, -11.0))
+ALONE_LEVELS = (-11.0, -21.0)
+RATIO_LEVELS = (-11.0, -21.0)
+RATIO_STEPS = (3.0, -3.0)
+
+
+def corner_points(plan):
+    """Arguments of host.operating_point at each corner of a plan. The empty
+    band of a band-alone corner is named at the level of the other."""
+    names = [c.name for c in PLANS[plan].carriers]
+    points = [{"level_a_dbfs": a, "level_b_dbfs": b} for a, b in RANGE_LEVELS]
+    for band in "AB":
+        others = tuple(name for name in names if name[0] != band)
+        points += [{"level_a_dbfs": level, "level_b_dbfs": level, "off": others} for level in ALONE_LEVELS]
+    if plan in FOUR_CARRIER_PLANS:
+        points += [{"off": (name,)} for name in names]
+        for level in RATIO_LEVELS:
+            for band in (0, 1):
+                for step in RATIO_STEPS:
+                    ratio = (step, 0.0) if band == 0 else (0.0, step)
+                    points.append({"level_a_dbfs": level, "level_b_dbfs": level, "ratio_db": ratio})
+    return points
+
+
+def range_corners(plans):
+    """Corner name to (plan, operating point), in the order of the plans."""
+    corners = {}
+    for plan in plans:
+        for point in corner_points(plan):
+            corner = host.operating_point(plan, **point)
+            corners[corner.name] = (plan, corner)
+    return corners
+
+
+def corner_base(name):
+    return name.partition("@")[0]
+
+
+def reference_corner(name):
+    return name == host.operating_point(corner_base(name)).name
+
+
+def corner_targets(name, corner):
+    """Targets of a corner: those of the path, and of each carrier that is on."""
+    targets = {key: TARGETS[key] for key in PATH_TARGETS}
+    live = [c for c in corner.carriers if c.name not in corner.muted]
+    if corner_base(name) in FOUR_CARRIER_PLANS:
+        for carrier in live:
+            targets[f"evm_{carrier.name}"] = round(100 * carrier.allowance, 6)
+            targets[f"share_error_{carrier.name}"] = SHARE_TOLERANCE
+    else:
+        for carrier in live:
+            key = f"evm_{'ab'[carrier.band]}"
+            targets[key] = TARGETS[key]
+    return targets
+
+
+def outside_prediction(corner):
+    """Whether the host reports the corner outside its prediction (False while its setting has no such field)."""
+    return bool(getattr(host.plan_setting(corner), "outside_prediction", False))
+
+
+def level_text(power):
+    return f"{10 * np.log10(power):.1f} dBFS" if power > 0 else "empty"
+
+
+def corner_title(name, corner):
+    plan = corner_base(name)
+    values = host.registers(corner)
+    power_a, power_b = host.band_powers(corner)
+    title = f"corner {name}: {plan_title(plan)}; band A {level_text(power_a)}, band B {level_text(power_b)}"
+    off = [c for c in corner.muted if c not in PLANS[plan].muted]
+    if off:
+        title += ", " + " and ".join(off) + " off"
+    for band, ratio in zip("AB", corner.ratio_db):
+        if ratio:
+            title += f", {band}1 {ratio:+g} dB against {band}0 over the plan's ratio"
+    title += (f"; COMPOSITE_GAIN {values['COMPOSITE_GAIN']}"
+              + "".join(f", PASSn_{key} " + " ".join(str(values[f'PASS{n}_{key}']) for n in (1, 2, 3))
+                        for key in ("THRESHOLD", "WEIGHT_A", "WEIGHT_A1", "SHARE1")))
+    if outside_prediction(corner):
+        title += "; outside the host's prediction"
+    return title
+
 
 # one LTE radio frame per band at 30.72 Msps, four times that on the composite
 DEFAULT_BAND_SAMPLES = 20 * stimulus.SLOT_SAMPLES * 2
@@ -161,32 +252,72 @@ def four_carrier_run(plan, seed, args):
     result = path.run_path((band_a.i, band_a.q), (band_b.i, band_b.q), [(0, config)], (table0, table0),
                            tables1=(table1, table1))
     figures = metrics.evaluate(result, config, args.samples, carriers)
-
-    # each carrier's correction energy against the formula's prediction at the realised class 1 share
-    realised, fractions = host.realised_share1(result.info)
-    weights = (config.passes[0].weight_a, config.passes[0].weight_a1)
-    predicted = host.predicted_shares(PLANS[plan], realised, weights)
-    figures["share1_realised"] = realised
-    for p, fraction in enumerate(fractions, start=1):
-        figures[f"measure_fraction_{p}"] = fraction
-    for carrier in carriers:
-        target = predicted[carrier.name]
-        figures[f"share_target_{carrier.name}"] = target
-        figures[f"share_error_{carrier.name}"] = 100 * abs(figures[f"correction_share_{carrier.name}"] / target - 1)
+    figures.update(share_figures(PLANS[plan], result, config, carriers, figures))
     figures["clipped_stimulus"] = band_a.clipped + band_b.clipped
     return result, figures, start
 
 
+def share_figures(plan, result, config, carriers, figures):
+    """Each carrier's correction energy against the formula's prediction at the realised class 1 share."""
+    realised, fractions = host.realised_share1(result.info)
+    weights = (config.passes[0].weight_a, config.passes[0].weight_a1)
+    predicted = host.predicted_shares(plan, realised, weights)
+    shares = {"share1_realised": realised}
+    for p, fraction in enumerate(fractions, start=1):
+        shares[f"measure_fraction_{p}"] = fraction
+    for carrier in carriers:
+        target = predicted[carrier.name]
+        shares[f"share_target_{carrier.name}"] = target
+        shares[f"share_error_{carrier.name}"] = 100 * abs(figures[f"correction_share_{carrier.name}"] / target - 1)
+    return shares
+
+
+def pulse_counts(result):
+    """Saturated DAC words, and per pass the preempted, class 1 and granted pulses."""
+    dac = np.concatenate([result.dac_i, result.dac_q]).astype(np.int64)
+    counts = {"dac_saturated": int(np.count_nonzero((dac == 32767) | (dac == -32768)))}
+    for p, info in enumerate(result.info, start=1):
+        counts[f"preempted_{p}"] = len(info["preempted"])
+        counts[f"class1_{p}"] = info["pulses"][1]
+        counts[f"granted_{p}"] = sum(info["pulses"])
+    return counts
+
+
+def corner_run(name, corner, seed, args):
+    """One seed at a corner of the operating range, with every register as the host writes it."""
+    four = corner_base(name) in FOUR_CARRIER_PLANS
+    values = host.registers(corner)
+    thresholds = [values[f"PASS{n}_THRESHOLD"] for n in (1, 2, 3)]
+    config = host.path_config(corner, thresholds, args.window, args.enable, preempt_bits(args))
+    carriers = host.stimulus_carriers(corner)
+    table0, table1 = host.plan_tables(corner)
+    if four:
+        band_a, band_b = stimulus.carrier_pair(args.samples, seed, carriers)
+    else:
+        levels = [None, None]
+        for carrier in carriers:
+            levels[carrier.band] = carrier.level_dbfs
+        band_a, band_b = stimulus.band_pair(args.samples, seed, tuple(levels))
+    start = time.time()
+    result = path.run_path((band_a.i, band_a.q), (band_b.i, band_b.q), [(0, config)], (table0, table0),
+                           tables1=(table1, table1))
+    figures = metrics.evaluate(result, config, args.samples, carriers if four else None)
+    if four:
+        figures.update(share_figures(corner, result, config, carriers, figures))
+    figures["clipped_stimulus"] = band_a.clipped + band_b.clipped
+    figures.update(pulse_counts(result))
+    figures["gain"] = config.gain
+    figures["seconds"] = time.time() - start
+    return figures
+
+
 def one_run(job):
-    plan, seed, args = job
+    plan, corner, seed, args = job
+    if corner is not None:
+        return plan, seed, corner_run(plan, corner, seed, args)
     if four_carrier(plan):
         result, figures, start = four_carrier_run(plan, seed, args)
-        dac = np.concatenate([result.dac_i, result.dac_q]).astype(np.int64)
-        figures["dac_saturated"] = int(np.count_nonzero((dac == 32767) | (dac == -32768)))
-        for p, info in enumerate(result.info, start=1):
-            figures[f"preempted_{p}"] = len(info["preempted"])
-            figures[f"class1_{p}"] = info["pulses"][1]
-            figures[f"granted_{p}"] = sum(info["pulses"])
+        figures.update(pulse_counts(result))
         figures["seconds"] = time.time() - start
         return plan, seed, figures
     config = build_config(plan, args)
@@ -215,6 +346,7 @@ def one_run(job):
 
 ROWS = [
     ("rms_dbfs", "composite RMS (dBFS)", "{:.2f}"),
+    ("rms_dac_dbfs", "DAC word RMS (dBFS)", "{:.2f}"),
     ("papr_in", "PAPR in, 0.01% (dB)", "{:.2f}"),
     ("papr_out", "PAPR out, 0.01% (dB)", "{:.2f}"),
     ("papr_in_x4", "PAPR in, x4 interpolated (dB)", "{:.2f}"),
@@ -223,7 +355,11 @@ ROWS = [
     ("evm_b", "EVM band B (%)", "{:.2f}"),
     ("gap_change", "gap change, pass 3 output (dB)", "{:+.3f}"),
     ("gap_change_dac", "gap change, DAC words (dB)", "{:+.3f}"),
+    ("gap_change_dac_ac", "  the same without DC (dB)", "{:+.3f}"),
     ("gap_floor", "gap floor, uncorrected (dB)", "{:.1f}"),
+    ("outer_change", "outer change, pass 3 output (dB)", "{:+.3f}"),
+    ("outer_change_dac", "outer change, DAC words (dB)", "{:+.3f}"),
+    ("outer_floor", "outer floor, uncorrected (dB)", "{:.1f}"),
     ("candidates_1", "pass 1 candidates", "{:.0f}"),
     ("dropped_1", "pass 1 dropped", "{:.0f}"),
     ("candidates_2", "pass 2 candidates", "{:.0f}"),
@@ -241,9 +377,10 @@ ROWS = [
 def four_carrier_rows(plan):
     carriers = [c.name for c in PLANS[plan].carriers]
     by_key = {row[0]: row for row in ROWS}
-    rows = [by_key[key] for key in ("rms_dbfs", "papr_in", "papr_out", "papr_in_x4", "papr_out_x4")]
+    rows = [by_key[key] for key in ("rms_dbfs", "rms_dac_dbfs", "papr_in", "papr_out", "papr_in_x4", "papr_out_x4")]
     rows += [(f"evm_{name}", f"EVM {name} (%)", "{:.2f}") for name in carriers]
-    rows += [by_key[key] for key in ("gap_change", "gap_change_dac", "gap_floor")]
+    rows += [by_key[key] for key in ("gap_change", "gap_change_dac", "gap_change_dac_ac", "gap_floor", "outer_change",
+                                     "outer_change_dac", "outer_floor")]
     rows += [("share1_realised", "class 1 share of e, realised", "{:.4f}")]
     rows += [(f"measure_fraction_{p}", f"pass {p} fraction of e", "{:.4f}") for p in (1, 2, 3)]
     for name in carriers:
@@ -275,33 +412,104 @@ def plan_title(plan):
     return title
 
 
-def report(plan, seeds, results):
-    print(f"\n{plan_title(plan)}, seeds {', '.join(map(str, seeds))}")
+def report(title, key, seeds, results, rows, targets):
+    """Print one plan's or corner's figures per seed and return the targets it missed.
+    A target without its figure in every seed is missed."""
+    print(f"\n{title}, seeds {', '.join(map(str, seeds))}")
     head = f"{'figure':34s}" + "".join(f"{'seed ' + str(s):>10s}" for s in seeds) + f"{'mean':>10s}{'spread':>10s}  target"
     print(head)
     print("-" * len(head))
-    targets = plan_targets(plan)
     misses = []
-    for key, label, form in (four_carrier_rows(plan) if four_carrier(plan) else ROWS):
-        values = [results[(plan, s)][key] for s in seeds]
+    for figure, label, form in rows + [(name, name, "{}") for name in targets if name not in {r[0] for r in rows}]:
+        present = [figure in results[(key, s)] for s in seeds]
+        if not all(present):
+            if figure in targets:
+                misses.append(figure)
+                print(f"{label:34s}  no figure in {present.count(False)} seeds  <= {targets[figure]} MISSED")
+            continue
+        values = [results[(key, s)][figure] for s in seeds]
         mean, low_v, high_v = metrics.spread(values)
         cells = "".join(f"{form.format(v):>10s}" for v in values)
-        state = verdict(key, high_v, targets)
+        state = verdict(figure, high_v, targets)
         if state == "MISSED":
-            misses.append(key)
-        target = f"<= {targets[key]}" if key in targets else ""
+            misses.append(figure)
+        target = f"<= {targets[figure]}" if figure in targets else ""
         print(f"{label:34s}{cells}{form.format(mean):>10s}{form.format(high_v - low_v):>10s}  {target} {state}".rstrip())
     return misses
+
+
+def plan_report(plan, seeds, results):
+    rows = four_carrier_rows(plan) if four_carrier(plan) else ROWS
+    return report(plan_title(plan), plan, seeds, results, rows, plan_targets(plan))
+
+
+def corner_rows(name):
+    plan = corner_base(name)
+    rows = four_carrier_rows(plan) if plan in FOUR_CARRIER_PLANS else list(ROWS)
+    for p in (1, 2, 3):
+        if (f"granted_{p}", f"pass {p} pulses", "{:.0f}") not in rows:
+            rows.append((f"granted_{p}", f"pass {p} pulses", "{:.0f}"))
+    return rows
+
+
+def worst_figures(name, seeds, results, targets):
+    """Worst seed of each target, and the keys missed."""
+    worst = {key: max(results[(name, s)].get(key, float("inf")) for s in seeds) for key in targets}
+    return worst, [key for key in targets if worst[key] > targets[key]]
+
+
+def corner_table(corners, seeds, results, listed):
+    """One line per corner: its gain and the worst seed of each target, a miss marked with *."""
+    columns = [("papr_out", "PAPR", "{:.3f}"), ("gap_change", "gap p3", "{:+.3f}"),
+               ("gap_change_dac", "gap DAC", "{:+.3f}"), ("gap_change_dac_ac", "no DC", "{:+.3f}"),
+               ("outer_change", "outer p3", "{:+.3f}"), ("outer_change_dac", "outer DAC", "{:+.3f}")]
+    head = (f"{'corner':30s}{'g':>2s}{'PAPR':>9s}{'EVM, worst of allowance':>25s}"
+            + "".join(f"{label:>11s}" for _, label, _ in columns[1:]) + f"{'share err':>11s}  verdict")
+    print(f"\noperating range, worst of seeds {', '.join(map(str, seeds))} (* missed)")
+    print(head)
+    print("-" * len(head))
+    for name, (_, corner) in corners.items():
+        targets = corner_targets(name, corner)
+        worst, missed = worst_figures(name, seeds, results, targets)
+        worst["gap_change_dac_ac"] = max(results[(name, s)].get("gap_change_dac_ac", float("nan")) for s in seeds)
+
+        def cell(key, form, width):
+            text = form.format(worst[key]) + ("*" if key in missed else " ")
+            return f"{text:>{width}s}"
+
+        evm = [key for key in targets if key.startswith("evm_")]
+        top = max(evm, key=lambda key: worst[key] / targets[key])
+        evm_text = f"{top[4:]} {worst[top]:.2f}/{targets[top]:g}%" + ("*" if top in missed else " ")
+        shares = [key for key in targets if key.startswith("share_error_")]
+        share_text = ""
+        if shares:
+            top_share = max(shares, key=lambda key: worst[key])
+            share_text = f"{top_share[12:]} {worst[top_share]:.1f}%" + ("*" if top_share in missed else " ")
+        unlisted = [key for key in missed if key not in listed and f"{name}:{key}" not in listed]
+        state = "met" if not missed else ("listed misses only" if not unlisted else "MISSED")
+        if outside_prediction(corner):
+            state += ", outside prediction"
+        gain = results[(name, seeds[0])].get("gain", 0)
+        print(f"{name:30s}{gain:>2d}{cell('papr_out', '{:.3f}', 9)}{evm_text:>25s}"
+              + "".join(cell(key, form, 11) for key, _, form in columns[1:]) + f"{share_text:>11s}  {state}")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--plan", choices=["30", "20", "both", "4c30", "4c20", "four", "all"] + list(RELEASE2_PLANS)
-                        + ["release2", "examples"], default="both",
+                        + ["release2", "examples"],
                         help="band centres at +-30 MHz, +-20 MHz or both (one 20 MHz carrier per band), the "
                              "four-carrier plans 4c30, 4c20 or four (both), or all four plans; release2:4c30, "
                              "release2:4c20 or release2 (both) for release 2.0's class configuration, or examples "
-                             "(with --registers only) for the worked examples at the formula's limits")
+                             "(with --registers only) for the worked examples at the formula's limits; both when "
+                             "no plan and no range is given")
+    parser.add_argument("--range", action="store_true",
+                        help="also run every corner of the operating range at the four plans")
+    parser.add_argument("--range-plan", nargs="+", choices=RELEASE_PLANS + FOUR_CARRIER_PLANS, default=[],
+                        metavar="PLAN", help="also run the corners of the operating range at these plans")
+    parser.add_argument("--corner", nargs="+", default=[], metavar="PATTERN",
+                        help="only the corners whose names match one of these patterns (as in 4c20@-21/-21*), "
+                             "at every plan unless --range-plan is given")
     parser.add_argument("--release2", action="store_true",
                         help="also run release 2.0's class configuration of each four-carrier plan on the same seeds")
     parser.add_argument("--registers", action="store_true",
@@ -358,7 +566,11 @@ def main():
     if args.full:
         args.seeds = [1, 2, 3, 4, 5]
 
-    plans = list(PLAN_GROUPS.get(args.plan, [args.plan]))
+    range_plans = list(dict.fromkeys(args.range_plan))
+    if args.range or (args.corner and not range_plans):
+        range_plans = list(RELEASE_PLANS + FOUR_CARRIER_PLANS)
+    plan = args.plan or ("both" if not range_plans else None)
+    plans = list(PLAN_GROUPS.get(plan, [plan])) if plan else []
     if args.release2:
         plans += [f"release2:{plan}" for plan in plans if plan in FOUR_CARRIER_PLANS]
     if args.registers:
@@ -370,6 +582,20 @@ def main():
     studies = study_options(args)
     if studies and any(four_carrier(plan) for plan in plans):
         raise SystemExit(f"the four-carrier plans take no study option ({', '.join(studies)})")
+    corners = range_corners(range_plans)
+    if args.corner:
+        corners = {name: value for name, value in corners.items()
+                   if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.corner)}
+        if not corners:
+            raise SystemExit(f"no corner matches {' '.join(args.corner)}")
+    if corners:
+        # the corners take the host's registers, and a reference corner stands for its plan's own run
+        fixed = studies + [option for option, given in (
+            ("threshold", args.threshold), ("class1-passes", args.class1_passes is not None),
+            ("weight", list(args.weight) != list(defaults.PASS_WEIGHT_A)),
+            ("level", args.level != stimulus.DEFAULT_LEVEL_DBFS)) if given]
+        if fixed:
+            raise SystemExit(f"the operating range takes no --{', --'.join(fixed)}")
     print("configuration")
     print(f"  band samples per run {args.samples} ({4 * args.samples} composite samples, "
           f"{args.samples / stimulus.BAND_RATE * 1e3:.1f} ms), band level {args.level:.1f} dBFS")
@@ -395,6 +621,9 @@ def main():
               + (f", reserve {' '.join(map(str, args.reserve))}" if args.reserve else ""))
     bits = preempt_bits(args)
     release = [plan for plan in plans if not four_carrier(plan)]
+    if corners:
+        print(f"  operating range: {len(corners)} corners at plans {', '.join(range_plans)}, each with the "
+              "host's thresholds, composite gain, weights and shares")
     for p in range(3):
         release_settings = (f", threshold {plan_thresholds(release[0], args)[p]}, weight_a {args.weight[p]}"
                             if release else "")
@@ -415,35 +644,68 @@ def main():
                                   ("PASSn_WEIGHT_A1", [values[f"PASS{n}_WEIGHT_A1"] for n in (1, 2, 3)]),
                                   ("PASSn_SHARE1", [values[f"PASS{n}_SHARE1"] for n in (1, 2, 3)]))))
 
-    jobs = [(plan, seed, args) for plan in plans for seed in args.seeds]
+    shared = {name: corner_base(name) for name in corners if reference_corner(name) and corner_base(name) in plans}
+    jobs = [(plan, None, seed, args) for plan in plans for seed in args.seeds]
+    jobs += [(name, corner, seed, args) for name, (_, corner) in corners.items() if name not in shared
+             for seed in args.seeds]
     results = {}
+    started = time.time()
     with concurrent.futures.ProcessPoolExecutor(max_workers=args.jobs) as pool:
-        for plan, seed, figures in pool.map(one_run, jobs):
-            results[(plan, seed)] = figures
+        for key, seed, figures in pool.map(one_run, jobs):
+            results[(key, seed)] = figures
+    for name, plan in shared.items():
+        for seed in args.seeds:
+            results[(name, seed)] = results[(plan, seed)]
 
     misses = {}
     for plan in plans:
-        missed = report(plan, args.seeds, results)
+        missed = plan_report(plan, args.seeds, results)
         if missed:
             misses[plan] = missed
+    for name, (_, corner) in corners.items():
+        if name in shared:
+            print(f"\ncorner {name}: the reference point of plan {shared[name]}, whose figures are above")
+            missed = worst_figures(name, args.seeds, results, corner_targets(name, corner))[1]
+        else:
+            missed = report(corner_title(name, corner), name, args.seeds, results, corner_rows(name),
+                            corner_targets(name, corner))
+        if missed:
+            misses[name] = missed
+    if corners:
+        corner_table(corners, args.seeds, results, args.listed_misses)
+    print(f"\n{len(jobs)} runs in {time.time() - started:.0f} s with {args.jobs} jobs")
 
     if args.json:
         Path(args.json).parent.mkdir(parents=True, exist_ok=True)
+        setups = {}
+        for name, (plan, corner) in corners.items():
+            targets = corner_targets(name, corner)
+            worst, missed = worst_figures(name, args.seeds, results, targets)
+            setups[name] = {"plan": plan, "level_a_dbfs": corner.level_dbfs, "level_b_dbfs": corner.level_b_dbfs,
+                            "off": [c for c in corner.muted if c not in PLANS[plan].muted],
+                            "ratio_db": list(corner.ratio_db), "band_powers": list(host.band_powers(corner)),
+                            "registers": host.registers(corner), "outside_prediction": outside_prediction(corner),
+                            "shared_with_plan": shared.get(name), "targets": targets, "worst": worst,
+                            "missed": missed}
         Path(args.json).write_text(json.dumps(
             {"args": {k: v for k, v in vars(args).items() if k != "json"},
-             "results": {f"{plan}/{seed}": fig for (plan, seed), fig in results.items()}}, indent=1))
+             "results": {f"{key}/{seed}": fig for (key, seed), fig in results.items()},
+             "corners": setups}, indent=1))
 
     print()
     # a listed miss is a target key, or plan:key for one plan only
-    known = {key for plan in plans for key in plan_targets(plan)}
-    known |= {f"{plan}:{key}" for plan in plans for key in plan_targets(plan)}
+    every_target = {plan: plan_targets(plan) for plan in plans}
+    every_target.update({name: corner_targets(name, corner) for name, (_, corner) in corners.items()})
+    known = {key for targets in every_target.values() for key in targets}
+    known |= {f"{key}:{target}" for key, targets in every_target.items() for target in targets}
     unknown = sorted(set(args.listed_misses) - known)
     if unknown:
         print(f"no such target: {', '.join(unknown)}")
         return 1
     failed = False
     for plan, keys in misses.items():
-        where = f"plan {plan}" if four_carrier(plan) else f"+-{plan} MHz"
+        where = (f"corner {plan}" if plan in corners else f"plan {plan}" if four_carrier(plan)
+                 else f"+-{plan} MHz")
         print(f"targets missed at {where}: {', '.join(keys)}")
         for key in keys:
             if key in args.listed_misses or f"{plan}:{key}" in args.listed_misses:

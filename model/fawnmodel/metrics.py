@@ -1,4 +1,4 @@
-"""Figures of merit of a path run: PAPR, EVM from CFR, gap power, drops."""
+"""Figures of merit of a path run: PAPR, EVM from CFR, gap and outer power, drops."""
 
 import numpy as np
 
@@ -11,6 +11,11 @@ CCDF_PROBABILITY = 1e-4
 CHANNEL_HALF_WIDTH = 10.0e6
 OCCUPIED_HALF_WIDTH = 9.0e6
 PSD_SIZE = 8192
+
+# The output stage rounds half up, so the DAC words carry a DC offset of up to a
+# quarter LSB that differs between the rounded reference and the output at g > 0.
+# The gap at the DAC words is also given without the spectrum within these bins of DC.
+DC_BINS = 2
 
 
 def as_complex(stream):
@@ -188,6 +193,13 @@ def regions(freq, centres):
     return occupied, gap
 
 
+def outer_region(freq, centres):
+    """Mask of the spectrum beyond the outer channel edges of the two bands,
+    which is one span through the wrap at half the composite rate."""
+    low, high = sorted(centres)
+    return (freq < low - CHANNEL_HALF_WIDTH) | (freq > high + CHANNEL_HALF_WIDTH)
+
+
 def carrier_regions(freq, config, carriers):
     """Masks of the carriers' used subcarriers and of the gap. The gap is
     release 1.0's, between the inner channel edges of the two bands, wherever
@@ -217,6 +229,19 @@ def gap_change_db(output, reference, centres, masks=None):
     return 10 * np.log10(out[gap].sum() / ref[gap].sum())
 
 
+def outer_change_db(output, reference, centres):
+    """Power beyond the outer channel edges of the output over that of the reference."""
+    freq, out = psd(output)
+    _, ref = psd(reference)
+    outer = outer_region(freq, centres)
+    return 10 * np.log10(out[outer].sum() / ref[outer].sum())
+
+
+def live_bands(result):
+    """Whether each band carries any signal after its upsampler."""
+    return tuple(bool(np.any(up[0]) or np.any(up[1])) for up in (result.up_a, result.up_b))
+
+
 # One run
 
 def evaluate(result, config, num_band_samples, carriers=None):
@@ -232,16 +257,39 @@ def evaluate(result, config, num_band_samples, carriers=None):
     added, and the occupied bands of the gap floor are the carriers' used
     subcarriers. The gap is the same as without them.
     evm_a and evm_b stay the figures of the band's 1200 subcarriers, which
-    do not line up with a carrier at an offset.
+    do not line up with a carrier at an offset. An empty band has neither its
+    EVM nor a part in the occupied spectrum of the floors.
+
+    The outer region, beyond both bands' outer channel edges, is measured
+    like the gap at the pass 3 output and at the DAC words.
     """
     reference = as_complex(result.x1)
     corrected = as_complex(result.passes[2])
     dac = dac_stream(result)
     centres = (frequency(config.freq_a), frequency(config.freq_b))
+    live = live_bands(result)
     masks = None
     if carriers:
         def masks(freq):
             return carrier_regions(freq, config, carriers)
+    elif not all(live):
+        def masks(freq):
+            _, gap = regions(freq, centres)
+            occupied = np.zeros(freq.shape, dtype=bool)
+            for centre, on in zip(centres, live):
+                occupied |= on & (np.abs(freq - centre) <= OCCUPIED_HALF_WIDTH)
+            return occupied, gap
+
+    # spectra
+    freq, reference_density = psd(reference)
+    _, corrected_density = psd(corrected)
+    _, dac_density = psd(dac)
+    _, rounded_density = psd(rounded_reference(result))
+    occupied, gap = regions(freq, centres) if masks is None else masks(freq)
+    outer = outer_region(freq, centres)
+    in_band = reference_density[occupied].mean()
+    gap_ac = gap & (np.abs(freq) > DC_BINS * COMPOSITE_RATE / PSD_SIZE)
+
     figures = {
         "rms_dbfs": 10 * np.log10(np.mean(np.abs(reference) ** 2) / 65536.0 ** 2),
         "rms_dac_dbfs": 10 * np.log10(np.mean(np.abs(dac) ** 2 / dac_scale(result) ** 2) / 32768.0 ** 2),
@@ -249,12 +297,19 @@ def evaluate(result, config, num_band_samples, carriers=None):
         "papr_out": papr_db(dac),
         "papr_out_x4": papr_db(interpolate(dac)),
         "papr_in_x4": papr_db(interpolate(reference)),
-        "evm_a": evm_percent(corrected, reference, config.freq_a, num_band_samples),
-        "evm_b": evm_percent(corrected, reference, config.freq_b, num_band_samples),
-        "gap_change": gap_change_db(corrected, reference, centres, masks),
-        "gap_change_dac": gap_change_db(dac, rounded_reference(result), centres, masks),
-        "gap_floor": gap_floor_db(reference, centres, masks),
     }
+    for key, word, on in (("evm_a", config.freq_a, live[0]), ("evm_b", config.freq_b, live[1])):
+        if on:
+            figures[key] = evm_percent(corrected, reference, word, num_band_samples)
+    figures.update({
+        "gap_change": 10 * np.log10(corrected_density[gap].sum() / reference_density[gap].sum()),
+        "gap_change_dac": 10 * np.log10(dac_density[gap].sum() / rounded_density[gap].sum()),
+        "gap_change_dac_ac": 10 * np.log10(dac_density[gap_ac].sum() / rounded_density[gap_ac].sum()),
+        "gap_floor": 10 * np.log10(reference_density[gap].mean() / in_band),
+        "outer_change": 10 * np.log10(corrected_density[outer].sum() / reference_density[outer].sum()),
+        "outer_change_dac": 10 * np.log10(dac_density[outer].sum() / rounded_density[outer].sum()),
+        "outer_floor": 10 * np.log10(reference_density[outer].mean() / in_band),
+    })
     for p, info in enumerate(result.info, start=1):
         figures[f"candidates_{p}"] = len(info["candidates"])
         figures[f"dropped_{p}"] = len(info["dropped"])

@@ -118,9 +118,22 @@ def _shaped(symbols, layout, used, mask, num_samples, level_dbfs):
     return np.rint(wave.real).astype(np.int64), np.rint(wave.imag).astype(np.int64)
 
 
+def empty_band(num_samples):
+    """A band without signal: zero samples and no symbols."""
+    if num_samples <= 0 or num_samples % SLOT_SAMPLES:
+        raise ValueError(f"num_samples must be a positive multiple of {SLOT_SAMPLES}")
+    zeros = np.zeros(num_samples, dtype=np.int64)
+    return Band(zeros, zeros.copy(), np.zeros((len(symbol_layout(num_samples)), 0), dtype=complex), 0, None)
+
+
 def band_pair(num_samples, seed, level_dbfs=DEFAULT_LEVEL_DBFS):
-    """Bands A and B with independent symbols from one seed."""
-    return (ofdm_band(num_samples, seed, 0, level_dbfs), ofdm_band(num_samples, seed, 1, level_dbfs))
+    """Bands A and B with independent symbols from one seed. level_dbfs is
+    both bands' level or a pair (A, B), in which None leaves that band empty."""
+    levels = tuple(level_dbfs) if np.ndim(level_dbfs) else (level_dbfs, level_dbfs)
+    if len(levels) != 2:
+        raise ValueError("one level, or one per band")
+    return tuple(empty_band(num_samples) if level is None else ofdm_band(num_samples, seed, band, level)
+                 for band, level in enumerate(levels))
 
 
 # carriers of their own width inside a band
@@ -236,5 +249,16 @@ def carrier_band(num_samples, seed, band, carriers):
 
 
 def carrier_pair(num_samples, seed, carriers):
-    """Bands A and B of a plan's carriers with independent symbols from one seed."""
-    return carrier_band(num_samples, seed, 0, carriers), carrier_band(num_samples, seed, 1, carriers)
+    """Bands A and B of a plan's carriers with independent symbols from one
+    seed. A band without a carrier is all zero samples."""
+    if not carriers:
+        raise ValueError("no carrier in either band")
+    return tuple(carrier_band(num_samples, seed, band, carriers) if any(c.band == band for c in carriers)
+                 else empty_carrier_band(num_samples) for band in (0, 1))
+
+
+def empty_carrier_band(num_samples):
+    if num_samples <= 0 or num_samples % SLOT_SAMPLES:
+        raise ValueError(f"num_samples must be a positive multiple of {SLOT_SAMPLES}")
+    zeros = np.zeros(num_samples, dtype=np.int64)
+    return CarrierBand(zeros, zeros.copy(), (), [], 0)
