@@ -55,12 +55,33 @@ class Plan:
     level_b_dbfs: float = None
     ratio_db: tuple = (0.0, 0.0)
     operating: bool = False
+    emission: object = None
 
     def carrier(self, name):
         for c in self.carriers:
             if c.name == name:
                 return c
         return None
+
+
+@dataclass(frozen=True)
+class EmissionModel:
+    """Constants of a plan's predicted gap and outer power, each a pair (gap,
+    outer), with powers per composite sample over FULL_SCALE**2.
+
+    measure: correction measure per unit of 4**g (P_A + P_B), the factor of
+    h(t), with both bands at one level (measure) and with one band alone
+    (measure_alone). leakage: uncorrected power per unit of band power, from
+    the upsamplers. floor: uncorrected power of each band with carriers at
+    zero level, in LSB**2 before the gain. rounding: power of the passes'
+    roundings in LSB**2 at any gain, with both bands and with one alone."""
+    measure: tuple
+    measure_alone: tuple
+    leakage: tuple
+    floor: tuple
+    rounding: tuple
+    rounding_alone: tuple
+    run: str = None
 
 
 CARRIERS_30 = (
@@ -113,6 +134,21 @@ PLANS = {
                  fractions_run=FRACTIONS_RUN),
 }
 
+
+# Gap and outer constants of each plan, from the model runs of the reference with the
+# derived thresholds, both bands at -21 dBFS and band A alone, mean of seeds 1 to 5.
+EMISSION_RUN = "Model run: host formula over the operating range, seeds 1 to 5"
+EMISSION = {
+    "30": EmissionModel((5.29e-4, 4.91e-4), (2.71e-4, 2.76e-4), (7.78e-9, 7.79e-9), (0.190, 0.196),
+                        (0.0620, 0.0378), (0.0360, 0.0228), EMISSION_RUN),
+    "20": EmissionModel((5.11e-4, 5.07e-4), (2.35e-4, 2.36e-4), (6.08e-9, 9.63e-8), (0.148, 0.237),
+                        (0.0569, 0.0651), (0.0254, 0.0335), EMISSION_RUN),
+    "4c30": EmissionModel((4.77e-4, 5.08e-4), (2.58e-4, 2.69e-4), (1.31e-8, 1.34e-7), (0.190, 0.199),
+                          (0.0797, 0.0440), (0.0455, 0.0264), EMISSION_RUN),
+    "4c20": EmissionModel((8.80e-4, 6.33e-4), (2.06e-4, 1.94e-4), (5.46e-9, 9.58e-8), (0.148, 0.236),
+                          (0.0724, 0.0717), (0.0301, 0.0334), EMISSION_RUN),
+}
+PLANS = {name: replace(plan, emission=EMISSION[name]) for name, plan in PLANS.items()}
 
 # worked examples at the limits of the formula: band B without carriers, and a
 # carrier configured at zero power
@@ -315,17 +351,179 @@ def class_carrier_energy(plan, tabs=None):
                  for cls in (0, 1))
 
 
-def band_factor(name, weight):
-    """Share of a pulse's energy in the band of carrier name: w**2 in band A, (1 - w)**2 in band B."""
-    return weight ** 2 if name[0] == "A" else (1 - weight) ** 2
+def band_factor(name, weight, coherence=(1.0, 1.0)):
+    """Share of a pulse's energy in the band of carrier name, w**2 c_A in band A and
+    (1 - w)**2 c_B in band B, with (c_A, c_B) the bands' coherence factors."""
+    if name[0] == "A":
+        return weight ** 2 * coherence[0]
+    return (1 - weight) ** 2 * coherence[1]
 
 
-def carrier_loads(on_carrier, weights, share1):
+def carrier_loads(on_carrier, weights, share1, coherence=(1.0, 1.0)):
     """(1 - s_1) k(0, c) + s_1 k(1, c) per carrier, with k(t, c) the class t
     energy on carrier c at band weight w_t."""
-    return {name: (1 - share1) * on_carrier[0][name] * band_factor(name, weights[0])
-            + share1 * on_carrier[1][name] * band_factor(name, weights[1])
+    return {name: (1 - share1) * on_carrier[0][name] * band_factor(name, weights[0], coherence)
+            + share1 * on_carrier[1][name] * band_factor(name, weights[1], coherence)
             for name in on_carrier[0]}
+
+
+# band coherence
+
+# The pulses that cancel one cluster of peaks add in phase in the band whose signal
+# made the peaks, since the excess turns with that band's carrier from sample to
+# sample. With the bands 10 dB apart the louder band took 1.20 to 1.28 times as much
+# energy per unit of w**2 E_t(c) as the quieter one, and with them 5 dB apart 1.08 to
+# 1.11 times, which a power of the band ratio follows and a line in the power share
+# does not. The exponent is the mean fit at the four plans with the bands at -11 and
+# -21 dBFS, at the weights that the factor itself gives.
+COHERENCE = 0.089
+COHERENCE_RUN = "Model run: band coherence in the host formula, seeds 1 to 5"
+
+
+def band_coherence(plan, exponent=None):
+    """(c_A, c_B) with c_b = (P_b / sqrt(P_A P_B)) ** exponent at the bands'
+    configured levels, both 1.0 at one level and with a band empty."""
+    # The configured levels count a switched-off carrier at its band's level. At 4c20
+    # with one carrier off the two bands still took equal factors in the model.
+    exponent = COHERENCE if exponent is None else exponent
+    if min(band_powers(plan)) == 0:
+        return (1.0, 1.0)
+    difference = band_level_dbfs(plan, 0) - band_level_dbfs(plan, 1)
+    return 10 ** (exponent * difference / 20), 10 ** (-exponent * difference / 20)
+
+
+# gap and outer emission
+
+REGIONS = ("gap", "outer")
+CHANNEL_HALF_WIDTH = 10.0e6
+FULL_SCALE = 65536
+
+# The predicted rise of the pass 3 output may take this much of the 0.5 dB bar. The
+# rest is for the seed-to-seed spread and for saturated DAC words, which the
+# prediction does not see.
+RISE_LIMIT_DB = 0.30
+
+
+def region_spans_hz(plan):
+    """{region: [(low, high), ...]} in Hz on the composite: the gap between the
+    inner channel edges, and beyond both outer channel edges up to half the rate."""
+    low, high = sorted(plan.band_hz)
+    half = COMPOSITE_RATE / 2
+    return {"gap": [(low + CHANNEL_HALF_WIDTH, high - CHANNEL_HALF_WIDTH)],
+            "outer": [(-half, low - CHANNEL_HALF_WIDTH), (high + CHANNEL_HALF_WIDTH, half)]}
+
+
+def complex_spectrum_energy(taps, low_hz, high_hz):
+    """Energy of complex taps between two frequencies, exact for a finite pulse."""
+    taps = np.asarray(taps, dtype=complex)
+    lag = np.correlate(taps, taps, "full")[len(taps) - 1:]
+    d = np.arange(1, len(lag))
+    low, high = 2 * np.pi * low_hz / COMPOSITE_RATE, 2 * np.pi * high_hz / COMPOSITE_RATE
+    turn = (np.exp(-1j * high * d) - np.exp(-1j * low * d)) / (-2j * np.pi * d)
+    return float(lag[0].real * (high - low) / (2 * np.pi) + np.sum(2 * np.real(lag[1:] * turn)))
+
+
+def generator_pulse(tab, word):
+    """One band's copy of a pulse as the generator makes it, with tab(0) = 1: the
+    table times the 12-bit phase NCO's sine table from phase 0 at the peak."""
+    steps = np.arange(-cfr.H_MAX, cfr.H_MAX + 1)
+    phase = tables.phase12(steps * int(word))
+    carrier = (tables.cosine(phase) + 1j * tables.sine(phase)) / tables.SINE_AMPLITUDE
+    tab = np.asarray(tab, dtype=float)
+    return carrier * tab[np.abs(steps)] / tab[0]
+
+
+def class_emission_energy(plan, tabs=None):
+    """Per class, {region: (a, b, x)}, so that a class t pulse of unit measure at
+    band weight w puts w**2 a + (1 - w)**2 b + 2 w (1 - w) x into the region: a from
+    its band A copy, b from its band B copy and x from the two together."""
+    tabs = plan_tables(plan) if tabs is None else tabs
+    spans = region_spans_hz(plan)
+    result = []
+    for cls in (0, 1):
+        copies = [generator_pulse(tabs[cls], frequency_word(plan.band_hz[band])
+                                  + frequency_word(class_centre_hz(plan, f"{'AB'[band]}{cls}")))
+                  for band in (0, 1)]
+        energy = {}
+        for region, spans_hz in spans.items():
+            a, b, both = (sum(complex_spectrum_energy(taps, low, high) for low, high in spans_hz)
+                          for taps in (copies[0], copies[1], copies[0] + copies[1]))
+            energy[region] = (a, b, (both - a - b) / 2)
+        result.append(energy)
+    return tuple(result)
+
+
+def region_factor(coefficients, weight):
+    a, b, x = coefficients
+    return weight ** 2 * a + (1 - weight) ** 2 * b + 2 * weight * (1 - weight) * x
+
+
+def prediction_gain(plan):
+    """Composite gain in effect: the host's at an operating point, else the reset 0."""
+    return composite_gain(plan) if plan.operating else 0
+
+
+def band_balance(plan):
+    """2 min(P_A, P_B) / (P_A + P_B): 1 with the bands at one level, 0 with one band alone."""
+    powers = band_powers(plan)
+    return 2 * min(powers) / sum(powers)
+
+
+def balanced(plan, both, alone, region):
+    """A constant of both bands and of one band alone, taken linearly in band_balance."""
+    index = REGIONS.index(region)
+    return alone[index] + (both[index] - alone[index]) * band_balance(plan)
+
+
+def correction_measure(plan, region):
+    """Correction measure per composite sample at the point, after the gain."""
+    model = plan.emission
+    total = 4 ** prediction_gain(plan) * sum(band_powers(plan))
+    return balanced(plan, model.measure, model.measure_alone, region) * total
+
+
+def rounding_power(plan, region):
+    """Power of the passes' roundings in the region, which the gain does not scale."""
+    model = plan.emission
+    return balanced(plan, model.rounding, model.rounding_alone, region) / FULL_SCALE ** 2
+
+
+def uncorrected_power(plan, region):
+    """Uncorrected gap or outer power at the pass 1 input, after the gain."""
+    model = plan.emission
+    index = REGIONS.index(region)
+    powers = band_powers(plan)
+    floor = sum(model.floor[index] for p in powers if p > 0) / FULL_SCALE ** 2
+    return 4 ** prediction_gain(plan) * (model.leakage[index] * sum(powers) + floor)
+
+
+@dataclass(frozen=True)
+class EmissionPrediction:
+    """What the minimax needs of a plan's gap and outer power, each over the
+    uncorrected power of its region: spill[t][region] = (a, b, x) of class t's
+    correction, rounding[region] of the passes, and the largest allowed rise."""
+    spill: tuple
+    rounding: dict
+    limit_db: float
+
+
+def emission_prediction(plan, tabs=None, limit_db=None):
+    """The plan's EmissionPrediction at its operating point."""
+    limit_db = RISE_LIMIT_DB if limit_db is None else limit_db
+    uncorrected = {region: uncorrected_power(plan, region) for region in REGIONS}
+    scale = {region: correction_measure(plan, region) / uncorrected[region] for region in REGIONS}
+    spill = tuple({region: tuple(scale[region] * v for v in energy[region]) for region in REGIONS}
+                  for energy in class_emission_energy(plan, tabs))
+    rounding = {region: rounding_power(plan, region) / uncorrected[region] for region in REGIONS}
+    return EmissionPrediction(spill, rounding, limit_db)
+
+
+def predicted_rise_db(emission, weights, share1):
+    """{region: predicted rise in dB} of a setting."""
+    return {region: 10 * math.log10(1 + emission.rounding[region]
+                                    + (1 - share1) * region_factor(emission.spill[0][region], weights[0])
+                                    + share1 * region_factor(emission.spill[1][region], weights[1]))
+            for region in REGIONS}
 
 
 # release 2.1 host formula
@@ -347,6 +545,10 @@ class MinimaxSetting:
     weight_registers: tuple
     share1_registers: tuple
     realised_share1: float
+    rise_db: dict = None
+    rise_limit_db: float = None
+    outside_prediction: bool = False
+    coherence: tuple = (1.0, 1.0)
 
 
 def carrier_targets(allowance, power):
@@ -383,23 +585,28 @@ def pass_share_limit(class1_passes, pass_fractions):
     return sum(fractions[p - 1] for p in class1_passes), fractions
 
 
-def best_share(low, slope, limit):
-    """Least s in [0, limit] minimising max(low + slope * s) along the last
-    axis, and that maximum: the end points and the crossings of the lines."""
+def best_share(low, slope, limit, lower=0.0):
+    """Least s in [lower, limit] minimising max(low + slope * s) along the last
+    axis, and that maximum: the end points and the crossings of the lines.
+    lower and limit may vary over the leading axes; where lower > limit the
+    maximum is infinite."""
     count = low.shape[-1]
-    points = [np.zeros(low.shape[:-1]), np.full(low.shape[:-1], float(limit))]
+    lower = np.broadcast_to(np.asarray(lower, dtype=float), low.shape[:-1])
+    upper = np.broadcast_to(np.asarray(limit, dtype=float), low.shape[:-1])
+    points = [lower, np.maximum(upper, lower)]
     for i in range(count):
         for j in range(i + 1, count):
             step = slope[..., j] - slope[..., i]
             with np.errstate(divide="ignore", invalid="ignore"):
                 cross = (low[..., i] - low[..., j]) / step
-            points.append(np.where((step != 0) & (cross > 0) & (cross < limit), cross, 0.0))
+            points.append(np.where((step != 0) & (cross > lower) & (cross < upper), cross, lower))
     points = np.stack(points, axis=-1)
     value = np.max(low[..., None, :] + slope[..., None, :] * points[..., :, None], axis=-1)
     least = value.min(axis=-1, keepdims=True)
     tied = value <= least * (1 + TIE)
     share = np.where(tied, points, np.inf).min(axis=-1)
-    return share, least[..., 0]
+    least = np.where(lower > upper, np.inf, least[..., 0])
+    return share, least
 
 
 def mirrored(target, on_carrier):
@@ -432,11 +639,16 @@ def weight_grid(target, on_carrier):
     return np.arange(WEIGHT_STEPS + 1) / WEIGHT_STEPS
 
 
-def minimax_setting(allowance, power, on_carrier, class1_passes=(1, 2, 3), pass_fractions=None):
-    """The release 2.1 host formula. allowance and power are dicts by carrier
-    name (a carrier without power is absent), on_carrier the two classes'
-    dicts of pulse energy on each carrier at band weight 1 (class_carrier_energy).
-    s_1 is limited to the share of the measure that class1_passes carry."""
+def minimax_setting(allowance, power, on_carrier, class1_passes=(1, 2, 3), pass_fractions=None, emission=None,
+                    coherence=(1.0, 1.0)):
+    """The host formula. allowance and power are dicts by carrier name (a
+    carrier without power is absent), on_carrier the two classes' dicts of
+    pulse energy on each carrier at band weight 1 (class_carrier_energy).
+    s_1 is limited to the share of the measure that class1_passes carry.
+    With emission (an EmissionPrediction) only the points whose predicted gap
+    and outer rises stay within its limit are taken, and when there are none,
+    the point of the least predicted rise, marked outside_prediction.
+    coherence is (c_A, c_B) of band_coherence."""
     target = carrier_targets(allowance, power)
     limit, fractions = pass_share_limit(class1_passes, pass_fractions)
     names = [name for name in CARRIER_NAMES if name in target]
@@ -444,23 +656,55 @@ def minimax_setting(allowance, power, on_carrier, class1_passes=(1, 2, 3), pass_
     w0, w1 = np.meshgrid(grid, grid, indexing="ij")
 
     # lines of each carrier's ratio over s_1 for every pair of weights
-    low = np.stack([on_carrier[0][n] * band_factor(n, w0) / target[n] for n in names], axis=-1)
-    high = np.stack([on_carrier[1][n] * band_factor(n, w1) / target[n] for n in names], axis=-1)
-    share, value = best_share(low, high - low, limit)
+    low = np.stack([on_carrier[0][n] * band_factor(n, w0, coherence) / target[n] for n in names], axis=-1)
+    high = np.stack([on_carrier[1][n] * band_factor(n, w1, coherence) / target[n] for n in names], axis=-1)
+    lower, upper = np.zeros(w0.shape), np.full(w0.shape, float(limit))
+    outside = False
+    if emission is not None:
+        lower, upper, rise_low, rise_slope = feasible_shares(emission, w0, w1, limit)
+        outside = not np.any(lower <= upper)
+    if outside:
+        share, value = best_share(rise_low, rise_slope, limit)
+    else:
+        share, value = best_share(low, high - low, upper, lower)
 
-    # least ratio, then least s_1, then weights nearest 0.5
+    # least ratio (or rise), then least s_1, then weights nearest 0.5
     tied = value <= value.min() * (1 + TIE)
     share_tied = tied & (share <= share[tied].min() * (1 + TIE) + 1e-15)
     distance = np.where(share_tied, np.abs(w0 - 0.5) + np.abs(w1 - 0.5), np.inf)
     i, j = np.unravel_index(np.argmin(distance), distance.shape)
     weights = (float(w0[i, j]), float(w1[i, j]))
     share1 = float(share[i, j])
-    return finish_setting(target, on_carrier, weights, share1, limit, class1_passes, fractions)
+    return finish_setting(target, on_carrier, weights, share1, limit, class1_passes, fractions, emission, outside,
+                          coherence)
 
 
-def finish_setting(target, on_carrier, weights, share1, limit, class1_passes, fractions):
+def feasible_shares(emission, w0, w1, limit):
+    """Per pair of weights, the range [lower, upper] of s_1 whose predicted gap
+    and outer rises stay within the limit (empty where lower > upper), and
+    the lines of each region's rise term, 1 + rounding + spill, over s_1."""
+    allowed = 10 ** (emission.limit_db / 10) - 1
+    lower, upper = np.zeros(w0.shape), np.full(w0.shape, float(limit))
+    starts, slopes = [], []
+    for region in REGIONS:
+        start = emission.rounding[region] + region_factor(emission.spill[0][region], w0)
+        slope = emission.rounding[region] + region_factor(emission.spill[1][region], w1) - start
+        room = allowed - start
+        with np.errstate(divide="ignore", invalid="ignore"):
+            edge = room / slope
+        upper = np.where(slope > 0, np.minimum(upper, edge), upper)
+        lower = np.where(slope < 0, np.maximum(lower, edge), lower)
+        upper = np.where((slope == 0) & (room < 0), -1.0, upper)
+        starts.append(start)
+        slopes.append(slope)
+    return lower, upper, np.stack(starts, axis=-1), np.stack(slopes, axis=-1)
+
+
+def finish_setting(target, on_carrier, weights, share1, limit, class1_passes, fractions, emission=None,
+                   outside=False, coherence=(1.0, 1.0)):
     """MinimaxSetting of a solution, with its registers per pass."""
-    energy = tuple({name: on_carrier[t][name] * band_factor(name, weights[t]) for name in target} for t in (0, 1))
+    energy = tuple({name: on_carrier[t][name] * band_factor(name, weights[t], coherence) for name in target}
+                   for t in (0, 1))
     load = {name: (1 - share1) * energy[0][name] + share1 * energy[1][name] for name in target}
     ratio = {name: load[name] / target[name] for name in target}
     worst = max(ratio.values())
@@ -469,9 +713,12 @@ def finish_setting(target, on_carrier, weights, share1, limit, class1_passes, fr
     pass_share1 = tuple(min(per_pass, 1.0) if p in class1_passes else 0.0 for p in (1, 2, 3))
     share1_registers = tuple(min(register_fraction(s), ONE) for s in pass_share1)
     realised = sum(f * r / ONE for f, r in zip(fractions, share1_registers))
+    rise = predicted_rise_db(emission, weights, share1) if emission is not None else None
     return MinimaxSetting(target, tuple(dict(d) for d in on_carrier), weights, share1, limit, energy, load, ratio,
                           worst, binding, fractions, pass_share1,
-                          tuple(register_fraction(w) for w in weights), share1_registers, realised)
+                          tuple(register_fraction(w) for w in weights), share1_registers, realised,
+                          rise, emission.limit_db if emission is not None else None, outside,
+                          tuple(float(c) for c in coherence))
 
 
 # release 2.0 host formula
@@ -522,7 +769,25 @@ def plan_setting(plan):
     power = carrier_powers(plan)
     if plan.formula == "2.0":
         return class_setting(allowance, power, *plan_tables(plan))
-    return minimax_setting(allowance, power, class_carrier_energy(plan), plan.class1_passes, plan.pass_fractions)
+    power = formula_powers(plan)
+    emission = emission_prediction(plan) if plan.emission is not None else None
+    return minimax_setting(allowance, power, class_carrier_energy(plan), plan.class1_passes, plan.pass_fractions,
+                           emission, band_coherence(plan))
+
+
+def formula_powers(plan):
+    """P_c of each carrier as the minimax takes it. A carrier switched off keeps its
+    power at its level while the other carrier of its band is on, so its slot is
+    charged as if it were in use."""
+    # Its slot is free spectrum then, and the minimax would send correction there that
+    # rings into regrowth. At one carrier off that took the PAPR to 7.00 to 7.15 dB and
+    # the carriers' shares up to 33 % off the prediction.
+    powers = carrier_powers(plan)
+    levels = {c.name: 10 ** (carrier_level_dbfs(plan, c) / 10) for c in plan.carriers}
+    for name, value in powers.items():
+        if value == 0 and any(powers[other] > 0 for other in powers if other[0] == name[0]):
+            powers[name] = levels[name]
+    return powers
 
 
 def share1_registers(plan, setting=None):
@@ -594,7 +859,7 @@ def predicted_shares(plan, share1, weight_registers=None):
     if weight_registers is None:
         weight_registers = plan_setting(plan).weight_registers
     weights = tuple(min(w, ONE) / ONE for w in weight_registers)
-    loads = carrier_loads(class_carrier_energy(plan), weights, share1)
+    loads = carrier_loads(class_carrier_energy(plan), weights, share1, band_coherence(plan))
     powers = carrier_powers(plan)
     loads = {name: value for name, value in loads.items() if powers[name] > 0}
     total = sum(loads.values())
@@ -609,8 +874,11 @@ def worked_example(plan):
         return release2_example(plan)
     setting = plan_setting(plan)
     values = registers(plan)
+    levels = (band_level_dbfs(plan, 0), band_level_dbfs(plan, 1))
+    level_text = (f"each band at {levels[0]:.1f} dBFS" if levels[0] == levels[1]
+                  else f"band A at {levels[0]:.1f} and band B at {levels[1]:.1f} dBFS")
     lines = [f"plan {plan.name}: bands at {plan.band_hz[0] / 1e6:+.1f} and {plan.band_hz[1] / 1e6:+.1f} MHz, "
-             f"each band at {plan.level_dbfs:.1f} dBFS, P_c as a fraction of full-scale power"]
+             f"{level_text} with every carrier on, P_c as a fraction of full-scale power"]
     lines += carrier_lines(plan, setting.target)
     tabs = plan_tables(plan)
     for cls in (0, 1):
@@ -626,7 +894,10 @@ def worked_example(plan):
             continue
         lines.append(f"{name:8s}{setting.on_carrier[0][name]:>10.4f}{setting.on_carrier[1][name]:>10.4f}"
                      f"{setting.energy[0][name]:>10.4f}{setting.energy[1][name]:>10.4f}"
-                     f"{setting.ratio[name]:>12.1f}")
+                     f"{setting.ratio[name]:>12.1f}" + ("  (off, charged at its level)" if name in plan.muted else ""))
+    if setting.coherence != (1.0, 1.0):
+        lines.append(f"band coherence c_A = {setting.coherence[0]:.6f}, c_B = {setting.coherence[1]:.6f} "
+                     f"(exponent {COHERENCE}, {COHERENCE_RUN}), k(t, c) includes it")
     lines.append(f"w_0 = {setting.weight[0]:.6f}, w_1 = {setting.weight[1]:.6f}, s_1 = {setting.share1:.6f} "
                  f"(at most {setting.share_limit:.4f}), largest load/G_c {setting.worst:.1f} on "
                  + ", ".join(setting.binding))
@@ -634,7 +905,33 @@ def worked_example(plan):
                  + (f" ({plan.fractions_run})" if plan.fractions_run else "")
                  + ", pass shares " + ", ".join(f"{s:.6f}" for s in setting.pass_share1)
                  + f", realised s_1 {setting.realised_share1:.6f}")
+    if setting.rise_db is not None:
+        lines += emission_lines(plan, setting)
     lines += register_lines(plan, values)
+    return lines
+
+
+def emission_lines(plan, setting):
+    """The gap and outer prediction of a setting, as text lines."""
+    model = plan.emission
+    total = sum(band_powers(plan))
+    gain = prediction_gain(plan)
+    energy = class_emission_energy(plan)
+    lines = [f"gain g = {gain}, P_A + P_B = {total:.6f}, 4**g (P_A + P_B) = {4 ** gain * total:.6f}, "
+             f"band balance {band_balance(plan):.4f}" + (f" ({model.run})" if model.run else "")]
+    lines.append(f"{'region':8s}{'a_0':>11s}{'b_0':>11s}{'x_0':>11s}{'a_1':>11s}{'b_1':>11s}{'x_1':>11s}"
+                 f"{'h_0(w_0)':>11s}{'h_1(w_1)':>11s}{'measure':>11s}{'uncorr.':>11s}{'leak':>11s}"
+                 f"{'rounding':>11s}{'rise':>9s}")
+    for region in REGIONS:
+        h0 = region_factor(energy[0][region], setting.weight[0])
+        h1 = region_factor(energy[1][region], setting.weight[1])
+        measure = correction_measure(plan, region)
+        leak = measure * ((1 - setting.share1) * h0 + setting.share1 * h1)
+        lines.append(f"{region:8s}" + "".join(f"{v:>11.3e}" for t in (0, 1) for v in energy[t][region])
+                     + f"{h0:>11.3e}{h1:>11.3e}{measure:>11.3e}{uncorrected_power(plan, region):>11.3e}"
+                     f"{leak:>11.3e}{rounding_power(plan, region):>11.3e}{setting.rise_db[region]:>+8.3f}dB")
+    state = "outside its prediction, least rise taken" if setting.outside_prediction else "inside"
+    lines.append(f"predicted rise at most {setting.rise_limit_db:+.3f} dB: {state}")
     return lines
 
 

@@ -517,11 +517,11 @@ RUN_PLANS = {"4c30": (host.PLANS["4c30"], "4c30"), "4c20": (host.PLANS["4c20"], 
              "4c20-b1-muted": (host.EXAMPLE_PLANS["4c20-b1-muted"], "4c20")}
 
 
-# Known miss: with B1 at zero power the minimax sets w_1 = 4352, so class 1 puts most
-# of its energy on B1's empty channel, and A1 then takes 26 to 39 % more of the
-# correction than the formula predicts.
-RUN_NAMES = [pytest.param(name, marks=pytest.mark.xfail(strict=True, reason="known miss: B1 muted, A1 over its share"))
-             if name == "4c20-b1-muted" else name for name in RUN_PLANS]
+# With B1 at zero power release 2.1's minimax set w_1 = 4352, so class 1 put most of its
+# energy on B1's empty channel and A1 took 26 to 39 % more of the correction than the
+# formula predicted. The host now charges a switched-off carrier's slot while its band
+# still carries the other carrier, which gives the reference's shares here.
+RUN_NAMES = list(RUN_PLANS)
 
 
 @pytest.mark.parametrize("seed", [1, 2])
