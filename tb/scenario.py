@@ -58,7 +58,8 @@ DEFAULTS = {
     "frames": 400,
     "seed": 1,
     "drain_us": 8.0,
-    "stimulus": {"kind": "ofdm", "level_db": None, "amplitude": 32767, "values": [0, 0, 0, 0], "plan": None},
+    "stimulus": {"kind": "ofdm", "level_db": None, "amplitude": 32767, "values": [0, 0, 0, 0], "plan": None,
+                 "levels_db": None, "off": [], "ratio_db": [0.0, 0.0], "steps": []},
     "link": {"phase_ps": 0.0, "drift_ppm": 0.0, "wander_ps": 0.0, "wander_period_us": 0.0,
              "clock_skew_ps": None, "lane_skew_ps": [0, 0, 0, 0, 0]},
     "reference": {"phase_ps": 0.0, "stop": []},
@@ -172,6 +173,8 @@ def band_streams(case):
         band_a, band_b = ofdm_pair(count, case["seed"], stimulus.get("level_db"))
     elif stimulus["kind"] == "carriers":
         band_a, band_b = carrier_pair(count, case["seed"], stimulus["plan"], stimulus.get("level_db"))
+    elif stimulus["kind"] == "operating":
+        band_a, band_b = operating_streams(count, case["seed"], stimulus)
     elif stimulus["kind"] == "random":
         scale = int(stimulus.get("amplitude", 32767))
         band_a = rng.integers(-scale, scale + 1, count) + 1j * rng.integers(-scale, scale + 1, count)
@@ -212,6 +215,78 @@ def carrier_pair(count, seed, plan, level_db=None):
     return band_a.samples[:count], band_b.samples[:count]
 
 
+OPERATING_KEYS = ("levels_db", "off", "ratio_db")
+
+
+def operating_plan(plan, entry):
+    """host.operating_point of a plan at the levels, carriers off and ratios of a stimulus, step or
+    setup entry."""
+    from fawnmodel import host, stimulus
+    levels = entry.get("levels_db") or [stimulus.DEFAULT_LEVEL_DBFS] * 2
+    return host.operating_point(plan, float(levels[0]), float(levels[1]), off=tuple(entry.get("off", ())),
+                                ratio_db=tuple(float(r) for r in entry.get("ratio_db", (0.0, 0.0))))
+
+
+def operating_points(stimulus, frames):
+    """(first frame, operating point) of the stimulus and of each of its steps. A step keeps every
+    key that it does not set from the point before it."""
+    current = {key: stimulus[key] for key in OPERATING_KEYS if stimulus.get(key) is not None}
+    points = [(0, operating_plan(stimulus["plan"], current))]
+    for step in stimulus["steps"]:
+        unknown = set(step) - set(OPERATING_KEYS) - {"frame"}
+        if unknown:
+            raise ValueError(f"unknown key of a stimulus step: {', '.join(sorted(unknown))}")
+        frame = int(step["frame"])
+        if not points[-1][0] < frame < frames:
+            raise ValueError(f"stimulus step at frame {frame} is not after the one before and inside the run")
+        current = dict(current, **{key: step[key] for key in OPERATING_KEYS if key in step})
+        points.append((frame, operating_plan(stimulus["plan"], current)))
+    return points
+
+
+def operating_pair(count, seed, plan):
+    """Both bands of one operating point, count band samples. A plan with one carrier per band
+    carries release 1.0's band OFDM, and a band whose carriers are all off is zero."""
+    from fawnmodel import host, stimulus
+    slot = stimulus.SLOT_SAMPLES
+    length = -(-count // slot) * slot
+    bands = []
+    for band in (0, 1):
+        if len(plan.carriers) == 2:
+            carrier = plan.carriers[band]
+            if carrier.name in plan.muted:
+                bands.append(np.zeros(count, dtype=complex))
+            else:
+                level = host.band_level_dbfs(plan, band)
+                bands.append(stimulus.ofdm_band(length, seed, band, level).samples[:count])
+            continue
+        carriers = [c for c in host.stimulus_carriers(plan) if c.band == band]
+        if carriers:
+            bands.append(stimulus.carrier_band(length, seed, band, carriers).samples[:count])
+        else:
+            bands.append(np.zeros(count, dtype=complex))
+    return bands[0], bands[1]
+
+
+def operating_streams(count, seed, stimulus):
+    """Band streams that switch from one operating point to the next at the first band sample of
+    each step's frame. Every point is a whole record from the same seed, so a step changes the
+    level or the carriers and keeps the symbols of the carriers that stay on."""
+    band_a = np.zeros(count, dtype=complex)
+    band_b = np.zeros(count, dtype=complex)
+    points = operating_points(stimulus, count // 4)
+    records = {}
+    for number, (frame, plan) in enumerate(points):
+        if plan.name not in records:
+            records[plan.name] = operating_pair(count, seed, plan)
+        record = records[plan.name]
+        first = 4 * frame
+        stop = 4 * points[number + 1][0] if number + 1 < len(points) else count
+        band_a[first:stop] = record[0][first:stop]
+        band_b[first:stop] = record[1][first:stop]
+    return band_a, band_b
+
+
 # QSPI at 10 MHz: a single write takes 1.6 us and a burst of 101 table words 81.6 us
 SETUP_WRITE_US = 2.0
 SETUP_TABLE_US = 84.0
@@ -221,7 +296,9 @@ SETUP_ORDER = ("FREQ_A", "FREQ_B", "OFFSET_A0", "OFFSET_A1", "OFFSET_B0", "OFFSE
 def expand(case):
     """The case with every setup entry turned into the host's writes of a band plan: every register
     the host gives for it (the thresholds too, where the plan has its own), optional read-backs, its
-    class tables and one commit that swaps the loaded classes."""
+    class tables and one commit that swaps the loaded classes. A setup with levels_db, off or
+    ratio_db is at that operating point, whose registers carry the derived thresholds and
+    COMPOSITE_GAIN; with tables = [] it commits with COMMIT = 1."""
     if not case["setup"]:
         return case
     from fawnmodel import host
@@ -229,6 +306,8 @@ def expand(case):
     for setup in case.pop("setup"):
         try:
             plan = host.plan_by_name(setup["plan"])
+            if any(key in setup for key in OPERATING_KEYS):
+                plan = operating_plan(plan, setup)
         except ValueError as error:
             raise ValueError(f"{case['name']}: {error}") from None
         values = host.registers(plan)

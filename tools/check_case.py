@@ -374,6 +374,11 @@ def check(run_dir, latency=None, search=(0, 1200), verbose=True):
     found, remarks = class_checks(run_dir, case, result, clock, events, accesses, setting, links, meta)
     failures += found
     notes += remarks
+
+    if case["stimulus"]["kind"] == "operating":
+        found, remarks = operating_checks(case, bands, result, epochs)
+        failures += found
+        notes += remarks
     return failures, notes
 
 
@@ -1243,7 +1248,8 @@ def gap_over_commit(result, epochs, dac_i, dac_q, muted, index):
     words = np.zeros(count, dtype=complex)
     live = np.zeros(count, dtype=bool)
     rows = (index >= 0) & (index < count) & ~muted
-    words[index[rows]] = 2 * (dac_i[rows] + 1j * dac_q[rows])
+    # one DAC LSB is 2**(1 + g) LSB of the scaled composite, g the gain of the word's own sample
+    words[index[rows]] = metrics.dac_scale(result)[index[rows]] * (dac_i[rows] + 1j * dac_q[rows])
     live[index[rows]] = True
     reference = metrics.rounded_reference(result)
     bounds = [start for start, _ in epochs] + [count]
@@ -1443,6 +1449,110 @@ def control_checks(run_dir, case, events, accesses, times, dac_i, dac_q, muted, 
         elif np.any(live):
             notes.append(f"reference stopped at {start / 1e9:.2f} us: unmuted again "
                          f"{(times[np.flatnonzero(live)[0]] - stop) / 1e9:.2f} us after the restart")
+    return failures, notes
+
+
+# Each stretch of an operating-point stimulus holds its bands within this of their configured power
+STIMULUS_LEVEL_DB = 1.0
+
+
+def upsampler_reach():
+    """Composite samples after 4 m that band sample m still reaches through both half-band stages."""
+    from fawnmodel import path as model_path
+    from fawnmodel import tables
+    impulse = np.zeros(64, dtype=np.int64)
+    impulse[16] = 16384
+    response, _ = model_path.upsample(impulse, np.zeros_like(impulse), tables.load_halfband("hb1"),
+                                      tables.load_halfband("hb2"))
+    return int(np.flatnonzero(response)[-1]) - 64
+
+
+def operating_checks(case, bands, result, epochs):
+    """The configuration of each commit as the model runs it, the band streams of an operating-point
+    stimulus against each point's own record and configured power, the order of each stimulus step
+    and the commit that it names, and the grants under each configuration."""
+    from fawnmodel import host
+    failures, notes = [], []
+    checks = case.get("checks", {})
+    for number, (start, config) in enumerate(epochs):
+        notes.append(f"configuration {number} from n={start}: COMPOSITE_GAIN {config.gain}, thresholds "
+                     + "/".join(str(p.threshold) for p in config.passes) + ", PASSn_SHARE1 "
+                     + "/".join(str(p.share1) for p in config.passes))
+
+    # each stretch equals its point's record, so a step one frame off shows as differing samples
+    count = 4 * case["frames"]
+    streams = (np.asarray(bands["band_a"][:count]), np.asarray(bands["band_b"][:count]))
+    points = scenario.operating_points(case["stimulus"], case["frames"])
+    records = {}
+    for number, (frame, plan) in enumerate(points):
+        if plan.name not in records:
+            records[plan.name] = scenario.operating_pair(count, case["seed"], plan)
+        record = records[plan.name]
+        first = 4 * frame
+        stop = 4 * points[number + 1][0] if number + 1 < len(points) else count
+        label = f"stimulus from frame {frame} ({plan.name})"
+        if number:
+            before = records[points[number - 1][1].name]
+            edge = slice(first - 4, first + 4)
+            if all(np.array_equal(before[band][edge], record[band][edge]) for band in (0, 1)):
+                raise CheckError(f"{label}: the points on either side of the step agree at its frame")
+        differ = sum(int(np.count_nonzero(streams[band][first:stop] != record[band][first:stop])) for band in (0, 1))
+        if differ:
+            failures.append(f"{label}: {differ} band samples of the run differ from the point's own record")
+        levels = []
+        for band, power in enumerate(host.band_powers(plan)):
+            part = streams[band][first:stop]
+            if power == 0:
+                levels.append("empty")
+                if np.any(part):
+                    failures.append(f"{label}: band {'AB'[band]} is empty at this point but carries samples")
+                continue
+            measured = 10 * np.log10(np.mean(np.abs(part) ** 2) / 32768.0 ** 2)
+            wanted = 10 * np.log10(power)
+            levels.append(f"{measured:.2f} dBFS (configured {wanted:.2f})")
+            if abs(measured - wanted) > STIMULUS_LEVEL_DB:
+                failures.append(f"{label}: band {'AB'[band]} at {measured:.2f} dBFS, configured {wanted:.2f} dBFS")
+        notes.append(f"{label}, {stop - first} band samples: band A {levels[0]}, band B {levels[1]}")
+
+    # commit first: no sample of the new baseband before the commit sample; step first: every
+    # sample from the commit sample on is made of the new baseband only
+    reach = upsampler_reach()
+    for order in checks.get("order", []):
+        step, commit, first = int(order["step"]), int(order["commit"]), order["first"]
+        if not 1 <= step < len(points):
+            raise CheckError(f"order names step {step}, the stimulus has {len(points) - 1}")
+        if commit >= len(epochs):
+            failures.append(f"order names commit {commit}, {len(epochs) - 1} took effect")
+            continue
+        frame = points[step][0]
+        index = epochs[commit][0]
+        new_from, old_until = 16 * frame, 16 * frame - 4 + reach
+        if first == "commit":
+            margin = new_from - index
+            text = (f"step {step} at frame {frame}: its first composite sample n={new_from} is {margin} samples "
+                    f"after commit {commit} at n={index}")
+        elif first == "step":
+            margin = index - old_until - 1
+            text = (f"step {step} at frame {frame}: commit {commit} at n={index} is {margin} samples after the "
+                    f"last composite sample n={old_until} that the old baseband reaches")
+        else:
+            raise CheckError(f"order: first is 'commit' or 'step', not {first!r}")
+        notes.append(f"{text} ({margin * scenario.COMP_FS / 1e9:.2f} us)")
+        if margin < 0:
+            failures.append(f"{text}, so the {first} does not come first")
+
+    least = checks.get("epoch_grants_min")
+    if least:
+        starts = [start for start, _ in epochs] + [len(result.mute)]
+        counts = [sum(1 for info in result.info for n0, _ in info["allocations"] if starts[k] <= n0 < starts[k + 1])
+                  for k in range(len(epochs))]
+        notes.append("grants of all passes under each configuration: " + ", ".join(map(str, counts)))
+        if len(least) != len(epochs):
+            failures.append(f"epoch_grants_min names {len(least)} configurations, {len(epochs)} took effect")
+        for number, (grants, wanted) in enumerate(zip(counts, least)):
+            if grants < wanted:
+                failures.append(f"configuration {number} has {grants} grants in the model run, the case needs "
+                                f"at least {wanted}")
     return failures, notes
 
 
