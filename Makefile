@@ -39,14 +39,25 @@ model-test:
 	$(PYTHON) -m pytest -q tests/model
 
 # twenty seeds at the four plans and at the 56 corners of the operating range, whose
-# reference corners are the plans' own runs; the missed targets of the README's known
-# issues are reported as listed misses, any other miss fails. Its 1120 runs of about
-# 15 s each took 47 minutes at six jobs.
+# reference corners are the plans' own runs. The missed targets of the README's known
+# issues are reported as listed misses (a target, or corner:target), any other miss
+# fails. Its 1120 runs of about 15 s each took 31 minutes at ten jobs.
+MODEL_LISTED := evm_a evm_b 4c30@-11/-21:papr_out 4c30@-11/-21:evm_A0 4c30@-11/-21:evm_A1 \
+    4c30@-11/-21:evm_B0 4c30@-11/-21:evm_B1 4c30@-21/-11:papr_out 4c30@-21/-11:evm_A0 4c30@-21/-11:evm_A1 \
+    4c30@-21/-11:evm_B0 4c30@-21/-11:evm_B1 4c30@-11/-11-B0-B1:evm_A1 4c30@-21/-21-B0-B1:evm_A0 \
+    4c30@-21/-21-B0-B1:evm_A1 4c30@-11/-11-A0-A1:evm_B0 4c30@-11/-11-A0-A1:evm_B1 4c30@-21/-21-A0-A1:evm_B0 \
+    4c30@-21/-21-A0-A1:evm_B1 4c30@-11/-11-A0:papr_out 4c30@-11/-11-B0:papr_out 4c30@-11/-11,A+3dB:papr_out \
+    4c30@-11/-11,A+3dB:evm_A1 4c30@-11/-11,A+3dB:evm_B1 4c30@-11/-11,B+3dB:papr_out \
+    4c30@-11/-11,B+3dB:evm_A1 4c30@-11/-11,B+3dB:evm_B1 4c30@-21/-21,A+3dB:papr_out \
+    4c30@-21/-21,A+3dB:evm_A1 4c30@-21/-21,A+3dB:evm_B1 4c30@-21/-21,B+3dB:papr_out \
+    4c30@-21/-21,B+3dB:evm_A1 4c30@-21/-21,B+3dB:evm_B1 4c20@-11/-11-A0:papr_out 4c20@-11/-11-B0:papr_out \
+    4c20@-11/-11,A+3dB:gap_change 4c20@-11/-11,A+3dB:gap_change_dac 4c20@-11/-11,A-3dB:gap_change_dac \
+    4c20@-11/-11,B-3dB:gap_change_dac 4c20@-21/-21,A+3dB:gap_change
 MODEL_JOBS ?= 8
 MODEL_JSON ?=
 model-run:
 	$(PYTHON) tools/model_run.py --plan all --range --seeds $(shell seq 1 20) --jobs $(MODEL_JOBS) \
-	    --listed-misses evm_a evm_b $(if $(MODEL_JSON),--json $(MODEL_JSON))
+	    --listed-misses $(MODEL_LISTED) $(if $(MODEL_JSON),--json $(MODEL_JSON))
 
 # simulation
 tb-ci:

@@ -537,18 +537,13 @@ With band B empty (plan 4c30 with A0 and A1 only), both weights are 1.0
 58958.7 and 17201.9, and the lines cross at the same ``s_1 = 0.133873``, so
 the shares are again 8822, 8822 and 0.
 
-With carrier B1 at zero power (plan 4c20, the other carriers unchanged), B1
-is absent and the bands differ, so the weights are searched. The search
-takes ``w_0 = 0.921875`` (60416), ``w_1 = 0.066406`` (4352) and
-``s_1 = 0.985393``, so passes 1 and 2 write 65529. Class 1's band B copy sits
-at -5 MHz on the spectrum that B1 leaves free, and most of the correction goes
-there: the largest ratio falls to 2343.9 (A1 and B0) against 8944.4 with B1
-on. This example shows the arithmetic at the limit and is not a configuration
-to use. On seeds 1 and 2 at the plan's thresholds the model missed PAPR
-(7.74 and 7.78 dB, in part because the composite power is 0.8 dB lower while
-the thresholds stay), and the gap at the DAC words (+1.46 and +2.69 dB), and
-the carriers' correction energy was up to 32 % off the prediction (run record
-*Model run: class tables chosen per plan*).
+With carrier B1 switched off (plan 4c20, the other carriers unchanged), B1
+keeps its target, as *Host formula over the range* below describes, so the
+host writes the reference's shares and weights. Release 2.1's host took B1 as
+absent, searched the weights and wrote ``w_0 = 60416``, ``w_1 = 4352`` and
+``PASSn_SHARE1 = 65529``, which put most of the correction on the spectrum
+that B1 left free. In the model that setting missed PAPR, the gap at the DAC
+words and the correction shares (run record *Model run: operating range*).
 
 ``python3 tools/model_run.py --plan four --registers`` prints every step and
 register of the reference plans from the tables of this tree, and
@@ -593,7 +588,8 @@ rounded half up, with ``T_n,ref`` the plan's reference thresholds (*Four carrier
 reset defaults at the plans of one carrier per band), so at the reference the
 host writes exactly the values of release 2.1 and every earlier case keeps its
 DAC words. The shares and weights come from the host formula with the gap and
-outer constraints below. Some operating points:
+outer constraints of *Host formula over the range* below. Some operating
+points:
 
 ============================  ===============  ====  ======================
 Plan, band A / band B (dBFS)  Composite power  g     ``PASSn_THRESHOLD``
@@ -614,6 +610,125 @@ unscaled figure) and ``COMBINER_CLIPS``, which counts saturation of the scaled
 sum. The DAC words, tap point 4 and ``OUTPUT_CLIPS`` are not scaled. The gain
 takes effect at the commit's sample at the combiner and at the same sample at
 the output stage, so no sample is scaled at one end and not at the other.
+
+Host formula over the range
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Away from the reference the host solves the minimax of *Host formula* with
+three changes.
+
+A carrier switched off while the other carrier of its band is on keeps its
+target ``G_c = a_c**2 P_c`` at the power it has at its band's level. Its slot
+is free spectrum then, and without its target the minimax sends correction
+there. Such a pulse lowers the peak at its own sample but leaves the
+carriers' part of it, and its ringing comes back as regrowth. At plan 4c20
+with B1 off, release 2.1's formula wrote ``s_1 = 0.985``, and with the
+derived thresholds the model gave 7.47 to 7.51 dB of PAPR and A1 up to 33 %
+over its predicted share. With the slot charged, a single carrier off gets
+the shares and weights of its plan's reference. When both carriers of a band
+are off the band is empty, and its weight goes to the other band as before.
+
+With the bands at different levels, the pulses of one cluster of peaks add
+in phase in the band whose signal made the peaks, because the excess turns
+with that band's carrier from one peak to the next, while the other band's
+copies turn against each other. Each ``k(t, c)`` is therefore multiplied by
+its band's coherence factor
+
+::
+
+    c_b = (P_b / sqrt(P_A P_B)) ** 0.089
+
+which is 1.0 with the bands at one level and has no effect with a band
+empty, where only one band is loaded, so no reference configuration moves.
+The exponent is the mean of the eight corners with the bands 10 dB apart in
+the model, and it brought every carrier's share there from 13 to 19 % under
+the prediction to within 5 % (run record *Model run: operating range*). The
+bands' levels are the configured ones, so a carrier switched off leaves the
+factor at 1.0.
+
+Only settings whose predicted rise of the gap and of the outer region (the
+spectrum beyond both outer channel edges, up to ``+-61.44 MHz``) is at most
++0.30 dB at the pass 3 output are taken. For each class and region the host
+takes the pulse as the generator makes it, ``q_b(h) = tab_t(|h|) / tab_t(0)
+(C + jS)(phi_b(h)) / 131071`` for ``h = -100..100``, with ``phi_b(h)`` the
+top 12 bits of ``h F_b,t`` and the generator's own sine table, since at
++-20 MHz the 12-bit phase's spurs put about eight times the table's own
+energy beyond +-30 MHz. The energy of a complex pulse between ``f1`` and
+``f2`` follows from its autocorrelation ``r(d) = sum(q(h + d) conj(q(h)))``
+as for the real tables. With ``a_t`` the energy of band A's copy in the
+region, ``b_t`` that of band B's and ``x_t`` half of what their sum adds, a
+class ``t`` pulse of unit measure at weight ``w`` puts
+``h_t(w) = w**2 a_t + (1 - w)**2 b_t + 2 w (1 - w) x_t`` into the region.
+Every power below is per composite sample over ``65536**2`` at the pass 1
+input, after the gain, and a constant with a value for both bands and one for
+a band alone is taken at ``c_alone + v (c_both - c_alone)`` with the band
+balance ``v = 2 min(P_A, P_B) / (P_A + P_B)``.
+
+=================================  ==============================================================
+Term                               Value
+=================================  ==============================================================
+Correction measure ``M``           ``m 4**g (P_A + P_B)``
+Correction leakage                 ``M ((1 - s_1) h_0(w_0) + s_1 h_1(w_1))``
+Uncorrected power ``U``            ``4**g (u (P_A + P_B) + n F / 65536**2)``, ``n`` the bands
+                                   with a carrier on
+Passes' rounding ``N``             ``rho / 65536**2`` at every ``g``
+Predicted rise                     ``10 log10(1 + (leakage + N) / U)``
+=================================  ==============================================================
+
+The thresholds follow the RMS, so the measure follows the power. The gain
+scales the uncorrected composite and its rounding floor alike, while the
+passes add the same rounding noise in LSB at any ``g``. The constants were
+measured in the model on seeds 1 to 5 at each plan's reference, at -21/-21
+dBFS and with band A alone (run record *Model run: operating range*).
+
+====  ======  ===========  ============  =======  =============  =============  ==============
+Plan  Region  ``m``, both  ``m``, alone  ``u``    ``F`` (LSB^2)  ``rho``, both  ``rho``, alone
+====  ======  ===========  ============  =======  =============  =============  ==============
+30    gap     5.29e-4      2.71e-4       7.78e-9  0.190          0.0620         0.0360
+30    outer   4.91e-4      2.76e-4       7.79e-9  0.196          0.0378         0.0228
+20    gap     5.11e-4      2.35e-4       6.08e-9  0.148          0.0569         0.0254
+20    outer   5.07e-4      2.36e-4       9.63e-8  0.237          0.0651         0.0335
+4c30  gap     4.77e-4      2.58e-4       1.31e-8  0.190          0.0797         0.0455
+4c30  outer   5.08e-4      2.69e-4       1.34e-7  0.199          0.0440         0.0264
+4c20  gap     8.80e-4      2.06e-4       5.46e-9  0.148          0.0724         0.0301
+4c20  outer   6.33e-4      1.94e-4       9.58e-8  0.236          0.0717         0.0334
+====  ======  ===========  ============  =======  =============  =============  ==============
+
+The prediction is of the mean over seeds. It came within 0.01 dB of the
+model's mean at the references, at -21/-21 dBFS and with one band alone, and
+fell short by up to 0.09 dB with a wide carrier off. The +0.30 dB is 0.6 of
+the 0.5 dB bar, and the rest covers the spread of single seeds (+0.242 dB worst
+of 20 at the 4c20 reference against about +0.18 dB on average), that
+shortfall, and saturated DAC words, which only the DAC-word figure sees. The
+reference points lie inside it (4c30 at +0.118 dB with ``s_1 = 0.133873``, 4c20
+at +0.176 dB with ``s_1 = 0``), so neither moves.
+
+For each pair of weights both rises are lines in ``s_1``, so each region
+bounds ``s_1`` from above or below, and step 2 of the minimax runs over what
+is left of ``[0, S]``. A pair with nothing left is dropped. If every pair is
+dropped, the host takes the setting of the least predicted rise under the same
+tie rules and reports the operating point as outside its prediction. No
+corner of the operating range is outside its prediction. The largest
+predicted rises are +0.195 dB (4c20 with carrier 1 of a band raised by 3 dB)
+and +0.176 dB (4c20 at the reference).
+
+As an example, take plan 4c20 with B1 off at -11 dBFS (``g = 0``). The
+thresholds are 52718, 52764 and 52810, every carrier is in the minimax (B1
+charged at 0.026478), and the setting is the reference's (``w_0 = w_1 = 0.5``,
+``s_1 = 0``). Only class 0 enters, with ``h_0(0.5) = 1.564e-7`` in the gap.
+The band balance is 0.8, so ``M = (2.06e-4 + 0.8 (8.80e-4 - 2.06e-4)) 0.132388
+= 9.866e-5``, the leakage is ``1.543e-11``, ``N = 1.489e-11`` and ``U =
+7.918e-10``, and the predicted gap rise is ``10 log10(1 + 3.032e-11 /
+7.918e-10) = +0.163 dB``, against +0.116 to +0.171 dB in the model. With band B
+empty instead, both weights are 1.0 and ``h_0(1) = 2.767e-7``, twice
+``h_0(0.5)``, but a band alone needs far less correction per unit of power
+(``m`` of 2.06e-4 against 8.80e-4), so the predicted rise is +0.106 dB.
+``python3 tools/range_trace.py --predict`` prints the setting and predicted
+rises at every corner, and ``python3 tools/model_run.py --registers`` every
+step of a plan.
+
+Order of a change
+^^^^^^^^^^^^^^^^^
 
 The order of a level change and its commit matters, because the thresholds
 follow the configured power. If the baseband raises its level before the

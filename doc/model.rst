@@ -453,9 +453,12 @@ Path
 ``fawnmodel.path``
 
 ``Config(freq_a, freq_b, table_bank=0, passes=(PassConfig(), PassConfig(),
-PassConfig()), offsets=(0, 0, 0, 0), table_bank1=0)`` holds one committed
+PassConfig()), offsets=(0, 0, 0, 0), table_bank1=0, gain=0)`` holds one committed
 configuration. ``offsets`` are ``OFFSET_A0``, ``OFFSET_A1``, ``OFFSET_B0``
-and ``OFFSET_B1`` in that order, and ``table_bank1`` is class 1's bank in use.
+and ``OFFSET_B1`` in that order, ``table_bank1`` is class 1's bank in use and
+``gain`` is ``COMPOSITE_GAIN``. The combiner takes ``sat18((P_A + P_B) << g)``
+and the output stage ``sat16(round_gain(y, g))``, ``(y + 2**g) >> (1 + g)``,
+each with the gain of the sample's own epoch.
 ``Config.generator_words(t)`` gives ``(F_A,t, F_B,t)``, the band word plus
 the class's offset modulo 2**32. ``LinkUp(k_anchor, resume_seq=None,
 last_seq=None, mute_index=None, k_last=None, reset=False)`` describes one
@@ -517,6 +520,7 @@ Field                 Content
 ``info``              list of three ``run_pass`` info dicts
 ``mute``              boolean mute mask
 ``dac_i``, ``dac_q``  ``int16`` DAC words, zero while muted
+``gain``              composite gain of each sample
 ====================  ==================================================
 
 Host
@@ -545,6 +549,15 @@ and the formula (``"2.1"`` or ``"2.0"``). A plan without tables or centres
 puts class ``t`` on the carrier pair ``(A_t, B_t)``, at the carriers' own
 offsets with the table of the narrower width, as release 2.0 did.
 ``EXAMPLE_PLANS`` holds the two worked examples at the formula's limits.
+A point of the operating range is a ``Plan`` as well, made by
+``operating_point(plan, level_a_dbfs, level_b_dbfs, off, ratio_db)``: it sets
+``level_dbfs`` and ``level_b_dbfs`` (each band's level with every carrier
+on), adds the carriers switched off to ``muted``, keeps ``ratio_db`` (carrier
+1 of each band against the plan's ratio, the band's power kept) and sets
+``operating``, so that ``registers`` writes the derived thresholds and
+``COMPOSITE_GAIN``. ``emission`` holds the plan's constants of the gap and
+outer prediction (``EmissionModel``, *Interface*, Host formula over the
+range).
 
 ================================================================  ==================================================
 Call                                                              Result
@@ -577,6 +590,19 @@ Call                                                              Result
 ``stimulus_carriers(plan)``                                       the plan's carriers with power as
                                                                   ``stimulus.Carrier``
 ``frequency_word(hz)``                                            ``round(hz / 122.88e6 * 2**32) mod 2**32``
+``operating_point(plan, level_a_dbfs, level_b_dbfs, off,``        the plan at a point of the operating range
+``ratio_db)``
+``band_powers(plan)``                                             ``(P_A, P_B)``, each band's carriers that are on
+``composite_gain(plan)``                                          the largest ``g`` with ``4**g (P_A + P_B)`` at most
+                                                                  ``REFERENCE_POWER``
+``derived_thresholds(plan, gain=None)``                           ``round(rho_n 2**g sqrt(P_A + P_B))`` of passes 1
+                                                                  to 3
+``formula_powers(plan)``                                          ``P_c`` as the minimax takes it, a switched-off
+                                                                  carrier charged while its band carries the other
+``band_coherence(plan)``                                          ``(c_A, c_B)``, the bands' coherence factors
+``emission_prediction(plan)``                                     the leakage, rounding and limit of the gap and
+                                                                  outer constraint at the point
+``predicted_rise_db(emission, weights, share1)``                  predicted gap and outer rise of a setting
 ``worked_example(plan)``                                          every step of the plan's formula as text lines
 ================================================================  ==================================================
 
@@ -604,6 +630,9 @@ used subcarriers of the band.
 ``weight_registers``      ``PASSn_WEIGHT_A`` and ``PASSn_WEIGHT_A1``
 ``share1_registers``      ``PASSn_SHARE1`` of passes 1 to 3
 ``realised_share1``       ``sum(f_n * PASSn_SHARE1 / 65536)``
+``rise_db``               predicted gap and outer rise in dB, with ``rise_limit_db``
+``outside_prediction``    true when no setting met the limit and the least rise was taken
+``coherence``             the bands' coherence factors the loads were taken with
 ========================  ==============================================================
 
 The class 0 band tables are designed by ``model/design/class_tables.py``,
@@ -654,6 +683,22 @@ and then takes the carriers' used subcarriers as the occupied spectrum of the
 gap floor. The gap itself stays release 1.0's, between the inner channel
 edges of the two bands (``carrier_regions``), and ``evm_a`` and ``evm_b``
 stay the figures of the bands' 1200 subcarriers.
+
+``evaluate`` also measures the emission outside the two bands, beyond each
+band's outer channel edge up to the composite's Nyquist frequency
+(``outer_region``), the same way as the gap: ``outer_change`` at the pass 3
+output, ``outer_change_dac`` at the DAC words against the rounded reference
+and the uncorrected ``outer_floor``. The DAC words and the rounded reference
+are taken at ``2**(1 + g)`` composite LSB per DAC LSB with each sample's gain
+(``dac_scale``). ``gap_change_dac_ac`` is the DAC-word gap without the bins
+within 30 kHz of DC, printed beside the target figure and not a target of its
+own. A band without carriers has no EVM figure and no part in the floors.
+``stimulus.band_pair`` takes one level or a level per band, ``None`` leaving
+that band empty, and ``carrier_pair`` gives zero samples for a band without a
+carrier. ``tools/model_run.py --range`` runs the corners of the
+specification's operating range through ``host.operating_point``, and
+``tools/range_trace.py`` runs single points with chosen thresholds and shares
+and splits the pass 3 output into the pulses and the roundings.
 
 Testbench files
 ~~~~~~~~~~~~~~~

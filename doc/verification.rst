@@ -459,7 +459,7 @@ preempt_off                     the same traffic with PREEMPT written clear in p
 rate_10ms                       10 ms at the stated rates with drift and wander, no loss, every
                                 DAC word bit-exact (run record *Top-level testbench: 10 ms at
                                 the stated rates*)
-fourc_4c30               ci     VERSION 2.0 and the reset values of the new registers, then plan
+fourc_4c30               ci     VERSION 2.2 and the reset values of the new registers, then plan
                                 4c30 written, read back and committed with both tables (COMMIT
                                 0x7, ACTIVE 0x7 then 0x5), bit-exact, ``PASSn_PULSESt`` in and
                                 after traffic and ``PASSn_DROPS`` against the model
@@ -627,6 +627,124 @@ monitor_ccdf_traffic         24,314, 37,826, 0 and 14,741 samples in each histog
                              clear -5, freezes -11, unfreezes -6 and -7 cycles),
                              240,000 DAC words, 176 s
 ===========================  ==========================================================
+
+Release 2.2 adds the composite gain and the operating range. A case at a
+point of the range takes stimulus kind ``operating`` with the plan and the
+point as ``fawnmodel.host.operating_point`` takes it: ``levels_db`` gives
+each band's level with every carrier of the plan on, ``off`` lists the
+carriers switched off (both carriers of a band off leave it empty) and
+``ratio_db`` raises carrier 1 of each band against the plan's ratio. A
+four-carrier plan gets its bands from ``fawnmodel.stimulus.carrier_band``, and
+the plans of one carrier per band get release 1.0's band OFDM at each band's
+level. The stimulus can step in traffic: each ``[[stimulus.steps]]`` entry
+names a frame and the keys that change there, every point is a whole record
+from the case's seed, and the stream takes each point's samples from the
+first band sample of its frame on. A step at frame ``F`` first reaches
+composite sample ``16 F``, and the last band sample before it reaches up to
+sample ``16 F + 42``. A ``setup`` entry with ``levels_db``, ``off`` or
+``ratio_db`` writes what the host writes at that point, the derived
+``PASSn_THRESHOLD`` and ``COMPOSITE_GAIN`` included, and with ``tables = []``
+it loads no table and commits with ``COMMIT = 1``. The checker builds the
+model epoch of each commit from the shadow registers as written, so every DAC
+word after a commit is compared with the model under that commit's
+configuration, and it takes each DAC word at ``2**(1 + g)`` composite LSB with
+its own sample's gain where it measures gap power.
+
+=============================  ==============================================================
+Check                          Pass criterion
+=============================  ==============================================================
+stimulus of each point         every band sample from a step's frame to the next step equals
+                               that point's record, and each band is within 1.0 dB of its
+                               configured power, or zero when empty
+``order``                      with ``first = "commit"`` no sample of the new baseband
+                               (``16 F`` on) comes before the commit sample, with ``first =
+                               "step"`` the commit sample comes after the last sample that
+                               the old baseband reaches
+``epoch_grants_min``           the model run grants at least this many pulses, all passes
+                               together, under each configuration
+=============================  ==============================================================
+
+=======================  =====  ================================================================
+Case                     Suite  What it shows
+=======================  =====  ================================================================
+gain_steps               ci     ``COMPOSITE_GAIN`` 1, 2 and 0 committed in traffic at -21 dBFS
+                                with the reset thresholds, read back, bit-exact
+range_level_rise         ci     plan 4c20 raised from -21 to -11 dBFS in traffic: the host
+                                commits the -11 dBFS configuration (thresholds, gain 0, shares)
+                                first and the baseband steps up after the commit sample,
+                                ``COMMIT_INDEX``, ``COMPOSITE_GAIN`` and the thresholds read back
+range_level_fall                the reverse: the baseband steps down first, then the host
+                                commits the -21 dBFS configuration (gain 1)
+range_carrier_off_on            plan 4c20 with B1 switched off (baseband first, then the
+                                commit) and back on (commit first, then baseband), counts by
+                                class against the model
+range_band_alone                plan 4c30 with band B empty and band A alone at -11 dBFS for
+                                the model run's 2,457,600 samples, derived thresholds, counts
+                                and drops against the model
+range_low                       plan 4c20 with both bands at -21 dBFS, the derived thresholds
+                                and gain 1, ``COMPOSITE_GAIN``, counts, drops and clip counts
+                                against the model, gap power of the DAC words on both sides of
+                                the commit
+=======================  =====  ================================================================
+
+The figures below come from our run of these cases on the working tree over
+commit ``5f4bc1a`` (``python3 tb/run.py --suite full --case NAME ... --jobs
+3``, on a machine shared with other runs; times are wall-clock with the
+Verilator build in place). Every DAC word and every register read equalled the
+model.
+
+=======================  ==============================================================
+Case                     Figures
+=======================  ==============================================================
+gain_steps               211, 168 and 119 grants in passes 1 to 3, 76,800 words, 39 s
+range_level_rise         commits at n=26,448 (gain 1, thresholds 36,524, 36,556 and
+                         36,588) and n=34,320 (gain 0, 57,750, 57,800 and 57,850), the
+                         step's first sample 2,544 samples (20.7 us) after the second,
+                         0, 55 and 121 grants under the three configurations, 52,800
+                         words, 9 s
+range_level_fall         second commit at n=36,288, 5,525 samples (45.0 us) after the
+                         last sample that the -11 dBFS baseband reaches, 111, 26 and 102
+                         grants, 52,800 words, 11 s
+range_carrier_off_on     B1-off commit at n=35,056, 5,509 samples after the step, B1 back
+                         1,936 samples after the commit at n=47,840, thresholds 52,718,
+                         52,764 and 52,810 with B1 off and the reference's shares, 124,
+                         25, 79 and 102 grants, ``PASSn_PULSES0`` 233, 80 and 17 and every
+                         ``PASSn_PULSES1`` zero, 66,607 words, 39 s
+range_band_alone         thresholds 40,906, 40,941 and 40,977, grants 3,407/2,643,
+                         432/773 and 125/0, drops 69, 6 and 0 with one preemption in
+                         pass 3, 2,492,624 words, 422 s (223 s simulated)
+range_low                1,504, 646 and 193 class 0 grants, drops 112, 38 and 1 with 8
+                         preemptions in pass 3, no clipped sample, gap power of the DAC
+                         words +0.000 dB before the commit and -0.915 dB after it (the
+                         figure includes the rounding's DC bin, see *Model run: operating
+                         range*), 387,024 words, 67 s
+=======================  ==============================================================
+
+The new checks were seen to fail on bad inputs. With the stimulus built with
+every step one frame late while the case names its own frame,
+``range_level_rise`` reports 8 band samples that differ from the -11 dBFS
+record and ``range_carrier_off_on`` 4 at each of its steps, while every DAC
+word still equals the model. Against band powers 1.76 dB above the configured
+ones every stretch is reported, and with band B taken as empty both stretches
+are reported as carrying samples. With the step of ``range_level_rise`` one
+frame early the order check reports the new baseband 16 samples ahead of the
+commit, and with the step of ``range_level_fall`` one frame late the commit
+falls 11 samples before the last sample that the old baseband reaches.
+``epoch_grants_min`` asking for 100 grants under the gain 1 configuration of
+``range_level_rise`` fails against its 55. With ``PASS1_THRESHOLD`` one higher
+in the model epoch of gain 1, 228 DAC words of ``range_level_rise`` differ,
+and with ``COMPOSITE_GAIN`` left out of the model epochs, 4,898. With +-1 LSB
+added to every I word of ``range_low`` from 400 us on, the gap check reports
++1.200 dB after the commit, where words taken at two composite LSB each would
+read -4.821 dB and pass. With the combiner's gain loaded from the late marker,
+``gain_steps`` fails on the front's assertion and on 3 of its DAC words.
+
+``tools/release1_digests.py`` runs the release 1.0 model on the class 0 part
+of every case and leaves out the writes that release 1.0 does not have, such
+as ``COMPOSITE_GAIN``, so a case with a gain runs at gain 0 there and its
+derived thresholds stand above every release 1.0 peak (``gain_steps`` and
+``range_low`` have no grant in that run). The unchanged generator added the
+six new cases and kept every other entry.
 
 CFR pass (``tb/unit/cfr_pass/``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

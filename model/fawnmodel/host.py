@@ -137,7 +137,7 @@ PLANS = {
 
 # Gap and outer constants of each plan, from the model runs of the reference with the
 # derived thresholds, both bands at -21 dBFS and band A alone, mean of seeds 1 to 5.
-EMISSION_RUN = "Model run: host formula over the operating range, seeds 1 to 5"
+EMISSION_RUN = "Model run: operating range, seeds 1 to 5"
 EMISSION = {
     "30": EmissionModel((5.29e-4, 4.91e-4), (2.71e-4, 2.76e-4), (7.78e-9, 7.79e-9), (0.190, 0.196),
                         (0.0620, 0.0378), (0.0360, 0.0228), EMISSION_RUN),
@@ -377,7 +377,7 @@ def carrier_loads(on_carrier, weights, share1, coherence=(1.0, 1.0)):
 # does not. The exponent is the mean fit at the four plans with the bands at -11 and
 # -21 dBFS, at the weights that the factor itself gives.
 COHERENCE = 0.089
-COHERENCE_RUN = "Model run: band coherence in the host formula, seeds 1 to 5"
+COHERENCE_RUN = "Model run: operating range, seeds 1 to 5 at the bands 10 dB apart"
 
 
 def band_coherence(plan, exponent=None):
