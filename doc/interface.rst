@@ -489,7 +489,10 @@ The credit rule holds each pass's shares over its own grants, so the share
 realised over the three passes is ``sum(f_n * PASSn_SHARE1 / 65536)``. A plan
 of two carriers loads the same table at the same centre into both classes,
 every ``s_1`` then ties, and the host writes ``s_1 = 0`` and weights of 32768,
-which are release 1.0's registers. When every carrier has the same allowance
+which are release 1.0's registers. With the bands at different levels the two
+classes' weights may differ, and ``s_1`` then blends two weights of the grid
+into one that lies between them (plan 30 at -11/-21 dBFS writes
+``PASSn_SHARE1 = 27400`` with weights 48640 and 48384). When every carrier has the same allowance
 and class 0's pulse lands energy in proportion to power, ``s_1`` is zero as
 well.
 
@@ -706,11 +709,16 @@ at +0.176 dB with ``s_1 = 0``), so neither moves.
 For each pair of weights both rises are lines in ``s_1``, so each region
 bounds ``s_1`` from above or below, and step 2 of the minimax runs over what
 is left of ``[0, S]``. A pair with nothing left is dropped. If every pair is
-dropped, the host takes the setting of the least predicted rise under the same
-tie rules and reports the operating point as outside its prediction. No
-corner of the operating range is outside its prediction. The largest
-predicted rises are +0.195 dB (4c20 with carrier 1 of a band raised by 3 dB)
-and +0.176 dB (4c20 at the reference).
+dropped, the host takes the setting of the least predicted rise (the larger
+of the gap's and the outer region's) under the same tie rules and reports the
+operating point as outside its prediction. No corner of the specification's
+corner table is outside its prediction. The largest predicted rises there are
++0.195 dB (4c20 with carrier 1 of a band raised by 3 dB, -11/-11 dBFS) and
++0.186 dB (the same at -21/-21 dBFS). Between the corners the prediction is
+highest just above a step of the gain, where the composite is almost 6 dB
+under the reference and the passes' rounding weighs most. Plan 4c20 with both
+bands between -17.5 and -16.5 dBFS (``g = 0``) predicts +0.30 to +0.33 dB with
+the reference's setting and is outside its prediction.
 
 As an example, take plan 4c20 with B1 off at -11 dBFS (``g = 0``). The
 thresholds are 52718, 52764 and 52810, every carrier is in the minimax (B1
@@ -720,7 +728,7 @@ The band balance is 0.8, so ``M = (2.06e-4 + 0.8 (8.80e-4 - 2.06e-4)) 0.132388
 = 9.866e-5``, the leakage is ``1.543e-11``, ``N = 1.489e-11`` and ``U =
 7.918e-10``, and the predicted gap rise is ``10 log10(1 + 3.032e-11 /
 7.918e-10) = +0.163 dB``, against +0.116 to +0.171 dB in the model. With band B
-empty instead, both weights are 1.0 and ``h_0(1) = 2.767e-7``, twice
+empty instead, both weights are 1.0 and ``h_0(1) = 2.767e-7``, 1.8 times
 ``h_0(0.5)``, but a band alone needs far less correction per unit of power
 (``m`` of 2.06e-4 against 8.80e-4), so the predicted rise is +0.106 dB.
 ``python3 tools/range_trace.py --predict`` prints the setting and predicted
