@@ -835,3 +835,78 @@ the plan, and R4 was already covered by the specification.
      - run record *Model run: class tables chosen per plan* (20 seeds: at
        most +0.242 dB at the pass 3 output and +0.455 dB at the DAC words)
      - met, with 0.045 dB to spare at the DAC words on seed 15
+
+Release 2.2: operating range
+----------------------------
+
+Every figure up to release 2.1 was taken at one point per plan. The plan for
+release 2.2 makes the targets hold over an operating range of band levels,
+carriers switched off, carrier ratios and empty bands, with thresholds derived
+from the configured powers, a composite gain and the gap and outer region as
+constraints of the host formula. A reviewer who had no part in it, given the
+requirements and the plan, worked it at its limits and its mode changes and
+found P1 to P3, each of which changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - P1
+     - Plan 4c20 with both bands at -21 dBFS: the DAC's rounding noise is
+       about 85 dB under the in-band density, 4 dB under the -81 dB
+       uncorrected gap floor, and each busy pass rounds at a quarter of it, so
+       three passes lift the pass 3 gap by 0.4 to 1.2 dB before any table
+       leakage. No table fixes rounding, and the host's gap prediction did not
+       see it.
+     - high
+     - Composite gain ``2**g`` (``COMPOSITE_GAIN``, 0 to 2, committed, reset
+       0) in the combiner's saturation, undone in the output stage's rounding
+       with no added cycle; the host takes the largest ``g`` that keeps the RMS
+       at the reference's; the passes' rounding is a term of the host's gap
+       prediction; the uncorrected reference stays the pass 1 input.
+     - run record *Model run: operating range* (every corner at -21/-21 dBFS
+       within +0.03 dB of its -11 dBFS counterpart at the pass 3 output, 20
+       seeds), top-level cases ``gain_steps`` and ``range_low``, model tests
+       in ``tests/model/test_operating_range.py``
+     - met at the pass 3 output. At the DAC words the gain makes the corrected
+       output's rounding noisier than the reference's, which the DC bin hides
+       (listed in the known issues)
+   * - P2
+     - One band empty: the weight is forced to 1, the band table's gap share
+       doubles and the floor halves, so the predicted rise doubles and the
+       constrained minimax can have no feasible point. Release 2.1's 4c30
+       point (``s_1 > 0``) was not checked against the new constraint.
+     - high
+     - An infeasible point takes the least predicted rise under the tie rules
+       and is reported as outside the prediction; feasibility is checked at
+       every corner; a band-alone table where needed; release 2.1's reference
+       points checked against the constraint.
+     - host prediction at all 56 corners (none outside, a band alone at
+       +0.05 to +0.13 dB because a band alone needs far less correction per
+       unit of power), both reference points inside (+0.118 and +0.176 dB,
+       registers unchanged, no digest moved), band-alone corners at 20 seeds,
+       top-level case ``range_band_alone`` (2,492,624 words)
+     - met at 4c20, 30 and 20; at 4c30 a band alone misses EVM (8.10 to
+       8.20 % against 8 %), and the band-alone table was not built
+   * - P3
+     - The level raised 10 dB at the baseband before the commit of the higher
+       thresholds leaves them 3 dB under the RMS for tens of microseconds,
+       with every generator busy and both bands' EVM at tens of percent; a
+       carrier switched on before its commit gets the correction aimed at its
+       empty slot.
+     - medium
+     - Host rule in the interface: commit first when power rises or a carrier
+       comes on, change the baseband first when it falls or a carrier goes
+       off.
+     - run record *Model run: operating range* (wrong order: 8.50 to 8.89 dB
+       and 30 to 33 % EVM over the interval, B1 at 27 to 29 %), top-level
+       cases ``range_level_rise``, ``range_level_fall`` and
+       ``range_carrier_off_on`` with the step and the commit at different
+       samples in both orders
+     - met

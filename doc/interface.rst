@@ -718,7 +718,9 @@ corner table is outside its prediction. The largest predicted rises there are
 highest just above a step of the gain, where the composite is almost 6 dB
 under the reference and the passes' rounding weighs most. Plan 4c20 with both
 bands between -17.5 and -16.5 dBFS (``g = 0``) predicts +0.30 to +0.33 dB with
-the reference's setting and is outside its prediction.
+the reference's setting and is outside its prediction. In the model, plan 4c20
+at -17/-17 dBFS gave +0.29 to +0.38 dB at the pass 3 output over twenty seeds,
+inside the bar (run record *Model run: operating range*).
 
 As an example, take plan 4c20 with B1 off at -11 dBFS (``g = 0``). The
 thresholds are 52718, 52764 and 52810, every carrier is in the minimax (B1

@@ -1,0 +1,169 @@
+# Model run: operating range
+
+Release 2.1's figures were all taken at one point per plan, both bands at -11.0 dBFS with every carrier on. The
+model now runs the specification's 56 corners of the operating range at twenty seeds each, every corner with the
+registers that the host writes for it: the derived thresholds, the composite gain and the formula's shares and
+weights. This record gives the trace that decided the host's changes, the constants of its gap and outer
+prediction, the band coherence factor, the final corner figures and the order study.
+
+Every run is 2,457,600 composite samples per seed. The trace and the constants ran seeds 1 to 5 with
+`tools/range_trace.py` on the working tree over commit `5ee8889`, the coherence runs on the tree over `91228b3`, and
+the final corner run is `make model-run MODEL_JOBS=10` on commit `5f4bc1a` (1,120 runs in 1,884 s, 31.5 min),
+whose misses the Makefile lists per corner from `a7b71e7` on.
+
+## Trace of 4c20 with B1 off
+
+The one run of release 2.1 away from the reference missed PAPR, the DAC-word gap and the shares. We ran the point
+with each threshold setting and each class setting on the same seeds. "Held" is the plan's 57750, 57800 and 57850,
+"derived" the host's 52718, 52764 and 52810. "Formula" is release 2.1's minimax, which took B1 as absent and wrote
+`w_0 = 60416`, `w_1 = 4352` and `PASSn_SHARE1` 65529, and "zero" is the reference's setting.
+
+| Thresholds, setting | PAPR | Gap, pass 3 | Gap, DAC | Outer, DAC | Worst share error | Saturated words |
+|---|---|---|---|---|---|---|
+| held, formula | **7.740 to 7.778 dB** | +0.158 to +0.183 dB | **up to +2.690 dB** | **+1.113 dB** | **32.5%** | 8 |
+| held, `s_1 = 0` | **7.719 to 7.723 dB** | +0.042 to +0.045 dB | -0.049 dB | +0.006 dB | 2.8% | 0 |
+| derived, formula | **7.474 to 7.506 dB** | **+0.93 to +1.73 dB** | **up to +5.71 dB** | **+3.077 dB** | **31.3%** | 12 |
+| derived, `s_1 = 0` | 6.978 to 6.984 dB | +0.116 to +0.171 dB | -0.050 dB | +0.020 dB | 2.6% | 0 |
+
+The held thresholds explain 0.74 of the 0.76 dB of PAPR, and the class 1 share the DAC-word gap and the shares. Once
+the thresholds follow the power, the class 1 share also adds 0.5 dB of PAPR: a class 1 pulse whose band B copy sits
+on the free slot lowers the peak at its instant without taking the carriers' part of it, and pass 3 then grants
+3,723 pulses per seed against 1,224. The gap constraint alone did not fix the point. It allowed `s_1 = 0.17` at the
++0.30 dB limit, which still gave 7.013 dB and +0.436 dB at the pass 3 output, so the host now also charges a
+switched-off carrier's slot while its band carries the other carrier (*Interface*, Host formula over the range).
+
+## Gap and outer prediction
+
+`tools/range_trace.py` splits the pass 3 output into the sum of the pulses, rebuilt from each pass's grants, and the
+passes' roundings, and measures each and the uncorrected composite in the gap and beyond the outer channel edges, at
+each plan's reference, at -21/-21 dBFS (`g = 1`) and with band A alone. The uncorrected power fits
+`4**g (u (P_A + P_B) + n F)` to within 0.5% with one band alone, which the fit did not use, and the roundings cost
+the same in LSB at `g = 1` as at `g = 0` (0.071 against 0.072 LSB^2 in the 4c20 gap). The correction measure per unit
+of power did not carry from two bands to one: a band alone has 4,863 pass 1 candidates per seed against 11,342, so
+the host interpolates by the band balance. The constants are in *Interface*, Host formula over the range. The
+prediction came within 0.01 dB of the mean at the references, at -21/-21 dBFS and with one band alone, and fell
+short by up to 0.06 dB with unequal levels and 0.09 dB with a wide carrier off. With a limit of +0.30 dB no corner is
+outside the prediction, and neither reference point moves.
+
+## Band coherence
+
+With the bands 10 dB apart, the quieter band's carriers took 13 to 19% less correction than predicted at every plan.
+A factor `1 + kappa (2 r_b - 1)` did not hold (kappa 0.107 to 0.151 at 10 dB and 0.07 to 0.10 at 5 dB), and the band
+ratio follows a power of the power ratio, `c_b = (P_b / sqrt(P_A P_B)) ** 0.089`, the exponent the mean of the eight
+corners at 10 dB (0.078 to 0.108 per plan). Points 5 dB apart (30@-11/-16, 20@-16/-21, 4c30@-16/-21, 4c20@-11/-16),
+not used in the fit, came within 3.9%. On seeds 1 to 5:
+
+| Point | Share error before | After | Worst EVM before | After |
+|---|---|---|---|---|
+| 30@-11/-21 | -18.9% (B0) | -5.0% | 4.217% | 4.148% |
+| 20@-11/-21 | -13.7% (B0) | +2.8% | 4.374% | 4.347% |
+| 4c30@-11/-21 | -16.7% (B0) | +4.9% (B1) | 8.421% (A1) | 8.322% (B1) |
+| 4c20@-11/-21 | -16.2% (B0) | +1.3% | 3.120% | 3.065% |
+
+At 4c30 the factor shares the excess between the bands, but every carrier then sits 1 to 4% over its allowance, so
+the total correction is too large there.
+
+## Twenty seeds at every corner
+
+Worst of seeds 1 to 20 (bold: missed). The EVM column gives the carrier nearest its allowance, the share column the
+carrier furthest from its prediction (tolerance 10%). "DAC, no DC" is the DAC-word gap without the bins within 30
+kHz of DC, which has no target (see below).
+
+| Corner | g | PAPR (dB) | Worst EVM (allowance) | Gap, pass 3 | Gap, DAC | DAC, no DC | Outer, pass 3 | Outer, DAC | Share |
+|---|---|---|---|---|---|---|---|---|---|
+| 30, eight corners | 0 to 2 | 6.968 to 6.986 | **3.91 to 4.21% (3.5%)** | +0.036 to +0.104 | -0.658 to -0.056 | up to +0.606 | up to +0.073 | up to +0.170 | |
+| 20, eight corners | 0 to 2 | 6.972 to 6.996 | **4.06 to 4.42% (3.5%)** | +0.051 to +0.145 | -0.929 to -0.063 | up to +0.755 | up to +0.023 | up to +0.052 | |
+| 4c30@-11/-11 | 0 | 6.994 | B1 7.82% (8%) | +0.124 | +0.031 | +0.112 | +0.007 | +0.008 | 3.1% |
+| 4c30@-21/-21 | 1 | 6.994 | B1 7.81% | +0.136 | -0.490 | +0.306 | +0.011 | +0.025 | 3.5% |
+| 4c30@-11/-21 | 0 | **7.009** | **B1 8.32%** | +0.157 | +0.007 | +0.138 | +0.009 | +0.009 | 5.0% |
+| 4c30@-21/-11 | 0 | **7.009** | **A1 8.38%** | +0.183 | +0.035 | +0.165 | +0.013 | +0.013 | 5.3% |
+| 4c30, A alone at -11 / -21 | 0 / 2 | 6.995 / 6.996 | **A1 8.10% / 8.10%** | +0.133 / +0.084 | +0.020 / -0.563 | +0.121 / +0.539 | +0.008 | +0.009 / +0.027 | 2.6% |
+| 4c30, B alone at -11 / -21 | 0 / 2 | 6.997 | **B1 8.17% / 8.20%** | +0.130 / +0.084 | +0.020 / -0.559 | +0.119 / +0.531 | +0.008 | +0.009 / +0.027 | 3.1% |
+| 4c30, A0 off / B0 off | 0 | **7.011 / 7.011** | 6.67% / 6.62% | +0.165 / +0.184 | +0.007 / +0.023 | +0.161 | +0.007 | +0.006 | 8.8% |
+| 4c30, A1 off / B1 off | 0 | 6.980 / 6.980 | 7.13% / 7.05% | +0.117 / +0.120 | +0.023 | +0.108 | +0.015 | +0.014 | 3.4% |
+| 4c30, carrier 1 at +3 dB (four corners) | 0, 1 | **7.004 to 7.005** | **8.11 to 8.14%** | +0.157 to +0.186 | -0.499 to +0.108 | up to +0.344 | up to +0.012 | up to +0.021 | 4.8% |
+| 4c30, carrier 1 at -3 dB (four corners) | 0, 1 | 6.989 | 7.67 to 7.70% | +0.109 to +0.139 | -0.481 to +0.042 | up to +0.303 | up to +0.018 | up to +0.032 | 2.3% |
+| 4c20@-11/-11 | 0 | 6.989 | B1 3.05% (3.5%) | +0.242 | +0.455 | +0.688 | +0.025 | +0.113 | 1.5% |
+| 4c20@-21/-21 | 1 | 6.990 | A1 3.06% | +0.214 | -0.901 | +0.464 | +0.031 | +0.053 | 1.5% |
+| 4c20@-11/-21, -21/-11 | 0 | 6.988 | 3.07% | +0.228 / +0.389 | -0.088 / +0.046 | +0.340 | +0.026 | +0.027 | 3.2% |
+| 4c20, a band alone (four corners) | 0, 2 | 6.961 | 2.68% | +0.051 to +0.115 | -0.735 to -0.079 | up to +0.755 | +0.014 | up to +0.041 | 2.3% |
+| 4c20, A0 off / B0 off | 0 | **7.027 / 7.029** | 2.71% | +0.382 / +0.491 | -0.028 / +0.070 | +0.429 | +0.033 | +0.033 | 3.3% |
+| 4c20, A1 off / B1 off | 0 | 6.992 / 6.994 | 2.77% | +0.218 / +0.450 | -0.008 / +0.209 | +0.418 | +0.087 | +0.086 | 2.7% |
+| 4c20@-11/-11, A+3dB | 0 | 6.998 | 3.34% | **+0.886** | **+0.567** | +0.839 | +0.080 | +0.079 | 6.5% |
+| 4c20@-11/-11, A-3dB / B-3dB | 0 | 6.987 | 3.41% | +0.271 / +0.256 | **+0.910 / +1.134** | +1.382 | +0.024 | +0.323 | 4.7% |
+| 4c20@-11/-11, B+3dB | 0 | 6.996 | 3.35% | +0.425 | +0.149 | +0.387 | +0.040 | +0.059 | 6.4% |
+| 4c20@-21/-21, A+3dB | 1 | 6.998 | 3.35% | **+0.608** | -0.703 | +0.815 | +0.083 | +0.104 | 6.3% |
+| 4c20@-21/-21, other three ratios | 1 | 6.987 to 6.996 | 3.43% | +0.218 to +0.239 | -0.951 to -0.834 | up to +0.491 | +0.030 | +0.052 | 6.8% |
+
+Every corner of plans 30 and 20 meets every target but their EVM, which is release 1.0's listed miss. Of the 40
+four-carrier corners, 22 meet every target, and every corner at -21/-21 dBFS stays within +0.03 dB of its -11 dBFS
+counterpart at the pass 3 output, so the composite gain does what P1 asked. The 18 others miss as follows, and
+every miss is listed per corner in `make model-run`.
+
+- PAPR 7.004 to 7.029 dB at 4c30 with the bands 10 dB apart, with a wide carrier off and with carrier 1 raised by
+  3 dB, and at 4c20 with a wide carrier off. The thresholds follow the RMS exactly, and the reference plans keep
+  only 0.006 and 0.011 dB of PAPR margin, so a corner whose peaks regrow a little more than the reference's goes
+  over. Three changes moved these corners towards the target (derived thresholds, from 7.74 to 7.78 dB with B1 off
+  to 6.98; the charged slot, from 7.17 to 7.53 dB with one carrier off to at most 7.03; the coherence factor, which
+  left 4c30 at bands 10 dB apart at 7.009), and none closed them. Lower thresholds at these corners were not tried:
+  at 4c30 they would raise an EVM that is already over.
+- EVM of 4c30's carriers at bands 10 dB apart (up to 8.38% of 8%), with one band alone (8.10 to 8.20%) and with
+  carrier 1 raised by 3 dB (8.11 to 8.14%). Plan 4c30 sits at 0.965 and 0.978 of its allowances at the reference,
+  and each of these corners needs more correction per unit of power than the reference. A band-alone table was
+  sized against the design script's budget and not built: cutting the 4.3% of energy that 8.17% needs would take
+  the band table's gap share from -70 to about -53 dB.
+- Gap at 4c20's ratio corners on single seeds: seed 11 with A1 raised by 3 dB (+0.886 dB at the pass 3 output,
+  +0.567 dB at the DAC words; +0.608 dB at -21 dBFS), whose second-worst seed is +0.447 dB, and one saturated DAC
+  word each on seed 16 with A1 lowered (+0.910 dB) and seed 18 with B1 lowered (+1.134 dB), the mechanism of the
+  reference's seed 15. These were found in this run and not traced.
+
+## Between the corners
+
+The host's prediction is highest just above a step of the gain, where the composite is almost 6 dB under the
+reference at `g = 0` and the passes' rounding weighs most, and plan 4c20 with both bands between -17.5 and -16.5
+dBFS predicts +0.30 to +0.33 dB, outside its prediction (a strict expected failure in
+`tests/model/test_host_range.py`). We ran that point and 4c30's on twenty seeds on the tree of `a7b71e7`
+(`python3 tools/range_trace.py 4c20@17/17 4c30@17/17 --thresholds derived --share host --seeds 1 ... 20 --jobs 4`):
+
+| Point | g | PAPR | Worst EVM | Gap, pass 3 | Gap, DAC | Outer, DAC | Worst share |
+|---|---|---|---|---|---|---|---|
+| 4c20@-17/-17 | 0 | 6.989 dB | 3.057% (3.5%) | +0.287 to +0.381 dB | -0.268 dB | +0.040 dB | 1.5% |
+| 4c30@-17/-17 | 0 | 6.994 dB | 7.818% (8%) | +0.203 to +0.217 dB | -0.083 dB | +0.015 dB | 3.3% |
+
+Both meet every target, and the 4c20 seed mean (+0.31 dB) is close to the prediction.
+
+## DAC-word gap at a gain above zero
+
+At every corner with `g` of 1 or 2 the DAC-word gap reads -0.47 to -0.95 dB, lower than any pass 3 figure. The
+output stage rounds half up, `(y + 2**g) >> (1 + g)`. The pass 1 input is a multiple of `2**g`, so its rounding
+error is 0 or +1/2 DAC LSB, with a mean of 1/4 and a variance of 1/16 LSB^2, while the pass 3 output uses every low
+bit, with a mean of 1/8 (1/16 at `g = 2`) and a variance of 5/64 (21/256), 1.0 dB (1.2 dB) more noise. At `g = 0`
+both are integers of the same grid and have the same statistics. The gap holds DC, so the reference's larger DC
+offset lowers the figure. Without the bins within 30 kHz of DC the figure is +0.29 to +0.49 dB at `g = 1` and +0.53
+to +0.76 dB at `g = 2`, above 0.5 dB at every band-alone corner at -21 dBFS, and +0.688 dB at the 4c20 reference
+(seed 15, one saturated word). The target keeps the specification's definition, DC included, and the figure
+without DC is printed beside it and listed as a weakness.
+
+## Order of a change and its commit
+
+`tools/order_study.py` runs plan 4c20 with two epochs and a stimulus that changes at a band sample, the two events
+500 us apart, and gives every figure over the samples between them (seeds 1 to 3, working tree over `5ee8889`).
+
+| Case | Order | PAPR, DAC words | EVM | Pulses, passes 1, 2, 3 | Class 1 pulses |
+|---|---|---|---|---|---|
+| Steady at -11 dBFS | | 6.97 to 7.00 dB | 2.87 to 3.21% | 266 to 278, 101 to 105, 23 to 40 | 0 |
+| Level raised 10 dB | baseband first | **8.50 to 8.89 dB** | **30.3 to 32.9%** | 869 to 871, 869 to 870, 1434 to 1512 | 0 |
+| Level raised 10 dB | commit first | 9.55 to 9.84 dB, no pulse | 0 | 0, 0, 0 | 0 |
+| B1 switched on | baseband first | 6.67 to 7.29 dB | **B1 26.8 to 29.0%** | 472 to 476, 268 to 285, 166 to 189 | 667 to 701 |
+| B1 switched on | commit first | 7.72 to 7.74 dB | 1.57 to 1.69% | 97 to 118, 26 to 34, 3 to 11 | 0 |
+
+With the level raised before its commit, every generator is busy for the whole interval and every carrier's EVM
+is near 31%. With B1 switched on before its commit, B1 receives the class 1 correction aimed at its empty slot in
+the release 2.1 formula of that tree. The right order costs only an uncorrected interval, or one at the thresholds
+of 0.8 dB more power.
+
+## Not run
+
+The order study ran three seeds at one spacing and with release 2.1's B1-off setting. The outer emission has no
+floor target, since the stimulus's own shaping sets it (-69.4 dB at 4c30). No corner other than the five top-level
+cases ran in RTL.
