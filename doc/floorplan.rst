@@ -93,8 +93,8 @@ region X 58 to 64, Y 44 to 48, between the rows.
 Placement
 ---------
 
-``runs/placement.png`` shows the placement of seed 1 of the release 2.1 run
-on commit ``b8d625a``, one colour per unit, with Y 0 at the top: the three
+``runs/placement.png`` shows the placement of seed 1 of the release 2.2 run
+on commit ``a7b71e7``, one colour per unit, with Y 0 at the top: the three
 passes in red, orange and yellow, the composite front in blue, the link path
 in green, the control unit and capture in violet, the monitors in grey and the
 output stage and DAC transmitter in pink. With the multipliers held to their
@@ -112,4 +112,5 @@ four seeds of the release 2.0 run in 10 to 21 minutes, where release 1.0
 needed 25 to 107, but the fourth took 2.7 hours on its last few hundred arcs
 (run record *Release 2.0*). With the constant drivers in the middle as well,
 every seed of the release 2.1 run routed in 518 to 607 s (run record
-*Release 2.1*).
+*Release 2.1*), and of the release 2.2 run in 457 to 492 s (run record
+*Release 2.2*).

@@ -660,6 +660,11 @@ flip-flops, so the upgrade adds 4,073 LUT4s (9.7% of release 1.0), within the
 budget, and 4,789 flip-flops. The two fixes account for 21 of the LUT4s (run
 record *Synthesis: ABC aborts in &mfs*).
 
+Release 2.2's composite gain and VERSION (run record *Release 2.2*, commit
+``a7b71e7``, every seed) bring the image to 45,974 LUT4s and 38,882
+flip-flops, 122 LUT4s more than release 2.1, so the upgrade adds 4,195 LUT4s
+(10.0% of release 1.0), within the budget, with no EBR or multiplier added.
+
 Reference plans
 ~~~~~~~~~~~~~~~
 
