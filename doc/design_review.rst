@@ -891,7 +891,9 @@ found P1 to P3, each of which changed the plan.
        +0.05 to +0.13 dB because a band alone needs far less correction per
        unit of power), both reference points inside (+0.118 and +0.176 dB,
        registers unchanged, no digest moved), band-alone corners at 20 seeds,
-       top-level case ``range_band_alone`` (2,492,624 words)
+       top-level case ``range_band_alone`` (2,492,624 words), host tests of
+       the infeasible rule and the constraint in
+       ``tests/model/test_host_range.py``
      - met at 4c20, 30 and 20; at 4c30 a band alone misses EVM (8.10 to
        8.20 % against 8 %), and the band-alone table was not built
    * - P3

@@ -13,10 +13,11 @@ in which each band may carry two carriers of different widths and the pulses
 are shared among the four carriers in two pulse classes, each a pulse table
 and a centre that the host chooses per band plan, by each carrier's EVM
 allowance. With two carriers configured, which is the reset default, the
-upgrade makes release 1.0's DAC words bit for bit. Release 2.1 keeps release
-2.0's RTL, changes the host's class configuration and the synthesis flow, and
-is the primary image of the SPI flash, with release 1.0 as the golden image
-(see Status).
+upgrade makes release 1.0's DAC words bit for bit. Release 2.2 carries the
+targets over an operating range of band levels, carriers and empty bands,
+with a composite gain and a host formula that derives its settings from the
+configured powers, and it is the primary image of the SPI flash, with release
+1.0 as the golden image (see Status).
 
 The design is described in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, and the review of the architecture and its tests in
@@ -65,7 +66,8 @@ Full-size runs are one target, run outside CI from a clean checkout:
 which adds the full testbench suite (every unit at the top level and a 10 ms
 run at the stated rates), line coverage, the netlist smoke test of the
 composite, link and control reset cases, the four-state run, the grant
-counters' wrap, the model over twenty seeds at the four band plans, the comparison of every
+counters' wrap, the model over twenty seeds at the four band plans and the 56 corners of the
+operating range (listed misses per corner in the Makefile), the comparison of every
 DAC word with release 1.0's RTL built from its commit (`make rtl-compare`),
 place and route on four seeds side by side (`make pnr`: every clock, hold,
 every listed crossing and every tile's settings on each seed, any `ERROR` line
@@ -77,53 +79,58 @@ flash with its read-back check (`make flash`, *Flash image*).
 
 ## Status
 
-Release 2.1 is commit `b8d625a`. It keeps release 2.0's RTL and VERSION (0x00020000), and changes the host's
-class configuration at the four-carrier plans (a class is now a pulse table and a centre chosen per plan, run
-record *Model run: class tables chosen per plan*), the synthesis flow (ABC's `&mfs` completes, run record
-*Synthesis: ABC aborts in &mfs*) and the placement of the constant drivers (run record *Router1's tail on seed
-4*). The netlist therefore differs from release 2.0's, and the image was placed, routed and packed again.
-`make release` ran on `b8d625a` from a clean checkout with an empty build folder and passed every stage (run
-record *Release 2.1*), and later commits change documents only. Its seed 1 is the primary image of the SPI flash, and release 1.0 (commit `23e3a06`),
-built from its own commit with its own flow and seed, is the golden image (*Flash image*). Release 2.0's image
-(`570087c`) is no longer in the flash, and since 2.0 and 2.1 share VERSION and USERCODE a host cannot tell
-their bitstreams apart, only release 2.1's host configuration. Every figure below comes from that run unless
-the row names another. The model figures are the worst of twenty seeds of 2,457,600 composite samples each.
+Release 2.2 is commit `a7b71e7`. It makes the image's targets hold over the specification's operating range
+(each band from -11.0 down to -21.0 dBFS on its own, a carrier off, the carriers of a band 3 dB off the plan's
+ratio, either band empty), and it is the first release since 2.0 whose RTL changes. The composite gain
+(`COMPOSITE_GAIN`, `2**g` with `g` from 0 to 2) raises the composite in the combiner's saturation and the output
+stage takes it out in its rounding, with no added cycle, and VERSION and the bitstream's USERCODE read
+0x00020200. The host derives the thresholds and the gain from the configured powers, charges a switched-off
+carrier's slot, weighs the bands by their coherence and holds the predicted gap and outer emission within
++0.30 dB (*Interface*, Operating range; run record *Model run: operating range*). With the reset defaults, and
+with the shipping configuration at the reference plans, the DAC words are those of release 2.1 and, with two
+carriers, of release 1.0. `make release` ran on `a7b71e7` from a clean checkout with an empty build folder and
+passed every stage (run record *Release 2.2*). Later commits add model tests of the host formula and change
+documents only. Its seed 1 is the primary image of the SPI flash, with release 1.0 (commit `23e3a06`), built from
+its own commit with its own flow and seed, as the golden image (*Flash image*). Every figure below comes from that
+run unless the row names another. The model figures are the worst of twenty seeds of 2,457,600 composite samples
+each, at the four plans and at the 56 corners of the operating range.
 
-### Release 2.1
+### Release 2.2
 
 | Target | Figure | State |
 |---|---|---|
-| PAPR at 0.01% CCDF on the output samples, at most 7.0 dB | 6.97 and 6.99 dB at the release 1.0 plans (-30/+30 and -20/+20 MHz), 6.99 and 6.99 dB at the four-carrier plans 4c30 and 4c20 (6.994 and 6.989) | met |
-| PAPR of a four-times interpolated copy (reported beside it) | 8.74, 7.95, 8.74 and 7.91 dB | listed limitation |
-| EVM from CFR of each carrier, at most its allowance | 4c30: 3.376% against 3.5% (15 MHz, A0 and B0) and 7.820% against 8% (5 MHz, A1 and B1); 4c20: 3.022% (10 MHz) and 3.053% (5 MHz) against 3.5%; two carriers: 3.91% and 4.40% against 3.5% | met at both four-carrier plans (fourth attempt); **missed** at the release 1.0 plans after four attempts |
-| Gap power at most 0.5 dB over the uncorrected composite | pass 3 output +0.066, +0.123, +0.124 and +0.242 dB; DAC words -0.056, -0.063, +0.031 and +0.455 dB (4c20, seed 15, one saturated word) | met, with 0.045 dB to spare at 4c20 |
-| Each carrier's correction energy within 10% of the host formula's prediction | worst seed 3.1% (4c30) and 1.5% (4c20) off, at the realised class 1 share | met at the plans; the example with one carrier at zero power misses (listed) |
-| Each plan's shipping configuration bit-exact at the top level | `fourc_ship_4c30` (20.8 ms, passes 1 and 2 with 6,174/4,840 and 1,228/1,879 grants of class 0/1) and `fourc_ship_4c20` (7.3 ms, class 1 unused as the formula gives it no share), every DAC word and count equal to the model; `fourc_commit_reset_r4` (composite reset with the commit marker between passes 1 and 2) and release 2.0's configuration (`fourc_release2_4c30`, `_4c20`) as well | met |
-| Release 1.0's DAC words with two carriers configured | model: digests of the release 1.0 model on every top-level case's stimulus equal (71 cases; the 51 cases whose inputs did not change kept their digests); RTL: every DAC word of `long_traffic` and the 16 runs of `phase_sweep` against release 1.0's RTL built from its commit identical (`make rtl-compare`); a run of `--all` on the same commit found all 47 cases of release 1.0 identical in 66 runs, 57,480,107 DAC words and 529,378 register reads compared, VERSION apart | met |
-| Pin-to-pin latency at most 5 us, the same after every reset and relink, equal to release 1.0 | 587.37 to 588.31 cycles (4.780 to 4.788 us) over 16 link phases with four carriers, each phase equal to `phase_sweep`; 7.00 cycles more at R = 15 | met |
+| PAPR at 0.01% CCDF on the output samples, at most 7.0 dB | reference plans 6.97, 6.99, 6.994 and 6.989 dB; plans 30 and 20 at every corner 6.968 to 6.996 dB; 4c30 and 4c20 at 30 of their 40 corners 6.960 to 6.998 dB | **missed** at 10 four-carrier corners (7.004 to 7.029 dB) after three attempts, listed |
+| PAPR of a four-times interpolated copy (reported beside it) | 8.74, 7.95, 8.74 and 7.91 dB at the reference plans | listed limitation |
+| EVM from CFR of each carrier, at most its allowance | 4c30 reference 3.376% (3.5%) and 7.820% (8%); 4c20 3.05% (3.5%), at most 3.43% at its corners; 4c30 up to 8.38% (8%) at its corners; two carriers 3.91% to 4.42% | met at 4c20's 20 corners and 10 of 4c30's; **missed** at 10 of 4c30's corners (bands 10 dB apart, band alone, carrier 1 +3 dB) and at the release 1.0 plans (after four attempts), listed |
+| Gap power at most 0.5 dB over the uncorrected composite, pass 3 output and DAC words | reference plans +0.066, +0.123, +0.124, +0.242 dB and -0.056, -0.063, +0.031, +0.455 dB; every corner of 30, 20 and 4c30 at most +0.186 dB and +0.108 dB; 4c20 at most +0.491 dB and +0.455 dB but for its ratio corners | met but for 4c20's ratio corners, where single seeds reach +0.886 dB (pass 3) and +1.134 dB (DAC words, one saturated word), listed |
+| Emission outside the two bands at most 0.5 dB over the uncorrected composite | at most +0.087 dB at the pass 3 output and +0.323 dB at the DAC words over the four plans and 56 corners | met |
+| Each carrier's correction energy within 10% of the host formula's prediction | at most 8.8% off over every four-carrier corner (4c30 with A0 off), 5.3% with the bands 10 dB apart (13 to 19% before the coherence factor) | met |
+| Composite gain: every corner at -21 dBFS as good as at -11 dBFS at the pass 3 output | within +0.03 dB of the -11 dBFS counterpart at every -21/-21 corner | met; the DAC-word gap at `g` above 0 reads low (listed) |
+| Host order rule: commit first when power rises or a carrier comes on | wrong order in the model: 8.50 to 8.89 dB and 30 to 33% EVM, B1 at 27 to 29%; top-level `range_level_rise`, `range_level_fall`, `range_carrier_off_on` bit-exact with the step and the commit at different samples in both orders | met |
+| Each plan's configuration bit-exact at the top level | the shipping configurations of release 2.1 (`fourc_ship_4c30`, `fourc_ship_4c20`) and five cases of the operating range: a band alone for 2,492,624 words (`range_band_alone`), 4c20 at -21 dBFS with `g = 1` (`range_low`), the gain stepped in traffic (`gain_steps`) and the three mode changes above | met |
+| Release 1.0's DAC words with two carriers configured | model digests of the release 1.0 model on every top-level case's stimulus equal (77 cases, every earlier entry unchanged); every DAC word of `long_traffic` and the 16 runs of `phase_sweep` against release 1.0's RTL built from its commit identical (`make rtl-compare`) | met |
+| Pin-to-pin latency at most 5 us, the same after every reset and relink | 587.37 to 588.31 cycles (4.780 to 4.788 us) over 16 link phases in `phase_sweep` and `fourc_phase_sweep`, 587.62 cycles in every case of the operating range, as in release 2.1 | met |
 | DAC zero within 1 us of link-clock loss, resume without host action | 0.322 us with four carriers (`fourc_loss_reset`) | met |
-| RTL bit-exact with the model | every DAC word and register read of the 108 cases of the full suite, 108 of 108 pass (71 top-level cases, 21 of them with four carriers, and the unit cases) | met |
-| Class decision equal to the sequential credit rule | proved by k-induction at reduced widths (`classes`), bounded and cover tasks, planted faults caught by the bounded task | met, with the limits in *Verification* |
-| Grant counters wrap at `2**32` | every counter deposited near `2**32` in the top-level testbench, 374 reads equal to the deposit plus the model's grants, `PASS3_PULSES1` read 0xFFFFFFFF and then 0 (`make pulse-wrap`) | met |
-| Every clock met in nextpnr, hold too, on the committed seed and one other | comp_clk 132.29 MHz on the committed seed 1, 141.90, 143.29 and 138.95 MHz on seeds 2 to 4; link_clk 153.49 to 158.70 MHz, ctrl_clk 95.90 to 104.53 MHz; hold +154, +333, +332 and +281 ps | met on all four seeds |
-| Every seed routes within an hour | Router1 607, 518, 564 and 585 s on seeds 1 to 4 | met |
-| Every clock crossing listed, synchronized and bounded on every seed | 1,775 crossings in `constraints/crossings.tsv`, all inside their bounds on every routed seed, the composite reset into its global buffer in 0.76 to 1.19 ns against 4.0 ns | met |
-| Every routed tile consistent | no `ERROR` in nextpnr's log and no tile setting given two values on every routed seed | met |
-| No new pin or clock | 28 ports and 12 clocks, every pin, I/O setting and frequency equal to release 1.0's (`tools/check_lpf.py --release 23e3a06` in `make pnr`) | met |
-| Line coverage of the RTL at least 90% | 97.0% of 1,963 lines over the full suite | met |
+| RTL bit-exact with the model | every DAC word and register read of the 114 cases of the full suite, 114 of 114 pass | met |
+| Every clock met in nextpnr, hold too, on the committed seed and one other | comp_clk 130.21 MHz on the committed seed 1, 129.52, 136.17 and 137.34 MHz on seeds 2 to 4; link_clk 147.19 to 151.61 MHz, ctrl_clk 99.11 to 105.65 MHz; hold +333, +281, +333 and +281 ps | met on all four seeds |
+| Every seed routes within an hour | Router1 490, 472, 492 and 457 s | met |
+| Every clock crossing listed, synchronized and bounded on every seed | 1,777 crossings, all inside their bounds on every routed seed | met |
+| No new pin or clock | 28 ports and 12 clocks equal to release 1.0's (`tools/check_lpf.py --release 23e3a06`) | met |
+| Line coverage of the RTL at least 90% | 97.3% of 1,992 lines over the full suite | met |
 | Smoke test on the synthesized netlist, four-state run | `reset_comp`, `reset_link` and `reset_ctrl` bit-exact on the netlist (16,000, 16,000 and 12,800 DAC words), planted word caught; no unknown control output | met |
-| Resources within about a tenth more LUTs (estimate 4,400 LUT4), 9 EBRs and no multiplier over release 1.0 | 45,852 LUT4, 38,905 flip-flops, 134 EBRs and 124 multipliers on every seed, against release 1.0's 41,779, 34,116, 134 and 124: 4,073 LUT4 (9.7%) and no EBR or multiplier added | met |
-| CI within about 20 minutes | 11.9 minutes for 15 stages in four lanes on commit `2f59a93` (`.ci/run` from a clean clone with an empty HOME, an RTL comparison of three jobs beside it) | met |
-| Flash image with the upgrade primary and release 1.0 golden, read back | release 2.1 at 0x000000 (USERCODE 0x00020000) and release 1.0 at 0x800000 (USERCODE 0x00010000), each a 2,238,341-byte packed file taking 2,238,589 bytes of its slot, jump page at 0xFFFF00 to 0x800000, IDCODE 0x41113043; `tools/flash_image.py check` passed | met |
+| Resources within about a tenth more LUTs (estimate 4,400 LUT4), 9 EBRs and no multiplier over release 1.0 | 45,974 LUT4, 38,882 flip-flops, 134 EBRs and 124 multipliers on every seed: 4,195 LUT4 (10.0%) over release 1.0, 122 over release 2.1 | met |
+| CI within about 20 minutes | 10.6 minutes for 15 stages in four lanes on commit `de0f61c` (`.ci/run` from a clean clone with an empty HOME) | met |
+| Flash image with release 2.2 primary and release 1.0 golden, read back | release 2.2 at 0x000000 (USERCODE 0x00020200, equal to its VERSION) and release 1.0 at 0x800000 (USERCODE 0x00010000), each a 2,238,341-byte packed file taking 2,238,589 bytes of its slot, jump page at 0xFFFF00 to 0x800000, IDCODE 0x41113043; `tools/flash_image.py check` passed | met |
 
-Fallback on a device was not run. Nothing was run on hardware.
+Fallback on a device was not run. Nothing was run on hardware. Release 2.1's figures at the reference point are
+those of its own record (*Release 2.1*), and the reference figures above are the same.
 
 ### Release 1.0, the golden image
 
 The figures of release 1.0 are those of its own release run on commit `23e3a06` (run record *Release 1.0*), at
 the two band plans of release 1.0. Its bitstream in the flash image is built again from that commit by `make
-fallback`, and in the release 2.1 run it gave the same routed figures as its own run (comp_clk 133.74 MHz,
-link_clk 141.42 MHz, ctrl_clk 101.55 MHz; Router1 1,445 s) and a bitstream of 2,238,341 bytes packed with
+fallback`, and in the release 2.2 run it gave the same routed figures as its own run (comp_clk 133.74 MHz,
+link_clk 141.42 MHz, ctrl_clk 101.55 MHz; Router1 1,064 s) and a bitstream of 2,238,341 bytes packed with
 USERCODE 0x00010000.
 
 | Target | Figure | State |
@@ -163,22 +170,55 @@ multipliers, against the specification's estimate of 44,100 LUT4, 132 EBRs and 1
   floating-point clip-and-filter confined to the occupied band needs 3.65 to
   3.71% at 7.0 dB for this stimulus. The upgrade gives release 1.0's words
   with two carriers, so the figures are the same.
-- **Small margins at the four-carrier plans.** Over twenty seeds the EVM is
-  met by 3.5% of the allowance at 4c30 (3.376% against 3.5%), the DAC-word gap
-  at 4c20 by 0.045 dB (+0.455 dB on seed 15, where a peak found every
-  generator of passes 1 and 2 busy and a crest next to it saturated one word),
-  and the PAPR at 4c20 by 0.011 dB. The class 0 tables' weight on spectrum
-  that no carrier uses was chosen on seeds 1 to 5 between EVM and PAPR (run
-  record *Model run: class tables chosen per plan*). Only -11.0 dBFS per band
-  was run.
-- **Host formula with a carrier at zero power.** The formula follows its
-  rules there, but with B1 of plan 4c20 at zero power it puts most of class
-  1's correction on the spectrum that B1 leaves free, and the model then
-  misses each carrier's predicted correction share (A1 26% and 39% over,
-  against 10%, a strict expected failure in `tests/model/test_minimax.py`),
-  the PAPR (7.74 and 7.78 dB) and the DAC-word gap on seeds 1 and 2. The
-  interface document gives it as an example at the limit, not a
-  configuration to use. The cause of the share error was not traced.
+- **Small margins at the four-carrier reference points.** Over twenty seeds
+  the EVM is met by 3.5% of the allowance at 4c30 (3.376% against 3.5%), the
+  DAC-word gap at 4c20 by 0.045 dB (+0.455 dB on seed 15, where a peak found
+  every generator of passes 1 and 2 busy and a crest next to it saturated one
+  word), and the PAPR at 4c30 and 4c20 by 0.006 and 0.011 dB. The class 0
+  tables' weight on spectrum that no carrier uses was chosen on seeds 1 to 5
+  between EVM and PAPR (run record *Model run: class tables chosen per plan*).
+- **Targets missed at 18 of the 40 four-carrier corners of the operating
+  range** (twenty seeds, run record *Model run: operating range*), each listed
+  per corner in `make model-run`:
+  - PAPR 7.004 to 7.029 dB at 4c30 with the bands 10 dB apart, with a wide
+    carrier off and with carrier 1 of a band raised by 3 dB, and at 4c20 with a
+    wide carrier off. The thresholds follow the RMS, and the reference points
+    keep only 0.006 and 0.011 dB of margin. Three changes moved these corners
+    towards the target (derived thresholds, the charged slot of a switched-off
+    carrier, the band coherence factor) without closing them, and lower
+    thresholds there would raise 4c30's EVM, which is over already.
+  - EVM of 4c30's carriers at the bands 10 dB apart (up to 8.38% against 8%),
+    with one band alone (8.10 to 8.20%) and with carrier 1 raised by 3 dB
+    (8.11 to 8.14%). 4c30 sits at 0.965 and 0.978 of its allowances at the
+    reference, and these corners need more correction per unit of power. The
+    band-alone table that the plan allows was not built, because the energy
+    it would have to cut takes its gap share far past the gap budget.
+  - Gap at 4c20's carrier-ratio corners on single seeds: +0.886 dB at the
+    pass 3 output (seed 11, A1 raised by 3 dB, second-worst seed +0.447 dB)
+    and +0.910 and +1.134 dB at the DAC words from one saturated word each.
+    Not traced.
+- **The DAC-word gap at a composite gain above zero reads low.** The
+  uncorrected reference is a multiple of `2**g`, so its rounding to DAC words
+  has a larger DC offset and less noise than the corrected output's. The gap
+  holds DC, so the figure reads -0.47 to -0.95 dB; without the bins next to DC
+  it is +0.29 to +0.49 dB at `g = 1` and +0.53 to +0.76 dB at `g = 2`, over
+  0.5 dB at every band-alone corner at -21 dBFS. The target keeps the
+  specification's definition and the figure without DC is printed beside it.
+  A rounding of the output stage that keeps the reference's statistics was not
+  tried.
+- **The host's gap prediction is of the seed mean.** It came within 0.01 dB at
+  the references and fell short by up to 0.09 dB at some corners in the
+  calibration runs; at 4c20 with band A at -21 dBFS the worst seed reached
+  +0.389 dB at the pass 3 output against a prediction of +0.11 dB. The
+  +0.30 dB limit leaves 0.2 dB of the bar for this.
+- **Points just above a gain step are outside the host's prediction.** With
+  both bands of 4c20 between -17.5 and -16.5 dBFS the gain is still 0 and the
+  host predicts +0.30 to +0.33 dB with the reference's setting, over its
+  +0.30 dB limit, so it reports the point outside its prediction (a strict
+  expected failure in `tests/model/test_host_range.py`). The model gave +0.29
+  to +0.38 dB at 4c20@-17/-17 over twenty seeds, inside the bar. A second
+  strict expected failure there is an interior point whose written
+  `PASSn_SHARE1`, rounded, predicts +0.3000004 dB.
 - **Synthesis works around an ABC defect.** The ABC of this Yosys aborts in
   `&mfs` on this design, and Yosys then maps without it, as the release 2.0
   netlist was. `make synth` runs a redundancy-removal pass of `&mfs` ahead of
@@ -193,9 +233,10 @@ multipliers, against the specification's estimate of 44,100 LUT4, 132 EBRs and 1
   slow tail also came and went with the driver in the corner, so four seeds
   do not prove it gone.
 - **Release 2.0 and 2.1 look alike to a host.** Both carry VERSION and
-  USERCODE 0x00020000, since the RTL did not change, so a host can tell them
-  apart only by the configuration it wrote. Only release 2.1 and release 1.0
-  are in the flash image.
+  USERCODE 0x00020000, since the RTL did not change between them, so a host
+  can tell them apart only by the configuration it wrote. Release 2.2 carries
+  0x00020200 in both, and only release 2.2 and release 1.0 are in the flash
+  image.
 - **Class decision proved at reduced widths.** The `classes` proof runs `E` at
   12 bits and shares of 8 bits (the design has 18 and 16), and its base case
   reaches only two cycles past reset, so the planted class faults end it
@@ -229,10 +270,14 @@ multipliers, against the specification's estimate of 44,100 LUT4, 132 EBRs and 1
 - **Flash figures assumed.** Flash size (128 Mbit), SPI mode and
   configuration clock are not given by the board documents we have, and the
   fallback to the golden image was not run on a device (*Flash image*).
-- **Not run:** gap monitor rates 8 to 10, preemption at band levels other
-  than -11.0 dBFS with the built default, the four-carrier plans at other band
-  levels, the band-B-empty host example at full length (the carrier stimulus
-  needs a carrier in each band), emission outside the bands at the
-  four-carrier plans (held to the gap budget by design only), and any test on
-  hardware. The grant counters' wrap is shown with values deposited by the
-  testbench, not by 2**32 real grants.
+- **CI's build time-out is sensitive to load.** A CI run beside the twenty-seed
+  corner run (ten model jobs on the 15 cores) ended the control unit
+  testbench's build at its 600 s time-out, which takes about three minutes
+  alone. The next run, alone, passed 15 of 15 stages in 10.6 minutes.
+- **Not run:** gap monitor rates 8 to 10, corners that combine a carrier off
+  with unequal levels or a lowered level, band levels between the corners
+  other than -17/-17 dBFS at 4c20 and 4c30, the order study on more than three
+  seeds and one spacing, the operating range in RTL beyond the six top-level
+  cases of release 2.2, `tools/rtl_compare.py --all` on release 2.2, and any
+  test on hardware. The grant counters' wrap is shown with values deposited by
+  the testbench, not by 2**32 real grants.
