@@ -107,7 +107,7 @@ each, at the four plans and at the 56 corners of the operating range.
 | Each carrier's correction energy within 10% of the host formula's prediction | at most 8.8% off over every four-carrier corner (4c30 with A0 off), 5.3% with the bands 10 dB apart (13 to 19% before the coherence factor) | met |
 | Composite gain: every corner at -21 dBFS as good as at -11 dBFS at the pass 3 output | within +0.03 dB of the -11 dBFS counterpart at every -21/-21 corner | met; the DAC-word gap at `g` above 0 reads low (listed) |
 | Host order rule: commit first when power rises or a carrier comes on | wrong order in the model: 8.50 to 8.89 dB and 30 to 33% EVM, B1 at 27 to 29%; top-level `range_level_rise`, `range_level_fall`, `range_carrier_off_on` bit-exact with the step and the commit at different samples in both orders | met |
-| Each plan's configuration bit-exact at the top level | the shipping configurations of release 2.1 (`fourc_ship_4c30`, `fourc_ship_4c20`) and five cases of the operating range: a band alone for 2,492,624 words (`range_band_alone`), 4c20 at -21 dBFS with `g = 1` (`range_low`), the gain stepped in traffic (`gain_steps`) and the three mode changes above | met |
+| Each plan's configuration bit-exact at the top level | the shipping configurations of release 2.1 (`fourc_ship_4c30`, `fourc_ship_4c20`) and six cases of the operating range: a band alone for 2,492,624 words (`range_band_alone`), 4c20 at -21 dBFS with `g = 1` (`range_low`), the gain stepped in traffic (`gain_steps`) and the three mode changes above | met |
 | Release 1.0's DAC words with two carriers configured | model digests of the release 1.0 model on every top-level case's stimulus equal (77 cases, every earlier entry unchanged); every DAC word of `long_traffic` and the 16 runs of `phase_sweep` against release 1.0's RTL built from its commit identical (`make rtl-compare`) | met |
 | Pin-to-pin latency at most 5 us, the same after every reset and relink | 587.37 to 588.31 cycles (4.780 to 4.788 us) over 16 link phases in `phase_sweep` and `fourc_phase_sweep`, 587.62 cycles in every case of the operating range, as in release 2.1 | met |
 | DAC zero within 1 us of link-clock loss, resume without host action | 0.322 us with four carriers (`fourc_loss_reset`) | met |
@@ -202,7 +202,9 @@ multipliers, against the specification's estimate of 44,100 LUT4, 132 EBRs and 1
   has a larger DC offset and less noise than the corrected output's. The gap
   holds DC, so the figure reads -0.47 to -0.95 dB; without the bins next to DC
   it is +0.29 to +0.49 dB at `g = 1` and +0.53 to +0.76 dB at `g = 2`, over
-  0.5 dB at every band-alone corner at -21 dBFS. The target keeps the
+  0.5 dB at every band-alone corner at -21 dBFS. At `g = 0` the two roundings
+  have the same statistics, and the figure without DC exceeds 0.5 dB only
+  where a saturated word lifts it (+0.688 dB at the 4c20 reference, seed 15). The target keeps the
   specification's definition and the figure without DC is printed beside it.
   A rounding of the output stage that keeps the reference's statistics was not
   tried.
