@@ -204,7 +204,8 @@ multipliers, against the specification's estimate of 44,100 LUT4, 132 EBRs and 1
   it is +0.29 to +0.49 dB at `g = 1` and +0.53 to +0.76 dB at `g = 2`, over
   0.5 dB at every band-alone corner at -21 dBFS. At `g = 0` the two roundings
   have the same statistics, and the figure without DC exceeds 0.5 dB only
-  where a saturated word lifts it (+0.688 dB at the 4c20 reference, seed 15). The target keeps the
+  where a saturated word or the pass 3 gap lifts it (+0.688 dB at the 4c20
+  reference on seed 15, and 4c20's ratio corners). The target keeps the
   specification's definition and the figure without DC is printed beside it.
   A rounding of the output stage that keeps the reference's statistics was not
   tried.
