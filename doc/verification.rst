@@ -314,7 +314,8 @@ checker reports it.
 The runner is not part of ``tb/run.py``, because its build differs from the
 top-level testbench's. CI runs it as a stage of its own (grant counter wrap),
 and ``make release`` as ``make pulse-wrap``, which passed in 52 s in the release
-2.1 run (run record *Release 2.1*). On the working tree over commit
+2.1 run (run record *Release 2.1*) and in 45 s in the release 2.2 run (run
+record *Release 2.2*). On the working tree over commit
 ``27359d4`` it built in 114 s and simulated 0.98 ms in 11 s. All 374 reads
 equalled the model, 81 to 92 of the 93 reads of each counter of passes 2 and 3
 where the model's count is exact. ``PASS3_PULSES1`` read 0xFFFFFFFF and at its
@@ -545,7 +546,8 @@ working tree over commit ``27359d4``, with the release 2.1 host of that tree
 (``python3 tb/run.py --jobs 4`` with every ``fourc_`` case named, all
 passing, four jobs on a machine shared with other runs). The full suite of the
 release 2.1 run on commit ``b8d625a`` passed all of them again (run record
-*Release 2.1*). Every DAC word and
+*Release 2.1*), and so did the release 2.2 run on commit ``a7b71e7`` (run
+record *Release 2.2*). Every DAC word and
 every register read of these cases equalled the model, except the words of the
 two skewed cases, which must differ. Grants are those of the model run, and
 the ``PASSn_PULSESt`` reads matched the model's counters exactly after the
@@ -1978,7 +1980,9 @@ whole target                              5 passed, 0 failed                    
 ========================================  ==========================================  ==========
 
 In the release 2.1 run on commit ``b8d625a`` the target passed again in 530 s
-(cases 41, 41 and 36 s, run record *Release 2.1*).
+(cases 41, 41 and 36 s, run record *Release 2.1*), and in the release 2.2 run
+on commit ``a7b71e7`` in 430 s (cases 38, 44 and 30 s, run record *Release
+2.2*).
 
 An earlier run of the same three cases used the netlist of the synthesis
 script before that change, whose log holds ABC's assertion inside ``&mfs``
