@@ -108,7 +108,7 @@ each, at the four plans and at the 56 corners of the operating range.
 | Composite gain: every corner at -21 dBFS as good as at -11 dBFS at the pass 3 output | within +0.03 dB of the -11 dBFS counterpart at every -21/-21 corner | met; the DAC-word gap at `g` above 0 reads low (listed) |
 | Host order rule: commit first when power rises or a carrier comes on | wrong order in the model: 8.50 to 8.89 dB and 30 to 33% EVM, B1 at 27 to 29%; top-level `range_level_rise`, `range_level_fall`, `range_carrier_off_on` bit-exact with the step and the commit at different samples in both orders | met |
 | Each plan's configuration bit-exact at the top level | the shipping configurations of release 2.1 (`fourc_ship_4c30`, `fourc_ship_4c20`) and six cases of the operating range: a band alone for 2,492,624 words (`range_band_alone`), 4c20 at -21 dBFS with `g = 1` (`range_low`), the gain stepped in traffic (`gain_steps`) and the three mode changes above | met |
-| Release 1.0's DAC words with two carriers configured | model digests of the release 1.0 model on every top-level case's stimulus equal (77 cases, every earlier entry unchanged); every DAC word of `long_traffic` and the 16 runs of `phase_sweep` against release 1.0's RTL built from its commit identical (`make rtl-compare`) | met |
+| Release 1.0's DAC words with two carriers configured | model digests of the release 1.0 model on every top-level case's stimulus equal (77 cases, every earlier entry unchanged); every DAC word of `long_traffic` and the 16 runs of `phase_sweep` against release 1.0's RTL built from its commit identical (`make rtl-compare`); after the run, `--all` on the same commit found all 47 cases of release 1.0 identical in 66 runs, 57,480,107 DAC words and 529,378 register reads compared, VERSION apart | met |
 | Pin-to-pin latency at most 5 us, the same after every reset and relink | 587.37 to 588.31 cycles (4.780 to 4.788 us) over 16 link phases in `phase_sweep` and `fourc_phase_sweep`, 587.62 cycles in every case of the operating range, as in release 2.1 | met |
 | DAC zero within 1 us of link-clock loss, resume without host action | 0.322 us with four carriers (`fourc_loss_reset`) | met |
 | RTL bit-exact with the model | every DAC word and register read of the 114 cases of the full suite, 114 of 114 pass | met |
@@ -281,6 +281,5 @@ multipliers, against the specification's estimate of 44,100 LUT4, 132 EBRs and 1
   with unequal levels or a lowered level, band levels between the corners
   other than -17/-17 dBFS at 4c20 and 4c30, the order study on more than three
   seeds and one spacing, the operating range in RTL beyond the six top-level
-  cases of release 2.2, `tools/rtl_compare.py --all` on release 2.2, and any
-  test on hardware. The grant counters' wrap is shown with values deposited by
+  cases of release 2.2, and any test on hardware. The grant counters' wrap is shown with values deposited by
   the testbench, not by 2**32 real grants.

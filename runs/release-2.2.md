@@ -117,8 +117,14 @@ run on `947d665`, beside the twenty-seed corner run at ten jobs, failed one stag
 build hit its 600 s time-out on every test, at a load average of about 25; that build takes about three minutes
 alone, and the stage passed in 399 s in the later run.
 
+## After the run
+
+`tools/rtl_compare.py --all --jobs 4` on the same clone found all 47 cases of release 1.0 identical with release
+1.0's RTL in 66 runs, 57,480,107 DAC words and 529,378 register reads compared, VERSION listed apart (0x00010000
+against 0x00020200), in 1,561 s, the same counts as on releases 2.0 and 2.1. With the reset defaults the composite
+gain is 0, so the new combiner and output stage give release 1.0's words at every case.
+
 ## Not checked
 
-The fallback was not run on a device, and nothing was run on hardware. `tools/rtl_compare.py --all` was not run on
-this commit; `make rtl-compare` ran its two cases. The operating range was simulated in RTL only in the six new
+The fallback was not run on a device, and nothing was run on hardware. The operating range was simulated in RTL only in the six new
 cases; every other corner is a model figure.
