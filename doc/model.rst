@@ -589,6 +589,9 @@ Call                                                              Result
 ``pass_thresholds(plan, default)``                                the plan's ``PASSn_THRESHOLD`` or ``default``
 ``stimulus_carriers(plan)``                                       the plan's carriers with power as
                                                                   ``stimulus.Carrier``
+``stimulus_bands(plan, num_samples, seed)``                       both bands of the plan or operating point at full
+                                                                  load, release 1.0's band OFDM where every carrier
+                                                                  fills its band, an empty band as zeros
 ``frequency_word(hz)``                                            ``round(hz / 122.88e6 * 2**32) mod 2**32``
 ``operating_point(plan, level_a_dbfs, level_b_dbfs, off,``        the plan at a point of the operating range
 ``ratio_db)``

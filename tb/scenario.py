@@ -245,27 +245,23 @@ def operating_points(stimulus, frames):
 
 
 def operating_pair(count, seed, plan):
-    """Both bands of one operating point, count band samples. A plan with one carrier per band
-    carries release 1.0's band OFDM, and a band whose carriers are all off is zero."""
+    """Both bands of one operating point, count band samples (host.stimulus_bands)."""
     from fawnmodel import host, stimulus
     slot = stimulus.SLOT_SAMPLES
     length = -(-count // slot) * slot
-    bands = []
-    for band in (0, 1):
-        if len(plan.carriers) == 2:
-            carrier = plan.carriers[band]
-            if carrier.name in plan.muted:
-                bands.append(np.zeros(count, dtype=complex))
-            else:
-                level = host.band_level_dbfs(plan, band)
-                bands.append(stimulus.ofdm_band(length, seed, band, level).samples[:count])
-            continue
-        carriers = [c for c in host.stimulus_carriers(plan) if c.band == band]
-        if carriers:
-            bands.append(stimulus.carrier_band(length, seed, band, carriers).samples[:count])
-        else:
-            bands.append(np.zeros(count, dtype=complex))
-    return bands[0], bands[1]
+    return tuple(band.samples[:count] for band in host.stimulus_bands(plan, length, seed))
+
+
+def operating_stretches(count, seed, stimulus):
+    """(first band sample, stop, point, the point's own record) of the stimulus and of each of its
+    steps, each record made once per point."""
+    points = operating_points(stimulus, count // 4)
+    records = {}
+    for number, (frame, plan) in enumerate(points):
+        if plan.name not in records:
+            records[plan.name] = operating_pair(count, seed, plan)
+        stop = 4 * points[number + 1][0] if number + 1 < len(points) else count
+        yield 4 * frame, stop, plan, records[plan.name]
 
 
 def operating_streams(count, seed, stimulus):
@@ -274,14 +270,7 @@ def operating_streams(count, seed, stimulus):
     level or the carriers and keeps the symbols of the carriers that stay on."""
     band_a = np.zeros(count, dtype=complex)
     band_b = np.zeros(count, dtype=complex)
-    points = operating_points(stimulus, count // 4)
-    records = {}
-    for number, (frame, plan) in enumerate(points):
-        if plan.name not in records:
-            records[plan.name] = operating_pair(count, seed, plan)
-        record = records[plan.name]
-        first = 4 * frame
-        stop = 4 * points[number + 1][0] if number + 1 < len(points) else count
+    for first, stop, _, record in operating_stretches(count, seed, stimulus):
         band_a[first:stop] = record[0][first:stop]
         band_b[first:stop] = record[1][first:stop]
     return band_a, band_b

@@ -1483,16 +1483,10 @@ def operating_checks(case, bands, result, epochs):
     count = 4 * case["frames"]
     streams = (np.asarray(bands["band_a"][:count]), np.asarray(bands["band_b"][:count]))
     points = scenario.operating_points(case["stimulus"], case["frames"])
-    records = {}
-    for number, (frame, plan) in enumerate(points):
-        if plan.name not in records:
-            records[plan.name] = scenario.operating_pair(count, case["seed"], plan)
-        record = records[plan.name]
-        first = 4 * frame
-        stop = 4 * points[number + 1][0] if number + 1 < len(points) else count
-        label = f"stimulus from frame {frame} ({plan.name})"
-        if number:
-            before = records[points[number - 1][1].name]
+    before = None
+    for first, stop, plan, record in scenario.operating_stretches(count, case["seed"], case["stimulus"]):
+        label = f"stimulus from frame {first // 4} ({plan.name})"
+        if before is not None:
             edge = slice(first - 4, first + 4)
             if all(np.array_equal(before[band][edge], record[band][edge]) for band in (0, 1)):
                 raise CheckError(f"{label}: the points on either side of the step agree at its frame")
@@ -1513,6 +1507,7 @@ def operating_checks(case, bands, result, epochs):
             if abs(measured - wanted) > STIMULUS_LEVEL_DB:
                 failures.append(f"{label}: band {'AB'[band]} at {measured:.2f} dBFS, configured {wanted:.2f} dBFS")
         notes.append(f"{label}, {stop - first} band samples: band A {levels[0]}, band B {levels[1]}")
+        before = record
 
     # commit first: no sample of the new baseband before the commit sample; step first: every
     # sample from the commit sample on is made of the new baseband only

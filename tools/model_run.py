@@ -291,13 +291,7 @@ def corner_run(name, corner, seed, args):
     config = host.path_config(corner, thresholds, args.window, args.enable, preempt_bits(args))
     carriers = host.stimulus_carriers(corner)
     table0, table1 = host.plan_tables(corner)
-    if four:
-        band_a, band_b = stimulus.carrier_pair(args.samples, seed, carriers)
-    else:
-        levels = [None, None]
-        for carrier in carriers:
-            levels[carrier.band] = carrier.level_dbfs
-        band_a, band_b = stimulus.band_pair(args.samples, seed, tuple(levels))
+    band_a, band_b = host.stimulus_bands(corner, args.samples, seed)
     start = time.time()
     result = path.run_path((band_a.i, band_a.q), (band_b.i, band_b.q), [(0, config)], (table0, table0),
                            tables1=(table1, table1))

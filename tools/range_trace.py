@@ -76,27 +76,10 @@ def configuration(plan, thresholds, share):
     return path.Config(registers["FREQ_A"], registers["FREQ_B"], 0, passes, offsets=offsets, gain=gain)
 
 
-def bands_of(plan, samples, seed):
-    """Both bands of the point's stimulus, a band without carriers as zeros."""
-    carriers = host.stimulus_carriers(plan)
-    if {c.band for c in carriers} == {0, 1}:
-        return [(b.i, b.q) for b in stimulus.carrier_pair(samples, seed, carriers)]
-    bands = []
-    for band in (0, 1):
-        if any(c.band == band for c in carriers):
-            b = stimulus.carrier_band(samples, seed, band, carriers)
-            bands.append((b.i, b.q))
-        else:
-            bands.append((np.zeros(samples, dtype=np.int64), np.zeros(samples, dtype=np.int64)))
-    return bands
-
-
 def region_masks(freq, plan):
     """Gap between the inner channel edges, and the spectrum beyond both outer channel edges."""
-    low, high = sorted(plan.band_hz)
-    _, gap = metrics.regions(freq, (low, high))
-    outer = (freq < low - metrics.CHANNEL_HALF_WIDTH) | (freq > high + metrics.CHANNEL_HALF_WIDTH)
-    return {"gap": gap, "outer": outer}
+    _, gap = metrics.regions(freq, plan.band_hz)
+    return {"gap": gap, "outer": metrics.outer_region(freq, plan.band_hz)}
 
 
 def region_power(samples, plan):
@@ -138,7 +121,8 @@ def one_run(job):
     plan = point(name)
     config = configuration(plan, thresholds, share)
     tabs = host.plan_tables(plan)
-    band_a, band_b = bands_of(plan, samples, seed)
+    # every plan as carriers of its own width, the 20 MHz carriers of plans 30 and 20 included
+    band_a, band_b = ((b.i, b.q) for b in stimulus.carrier_pair(samples, seed, host.stimulus_carriers(plan)))
     start = time.time()
     result = path.run_path(band_a, band_b, [(0, config)], (tabs[0], tabs[0]), tables1=(tabs[1], tabs[1]))
     carriers = host.stimulus_carriers(plan)

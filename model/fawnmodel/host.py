@@ -5,9 +5,10 @@ from dataclasses import dataclass, replace
 
 import numpy as np
 
-from . import cfr, path, stimulus, tables
+from . import cfr, metrics, path, stimulus, tables
 
 COMPOSITE_RATE = 122.88e6
+BAND_WIDTH_HZ = 20.0e6
 ONE = 65536
 CARRIER_NAMES = ("A0", "A1", "B0", "B1")
 
@@ -289,6 +290,19 @@ def stimulus_carriers(plan):
                  for c in plan.carriers if c.name not in plan.muted)
 
 
+def stimulus_bands(plan, num_samples, seed):
+    """Bands A and B of a plan or operating point at full load, a band whose carriers
+    are all off as zeros. A plan whose carriers each fill their band (30 and 20) takes
+    release 1.0's band OFDM at each band's level, the others a carrier band each."""
+    carriers = stimulus_carriers(plan)
+    if all(c.width_hz == BAND_WIDTH_HZ for c in plan.carriers):
+        levels = [None, None]
+        for carrier in carriers:
+            levels[carrier.band] = carrier.level_dbfs
+        return stimulus.band_pair(num_samples, seed, tuple(levels))
+    return stimulus.carrier_pair(num_samples, seed, carriers)
+
+
 def table_name(plan, cls):
     """The table of the plan's class, or else the one of its narrower carrier's width."""
     if plan.tables:
@@ -395,7 +409,6 @@ def band_coherence(plan, exponent=None):
 # gap and outer emission
 
 REGIONS = ("gap", "outer")
-CHANNEL_HALF_WIDTH = 10.0e6
 FULL_SCALE = 65536
 
 # The predicted rise of the pass 3 output may take this much of the 0.5 dB bar. The
@@ -409,8 +422,8 @@ def region_spans_hz(plan):
     inner channel edges, and beyond both outer channel edges up to half the rate."""
     low, high = sorted(plan.band_hz)
     half = COMPOSITE_RATE / 2
-    return {"gap": [(low + CHANNEL_HALF_WIDTH, high - CHANNEL_HALF_WIDTH)],
-            "outer": [(-half, low - CHANNEL_HALF_WIDTH), (high + CHANNEL_HALF_WIDTH, half)]}
+    edge = metrics.CHANNEL_HALF_WIDTH
+    return {"gap": [(low + edge, high - edge)], "outer": [(-half, low - edge), (high + edge, half)]}
 
 
 def complex_spectrum_energy(taps, low_hz, high_hz):

@@ -221,20 +221,24 @@ def gap_floor_db(samples, centres, masks=None):
     return 10 * np.log10(density[gap].mean() / density[occupied].mean())
 
 
+def power_ratio_db(density, reference_density, mask):
+    """Power of one spectrum over another's in the bins of a mask, in dB."""
+    return 10 * np.log10(density[mask].sum() / reference_density[mask].sum())
+
+
 def gap_change_db(output, reference, centres, masks=None):
     """Gap power of the output over that of the reference."""
     freq, out = psd(output)
     _, ref = psd(reference)
     _, gap = regions(freq, centres) if masks is None else masks(freq)
-    return 10 * np.log10(out[gap].sum() / ref[gap].sum())
+    return power_ratio_db(out, ref, gap)
 
 
 def outer_change_db(output, reference, centres):
     """Power beyond the outer channel edges of the output over that of the reference."""
     freq, out = psd(output)
     _, ref = psd(reference)
-    outer = outer_region(freq, centres)
-    return 10 * np.log10(out[outer].sum() / ref[outer].sum())
+    return power_ratio_db(out, ref, outer_region(freq, centres))
 
 
 def live_bands(result):
@@ -302,12 +306,12 @@ def evaluate(result, config, num_band_samples, carriers=None):
         if on:
             figures[key] = evm_percent(corrected, reference, word, num_band_samples)
     figures.update({
-        "gap_change": 10 * np.log10(corrected_density[gap].sum() / reference_density[gap].sum()),
-        "gap_change_dac": 10 * np.log10(dac_density[gap].sum() / rounded_density[gap].sum()),
-        "gap_change_dac_ac": 10 * np.log10(dac_density[gap_ac].sum() / rounded_density[gap_ac].sum()),
+        "gap_change": power_ratio_db(corrected_density, reference_density, gap),
+        "gap_change_dac": power_ratio_db(dac_density, rounded_density, gap),
+        "gap_change_dac_ac": power_ratio_db(dac_density, rounded_density, gap_ac),
         "gap_floor": 10 * np.log10(reference_density[gap].mean() / in_band),
-        "outer_change": 10 * np.log10(corrected_density[outer].sum() / reference_density[outer].sum()),
-        "outer_change_dac": 10 * np.log10(dac_density[outer].sum() / rounded_density[outer].sum()),
+        "outer_change": power_ratio_db(corrected_density, reference_density, outer),
+        "outer_change_dac": power_ratio_db(dac_density, rounded_density, outer),
         "outer_floor": 10 * np.log10(reference_density[outer].mean() / in_band),
     })
     for p, info in enumerate(result.info, start=1):

@@ -39,6 +39,12 @@ class Band:
         return self.i + 1j * self.q
 
 
+def check_length(num_samples):
+    """A record is a positive whole number of slots."""
+    if num_samples <= 0 or num_samples % SLOT_SAMPLES:
+        raise ValueError(f"num_samples must be a positive multiple of {SLOT_SAMPLES}")
+
+
 def subcarriers():
     """Subcarrier indices in use, -600..-1 and 1..600 (DC unused)."""
     half = USED_SUBCARRIERS // 2
@@ -76,8 +82,7 @@ def ofdm_band(num_samples, seed, band=0, level_dbfs=DEFAULT_LEVEL_DBFS):
     level_dbfs is the RMS of I + jQ against 32768. The record is shaped as a
     periodic signal, so it can be repeated without a seam in its spectrum.
     """
-    if num_samples <= 0 or num_samples % SLOT_SAMPLES:
-        raise ValueError(f"num_samples must be a positive multiple of {SLOT_SAMPLES}")
+    check_length(num_samples)
     rng = np.random.default_rng(np.random.SeedSequence([int(seed), int(band)]))
     layout = symbol_layout(num_samples)
     used = subcarriers()
@@ -120,8 +125,7 @@ def _shaped(symbols, layout, used, mask, num_samples, level_dbfs):
 
 def empty_band(num_samples):
     """A band without signal: zero samples and no symbols."""
-    if num_samples <= 0 or num_samples % SLOT_SAMPLES:
-        raise ValueError(f"num_samples must be a positive multiple of {SLOT_SAMPLES}")
+    check_length(num_samples)
     zeros = np.zeros(num_samples, dtype=np.int64)
     return Band(zeros, zeros.copy(), np.zeros((len(symbol_layout(num_samples)), 0), dtype=complex), 0, None)
 
@@ -223,8 +227,7 @@ def carrier_band(num_samples, seed, band, carriers):
     before the sum, so the band level is the power sum of the carriers'
     levels to within their small correlation.
     """
-    if num_samples <= 0 or num_samples % SLOT_SAMPLES:
-        raise ValueError(f"num_samples must be a positive multiple of {SLOT_SAMPLES}")
+    check_length(num_samples)
     carriers = tuple(c for c in carriers if c.band == band)
     if not carriers:
         raise ValueError(f"no carrier in band {band}")
@@ -258,7 +261,6 @@ def carrier_pair(num_samples, seed, carriers):
 
 
 def empty_carrier_band(num_samples):
-    if num_samples <= 0 or num_samples % SLOT_SAMPLES:
-        raise ValueError(f"num_samples must be a positive multiple of {SLOT_SAMPLES}")
+    check_length(num_samples)
     zeros = np.zeros(num_samples, dtype=np.int64)
     return CarrierBand(zeros, zeros.copy(), (), [], 0)

@@ -482,18 +482,8 @@ RUN_SLOTS = 4
 
 
 def bands_of(plan, num_samples, seed):
-    """Both bands of a plan's stimulus, a band without carriers as zeros."""
-    carriers = host.stimulus_carriers(plan)
-    if {c.band for c in carriers} == {0, 1}:
-        return [(b.i, b.q) for b in stimulus.carrier_pair(num_samples, seed, carriers)]
-    bands = []
-    for band in (0, 1):
-        if any(c.band == band for c in carriers):
-            b = stimulus.carrier_band(num_samples, seed, band, carriers)
-            bands.append((b.i, b.q))
-        else:
-            bands.append((np.zeros(num_samples, dtype=np.int64), np.zeros(num_samples, dtype=np.int64)))
-    return bands
+    """Both bands of a plan's stimulus as (i, q), a band without carriers as zeros."""
+    return [(b.i, b.q) for b in stimulus.carrier_pair(num_samples, seed, host.stimulus_carriers(plan))]
 
 
 def fft_plan_energy(plan, classes):
