@@ -756,8 +756,22 @@ Power rises, or a carrier is switched on       commit first, change the baseband
 Power falls, or a carrier is switched off      change the baseband first, then commit
 =============================================  =====================================================
 
-The model's figures for the wrong order are in the run record *Model run:
-operating range*.
+The power in this rule is the composite power ``P_A + P_B``, which the
+thresholds follow. A ratio step that raises one carrier while the composite
+falls (carrier 1 of band A up by 3 dB while band B drops 10 dB) is a fall, so
+the baseband changes first.
+
+Between the two events the committed thresholds are those of the higher of the
+two powers, so the interval is corrected too little and its PAPR is that of
+the lower stimulus against the higher thresholds. For a 10 dB step no sample
+reaches them and the DAC words keep the uncorrected PAPR (9.4 to 9.8 dB at
+4c20), and with B1 switched on or off the PAPR is 7.71 to 7.74 dB, while EVM
+and gap stay at or below their steady figures. No order of two events at
+different samples meets the PAPR in between, so the host keeps the interval
+short: it changes the baseband right after ``COMMIT_INDEX`` on a rise, and
+commits right after the baseband change on a fall. The model's figures for
+both orders are in the run record *Model run: operating range* (section Order
+of a change and its commit).
 
 Capture
 ~~~~~~~

@@ -146,8 +146,9 @@ without DC is printed beside it and listed as a weakness.
 
 ## Order of a change and its commit
 
-`tools/order_study.py` runs plan 4c20 with two epochs and a stimulus that changes at a band sample, the two events
-500 us apart, and gives every figure over the samples between them (seeds 1 to 3, working tree over `5ee8889`).
+`tools/order_study.py` runs plan 4c20 with two epochs and a stimulus that changes at a band sample, and gives every
+figure over the samples between the two events. The first run had the events 500 us apart on seeds 1 to 3 (working
+tree over `5ee8889`), with release 2.1's setting for B1 off, which sent class 1 pulses into the free slot.
 
 | Case | Order | PAPR, DAC words | EVM | Pulses, passes 1, 2, 3 | Class 1 pulses |
 |---|---|---|---|---|---|
@@ -161,6 +162,96 @@ With the level raised before its commit, every generator is busy for the whole i
 is near 31%. With B1 switched on before its commit, B1 receives the class 1 correction aimed at its empty slot in
 the release 2.1 formula of that tree. The right order costs only an uncorrected interval, or one at the thresholds
 of 0.8 dB more power.
+
+### On twenty seeds
+
+The second run uses the host of the working tree over `991214c`, which charges a switched-off carrier's slot, so B1
+off and the reference now differ only in their thresholds (52718, 52764 and 52810 against 57750, 57800 and 57850).
+It covers seeds 1 to 20, the events 100 us, 500 us and 2 ms apart, and both directions. A fall is the level lowered
+by 10 dB (from the reference to -21/-21 dBFS, `g` from 0 to 1) or B1 switched off, and for it the rule's order is
+baseband first.
+
+```
+python3 tools/order_study.py --seeds 1 2 ... 20 --between 3072 15360 61440 --direction both --jobs 4 --json FILE
+```
+
+The 540 runs took 4 min 18 s with four jobs. Every run is seven slots long, so each spacing sees the same stimulus
+up to its second event. The figures now leave out 160 composite samples at each end of the interval. In a first try
+on seeds 1 and 2 the fall in the rule's order read up to 15.2 dB of PAPR where the rise's identical interval read
+9.9 dB, because up to 46 composite samples after a step still carry the louder level through the upsamplers, and a
+pulse reaches 100 samples either side of its peak. On the current tree the margin moves the default case (seed 1) by
+at most 0.01 dB and 13 of 1,512 pulses, so the first run's table is kept as it was measured.
+
+Over the 2 ms interval, lowest to highest seed where a range is given and the worst seed otherwise (bold: missed).
+"Thresholds" is the committed pass 1 threshold over the one that the host derives for the stimulus being sent, at
+the committed gain.
+
+| Case | Order | PAPR, DAC words | Worst EVM (3.5%) | Gap, pass 3 | Gap, DAC | Outer, DAC | Pulses, passes 1 to 3 | Thresholds |
+|---|---|---|---|---|---|---|---|---|
+| Steady at -11 dBFS | | **6.970 to 7.005 dB** | A1 3.22% | +0.19 dB | -0.04 dB | +0.02 dB | 1,505 to 1,714 | 0 dB |
+| Level raised 10 dB | commit first (rule) | **9.380 to 9.777 dB** | 0 | 0.00 dB | 0.00 dB | 0.00 dB | 0 | +10.00 dB |
+| Level raised 10 dB | baseband first | **8.545 to 8.986 dB** | **A1 32.82%** | **+14.12 dB** | **+14.12 dB** | **+9.44 dB** | 12,702 to 12,861 | -10.00 dB |
+| B1 switched on | commit first (rule) | **7.708 to 7.735 dB** | A0 1.71% | +0.06 dB | -0.03 dB | +0.01 dB | 497 to 591 | +0.79 dB |
+| B1 switched on | baseband first | 6.489 to 6.832 dB | **A1 5.10%** | **+2.95 dB** | **+2.46 dB** | +0.28 dB | 3,441 to 3,694 | -0.79 dB |
+| Level lowered 10 dB | baseband first (rule) | **9.380 to 9.777 dB** | 0 | 0.00 dB | 0.00 dB | 0.00 dB | 0 | +10.00 dB |
+| Level lowered 10 dB | commit first | **8.545 to 8.986 dB** | **A1 32.82%** | **+14.15 dB** | **+14.15 dB** | **+9.47 dB** | 12,705 to 12,858 | -10.00 dB |
+| B1 switched off | baseband first (rule) | **7.708 to 7.735 dB** | A0 1.71% | +0.06 dB | -0.03 dB | +0.01 dB | 497 to 591 | +0.79 dB |
+| B1 switched off | commit first | 6.489 to 6.832 dB | **A1 5.10%** | **+2.95 dB** | **+2.46 dB** | +0.28 dB | 3,441 to 3,694 | -0.79 dB |
+
+Seeds of the twenty that miss a target, by spacing:
+
+| Case and order | Target | 100 us | 500 us | 2 ms |
+|---|---|---|---|---|
+| Steady | PAPR | 6 (6.861 to 7.490 dB) | 9 (6.926 to 7.085 dB) | 1 (6.970 to 7.005 dB) |
+| Steady | EVM | 2 (up to 3.89%) | 0 (up to 3.31%) | 0 (up to 3.22%) |
+| Level change, rule's order | PAPR | 20 (8.881 to 10.233 dB) | 20 (9.178 to 10.227 dB) | 20 (9.380 to 9.777 dB) |
+| Carrier change, rule's order | PAPR | 20 (7.595 to 7.827 dB) | 20 (7.664 to 7.784 dB) | 20 (7.708 to 7.735 dB) |
+| Level change, wrong order | every target | 20 | 20 | 20 |
+| Carrier change, wrong order | EVM | 20 (up to 5.49%) | 20 (up to 5.15%) | 20 (up to 5.10%) |
+| Carrier change, wrong order | gap, pass 3 | 4 (up to +2.63 dB) | 9 (up to +3.31 dB) | 19 (up to +2.95 dB) |
+| Carrier change, wrong order | PAPR | 2 (up to 7.343 dB) | 1 (up to 7.175 dB) | 0 |
+
+In the rule's order every case meets the EVM, gap and outer targets on every seed at every spacing, and misses the
+PAPR on every seed at every spacing. The wrong order misses the EVM of every carrier on every seed, and the level
+change in the wrong order misses every target.
+
+The rule's order commits before a rise and after a fall, so between the events the committed thresholds are always
+those of the higher of the two powers. For the carrier change that is the only difference between the two
+configurations. With B1 off the thresholds sit 0.79 dB above the ones derived for the power being sent, and the PAPR
+comes out 0.74 dB above the steady case (7.720 against 6.983 dB, means at 2 ms). This is the point "held, `s_1 = 0`"
+of the trace of 4c20 with B1 off, which gave 7.719 to 7.723 dB at full length on seeds 1 to 5. For the level change
+the thresholds sit 10 dB above the derived ones at `g = 0`. No sample of the pass 1 input reaches them, so no pass
+has a candidate and the DAC words keep the uncorrected composite's PAPR to within 0.001 dB. The host formula is
+right for each configuration on its own. No order of two events at different samples can meet the PAPR in between,
+since only one of the two stimuli matches the committed thresholds. The rule takes the side that corrects too
+little, which costs PAPR for the length of the interval and leaves the EVM and the gap at or below their steady
+figures. The host can only keep that interval short, by changing the baseband right after `COMMIT_INDEX` on a rise
+and committing right after the baseband change on a fall.
+
+The fall repeats the rise to the last digit in the rule's order, because a rise committed first and a fall sent
+first both put the lower stimulus under the reference's configuration. At 2 ms the wrong orders agree to within 0.03
+dB and 1% of the pulses, and at the shorter spacings by up to 1.8 dB (the level change's outer figure at 100 us),
+since the generators enter the interval from a different history. With the charged slot, a carrier switched on
+before its commit no longer draws class 1 pulses into its slot (none, against 667 to 701 in the first run). Instead
+the thresholds sit 0.79 dB low and every carrier takes more correction, 4.2 to 5.5% against its 3.5%. The pass 3 gap
+then rises in bursts. In 8,192-sample blocks of the 2 ms interval on seeds 16 and 19 it is +0.33 dB at the median
+and up to +14.6 dB in two or three blocks, so a longer interval more often holds a burst and goes over 0.5 dB (4, 9
+and 19 of the 20 seeds). These bursts were not traced further. The level change in the wrong order leaves the
+thresholds 10 dB under the power with the gain at 1 on a fall or a rise alike, and the combiner saturates (up to 225
+samples of the pass 1 input in 2 ms).
+
+The figures of each order are those of one configuration held against one stimulus, so apart from the bursts above
+they do not depend on the spacing. What the spacing changes is how well a short interval measures them. At 100 us
+the interval holds 11,968 composite samples and one OFDM symbol, so the 0.01% PAPR is the second-highest sample, and
+even the steady case reads 6.861 to 7.490 dB and up to 3.89% of EVM. At 500 us the steady PAPR still goes over 7.0
+dB on 9 seeds, and only at 2 ms does it settle at 6.970 to 7.005 dB, against 6.989 dB worst of 20 at full length. A
+miss within the steady case's own spread at that spacing is therefore not a finding. The misses of the rule's order
+(7.595 dB at the lowest) and the wrong order's EVM lie outside that spread at every spacing. The wrong order's PAPR
+misses on single seeds (up to 7.343 and 7.175 dB) come at the two short spacings, where the steady case reads up to
+7.490 and 7.085 dB, and none comes at 2 ms.
+
+The study ran in the model only. The carriers' shares were not measured over the interval, since neither
+configuration matches the stimulus there.
 
 ## Not run
 
