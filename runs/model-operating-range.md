@@ -253,6 +253,123 @@ misses on single seeds (up to 7.343 and 7.175 dB) come at the two short spacings
 The study ran in the model only. The carriers' shares were not measured over the interval, since neither
 configuration matches the stimulus there.
 
+## Gap at 4c20's carrier-ratio corners
+
+Each miss comes from a single cluster of peaks that three generators per pass cannot take. Passes 1 and 2 find every
+generator busy, often on residuals a few hundred LSB over their thresholds, and drop real peaks, so pass 3 receives
+peaks of 60,000 to 89,000 LSB instead of residuals. With A1 raised by 3 dB, pass 3 then preempts a real pulse three
+taps after its centre, and with A1 or B1 lowered it cancels a dropped peak but leaves a sample next to it above DAC
+full scale, which no later pass can take.
+
+We ran the three seeds again on the working tree over `991214c`, which gave every figure of the corner run again, and
+traced them with `tools/gap_trace.py`. The tool splits the pass 3 output and the uncorrected composite into the 599
+Hann segments of the gap figure, whose gap energies add up to it exactly, and ranks the segments by their excess. For
+the worst ones it lists each pass's grants, drops and cuts, and the gap energy that each pulse would put in on its
+own, as a share of the record's uncorrected gap energy. It follows every saturated DAC word back through the passes
+and gives the DAC-word gap once more with the pass 3 output rounded but not saturated.
+
+    python3 tools/model_run.py --plan 4c20 --corner '4c20@*dB*' --seeds 11 16 18 --jobs 2
+    python3 tools/gap_trace.py 4c20@-11/-11,A+3dB 4c20@-21/-21,A+3dB --seeds 11 --top 1
+    python3 tools/gap_trace.py 4c20@-11/-11,A-3dB --seeds 16 --top 1
+    python3 tools/gap_trace.py 4c20@-11/-11,B-3dB --seeds 18 --top 1
+    python3 tools/gap_trace.py 4c20@-11/-11 --seeds 11 15 16 18 --top 1
+
+| Corner, seed | Gap, pass 3 | Gap, DAC | DAC, not saturated | Worst segment's share of the excess | Pass 3 gap without it | Event |
+|---|---|---|---|---|---|---|
+| 4c20@-11/-11,A+3dB, 11 | **+0.886 dB** | **+0.567 dB** | +0.567 dB | 82.4% | +0.170 dB | pass 3 cuts a pulse of 3,058 LSB after 103 taps |
+| 4c20@-21/-21,A+3dB, 11 | **+0.608 dB** | -0.703 dB | -0.703 dB | 70.8% | +0.187 dB | the same cut, 1,928 LSB |
+| 4c20@-11/-11,A-3dB, 16 | +0.151 dB | **+0.910 dB** | -0.056 dB | 16.5% | +0.126 dB | I word at sample 1,984,819 at -70,675 LSB |
+| 4c20@-11/-11,B-3dB, 18 | +0.122 dB | **+1.134 dB** | -0.086 dB | 0.8% | +0.121 dB | I word at sample 2,063,721 at +70,019 LSB |
+| 4c20@-11/-11, 15 | +0.242 dB | +0.455 dB | +0.003 dB | 45.1% | +0.135 dB | pass 3 cuts a pulse of 934 LSB after 102 taps, I word at sample 266,390 at -67,913 LSB |
+| 4c20@-11/-11, 11, 16, 18 | +0.142 to +0.159 dB | -0.086 to -0.070 dB | the same | 4.7 to 16.1% | +0.131 to +0.136 dB | a pass 3 cut in each |
+
+Seed 11 has a cluster of ten pass 1 candidates between samples 232,972 and 233,681, around an input peak of 87,131 LSB
+at the corner (81,736 LSB at the reference). With A1 raised, the allocation goes as follows (`g` is the generator,
+`c1` a class 1 pulse, `cut k` a pulse that keeps its first k taps):
+
+    sample and |x| in LSB, 4c20@-11/-11,A+3dB seed 11
+    pass 1:  233214 87131 g0   233251 64737 g1   233261 58492 g2 c1   233279 64617 drop   233307 61354 drop   233396 61510 drop   233410 65157 drop
+    pass 2:  233210 77737 g0   233251 61263 g1 c1   233261 58146 g2 c1   233279 64079 drop   233307 61022 drop   233396 61510 drop   233410 65157 drop
+    pass 3:  233251 57881 g0 cut 56   233261 59250 g1 cut 135   233279 63597 g2   233307 60908 g0 cut 103   233396 61510 g1   233410 65157 g0
+    the same seed at the reference, pass 3:
+             233279 62754 g0   233307 61928 g1   233396 60099 g2 cut 14   233410 66542 g2
+
+Pass 3 preempts three times within 110 samples, and the last victim is the peak of 60,908 LSB at 233,307, which holds
+the smallest key. Its pulse is cut three taps after the centre, and that half pulse alone puts 13.5% of the record's
+uncorrected gap energy into the gap. At the reference, with the plan's carrier ratio, the peak at 233,396 is the
+smallest and its pulse is cut after 14 taps, which costs little. The class 1 pulses of the corner are not the cause,
+because with `PASSn_SHARE1 = 0` the same pulse is cut and the gap reads +0.879 dB. The specification preempts in pass
+3 only because its victims are residuals a little above the threshold, and that holds only while passes 1 and 2 take
+every real peak. The reference's worst seed (15) has the same event with a victim of 934 LSB, and each of the other
+reference seeds has its worst segment at a pass 3 cut too.
+
+Each saturated word sits beside a peak that passes 1 and 2 dropped. On seed 16 with A1 lowered, the peak of 88,795 LSB
+at 1,984,824 found pass 1's generators on real peaks and pass 2's on excesses of 283, 400 and 5,715 LSB. Pass 3 takes
+it and its pulse brings the peak to the threshold, but the sample five before it stays at 71,948 LSB, and its I part
+exceeds DAC full scale (65,535 LSB). On seed 18 with B1 lowered, the dropped peak of 71,413 LSB is followed eight
+samples later by a second crest of 70,440 LSB, inside the peak test's window, so no pass sees it as a candidate and
+pass 3 leaves it at 70,019 LSB. The reference's seed 15 has the same word two samples after a dropped peak. The
+clipped part is an impulse of 1,200 to 2,600 DAC LSB that spreads over the whole band, and without the saturation the
+DAC-word gap of these seeds is -0.056, -0.086 and +0.003 dB, so the output stage's rounding plays no part. With B1
+raised, seed 16 also saturates one word, but only by 10 DAC LSB, which costs nothing.
+
+### Fix candidates
+
+We ran the host's register settings that bear on these events, and three allocator changes that no register can make,
+on the failing seeds and on the reference's seeds 11, 15, 16 and 18. `tools/gap_trace.py` takes the registers with
+`--set` (for example `--set PASS3_PREEMPT=0`, the CTRL bit) and the allocator changes with `--preempt-level`,
+`--victim-margin` and `--generators`. The level and the margin are given at the reference thresholds and scale with
+the derived ones, so a level of 65,535 LSB is DAC full scale at the reference.
+
+| Setting | A1 +3 dB, seed 11, pass 3 / DAC | Same at -21/-21 dBFS, pass 3 | A1 -3 dB, seed 16, DAC | B1 -3 dB, seed 18, DAC | Reference, pass 3 / DAC | Saturated words, reference | Worst PAPR | Worst EVM (3.5%) |
+|---|---|---|---|---|---|---|---|---|
+| Host's registers | **+0.886 / +0.567 dB** | **+0.608 dB** | **+0.910 dB** | **+1.134 dB** | +0.142 to +0.242 / up to +0.455 dB | 1 | 6.998 dB | 3.34% |
+| `PASS3_CTRL.PREEMPT` = 0 | +0.164 / **+7.627 dB** | +0.171 dB | **+7.237 dB** | **+2.724 dB** | +0.125 to +0.133 / **up to +6.816 dB** | 18 | **7.003 dB** | 3.34% |
+| `PASS2_CTRL.PREEMPT` = 1 | **+1.151 / +0.812 dB** | **+0.839 dB** | +0.161 dB | +0.186 dB | **+0.415 to +1.530 / up to +1.208 dB** | 0 | 6.990 dB | 3.36% |
+| `PASS3_WINDOW` = 4 | **+0.886 / +0.568 dB** | **+0.608 dB** | **+0.911 dB** | -0.087 dB | +0.142 to +0.242 / up to +0.455 dB | 1 | 6.997 dB | 3.34% |
+| `PASSn_SHARE1` = 0 | **+0.879 / +0.562 dB** | **+0.596 dB** | | | | | 6.998 dB | 3.27% |
+| Pass 3 preempts only above 65,535 LSB | +0.169 / -0.092 dB | +0.173 dB | **+0.885 dB** | **+1.133 dB** | +0.125 to +0.134 / up to +0.365 dB | 1 | **7.001 dB** | 3.34% |
+| Passes 2 and 3 preempt only above 65,535 LSB | +0.308 / +0.035 dB | +0.253 dB | +0.000 dB | -0.045 dB | +0.150 to +0.276 / up to +0.035 dB | 0 | 6.995 dB | 3.36% |
+| Pass 3 cuts only pulses of peaks within 1,000 LSB of its threshold | +0.165 / **+2.999 dB** | +0.175 dB | **+0.908 dB** | **+1.134 dB** | +0.132 to +0.242 / up to +0.455 dB | 1 | 7.000 dB | 3.34% |
+| The same, passes 2 and 3 | **+0.723** / +0.416 dB | +0.479 dB | +0.046 dB | **+1.794 dB** | +0.172 to +0.342 / up to +0.095 dB | 0 | 6.991 dB | 3.35% |
+| Fourth generator in pass 3 | +0.190 / -0.073 dB | +0.186 dB | **+0.885 dB** | **+1.134 dB** | +0.126 to +0.134 / up to +0.367 dB | 1 | 6.998 dB | 3.34% |
+| Fourth generator in passes 2 and 3 | +0.164 / -0.096 dB | +0.171 dB | -0.089 dB | -0.088 dB | +0.125 to +0.134 / up to -0.094 dB | 0 | 6.991 dB | 3.35% |
+
+No register setting fixes both events. Switching off pass 3's preemption removes the cut but brings back the saturated
+words that it was made for, and preemption in pass 2 cuts real pulses there. A smaller window in pass 3 catches the
+second crest of seed 18 and not the slope of seed 16. The preemption rules trade one event for the other. Protecting
+real pulses leaves a peak of 77,049 LSB dropped by every pass on seed 11, and letting only peaks above full scale
+preempt in passes 2 and 3 fixed these seeds but not twenty (below).
+
+Two of the changes fixed every listed seed, and we ran both over twenty seeds at the reference and at the eight ratio
+corners. "Before" is the corner run above.
+
+    python3 tools/gap_trace.py 4c20@-11/-11 '4c20@*dB' --seeds 1 ... 20 --top 0 --preempt-level 65535 --set PASS2_PREEMPT=1
+    python3 tools/gap_trace.py 4c20@-11/-11 '4c20@*dB' --seeds 1 ... 20 --top 0 --generators 3 4 4
+
+| Corner | Before, pass 3 / DAC | Preemption above full scale, passes 2 and 3 | Fourth generator in passes 2 and 3 | Its PAPR, EVM (3.5%) |
+|---|---|---|---|---|
+| 4c20@-11/-11 | +0.242 / +0.455 dB | **+0.748 dB (seed 1)** / +0.479 dB | +0.145 / -0.083 dB | 6.983 dB, 3.06% |
+| 4c20@-11/-11,A+3dB | **+0.886 / +0.567 dB** | **+1.225 / +0.885 dB** | +0.353 / +0.081 dB | 6.990 dB, 3.35% |
+| 4c20@-11/-11,A-3dB | +0.271 / **+0.910 dB** | +0.392 / +0.160 dB | +0.167 / -0.043 dB | 6.981 dB, 3.41% |
+| 4c20@-11/-11,B+3dB | +0.425 / +0.149 dB | **+0.907 / +0.587 dB** | +0.296 / +0.025 dB | 6.987 dB, 3.37% |
+| 4c20@-11/-11,B-3dB | +0.256 / **+1.134 dB** | +0.286 / +0.066 dB | +0.121 / -0.084 dB | 6.982 dB, 3.41% |
+| 4c20@-21/-21,A+3dB | **+0.608** / -0.703 dB | **+0.859** / -0.519 dB | +0.272 / -0.919 dB | 6.991 dB, 3.37% |
+| 4c20@-21/-21, other three ratios | +0.218 to +0.239 / up to -0.834 dB | **up to +1.367** / -0.145 dB | +0.145 to +0.249 / up to -0.888 dB | 6.988 dB, 3.43% |
+
+With preemption above full scale, pass 2 cuts real pulses on other seeds (on seed 1 at the reference a pulse of 2,818
+LSB two taps before its centre, which alone is 10% of the record's uncorrected gap energy), so it is no fix. A fourth
+generator in passes 2 and 3 meets the gap at every ratio corner and the reference on all twenty seeds, lowers the
+reference's pass 3 figure from +0.242 to +0.145 dB and its DAC-word figure without DC from +0.688 to +0.115 dB, and
+leaves two saturated words in 180 runs, at +0.081 dB at most. The worst PAPR falls by up to 0.009 dB and the worst EVM
+rises by at most 0.02 points. It is hardware. By the estimate of *Model study: peaks that every pass drops*, each
+generator is 10 multipliers, its table EBRs and about 2,200 LUTs, which takes release 2.2's 124 of 156 multipliers to
+144, and it changes the architecture, so it would need the review that such a change gets.
+
+We did not compute the carriers' share errors for the changed settings, and did not run them at other plans or
+corners, on more than twenty seeds or in RTL. The allocator changes exist only in `tools/gap_trace.py`, which leaves
+the model as it is.
+
 ## Not run
 
 The order study ran three seeds at one spacing and with release 2.1's B1-off setting. The outer emission has no
