@@ -43,16 +43,20 @@ def release21_setting(plan, share):
                                 plan.pass_fractions)
 
 
-def configuration(plan, thresholds, share):
+def configuration(plan, thresholds, share, gain=None, step_db=0.0):
     """path.Config of the point. thresholds: "held" (the plan's own), "derived" or three values;
-    share: "host" (host.registers), "formula" (release 2.1's minimax) or "zero"."""
+    share: "host" (host.registers), "formula" (release 2.1's minimax), "zero", "uncharged" (the
+    host's minimax without the charged slot) or set:W0/W1/S1. gain replaces the host's composite
+    gain, with the thresholds derived at it, and step_db moves every threshold."""
+    if gain is None:
+        gain = host.composite_gain(plan) if plan.operating else 0
     if thresholds == "held":
         values = host.reference_thresholds(plan)
     elif thresholds == "derived":
-        values = host.derived_thresholds(plan)
+        values = host.derived_thresholds(plan, gain)
     else:
         values = tuple(thresholds)
-    gain = host.composite_gain(plan) if plan.operating else 0
+    values = tuple(int(math.floor(v * 10 ** (step_db / 20) + 0.5)) for v in values)
     registers = host.registers(plan)
     if share == "host":
         weights = (registers["PASS1_WEIGHT_A"], registers["PASS1_WEIGHT_A1"])
@@ -65,6 +69,12 @@ def configuration(plan, thresholds, share):
         setting = host.finish_setting(host.carrier_targets(allowance, host.carrier_powers(plan)),
                                       host.class_carrier_energy(plan), (w0, w1), share1, limit, plan.class1_passes,
                                       fractions, coherence=host.band_coherence(plan))
+        weights, shares = setting.weight_registers, setting.share1_registers
+    elif share == "uncharged":
+        allowance = {c.name: c.allowance for c in plan.carriers}
+        setting = host.minimax_setting(allowance, host.carrier_powers(plan), host.class_carrier_energy(plan),
+                                       plan.class1_passes, plan.pass_fractions, host.emission_prediction(plan),
+                                       host.band_coherence(plan))
         weights, shares = setting.weight_registers, setting.share1_registers
     else:
         setting = release21_setting(plan, share)
@@ -115,11 +125,11 @@ def pass_totals(n, config, info, tabs):
 
 
 def one_run(job):
-    name, thresholds, share, seed, samples, exponent = job
+    name, thresholds, share, seed, samples, exponent, gain, step_db = job
     if exponent is not None:
         host.COHERENCE = exponent
     plan = point(name)
-    config = configuration(plan, thresholds, share)
+    config = configuration(plan, thresholds, share, gain, step_db)
     tabs = host.plan_tables(plan)
     # every plan as carriers of its own width, the 20 MHz carriers of plans 30 and 20 included
     band_a, band_b = ((b.i, b.q) for b in stimulus.carrier_pair(samples, seed, host.stimulus_carriers(plan)))
@@ -236,7 +246,8 @@ def main():
     parser.add_argument("--thresholds", nargs="+", default=["derived"], help="held, derived or both")
     parser.add_argument("--share", nargs="+", default=["host"],
                         help="host (the host's registers), formula (release 2.1's minimax), zero (its weights "
-                             "with no class 1 pass) or set:W0/W1/S1")
+                             "with no class 1 pass), uncharged (the host's minimax with a switched-off carrier "
+                             "absent) or set:W0/W1/S1")
     parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3, 4, 5])
     parser.add_argument("--samples", type=int, default=DEFAULT_BAND_SAMPLES)
     parser.add_argument("--jobs", type=int, default=4)
@@ -244,6 +255,10 @@ def main():
     parser.add_argument("--coherence", type=float, metavar="EXPONENT",
                         help="band coherence exponent of the host formula in place of host.COHERENCE (0 leaves it "
                              "out)")
+    parser.add_argument("--gain", type=int, choices=range(host.GAIN_MAX + 1),
+                        help="composite gain in place of the host's, with the thresholds derived at it")
+    parser.add_argument("--threshold-step", type=float, default=0.0, metavar="DB",
+                        help="move every pass threshold by this many dB")
     parser.add_argument("--predict", nargs="*", metavar="PLAN",
                         help="print the host's setting and predicted rises at every corner of these plans "
                              "(all four without a name) and run nothing")
@@ -256,8 +271,8 @@ def main():
     if not args.points or not args.json:
         parser.error("points and --json are needed for a run")
 
-    jobs = [(name, thresholds, share, seed, args.samples, args.coherence) for name in args.points
-            for thresholds in args.thresholds for share in args.share for seed in args.seeds]
+    jobs = [(name, thresholds, share, seed, args.samples, args.coherence, args.gain, args.threshold_step)
+            for name in args.points for thresholds in args.thresholds for share in args.share for seed in args.seeds]
     results = {}
     with concurrent.futures.ProcessPoolExecutor(max_workers=args.jobs) as pool:
         for name, thresholds, share, seed, figures in pool.map(one_run, jobs):
