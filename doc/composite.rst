@@ -231,7 +231,9 @@ about ``0.55 x 122.88 MHz / R``, 1.06 MHz at ``w = 6`` and 66 kHz at ``w = 10``.
 Each CIC output ``c`` is scaled to ``s = c >>> (3w - 8)``, which keeps 8 bits
 below the composite LSB, and squared bit-serially into ``p = s_I^2 + s_Q^2``.
 After a change of ``GAP_FREQ`` or of the width code, and after a composite
-reset, the first four outputs are skipped. Then ``GAP_POWER`` is published at the
+reset, the first four outputs are skipped. An output of the old setting that
+the squarer has not finished at the change is dropped and is not one of the
+four. Then ``GAP_POWER`` is published at the
 end of every block of 1024 outputs as ``min(floor(sum p / 1024), 2^32 - 1)``, in
 units of 2^-16 composite LSB squared. The value includes the CORDIC gain
 ``K^2 = 2.712``. It is kept through resets of either domain.

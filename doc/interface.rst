@@ -835,8 +835,11 @@ by two after the last micro-rotation is a floor (arithmetic) shift.
 
 The monitors take the pass 1 input and the pass 3 output through one register
 each, and a sample counts from the cycle in which it leaves that register.
-A start is a change of GAP_FREQ or of the width code as the monitor takes it,
-or the end of a composite reset. Each start is placed by ``n0``, the first
+A start is a change of GAP_FREQ or of the rate as the monitor takes it (the
+width code clamped to 6..10, so a write of 15 after 10 is no start), or the end
+of a composite reset. The width code reads back as written. A CIC output of the
+old setting that is still being squared at a start is dropped, so the four
+skipped outputs are always the first four after the start. Each start is placed by ``n0``, the first
 sample that the monitor takes after it. After a GAP_FREQ change, ``n0`` is
 turned with the phase reached under the old value, and sample ``n0 + k`` with
 that phase plus ``k`` times the new GAP_FREQ. After a composite reset, ``n0`` is

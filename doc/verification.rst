@@ -422,6 +422,16 @@ capture_stop                    capture stopped by the host, newest sample at th
 monitor_long                    all 512 CCDF bins and every GAP_POWER read equal to the model,
                                 ALARM.4 clear
 monitor_gap_narrow              GAP_POWER at -5 MHz and rate 128
+monitor_gap_rate256             GAP_POWER at rate 256, at 0 Hz and at -12.5 MHz
+monitor_gap_rate512             width code 8 changed to 9 in traffic at 0 Hz, the block in
+                                progress dropped and the last block kept, then rate 512 at
+                                +10 MHz
+monitor_gap_rate1024            rate 1024 at 0 Hz, then width code 15 (taken as 10, read back
+                                as written) at -17.5 MHz
+monitor_gap_start_early  ci     GAP_FREQ written at rate 64 while the last 0 Hz output is still
+                                being squared, that output dropped and the four outputs after
+                                the change skipped
+monitor_gap_start_late          the same with the write 520 ns later, one output period on
 monitor_gap_reset               GAP_POWER held through a composite reset, blocks restarted
 monitor_gap_comp_reset          the same with the composite reset in mid-traffic, halfway through
                                 a block, the block in progress dropped
@@ -630,6 +640,95 @@ monitor_ccdf_traffic         24,314, 37,826, 0 and 14,741 samples in each histog
                              240,000 DAC words, 176 s
 ===========================  ==========================================================
 
+The gap monitor at width codes 8 to 10 runs in three cases of its own. Each
+starts at 0 Hz with GAP_FREQ at zero and changes the width code in traffic
+before it writes GAP_FREQ. Besides the GAP_FREQ write and the composite resets
+after it, the gap check (key ``gap_power``) takes as a start every change of the
+rate as the monitor takes it (the width code clamped to 6..10) between the last
+composite reset and the last GAP_FREQ write, as long as GAP_FREQ stays zero
+there, so the phase is known to be zero. The first output after such a start
+has its newest input at ``n0 - 16`` (*Interface*, Monitors), and ``n0`` is
+searched from -16 to +48 samples around the estimate of the write, as for a
+GAP_FREQ write. Every GAP_POWER read after the first start is checked against
+the model, so the cases carry no expected GAP_POWER values. The check refuses a
+case whose first start comes later than one block at ``R = 64`` (535 us) after
+configuration or the last composite reset, because a block from before the
+start could then be read.
+
+A 0 Hz block alone pins its start only loosely. In ``monitor_gap_rate256`` the
+first block is 70,285 at +5 samples only, but 70,286 fits every placement from
++9 to +30. Because MONITOR_CTRL and GAP_FREQ pass through synchronizers of the
+same depth, the first write whose reads fit fixes the offsets, and every later
+write (width code or GAP_FREQ) is searched only within 3 samples of them. In
+all three cases every write fitted +5. An earlier probe of the decimation ticks
+and of every published block, added to a scratch copy of ``gap_monitor.sv`` and
+not kept, put the first output of every start at exactly these samples, and
+every block that the three runs published, read or not, equalled the model's.
+
+Each case writes MONITOR_CTRL 10 us into the run. The composite domain leaves
+the reset of configuration at about 3.7 us in the testbench, and a width code
+written before that is already in force when the reset ends, so the start is
+then the end of the reset and not a width code change. The check still takes
+such a write as a width code change, which matters only if a read falls
+between it and the next start (none does in ``monitor_gap_narrow``).
+
+The figures below come from our run of the three cases on the working tree
+over commit ``05a5856`` (``python3 tb/run.py --suite full`` with the gap cases
+named, ``--jobs 3``, on a machine shared with a release run, times wall-clock
+with the Verilator build in place). That run still had the expected GAP_POWER
+values and the gap check of the last GAP_FREQ write only, and all three passed.
+We then ran the extended check on copies of the three finished runs with the
+expected GAP_POWER values taken out, as the cases now stand, and all three
+passed. The cases were not simulated again after that edit, which touched only
+the expected values and the descriptions. The figures in dB compare each block
+with the same block of the uncorrected composite. At 0 Hz they measure a slice
+of ``122.88 MHz / R`` in the middle of the gap, not the gap power of the gap
+target.
+
+===========================  ==========================================================
+Case                         Figures
+===========================  ==========================================================
+monitor_gap_rate256          MONITOR_CTRL 0x800, GAP_POWER 0, then 70,285 for the first
+                             block at 0 Hz (+1.19 dB) and 19,483 at -12.5 MHz
+                             (+0.01 dB), 800,000 DAC words, 129 s (63 s simulated)
+monitor_gap_rate512          MONITOR_CTRL 0x800 and 0x900, GAP_POWER 0, 71,833 for the
+                             first code 8 block (+1.23 dB) and 71,833 again after the
+                             change, 64,770 for the first code 9 block (+1.31 dB) and
+                             19,014 at +10 MHz (-0.04 dB), 1,984,000 words, 382 s
+                             (175 s simulated)
+monitor_gap_rate1024         MONITOR_CTRL 0xA00 and 0xF00, GAP_POWER 0, 62,570 at 0 Hz
+                             (+1.36 dB) and 19,412 at -17.5 MHz with code 15
+                             (+0.02 dB), 3,166,400 words, 567 s (279 s simulated)
+===========================  ==========================================================
+
+Before the fix in ``gap_monitor.sv``, a change of GAP_FREQ or of the rate that
+reached the monitor while the last output of the old setting was still being
+squared let that output count as the first of the four skipped outputs, so
+only three new outputs were skipped and every block took one output of the old
+setting. A sweep of one GAP_FREQ write at 32 placements 20 ns apart, in scratch
+copies of a rate 64 case (7,700 frames, seed 44), found the fault at six of
+them, the first three and three more one output period (64 samples) later. The squarer now drops an
+output in flight at a change. Two cases keep the fault covered with the write
+at the second and the 28th placement of the sweep (30.020 and 30.540 us), both
+at +1 MHz with two reads of the first block after the write.
+``monitor_gap_start_early`` runs in CI.
+
+We ran both on the working tree over commit ``05a5856`` with the fix, and on a
+scratch copy of the same tree with ``gap_monitor.sv`` taken from ``05a5856``
+(``python3 tb/run.py --suite full --case monitor_gap_start_early --case
+monitor_gap_start_late --jobs 2`` in each, with its own build folder). Both
+pass with the fix and both fail without it, every DAC word equal to the model
+in all four runs.
+
+=======================  ======================================  ======================================
+Case                     With the fix                            Without it
+=======================  ======================================  ======================================
+monitor_gap_start_early  89,969 twice, equal to the model at +5  89,987 twice, the model 89,969 at +5
+                         (+0.02 dB), 123,200 DAC words, 18 s     and no placement from -16 to +48 fits
+monitor_gap_start_late   90,038 twice, equal to the model at +5  90,179 twice, the model 90,038 at +5
+                         (+0.06 dB), 123,200 DAC words, 18 s     and no placement from -16 to +48 fits
+=======================  ======================================  ======================================
+
 Release 2.2 adds the composite gain and the operating range. A case at a
 point of the range takes stimulus kind ``operating`` with the plan and the
 point as ``fawnmodel.host.operating_point`` takes it: ``levels_db`` gives
@@ -687,6 +786,19 @@ range_low                       plan 4c20 with both bands at -21 dBFS, the deriv
                                 and gain 1, ``COMPOSITE_GAIN``, counts, drops and clip counts
                                 against the model, gap power of the DAC words on both sides of
                                 the commit
+range_off_low                   plan 4c20 at -21/-21 dBFS with B1 off (gain 1), committed
+                                before the first grant, gain and thresholds read back after
+                                the traffic, counts, drops and clip counts against the model
+range_ratio_unequal             plan 4c30 from the reference to band A at -11 dBFS with A1 3 dB
+                                up and band B at -21 dBFS, the baseband first because the
+                                composite power falls, thresholds, weights and shares read back,
+                                counts by class and drops against the model
+range_inside                    plan 20 from -11/-11 to -15/-15 dBFS (gain 0) and back, the
+                                baseband first on the way down and the commit first on the way
+                                up, counts and drops against the model
+range_gain_two                  plan 4c30 at -21/-21 dBFS with B0 switched off in traffic, the
+                                host's gain going from 1 to 2, counts by class, drops and clip
+                                counts against the model
 =======================  =====  ================================================================
 
 The figures below come from our run of these cases on the working tree over
@@ -747,6 +859,71 @@ as ``COMPOSITE_GAIN``, so a case with a gain runs at gain 0 there and its
 derived thresholds stand above every release 1.0 peak (``gain_steps`` and
 ``range_low`` have no grant in that run). The unchanged generator added the
 six new cases and kept every other entry.
+
+Four more cases run what the six leave out: a carrier off at a lowered level,
+a ratio step with the bands at different levels, a point between the corners
+at a plan of one carrier per band, and the host's own gain of 2. With every
+carrier on, ``g = 2`` needs ``P_A + P_B`` at most ``P_ref / 16`` (-20.03
+dBFS), which both bands reach only at -23.04 dBFS, below the range. Inside the range the host chooses ``g = 2`` with one band empty at
+-20.03 dBFS or lower, or at plan 4c30 at -21/-21 dBFS with A0 or B0 off, where
+the point lies on the step. ``range_gain_two`` takes the second, so both bands
+carry traffic. Before it only ``gain_steps`` ran ``g = 2``, written by hand.
+Note that ``range_off_low`` and ``range_gain_two`` put band B below -21 dBFS
+(at -22.76 and -27.02 dBFS), because the carrier switched off takes its power
+out of a band configured at -21 dBFS.
+
+In ``range_ratio_unequal`` band A keeps its power, so A1 rises by 2.04 dB
+while the composite falls by 2.60 dB. The order rule speaks of power without
+saying whose. We took the composite power, which the thresholds follow, so the
+baseband steps first there.
+
+The figures below come from our run of the four cases on the working tree over
+commit ``991214c`` (``python3 tb/run.py --suite full --case range_off_low
+--case range_ratio_unequal --case range_inside --case range_gain_two --jobs
+3``, on a machine shared with a release run, with wall-clock times and the
+Verilator build in place). Every DAC word and every register read equalled the
+model.
+
+=======================  ==============================================================
+Case                     Figures
+=======================  ==============================================================
+range_off_low            commit at n=31,120 (gain 1, thresholds 33,342, 33,371 and
+                         33,400), no grant before it and 2,661 after, class 0 grants
+                         1,712, 718 and 231, drops 63, 19 and 0 with 5 preemptions in
+                         pass 3, no clipped sample, 483,024 words, 73 s
+range_ratio_unequal      second commit at n=36,288, 5,525 samples (45.0 us) after the
+                         last sample that the reference baseband reaches, grants of
+                         class 0 and 1 148/0, 11/7 and 1,116/981 under the three
+                         configurations, ``PASSn_PULSESt`` 946/739, 258/249 and 71/0,
+                         drops 68, 5 and 0, 451,024 words, 54 s
+range_inside             commits at n=26,448, n=36,288 (thresholds 36,406, 36,438 and
+                         36,469) and n=250,592, the second 5,525 samples after the last
+                         sample of the -11 dBFS baseband and the step back up 2,848
+                         samples (23.2 us) after the third, 156, 30, 1,289 and 1,032
+                         grants, all of class 0, drops 120, 5 and 0, 419,024 words, 63 s
+range_gain_two           commits at n=26,448 (gain 1, thresholds 36,588, 36,619 and
+                         36,651) and n=36,288 (gain 2, 57,850, 57,900 and 57,950), the
+                         second 5,525 samples after the last sample of the old baseband,
+                         0, 19 and 2,521 grants, 986/778, 255/357 and 145/0 by class
+                         under gain 2, drops 71, 7 and 0, no clipped sample, 483,024
+                         words, 73 s
+=======================  ==============================================================
+
+Each of the four was seen to fail on a bad input in a scratch copy of its
+file. With the host writing ``PASS2_THRESHOLD`` one high (33,372),
+``range_off_low`` still matches the model in every DAC word, because the model
+epoch is built from the registers as written, and pass 2 grants 715 pulses
+instead of 718. Only the read of ``PASS2_THRESHOLD`` against the host's 33,371
+fails. ``range_ratio_unequal`` expecting ``PASS1_WEIGHT_A1`` 48,640, the
+weight at the same levels with the plan's ratio, fails on that read (52,480).
+With the step back up of ``range_inside`` at frame 15650, the order check
+reports the raised baseband 192 samples ahead of the third commit. With the host
+writing ``COMPOSITE_GAIN`` 1 at the B0-off point of ``range_gain_two``, both
+reads of the gain fail. The thresholds derived for gain 2 then stand 6 dB too
+high for the composite at gain 1, so the model grants no pulse under that
+commit and the grant floors fail as well. The release 1.0 digests of the four
+cases are not generated yet, so ``test_every_case_has_a_digest`` fails until
+``tools/release1_digests.py`` is run again.
 
 CFR pass (``tb/unit/cfr_pass/``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -976,6 +1153,31 @@ deposit check failed on a first run of ``tb/unit/pulse_wrap/run.py`` in which
 no deposit took effect, because Verilator takes an unsized ``-G`` value above
 ``2**31`` as negative, and it reported all 374 reads and the missing wrap. The
 runner's planted saturation is reported as well.
+
+The cases at width codes 8 to 10 were seen to fail on bad inputs before the
+gap check took the reads before the GAP_FREQ write. With the read-back of code
+15 expected as 0xA00, the scheduled read check reports it. With the width code of the last MONITOR_CTRL write changed in the QSPI log, the
+gap check reports the read after the GAP_FREQ write at every phase origin: code
+9 for 8 in ``monitor_gap_rate512`` gives 19,014 against the model's 19,629,
+code 9 for 15 in ``monitor_gap_rate1024`` gives 19,412 against 19,319, and
+code 9 for 8 in ``monitor_gap_rate256`` leaves no block published before the
+read. A copy of ``monitor_gap_rate256`` that writes code 9 and keeps its
+expected values was simulated as well. Its first 0 Hz read gave 0 against
+70,285, and the gap check found no read after a published block.
+
+The check of the reads before the GAP_FREQ write was seen to fail on copies of
+the finished ``monitor_gap_rate256`` run. With its first MONITOR_CTRL write
+changed from code 8 to code 9 in the QSPI log, the check reports the 0 Hz read
+(70,285 against 0, since no code 9 block is published by 3,200 us) and the
+read after the GAP_FREQ write at every phase origin. With the 0 Hz read of the
+first block edited one higher (70,286), that read fits placements from +9 to
++30, and the check then reports the read after the GAP_FREQ write, which fits
+only +5, outside 3 samples of them (19,483 against 19,402 at +6). Before the
+search was tied to the offsets of the first write, this copy passed at +9, so
+the tie is what catches it.
+
+``monitor_gap_start_early`` and ``monitor_gap_start_late`` fail on
+``gap_monitor.sv`` without the fix, as the table above shows.
 
 Decisions where the specification is silent
 -------------------------------------------

@@ -401,13 +401,16 @@ HOST_TRIGGER_BOUND = 32
 HOST_TRIGGER_WINDOW = (11, 20)
 GAP_SEARCH = (-16, 48)
 # The newest input of the first CIC output after a GAP_FREQ change lies 17 samples before the
-# first sample of the new phase ramp. After a composite reset it is one sample earlier with
-# GAP_FREQ zero and one later with a rate above 64 (the interface document's Monitors section).
+# first sample of the new phase ramp. It is one sample later after a change of the rate, and
+# after a composite reset it is one sample earlier with GAP_FREQ zero and one later with a rate
+# above 64 (the interface document's Monitors section).
 GAP_FIRST_OUTPUT_LAG = -17
 
 
 def gap_first_output_lag(reason, gap_freq, monitor_ctrl):
     from fawnmodel import monitors
+    if reason == "width code change":
+        return GAP_FIRST_OUTPUT_LAG + 1
     if reason != "composite reset":
         return GAP_FIRST_OUTPUT_LAG
     if monitors.gap_rate_log2(monitor_ctrl) > 6:
@@ -712,7 +715,10 @@ def check_ccdf(case, result, clock, accesses, links, meta):
 def check_gap(case, result, clock, events, accesses):
     """GAP_POWER reads against the model. The monitor starts again at the last GAP_FREQ write
     and at the end of every composite reset after it; a reset drops the block in progress, and
-    a read returns the block published last, from whichever start."""
+    a read returns the block published last, from whichever start. Before the write, while
+    GAP_FREQ is zero and the phase is still the one a composite reset cleared, every change of
+    the rate as the monitor takes it is a start too, and the reads after the first of them are
+    checked the same way."""
     from fawnmodel import monitors
     failures, notes = [], []
     freq_writes = monitor_writes(accesses, "GAP_FREQ")
@@ -733,19 +739,27 @@ def check_gap(case, result, clock, events, accesses):
     if any(data & 0xFFFFFFFF for t, data in freq_writes[:-1] if t > since):
         raise CheckError("an earlier nonzero GAP_FREQ leaves the mixer phase unknown at the last write")
     reads = [(t, data) for t, op, address, data, tag in accesses
-             if op == "rd" and address == scenario.REGISTERS["GAP_POWER"] and t > t_write]
-    if not reads:
+             if op == "rd" and address == scenario.REGISTERS["GAP_POWER"]]
+    if not any(t > t_write for t, _ in reads):
         raise CheckError("no GAP_POWER read after the last GAP_FREQ write")
-    starts = [(t_write, "GAP_FREQ write", clock.index_at(t_write - write_tail_fs(case), 3))]
-    starts += [(t, "composite reset", clock.index_at(t, 3)) for t, kind, args in events
+
+    # starts: (time, reason, estimate of n0, GAP_FREQ, MONITOR_CTRL)
+    starts = earlier_gap_starts(case, clock, events, accesses, since, t_write)
+    starts.append((t_write, "GAP_FREQ write", clock.index_at(t_write - write_tail_fs(case), 3), gap_freq,
+                   monitor_ctrl))
+    starts += [(t, "composite reset", clock.index_at(t, 3), gap_freq, monitor_ctrl) for t, kind, args in events
                if kind == "reset_end" and args[0] == "comp" and t > t_write]
     y_i, y_q = result.passes[2]
-    rate = 1 << monitors.gap_rate_log2(monitor_ctrl)
 
-    def blocks_from(origin, t_end, lag):
-        blocks = monitors.gap_power(y_i, y_q, gap_freq, monitor_ctrl, origin, origin + lag)
+    def blocks_from(origin, t_end, lag, start_freq, start_ctrl):
+        low = max(origin + lag, 0)
+        high = len(y_i) if t_end is None else min(len(y_i), clock.index_at(t_end, 3) + 1)
+        if high <= low:
+            return []
+        blocks = monitors.gap_power(y_i[low:high], y_q[low:high], start_freq, start_ctrl, origin - low,
+                                    origin + lag - low)
         # a block is published about 70 cycles after its newest input passes the pass 3 output
-        published = [(int(clock.time_of(block.last_input + 70, 3)), block) for block in blocks]
+        published = [(int(clock.time_of(block.last_input + low + 70, 3)), block) for block in blocks]
         return [(p, block) for p, block in published if t_end is None or p < t_end]
 
     def expected(earlier, current, t):
@@ -754,40 +768,98 @@ def check_gap(case, result, clock, events, accesses):
             raise CheckError(f"GAP_POWER read at {t / 1e9:.2f} us is too close to the end of a block")
         return max(done)[1] if done else 0
 
+    # MONITOR_CTRL and GAP_FREQ reach the monitor through synchronizers of the same depth, so
+    # every write after the first one with reads is searched only around the offsets it fitted
     earlier = []
-    all_values = []
-    for number, (t_start, reason, estimate) in enumerate(starts):
+    values_after_write = []
+    write_offsets = None
+    for number, (t_start, reason, estimate, start_freq, start_ctrl) in enumerate(starts):
         t_end = starts[number + 1][0] if number + 1 < len(starts) else None
         span = [(t, got) for t, got in reads if t > t_start and (t_end is None or t < t_end)]
-        best = None
-        lag = gap_first_output_lag(reason, gap_freq, monitor_ctrl)
-        for origin in range(estimate + GAP_SEARCH[0], estimate + GAP_SEARCH[1] + 1):
-            current = blocks_from(origin, t_end, lag)
+        window = range(estimate + GAP_SEARCH[0], estimate + GAP_SEARCH[1] + 1)
+        is_write = reason != "composite reset"
+        if is_write and write_offsets:
+            window = range(max(window.start, estimate + min(write_offsets) - GAP_WRITE_JITTER),
+                           min(window.stop, estimate + max(write_offsets) + GAP_WRITE_JITTER + 1))
+        every_origin = is_write and write_offsets is None and span
+        best, fitted = None, []
+        lag = gap_first_output_lag(reason, start_freq, start_ctrl)
+        for origin in window:
+            current = blocks_from(origin, t_end, lag, start_freq, start_ctrl)
             values = [expected(earlier, current, t) for t, _ in span]
             misses = sum(1 for (_, got), want in zip(span, values) if got != want)
             if best is None or misses < best[0]:
                 best = (misses, origin, values, current)
             if misses == 0:
-                break
+                fitted.append(origin - estimate)
+                if not every_origin:
+                    break
+        if every_origin and fitted:
+            write_offsets = fitted
         misses, origin, values, current = best
-        all_values += values
-        notes.append(f"gap monitor after the {reason}: rate {rate}, {len(current)} blocks published in the model, "
-                     f"phase origin at n={origin} ({origin - estimate:+d} from the estimate), reads " +
-                     ", ".join(f"{got} (model {want})" for (_, got), want in zip(span, values)))
+        if t_start >= t_write:
+            values_after_write += values
+        rate = 1 << monitors.gap_rate_log2(start_ctrl)
+        at = f" at {t_start / 1e9:.2f} us" if reason == "width code change" else ""
+        notes.append(f"gap monitor after the {reason}{at}: rate {rate}, {len(current)} blocks published in the "
+                     f"model, phase origin at n={origin} ({origin - estimate:+d} from the estimate), reads " +
+                     (", ".join(f"{got} (model {want})" for (_, got), want in zip(span, values)) or "none"))
+        if reason == "width code change":
+            if current and not span:
+                raise CheckError(f"no GAP_POWER read places the blocks after the width code change at "
+                                 f"{t_start / 1e9:.2f} us")
+            if current and t_end - current[-1][0] < CLEAR_MARGIN_FS:
+                raise CheckError(f"a block is published too close to the start at {t_end / 1e9:.2f} us")
         if misses:
-            failures.append(f"{misses} of {len(span)} GAP_POWER reads after the {reason} differ from the model at "
-                            f"every phase origin from {GAP_SEARCH[0]:+d} to {GAP_SEARCH[1]:+d} samples around "
-                            f"the estimate")
-        uncorrected = monitors.gap_power(result.x1[0], result.x1[1], gap_freq, monitor_ctrl, origin,
+            failures.append(f"{misses} of {len(span)} GAP_POWER reads after the {reason}{at} differ from the model "
+                            f"at every phase origin from {window.start - estimate:+d} to "
+                            f"{window.stop - 1 - estimate:+d} samples around the estimate")
+        uncorrected = monitors.gap_power(result.x1[0], result.x1[1], start_freq, start_ctrl, origin,
                                          origin + lag, blocks=len(current))
         pairs = [(a.power, b.power) for (_, a), b in zip(current, uncorrected) if a.power and b.power]
         if pairs:
             notes.append("gap power against the uncorrected composite, per block: " +
                          ", ".join(f"{monitors.gap_power_db(a, b):+.2f} dB" for a, b in pairs))
         earlier += current
-    if not any(all_values):
+    if not any(values_after_write):
         failures.append("no GAP_POWER read falls after a published block")
     return failures, notes
+
+
+def earlier_gap_starts(case, clock, events, accesses, since, t_write):
+    """Changes of the rate as the gap monitor takes it between the last composite reset and the
+    last GAP_FREQ write, as starts at GAP_FREQ zero and phase zero."""
+    from fawnmodel import monitors
+    # a control reset clears both registers
+    changes = [(t, "MONITOR_CTRL", data) for t, data in monitor_writes(accesses, "MONITOR_CTRL")]
+    changes += [(t, "GAP_FREQ", data & 0xFFFFFFFF) for t, data in monitor_writes(accesses, "GAP_FREQ")]
+    changes += [(t, "control reset", 0) for t, kind, args in events if kind == "reset_start" and args[0] == "ctrl"]
+    changes.sort(key=lambda change: change[0])
+
+    monitor_ctrl, gap_freq, starts = 0, 0, []
+    for t, kind, data in changes:
+        if t >= t_write:
+            break
+        if kind == "control reset":
+            if t > since and starts:
+                raise CheckError(f"a control reset at {t / 1e9:.2f} us follows a width code change before the "
+                                 f"last GAP_FREQ write")
+            monitor_ctrl, gap_freq = 0, 0
+        elif kind == "GAP_FREQ":
+            gap_freq = data
+        else:
+            if t > since and monitors.gap_rate_log2(data) != monitors.gap_rate_log2(monitor_ctrl):
+                if gap_freq:
+                    raise CheckError(f"the width code change at {t / 1e9:.2f} us comes with GAP_FREQ nonzero "
+                                     f"before the last GAP_FREQ write")
+                starts.append((t, "width code change", clock.index_at(t - write_tail_fs(case), 3), 0, data))
+            monitor_ctrl = data
+
+    # nothing published before the first start, from configuration or the last composite reset
+    block_fs = (monitors.GAP_SKIPPED + monitors.GAP_BLOCK) * 64 * scenario.COMP_FS
+    if starts and starts[0][0] - max(since, 0) > block_fs:
+        raise CheckError(f"a block may be published before the width code change at {starts[0][0] / 1e9:.2f} us")
+    return starts
 
 
 # A block is published about this many cycles after its newest input passes the pass 3 output

@@ -215,7 +215,12 @@ module gap_monitor (
     end else begin
       ready_pipe      <= {ready_pipe[0], comb_step[3]};
       square_done     <= 1'b0;
-      if (magnitude_ready) begin
+
+      // An output of the old setting still squaring at a change would count as one of
+      // the four skipped outputs, so it is dropped here.
+      if (changed) begin
+        squaring    <= 1'b0;
+      end else if (magnitude_ready) begin
         squaring    <= 1'b1;
         square_step <= '0;
       end else if (squaring) begin
