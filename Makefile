@@ -55,9 +55,35 @@ MODEL_LISTED := evm_a evm_b 4c30@-11/-21:papr_out 4c30@-11/-21:evm_A0 4c30@-11/-
     4c20@-11/-11,B-3dB:gap_change_dac 4c20@-21/-21,A+3dB:gap_change
 MODEL_JOBS ?= 8
 MODEL_JSON ?=
+# the 68 points inside the range, twenty seeds each, with their own listed misses (run
+# record Model run: points inside the operating range). Its 1360 runs took 60 minutes at six jobs.
+MODEL_INSIDE_LISTED := evm_a evm_b 4c30@-11/-16:papr_out 4c30@-11/-16:evm_B1 4c30@-16/-11:papr_out \
+    4c30@-16/-11:evm_A1 4c30@-16/-11:evm_B1 4c30@-16/-16-B0-B1:evm_A0 4c30@-16/-16-B0-B1:evm_A1 \
+    4c30@-16/-16-A0-A1:evm_B0 4c30@-16/-16-A0-A1:evm_B1 4c30@-21/-21-A0:papr_out 4c30@-21/-21-B0:papr_out \
+    4c30@-11/-21-A0:papr_out 4c30@-11/-21-A0:share_error_B0 4c30@-11/-21-B0:papr_out 4c30@-11/-21-B0:share_error_B1 \
+    4c30@-11/-21-B1:papr_out 4c30@-11/-21-B1:evm_A0 4c30@-11/-21-B1:evm_A1 4c30@-21/-11-A0:papr_out \
+    4c30@-21/-11-A0:share_error_A1 4c30@-21/-11-A0:evm_B0 4c30@-21/-11-A1:papr_out 4c30@-21/-11-A1:evm_B0 \
+    4c30@-21/-11-A1:evm_B1 4c30@-21/-11-B0:papr_out 4c30@-21/-11-B0:share_error_A0 4c30@-11/-21,A+3dB:papr_out \
+    4c30@-11/-21,A+3dB:evm_A0 4c30@-11/-21,A+3dB:evm_A1 4c30@-11/-21,A+3dB:evm_B0 4c30@-11/-21,A+3dB:evm_B1 \
+    4c30@-11/-21,A-3dB:evm_A0 4c30@-11/-21,A-3dB:evm_B1 4c30@-11/-21,B+3dB:papr_out 4c30@-11/-21,B+3dB:evm_A0 \
+    4c30@-11/-21,B+3dB:evm_A1 4c30@-11/-21,B+3dB:evm_B0 4c30@-11/-21,B+3dB:evm_B1 4c30@-11/-21,B-3dB:papr_out \
+    4c30@-11/-21,B-3dB:evm_A0 4c30@-11/-21,B-3dB:evm_A1 4c30@-11/-21,B-3dB:evm_B0 4c30@-11/-21,B-3dB:evm_B1 \
+    4c30@-11/-11-A0,B+3dB:papr_out 4c30@-11/-11-A0,B-3dB:papr_out 4c30@-11/-11-B0,A+3dB:papr_out \
+    4c30@-11/-11-B0,A-3dB:papr_out 4c20@-21/-21-A0:papr_out 4c20@-21/-21-B0:papr_out 4c20@-11/-21-A0:papr_out \
+    4c20@-11/-21-A0:gap_change 4c20@-11/-21-A0:gap_change_dac 4c20@-11/-21-A0:share_error_B0 \
+    4c20@-11/-21-A0:share_error_B1 4c20@-11/-21-A1:papr_out 4c20@-11/-21-A1:share_error_B1 \
+    4c20@-11/-21-B0:share_error_B1 4c20@-21/-11-A0:share_error_A1 4c20@-21/-11-B0:papr_out \
+    4c20@-21/-11-B0:gap_change 4c20@-21/-11-B0:gap_change_dac 4c20@-21/-11-B0:share_error_A0 \
+    4c20@-21/-11-B0:share_error_A1 4c20@-21/-11-B1:papr_out 4c20@-21/-11-B1:share_error_A1 \
+    4c20@-11/-21,A+3dB:papr_out 4c20@-11/-21,A-3dB:evm_A1 4c20@-11/-21,A-3dB:evm_B0 4c20@-11/-21,A-3dB:evm_B1 \
+    4c20@-11/-11-A0,B+3dB:papr_out 4c20@-11/-11-A0,B+3dB:gap_change 4c20@-11/-11-A0,B-3dB:papr_out \
+    4c20@-11/-11-A0,B-3dB:gap_change 4c20@-11/-11-B0,A+3dB:papr_out 4c20@-11/-11-B0,A-3dB:papr_out \
+    4c20@-11/-11-B0,A-3dB:gap_change
 model-run:
 	$(PYTHON) tools/model_run.py --plan all --range --seeds $(shell seq 1 20) --jobs $(MODEL_JOBS) \
 	    --listed-misses $(MODEL_LISTED) $(if $(MODEL_JSON),--json $(MODEL_JSON))
+	$(PYTHON) tools/model_run.py --inside --seeds $(shell seq 1 20) --jobs $(MODEL_JOBS) \
+	    --listed-misses $(MODEL_INSIDE_LISTED) $(if $(MODEL_JSON),--json $(basename $(MODEL_JSON))-inside.json)
 
 # simulation
 tb-ci:

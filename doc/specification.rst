@@ -768,6 +768,28 @@ at -11/-11 and at -21/-21
 Corners per plan                                             8          20
 ==========================================================  =========  =========
 
+A second set of points has levels between the corners, and carriers off or a
+ratio step together with unequal or lowered levels. The model runs it like the
+corners, with the same targets and twenty seeds per point. A point's name
+gives each band's level with every carrier on, and a carrier that is off takes
+its part out of its band's power. The 16 points with a carrier off in a band at
+-21 dBFS therefore lie below the range (with A0 off at -21/-21, band A of 4c30
+carries -27.0 dBFS). They are run for their margin, and their figures are
+reported apart from those of the range.
+
+==========================================================  =========  =========
+Point (band A, band B in dBFS)                              30, 20     4c30, 4c20
+==========================================================  =========  =========
+-13/-13, -15/-15, -19/-19, -11/-16, -16/-11                  5          5
+Band A alone at -16, band B alone at -16                     2          2
+One carrier off at -21/-21, at -11/-21 and at -21/-11        none       12
+Carrier 1 of band A, then of band B, at +3 and -3 dB,        none       4
+at -11/-21
+A0 off with carrier 1 of band B at +3 and -3 dB, and B0      none       4
+off with carrier 1 of band A at +3 and -3 dB, at -11/-11
+Points per plan                                              7          27
+==========================================================  =========  =========
+
 Backing off lowers the signal against fixed LSBs while the roundings stay. With
 the composite at -18 dBFS the DAC's rounding noise is about 85 dB under the
 in-band density, 4 dB under plan 4c20's uncorrected gap floor, and each pass

@@ -87,14 +87,57 @@ def corner_points(plan):
     return points
 
 
+def named_points(plans, points):
+    """Name to (plan, operating point), in the order of the plans."""
+    named = {}
+    for plan in plans:
+        for arguments in points(plan):
+            point = host.operating_point(plan, **arguments)
+            named[point.name] = (plan, point)
+    return named
+
+
 def range_corners(plans):
     """Corner name to (plan, operating point), in the order of the plans."""
-    corners = {}
-    for plan in plans:
-        for point in corner_points(plan):
-            corner = host.operating_point(plan, **point)
-            corners[corner.name] = (plan, corner)
-    return corners
+    return named_points(plans, corner_points)
+
+
+# inside the range: levels between the corners at every plan, and at the four-carrier
+# plans a carrier off or a ratio step together with unequal or lowered levels
+INSIDE_LEVELS = ((-13.0, -13.0), (-15.0, -15.0), (-19.0, -19.0), (-11.0, -16.0), (-16.0, -11.0))
+INSIDE_ALONE_LEVEL = -16.0
+INSIDE_OFF_LEVELS = ((-21.0, -21.0), (-11.0, -21.0), (-21.0, -11.0))
+INSIDE_RATIO_LEVELS = (-11.0, -21.0)
+INSIDE_OFF_RATIO_LEVEL = -11.0
+
+
+def inside_points(plan):
+    """Arguments of host.operating_point at each point inside the range, named
+    like the corners."""
+    names = [c.name for c in PLANS[plan].carriers]
+    points = [{"level_a_dbfs": a, "level_b_dbfs": b} for a, b in INSIDE_LEVELS]
+    for band in "AB":
+        others = tuple(name for name in names if name[0] != band)
+        points.append({"level_a_dbfs": INSIDE_ALONE_LEVEL, "level_b_dbfs": INSIDE_ALONE_LEVEL, "off": others})
+    if plan in FOUR_CARRIER_PLANS:
+        for a, b in INSIDE_OFF_LEVELS:
+            points += [{"level_a_dbfs": a, "level_b_dbfs": b, "off": (name,)} for name in names]
+        a, b = INSIDE_RATIO_LEVELS
+        for band in (0, 1):
+            for step in RATIO_STEPS:
+                ratio = (step, 0.0) if band == 0 else (0.0, step)
+                points.append({"level_a_dbfs": a, "level_b_dbfs": b, "ratio_db": ratio})
+        level = INSIDE_OFF_RATIO_LEVEL
+        for off, band in (("A0", 1), ("B0", 0)):
+            for step in RATIO_STEPS:
+                ratio = (step, 0.0) if band == 0 else (0.0, step)
+                points.append({"level_a_dbfs": level, "level_b_dbfs": level, "off": (off,), "ratio_db": ratio})
+    return points
+
+
+def inside_corners(plans):
+    """Point name to (plan, operating point) for the points inside the range."""
+    return named_points(plans, inside_points)
 
 
 def corner_base(name):
@@ -129,11 +172,11 @@ def level_text(power):
     return f"{10 * np.log10(power):.1f} dBFS" if power > 0 else "empty"
 
 
-def corner_title(name, corner):
+def corner_title(name, corner, kind="corner"):
     plan = corner_base(name)
     values = host.registers(corner)
     power_a, power_b = host.band_powers(corner)
-    title = f"corner {name}: {plan_title(plan)}; band A {level_text(power_a)}, band B {level_text(power_b)}"
+    title = f"{kind} {name}: {plan_title(plan)}; band A {level_text(power_a)}, band B {level_text(power_b)}"
     off = [c for c in corner.muted if c not in PLANS[plan].muted]
     if off:
         title += ", " + " and ".join(off) + " off"
@@ -452,14 +495,14 @@ def worst_figures(name, seeds, results, targets):
     return worst, [key for key in targets if worst[key] > targets[key]]
 
 
-def corner_table(corners, seeds, results, listed):
+def corner_table(corners, seeds, results, listed, title="operating range", kind="corner"):
     """One line per corner: its gain and the worst seed of each target, a miss marked with *."""
     columns = [("papr_out", "PAPR", "{:.3f}"), ("gap_change", "gap p3", "{:+.3f}"),
                ("gap_change_dac", "gap DAC", "{:+.3f}"), ("gap_change_dac_ac", "no DC", "{:+.3f}"),
                ("outer_change", "outer p3", "{:+.3f}"), ("outer_change_dac", "outer DAC", "{:+.3f}")]
-    head = (f"{'corner':30s}{'g':>2s}{'PAPR':>9s}{'EVM, worst of allowance':>25s}"
+    head = (f"{kind:30s}{'g':>2s}{'PAPR':>9s}{'EVM, worst of allowance':>25s}"
             + "".join(f"{label:>11s}" for _, label, _ in columns[1:]) + f"{'share err':>11s}  verdict")
-    print(f"\noperating range, worst of seeds {', '.join(map(str, seeds))} (* missed)")
+    print(f"\n{title}, worst of seeds {', '.join(map(str, seeds))} (* missed)")
     print(head)
     print("-" * len(head))
     for name, (_, corner) in corners.items():
@@ -501,9 +544,15 @@ def main():
                         help="also run every corner of the operating range at the four plans")
     parser.add_argument("--range-plan", nargs="+", choices=RELEASE_PLANS + FOUR_CARRIER_PLANS, default=[],
                         metavar="PLAN", help="also run the corners of the operating range at these plans")
+    parser.add_argument("--inside", action="store_true",
+                        help="also run the points inside the operating range at the four plans (levels between "
+                             "the corners, and a carrier off or a ratio step at unequal or lowered levels)")
+    parser.add_argument("--inside-plan", nargs="+", choices=RELEASE_PLANS + FOUR_CARRIER_PLANS, default=[],
+                        metavar="PLAN", help="also run the points inside the operating range at these plans")
     parser.add_argument("--corner", nargs="+", default=[], metavar="PATTERN",
                         help="only the corners whose names match one of these patterns (as in 4c20@-21/-21*), "
-                             "at every plan unless --range-plan is given")
+                             "at every plan unless --range-plan is given; with --inside or --inside-plan and "
+                             "without --range or --range-plan, only the points inside the range that match")
     parser.add_argument("--release2", action="store_true",
                         help="also run release 2.0's class configuration of each four-carrier plan on the same seeds")
     parser.add_argument("--registers", action="store_true",
@@ -561,9 +610,12 @@ def main():
         args.seeds = [1, 2, 3, 4, 5]
 
     range_plans = list(dict.fromkeys(args.range_plan))
-    if args.range or (args.corner and not range_plans):
+    inside_plans = list(dict.fromkeys(args.inside_plan))
+    if args.inside:
+        inside_plans = list(RELEASE_PLANS + FOUR_CARRIER_PLANS)
+    if args.range or (args.corner and not range_plans and not inside_plans):
         range_plans = list(RELEASE_PLANS + FOUR_CARRIER_PLANS)
-    plan = args.plan or ("both" if not range_plans else None)
+    plan = args.plan or ("both" if not range_plans and not inside_plans else None)
     plans = list(PLAN_GROUPS.get(plan, [plan])) if plan else []
     if args.release2:
         plans += [f"release2:{plan}" for plan in plans if plan in FOUR_CARRIER_PLANS]
@@ -577,12 +629,17 @@ def main():
     if studies and any(four_carrier(plan) for plan in plans):
         raise SystemExit(f"the four-carrier plans take no study option ({', '.join(studies)})")
     corners = range_corners(range_plans)
+    inside = inside_corners(inside_plans)
     if args.corner:
-        corners = {name: value for name, value in corners.items()
-                   if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.corner)}
-        if not corners:
-            raise SystemExit(f"no corner matches {' '.join(args.corner)}")
-    if corners:
+        corners, inside = ({name: value for name, value in points.items()
+                            if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.corner)}
+                           for points in (corners, inside))
+        if not corners and not inside:
+            searched = [kind for kind, chosen in (("corner", range_plans), ("point inside the range", inside_plans))
+                        if chosen]
+            raise SystemExit(f"no {' or '.join(searched)} matches {' '.join(args.corner)}")
+    points = {**corners, **inside}
+    if points:
         # the corners take the host's registers, and a reference corner stands for its plan's own run
         fixed = studies + [option for option, given in (
             ("threshold", args.threshold), ("class1-passes", args.class1_passes is not None),
@@ -618,6 +675,9 @@ def main():
     if corners:
         print(f"  operating range: {len(corners)} corners at plans {', '.join(range_plans)}, each with the "
               "host's thresholds, composite gain, weights and shares")
+    if inside:
+        print(f"  inside the range: {len(inside)} points at plans {', '.join(inside_plans)}, each with the "
+              "host's thresholds, composite gain, weights and shares")
     for p in range(3):
         release_settings = (f", threshold {plan_thresholds(release[0], args)[p]}, weight_a {args.weight[p]}"
                             if release else "")
@@ -640,7 +700,7 @@ def main():
 
     shared = {name: corner_base(name) for name in corners if reference_corner(name) and corner_base(name) in plans}
     jobs = [(plan, None, seed, args) for plan in plans for seed in args.seeds]
-    jobs += [(name, corner, seed, args) for name, (_, corner) in corners.items() if name not in shared
+    jobs += [(name, corner, seed, args) for name, (_, corner) in points.items() if name not in shared
              for seed in args.seeds]
     results = {}
     started = time.time()
@@ -656,23 +716,26 @@ def main():
         missed = plan_report(plan, args.seeds, results)
         if missed:
             misses[plan] = missed
-    for name, (_, corner) in corners.items():
+    for name, (_, corner) in points.items():
         if name in shared:
             print(f"\ncorner {name}: the reference point of plan {shared[name]}, whose figures are above")
             missed = worst_figures(name, args.seeds, results, corner_targets(name, corner))[1]
         else:
-            missed = report(corner_title(name, corner), name, args.seeds, results, corner_rows(name),
+            kind = "point" if name in inside else "corner"
+            missed = report(corner_title(name, corner, kind), name, args.seeds, results, corner_rows(name),
                             corner_targets(name, corner))
         if missed:
             misses[name] = missed
     if corners:
         corner_table(corners, args.seeds, results, args.listed_misses)
+    if inside:
+        corner_table(inside, args.seeds, results, args.listed_misses, "inside the operating range", "point")
     print(f"\n{len(jobs)} runs in {time.time() - started:.0f} s with {args.jobs} jobs")
 
     if args.json:
         Path(args.json).parent.mkdir(parents=True, exist_ok=True)
         setups = {}
-        for name, (plan, corner) in corners.items():
+        for name, (plan, corner) in points.items():
             targets = corner_targets(name, corner)
             worst, missed = worst_figures(name, args.seeds, results, targets)
             setups[name] = {"plan": plan, "level_a_dbfs": corner.level_dbfs, "level_b_dbfs": corner.level_b_dbfs,
@@ -681,15 +744,17 @@ def main():
                             "registers": host.registers(corner), "outside_prediction": outside_prediction(corner),
                             "shared_with_plan": shared.get(name), "targets": targets, "worst": worst,
                             "missed": missed}
-        Path(args.json).write_text(json.dumps(
-            {"args": {k: v for k, v in vars(args).items() if k != "json"},
-             "results": {f"{key}/{seed}": fig for (key, seed), fig in results.items()},
-             "corners": setups}, indent=1))
+        saved = {"args": {k: v for k, v in vars(args).items() if k != "json"},
+                 "results": {f"{key}/{seed}": fig for (key, seed), fig in results.items()},
+                 "corners": {name: setups[name] for name in corners}}
+        if inside:
+            saved["inside"] = {name: setups[name] for name in inside}
+        Path(args.json).write_text(json.dumps(saved, indent=1))
 
     print()
     # a listed miss is a target key, or plan:key for one plan only
     every_target = {plan: plan_targets(plan) for plan in plans}
-    every_target.update({name: corner_targets(name, corner) for name, (_, corner) in corners.items()})
+    every_target.update({name: corner_targets(name, corner) for name, (_, corner) in points.items()})
     known = {key for targets in every_target.values() for key in targets}
     known |= {f"{key}:{target}" for key, targets in every_target.items() for target in targets}
     unknown = sorted(set(args.listed_misses) - known)
@@ -698,8 +763,8 @@ def main():
         return 1
     failed = False
     for plan, keys in misses.items():
-        where = (f"corner {plan}" if plan in corners else f"plan {plan}" if four_carrier(plan)
-                 else f"+-{plan} MHz")
+        where = (f"corner {plan}" if plan in corners else f"point {plan}" if plan in inside
+                 else f"plan {plan}" if four_carrier(plan) else f"+-{plan} MHz")
         print(f"targets missed at {where}: {', '.join(keys)}")
         for key in keys:
             if key in args.listed_misses or f"{plan}:{key}" in args.listed_misses:

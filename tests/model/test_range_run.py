@@ -242,3 +242,127 @@ def test_corner_pattern_without_a_match_stops(monkeypatch):
     monkeypatch.setattr(sys, "argv", ["model_run.py", "--corner", "5c20@*"])
     with pytest.raises(SystemExit, match="no corner matches"):
         model_run.main()
+
+
+# points inside the range
+
+INSIDE_30 = ["30@-13/-13", "30@-15/-15", "30@-19/-19", "30@-11/-16", "30@-16/-11", "30@-16/-16-B0", "30@-16/-16-A0"]
+INSIDE_4C20 = [
+    "4c20@-13/-13", "4c20@-15/-15", "4c20@-19/-19", "4c20@-11/-16", "4c20@-16/-11", "4c20@-16/-16-B0-B1",
+    "4c20@-16/-16-A0-A1", "4c20@-21/-21-A0", "4c20@-21/-21-A1", "4c20@-21/-21-B0", "4c20@-21/-21-B1",
+    "4c20@-11/-21-A0", "4c20@-11/-21-A1", "4c20@-11/-21-B0", "4c20@-11/-21-B1", "4c20@-21/-11-A0",
+    "4c20@-21/-11-A1", "4c20@-21/-11-B0", "4c20@-21/-11-B1", "4c20@-11/-21,A+3dB", "4c20@-11/-21,A-3dB",
+    "4c20@-11/-21,B+3dB", "4c20@-11/-21,B-3dB", "4c20@-11/-11-A0,B+3dB", "4c20@-11/-11-A0,B-3dB",
+    "4c20@-11/-11-B0,A+3dB", "4c20@-11/-11-B0,A-3dB",
+]
+
+
+def test_inside_set_has_68_points():
+    inside = model_run.inside_corners(ALL)
+    counts = {plan: sum(1 for base, _ in inside.values() if base == plan) for plan in ALL}
+    assert counts == {"30": 7, "20": 7, "4c30": 27, "4c20": 27}
+    assert len(inside) == 68
+    assert all(point.operating for _, point in inside.values())
+
+
+def test_inside_names_follow_the_operating_point():
+    inside = model_run.inside_corners(ALL)
+    names = list(inside)
+    assert names[:7] == INSIDE_30
+    assert names[7:14] == [name.replace("30@", "20@") for name in INSIDE_30]
+    assert names[14:41] == [name.replace("4c20@", "4c30@") for name in INSIDE_4C20]
+    assert names[41:] == INSIDE_4C20
+    assert all(point.name == name and model_run.corner_base(name) == base for name, (base, point) in inside.items())
+    assert not set(names) & set(model_run.range_corners(ALL))
+
+
+def test_inside_points_lie_inside_the_range():
+    for name, (plan, point) in model_run.inside_corners(ALL).items():
+        carriers = [c.name for c in point.carriers]
+        off = set(point.muted)
+        levels = dict(zip("AB", (point.level_dbfs, point.level_b_dbfs)))
+        assert all(-21.0 <= level <= -11.0 for level in levels.values()), name
+        assert abs(levels["A"] - levels["B"]) <= 10.0, name
+        empty = [band for band in "AB" if {c for c in carriers if c[0] == band} <= off]
+        assert len(empty) <= 1, name
+        if empty:
+            assert off == {c for c in carriers if c[0] == empty[0]}, name
+        else:
+            assert len(off) <= (1 if plan in model_run.FOUR_CARRIER_PLANS else 0), name
+        powers = dict(zip("AB", host.band_powers(point)))
+        for band, ratio in zip("AB", point.ratio_db):
+            full = not any(c in off for c in carriers if c[0] == band)
+            assert abs(ratio) <= 3.0, name
+            assert not ratio or (plan in model_run.FOUR_CARRIER_PLANS and full), name
+            if full:
+                assert 10 * np.log10(powers[band]) == pytest.approx(levels[band], abs=1e-9), name
+
+
+def inside_run(monkeypatch, tmp_path, *options):
+    output = tmp_path / "inside.json"
+    monkeypatch.setattr(sys, "argv", ["model_run.py", *options, "--seeds", "1", "--samples", str(SLOT),
+                                      "--jobs", "2", "--json", str(output)])
+    model_run.main()
+    return json.loads(output.read_text())
+
+
+def test_corner_pattern_selects_among_the_inside_points(tmp_path, monkeypatch, capsys):
+    saved = inside_run(monkeypatch, tmp_path, "--inside", "--corner", "4c20@-21/-21-A*")
+    text = capsys.readouterr().out
+    assert list(saved["inside"]) == ["4c20@-21/-21-A0", "4c20@-21/-21-A1"]
+    assert saved["corners"] == {}
+    assert set(saved["results"]) == {"4c20@-21/-21-A0/1", "4c20@-21/-21-A1/1"}
+    assert "inside the range: 2 points at plans 30, 20, 4c30, 4c20" in text
+    assert "inside the operating range, worst of seeds 1" in text
+    assert "point 4c20@-21/-21-A0: band plan" in text
+    setup = saved["inside"]["4c20@-21/-21-A1"]
+    assert setup["off"] == ["A1"] and setup["shared_with_plan"] is None
+    assert set(setup["targets"]) <= set(saved["results"]["4c20@-21/-21-A1/1"])
+    assert "evm_A1" not in setup["targets"] and "share_error_B1" in setup["targets"]
+
+
+def test_corner_pattern_with_range_and_inside_selects_from_both(tmp_path, monkeypatch, capsys):
+    saved = inside_run(monkeypatch, tmp_path, "--range-plan", "30", "--inside-plan", "30",
+                       "--corner", "30@-16/-16*", "30@-21/-21-A0")
+    assert list(saved["corners"]) == ["30@-21/-21-A0"]
+    assert list(saved["inside"]) == ["30@-16/-16-B0", "30@-16/-16-A0"]
+    text = capsys.readouterr().out
+    assert "\noperating range, worst of seeds 1" in text and "\ninside the operating range, worst of seeds 1" in text
+    assert "corner 30@-21/-21-A0: band plan" in text and "point 30@-16/-16-A0: band plan" in text
+
+
+@pytest.mark.parametrize("options, message", [
+    (["--inside", "--level", "-15"], "takes no --level"),
+    (["--inside-plan", "4c20", "--threshold", "50000", "50000", "50000"], "takes no --threshold"),
+    (["--inside", "--corner", "4c20@-11/-11"], "no point inside the range matches 4c20@-11/-11"),
+    (["--inside", "--range", "--corner", "5c20@*"], "no corner or point inside the range matches"),
+])
+def test_inside_set_refuses_a_bad_option(monkeypatch, options, message):
+    # keep the run short in case the option is taken
+    monkeypatch.setattr(sys, "argv", ["model_run.py", *options, "--seeds", "1", "--samples", str(SLOT), "--jobs", "1"])
+    with pytest.raises(SystemExit, match=message):
+        model_run.main()
+
+
+def test_inside_set_refuses_an_unknown_plan(monkeypatch, capsys):
+    monkeypatch.setattr(sys, "argv", ["model_run.py", "--inside-plan", "4c25"])
+    with pytest.raises(SystemExit) as stopped:
+        model_run.main()
+    assert stopped.value.code == 2
+    assert "invalid choice: '4c25'" in capsys.readouterr().err
+
+
+@pytest.mark.parametrize("name", ["4c30@-11/-11-B0,A+3dB", "4c20@-21/-11-B1", "20@-16/-16-A0"])
+def test_inside_run_holds_every_figure(name):
+    _, point = model_run.inside_corners([model_run.corner_base(name)])[name]
+    figures = model_run.corner_run(name, point, 1, run_args())
+    targets = model_run.corner_targets(name, point)
+    live = {c.name for c in host.stimulus_carriers(point)}
+    expected = set(model_run.PATH_TARGETS)
+    if model_run.corner_base(name) in model_run.FOUR_CARRIER_PLANS:
+        expected |= {f"{kind}_{c}" for c in live for kind in ("evm", "share_error")}
+    else:
+        expected |= {f"evm_{c[0].lower()}" for c in live}
+    assert set(targets) == expected
+    assert set(targets) <= set(figures)
+    assert figures["gain"] == host.composite_gain(point)
