@@ -907,8 +907,13 @@ found P1 to P3, each of which changed the plan.
        comes on, change the baseband first when it falls or a carrier goes
        off.
      - run record *Model run: operating range* (wrong order: 8.50 to 8.89 dB
-       and 30 to 33 % EVM over the interval, B1 at 27 to 29 %), top-level
-       cases ``range_level_rise``, ``range_level_fall`` and
-       ``range_carrier_off_on`` with the step and the commit at different
+       and 30 to 33 % EVM over the interval, B1 at 27 to 29 %; on twenty
+       seeds, three spacings and both directions the wrong order misses every
+       carrier's EVM), top-level cases ``range_level_rise``,
+       ``range_level_fall``, ``range_carrier_off_on``, ``range_inside`` and
+       ``range_ratio_unequal`` with the step and the commit at different
        samples in both orders
-     - met
+     - met for EVM, gap and outer emission. In the rule's order the interval
+       between the two events carries the higher power's thresholds and
+       misses the PAPR (9.38 to 9.78 dB for a 10 dB step, 7.71 to 7.74 dB
+       for B1), which no order avoids (listed in the known issues)

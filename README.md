@@ -66,8 +66,8 @@ Full-size runs are one target, run outside CI from a clean checkout:
 which adds the full testbench suite (every unit at the top level and a 10 ms
 run at the stated rates), line coverage, the netlist smoke test of the
 composite, link and control reset cases, the four-state run, the grant
-counters' wrap, the model over twenty seeds at the four band plans and the 56 corners of the
-operating range (listed misses per corner in the Makefile), the comparison of every
+counters' wrap, the model over twenty seeds at the four band plans, the 56 corners of the
+operating range and 68 points inside it (listed misses per point in the Makefile), the comparison of every
 DAC word with release 1.0's RTL built from its commit (`make rtl-compare`),
 place and route on four seeds side by side (`make pnr`: every clock, hold,
 every listed crossing and every tile's settings on each seed, any `ERROR` line
@@ -196,7 +196,48 @@ multipliers, against the specification's estimate of 44,100 LUT4, 132 EBRs and 1
   - Gap at 4c20's carrier-ratio corners on single seeds: +0.886 dB at the
     pass 3 output (seed 11, A1 raised by 3 dB, second-worst seed +0.447 dB)
     and +0.910 and +1.134 dB at the DAC words from one saturated word each.
-    Not traced.
+    In each, passes 1 and 2 find all three generators busy in one cluster of
+    peaks and drop real peaks, so pass 3 preempts a real pulse three taps
+    past its centre, or leaves a word beside a dropped peak above DAC full
+    scale (run record *Model run: operating range*, section Gap at 4c20's
+    carrier-ratio corners). No register setting fixes both. A fourth
+    generator in passes 2 and 3 met the gap at the reference and the eight
+    ratio corners on twenty seeds in the model, but it is an architecture
+    change (20 more multipliers, 144 of 156) and was not taken.
+- **Targets missed inside the range away from the corners** (twenty seeds,
+  run record *Model run: points inside the operating range*), each listed per
+  point in `make model-run`:
+  - With the wide carrier of the louder band off and the bands 10 dB apart
+    (4c20 and 4c30 at -11/-21 dBFS with A0 off, at -21/-11 with B0 off) the
+    PAPR is 7.254 to 7.480 dB on every seed, 4c20's gap reaches +3.485 dB at
+    the pass 3 output and +1.432 dB at the DAC words, and the quieter band's
+    carriers take 19 to 26% less correction than predicted. The band pulse
+    cancels the peaks of a band that holds only its 5 MHz carrier at their
+    centre sample and leaves clusters of pulses on them (2,000 pass 3
+    candidates against about 1,000). No setting that the host can write
+    (gain, thresholds, weights, class share, the charged slot) brings the
+    PAPR under 7.0 dB, and the nearest (7.06 dB) takes A1's EVM over its
+    allowance (run record *Model run: carrier off with the bands at
+    different levels*). A table for this case was not designed.
+  - With the other carrier of the louder band off, 4c20 misses PAPR (7.075 to
+    7.087 dB) and the shares (13.5 to 15.0%). A wide carrier off together
+    with a ratio step in the other band misses PAPR at both plans (up to
+    7.078 dB) and 4c20's pass 3 gap on single seeds (up to +0.944 dB, not
+    traced). A ratio step with the bands 10 dB apart misses every carrier's
+    EVM at 4c30 (A1 8.63% of 8%) and A1's at 4c20 (3.59% of 3.5%, its first
+    EVM miss in the range); 4c30 with the bands 5 dB apart misses PAPR
+    (7.003 dB) and EVM (8.12%) like its corners 10 dB apart.
+  - The 16 points with a carrier off in a band at -21 dBFS put that band
+    below the range (down to -27.0 dBFS). They miss PAPR by up to 0.029 dB,
+    4c30's EVM (3.57%) and shares (up to 22.9%), and are listed apart.
+- **PAPR between a change and its commit.** In the order rule's order the
+  interval between the baseband change and the commit carries the higher
+  power's thresholds, so for a 10 dB level step the DAC words keep the
+  uncorrected PAPR (9.38 to 9.78 dB over twenty seeds) and with B1 switched
+  on or off the PAPR is 7.71 to 7.74 dB, while EVM, gap and outer emission
+  stay at or below their steady figures (run record *Model run: operating
+  range*, Order of a change and its commit). No order of two events at
+  different samples meets it; the host keeps the interval short.
 - **The DAC-word gap at a composite gain above zero reads low.** The
   uncorrected reference is a multiple of `2**g`, so its rounding to DAC words
   has a larger DC offset and less noise than the corrected output's. The gap
@@ -240,6 +281,11 @@ multipliers, against the specification's estimate of 44,100 LUT4, 132 EBRs and 1
   can tell them apart only by the configuration it wrote. Release 2.2 carries
   0x00020200 in both, and only release 2.2 and release 1.0 are in the flash
   image.
+- **An earlier build of release 2.2 carries the same VERSION.** The image
+  built from commit `a7b71e7` also reads 0x00020200 but has the gap
+  monitor's start fault (a start can skip three outputs instead of four,
+  run record *Gap monitor: an output in flight at a start*). It was never
+  shipped and must not be used; its DAC words are those of release 2.2.
 - **Class decision proved at reduced widths.** The `classes` proof runs `E` at
   12 bits and shares of 8 bits (the design has 18 and 16), and its base case
   reaches only two cycles past reset, so the planted class faults end it
@@ -277,9 +323,9 @@ multipliers, against the specification's estimate of 44,100 LUT4, 132 EBRs and 1
   corner run (ten model jobs on the 15 cores) ended the control unit
   testbench's build at its 600 s time-out, which takes about three minutes
   alone. The next run, alone, passed 15 of 15 stages in 10.6 minutes.
-- **Not run:** gap monitor rates 8 to 10, corners that combine a carrier off
-  with unequal levels or a lowered level, band levels between the corners
-  other than -17/-17 dBFS at 4c20 and 4c30, the order study on more than three
-  seeds and one spacing, the operating range in RTL beyond the six top-level
-  cases of release 2.2, and any test on hardware. The grant counters' wrap is shown with values deposited by
+- **Not run:** points near a step of the gain other than 4c20 and 4c30 at
+  -17/-17 dBFS, a placement sweep of a width code change at the gap monitor
+  (the `GAP_FREQ` write was swept at rate 64), the points inside the range
+  in RTL beyond the four top-level cases that take one of them, and any test
+  on hardware. The grant counters' wrap is shown with values deposited by
   the testbench, not by 2**32 real grants.

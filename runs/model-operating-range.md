@@ -372,6 +372,8 @@ the model as it is.
 
 ## Not run
 
-The order study ran three seeds at one spacing and with release 2.1's B1-off setting. The outer emission has no
-floor target, since the stimulus's own shaping sets it (-69.4 dB at 4c30). No corner other than the five top-level
-cases ran in RTL.
+The first order study ran three seeds at one spacing and with release 2.1's B1-off setting; the second (section On
+twenty seeds) ran twenty seeds, three spacings and both directions, in the model only. The outer emission has no
+floor target, since the stimulus's own shaping sets it (-69.4 dB at 4c30). In RTL the operating range runs in the
+ten top-level cases listed in *Verification*; no other corner ran there. The points between the corners and the
+combined corners are in the run record *Model run: points inside the operating range*.
