@@ -141,7 +141,7 @@ It prints the layout it found::
     flash 128 Mbit (16777216 bytes), image file 16777018 bytes, configuration clock 38.8 MHz
     flash image check: passed
 
-This output is from the release 2.2 run on commit ``a7b71e7`` (run record
+This output is from the release 2.2 run on commit ``489d24b`` (run record
 *Release 2.2*). Releases 2.0 and 2.1 both carried 0x00020000, since 2.1 kept
 2.0's RTL, and release 2.2 is the first upgrade with its own value.
 

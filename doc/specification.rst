@@ -660,10 +660,14 @@ flip-flops, so the upgrade adds 4,073 LUT4s (9.7% of release 1.0), within the
 budget, and 4,789 flip-flops. The two fixes account for 21 of the LUT4s (run
 record *Synthesis: ABC aborts in &mfs*).
 
-Release 2.2's composite gain and VERSION (run record *Release 2.2*, commit
-``a7b71e7``, every seed) bring the image to 45,974 LUT4s and 38,882
-flip-flops, 122 LUT4s more than release 2.1, so the upgrade adds 4,195 LUT4s
-(10.0% of release 1.0), within the budget, with no EBR or multiplier added.
+Release 2.2's composite gain, VERSION and the gap monitor's start rule (run
+record *Release 2.2*, commit ``489d24b``, every seed) bring the image to
+46,145 LUT4s and 38,882 flip-flops, 293 LUT4s more than release 2.1, so the
+upgrade adds 4,366 LUT4s (10.4% of release 1.0), within the budget, with no
+EBR or multiplier added. The earlier build of commit ``a7b71e7``, without the
+start rule, had 45,974 LUT4s. The rule adds one condition to the squarer, and
+the rest of the 171 LUT4s is the mapping's, which was not compared unit by
+unit.
 
 Reference plans
 ~~~~~~~~~~~~~~~

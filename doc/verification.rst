@@ -556,8 +556,8 @@ working tree over commit ``27359d4``, with the release 2.1 host of that tree
 (``python3 tb/run.py --jobs 4`` with every ``fourc_`` case named, all
 passing, four jobs on a machine shared with other runs). The full suite of the
 release 2.1 run on commit ``b8d625a`` passed all of them again (run record
-*Release 2.1*), and so did the release 2.2 run on commit ``a7b71e7`` (run
-record *Release 2.2*). Every DAC word and
+*Release 2.1*), and so did the release 2.2 runs on commits ``a7b71e7`` and
+``489d24b`` (run record *Release 2.2*). Every DAC word and
 every register read of these cases equalled the model, except the words of the
 two skewed cases, which must differ. Grants are those of the model run, and
 the ``PASSn_PULSESt`` reads matched the model's counters exactly after the
@@ -2183,8 +2183,9 @@ whole target                              5 passed, 0 failed                    
 
 In the release 2.1 run on commit ``b8d625a`` the target passed again in 530 s
 (cases 41, 41 and 36 s, run record *Release 2.1*), and in the release 2.2 run
-on commit ``a7b71e7`` in 430 s (cases 38, 44 and 30 s, run record *Release
-2.2*).
+on commit ``a7b71e7`` in 430 s (cases 38, 44 and 30 s), and in the release
+2.2 run on commit ``489d24b`` in 426 s (cases 38, 39 and 26 s, run record
+*Release 2.2*).
 
 An earlier run of the same three cases used the netlist of the synthesis
 script before that change, whose log holds ABC's assertion inside ``&mfs``

@@ -79,58 +79,117 @@ flash with its read-back check (`make flash`, *Flash image*).
 
 ## Status
 
-Release 2.2 is commit `a7b71e7`. It makes the image's targets hold over the specification's operating range
+Release 2.2 is commit `489d24b`. It makes the image's targets hold over the specification's operating range
 (each band from -11.0 down to -21.0 dBFS on its own, a carrier off, the carriers of a band 3 dB off the plan's
-ratio, either band empty), and it is the first release since 2.0 whose RTL changes. The composite gain
-(`COMPOSITE_GAIN`, `2**g` with `g` from 0 to 2) raises the composite in the combiner's saturation and the output
-stage takes it out in its rounding, with no added cycle, and VERSION and the bitstream's USERCODE read
-0x00020200. The host derives the thresholds and the gain from the configured powers, charges a switched-off
-carrier's slot, weighs the bands by their coherence and holds the predicted gap and outer emission within
-+0.30 dB (*Interface*, Operating range; run record *Model run: operating range*). With the reset defaults, and
-with the shipping configuration at the reference plans, the DAC words are those of release 2.1 and, with two
-carriers, of release 1.0. `make release` ran on `a7b71e7` from a clean checkout with an empty build folder and
-passed every stage (run record *Release 2.2*). Later commits add model tests of the host formula and change
-documents only. Its seed 1 is the primary image of the SPI flash, with release 1.0 (commit `23e3a06`), built from
-its own commit with its own flow and seed, as the golden image (*Flash image*). Every figure below comes from that
-run unless the row names another. The model figures are the worst of twenty seeds of 2,457,600 composite samples
-each, at the four plans and at the 56 corners of the operating range.
+ratio, either band empty) at its 56 corners, apart from the listed misses, and it is the first release since 2.0
+whose RTL changes. The composite gain (`COMPOSITE_GAIN`, `2**g` with `g` from 0 to 2) raises the composite in the
+combiner's saturation and the output stage takes it out in its rounding, with no added cycle, and VERSION and the
+bitstream's USERCODE read 0x00020200. The gap monitor now drops a CIC output still being squared at a start, so
+the four skipped outputs are always the first four after it (run record *Gap monitor: an output in flight at a
+start*). The host derives the thresholds and the gain from the configured powers, charges a switched-off carrier's
+slot, weighs the bands by their coherence and holds the predicted gap and outer emission within +0.30 dB
+(*Interface*, Operating range; run record *Model run: operating range*). With the reset defaults, and with the
+shipping configuration at the reference plans, the DAC words are those of release 2.1 and, with two carriers, of
+release 1.0.
+
+`make release MODEL_JOBS=12` ran on `489d24b` from a clean checkout with an empty build folder and passed every
+stage (run record *Release 2.2*). The later commits change documents, run records and `runs/placement.png` only.
+Seed 1 of that run is the primary image of the SPI flash, with release 1.0 (commit `23e3a06`), built from its own
+commit with its own flow and seed, as the golden image (*Flash image*). Every figure below comes from that run
+unless the row names another. The model figures are the worst of twenty seeds of 2,457,600 composite samples
+each, at the four plans, the 56 corners of the operating range and 68 points inside it. An earlier build of
+release 2.2 from commit `a7b71e7` has the same VERSION and must not be used (Known issues).
 
 ### Release 2.2
 
 | Target | Figure | State |
 |---|---|---|
-| PAPR at 0.01% CCDF on the output samples, at most 7.0 dB | reference plans 6.97, 6.99, 6.994 and 6.989 dB; plans 30 and 20 at every corner 6.968 to 6.996 dB; 4c30 and 4c20 at 30 of their 40 corners 6.960 to 6.998 dB | **missed** at 10 four-carrier corners (7.004 to 7.029 dB) after three attempts, listed |
+| PAPR at 0.01% CCDF on the output samples, at most 7.0 dB | reference plans 6.97, 6.99, 6.994 and 6.989 dB; plans 30 and 20 at every corner 6.968 to 6.996 dB; 4c30 and 4c20 at 30 of their 40 corners 6.960 to 6.998 dB | **missed** at 10 four-carrier corners (7.004 to 7.029 dB) after three attempts, and at points inside the range with a carrier off and unequal levels (up to 7.480 dB), listed |
 | PAPR of a four-times interpolated copy (reported beside it) | 8.74, 7.95, 8.74 and 7.91 dB at the reference plans | listed limitation |
-| EVM from CFR of each carrier, at most its allowance | 4c30 reference 3.376% (3.5%) and 7.820% (8%); 4c20 3.05% (3.5%), at most 3.43% at its corners; 4c30 up to 8.38% (8%) at its corners; two carriers 3.91% to 4.42% | met at 4c20's 20 corners and 10 of 4c30's; **missed** at 10 of 4c30's corners (bands 10 dB apart, band alone, carrier 1 +3 dB) and at the release 1.0 plans (after four attempts), listed |
-| Gap power at most 0.5 dB over the uncorrected composite, pass 3 output and DAC words | reference plans +0.066, +0.123, +0.124, +0.242 dB and -0.056, -0.063, +0.031, +0.455 dB; every corner of 30, 20 and 4c30 at most +0.186 dB and +0.108 dB; 4c20 at most +0.491 dB and +0.455 dB but for its ratio corners | met but for 4c20's ratio corners, where single seeds reach +0.886 dB (pass 3) and +1.134 dB (DAC words, one saturated word), listed |
-| Emission outside the two bands at most 0.5 dB over the uncorrected composite | at most +0.087 dB at the pass 3 output and +0.323 dB at the DAC words over the four plans and 56 corners | met |
-| Each carrier's correction energy within 10% of the host formula's prediction | at most 8.8% off over every four-carrier corner (4c30 with A0 off), 5.3% with the bands 10 dB apart (13 to 19% before the coherence factor) | met |
+| EVM from CFR of each carrier, at most its allowance | 4c30 reference 3.376% (3.5%) and 7.820% (8%); 4c20 3.05% (3.5%), at most 3.43% at its corners; 4c30 up to 8.38% (8%) at its corners; two carriers 3.91% to 4.42% | met at 4c20's 20 corners and 10 of 4c30's; **missed** at 10 of 4c30's corners (bands 10 dB apart, band alone, carrier 1 +3 dB), at ratio steps with the bands 10 dB apart (4c30 A1 8.63%, 4c20 A1 3.59%) and at the release 1.0 plans (after four attempts), listed |
+| Gap power at most 0.5 dB over the uncorrected composite, pass 3 output and DAC words | reference plans +0.066, +0.123, +0.124, +0.242 dB and -0.056, -0.063, +0.031, +0.455 dB; every corner of 30, 20 and 4c30 at most +0.186 dB and +0.108 dB; 4c20 at most +0.491 dB and +0.455 dB but for its ratio corners | met at the corners but for 4c20's ratio corners, where single seeds reach +0.886 dB (pass 3) and +1.134 dB (DAC words, one saturated word), traced; **missed** at 4c20 with the louder band's wide carrier off (+3.485 and +1.432 dB), listed |
+| Emission outside the two bands at most 0.5 dB over the uncorrected composite | at most +0.087 dB at the pass 3 output and +0.323 dB at the DAC words over the four plans and 56 corners, +0.327 dB at the 68 points | met |
+| Each carrier's correction energy within 10% of the host formula's prediction | at most 8.8% off over every four-carrier corner (4c30 with A0 off), 5.3% with the bands 10 dB apart (13 to 19% before the coherence factor) | met at the corners; **missed** with a carrier off and the bands 10 dB apart (13.5 to 26.0%), listed |
 | Composite gain: every corner at -21 dBFS as good as at -11 dBFS at the pass 3 output | within +0.03 dB of the -11 dBFS counterpart at every -21/-21 corner | met; the DAC-word gap at `g` above 0 reads low (listed) |
-| Host order rule: commit first when power rises or a carrier comes on | wrong order in the model: 8.50 to 8.89 dB and 30 to 33% EVM, B1 at 27 to 29%; top-level `range_level_rise`, `range_level_fall`, `range_carrier_off_on` bit-exact with the step and the commit at different samples in both orders | met |
-| Each plan's configuration bit-exact at the top level | the shipping configurations of release 2.1 (`fourc_ship_4c30`, `fourc_ship_4c20`) and six cases of the operating range: a band alone for 2,492,624 words (`range_band_alone`), 4c20 at -21 dBFS with `g = 1` (`range_low`), the gain stepped in traffic (`gain_steps`) and the three mode changes above | met |
-| Release 1.0's DAC words with two carriers configured | model digests of the release 1.0 model on every top-level case's stimulus equal (77 cases, every earlier entry unchanged); every DAC word of `long_traffic` and the 16 runs of `phase_sweep` against release 1.0's RTL built from its commit identical (`make rtl-compare`); after the run, `--all` on the same commit found all 47 cases of release 1.0 identical in 66 runs, 57,480,107 DAC words and 529,378 register reads compared, VERSION apart | met |
+| Host order rule: commit first when power rises or a carrier comes on | wrong order in the model on twenty seeds at three spacings: every carrier's EVM missed, 8.55 to 8.99 dB and 32.8% EVM for a 10 dB step; top-level `range_level_rise`, `range_level_fall`, `range_carrier_off_on`, `range_inside` and `range_ratio_unequal` bit-exact with the step and the commit at different samples in both orders | met; the PAPR over the interval in the rule's order is missed (listed) |
+| Each plan's configuration bit-exact at the top level | the shipping configurations of release 2.1 (`fourc_ship_4c30`, `fourc_ship_4c20`) and ten cases of the operating range: a band alone for 2,492,624 words (`range_band_alone`), 4c20 at -21 dBFS with `g = 1` (`range_low`), B1 off at -21/-21 (`range_off_low`), the host's own `g = 2` (`range_gain_two`), the gain stepped in traffic (`gain_steps`) and the five mode changes above | met |
+| Gap monitor at every width code against the model | width codes 6 to 10 and a code above 10, a width change in traffic, and two placements of a start that skipped three outputs before the fix (`monitor_gap_rate256`, `_rate512`, `_rate1024`, `monitor_gap_start_early`, `_late`) | met |
+| Release 1.0's DAC words with two carriers configured | model digests of the release 1.0 model on every top-level case's stimulus equal (86 cases, every earlier entry unchanged); every DAC word of `long_traffic` and the 16 runs of `phase_sweep` against release 1.0's RTL built from its commit identical (`make rtl-compare`); `--all` on `489d24b` found all 47 cases of release 1.0 identical in 66 runs, 57,480,107 DAC words and 529,378 register reads compared, VERSION apart | met |
 | Pin-to-pin latency at most 5 us, the same after every reset and relink | 587.37 to 588.31 cycles (4.780 to 4.788 us) over 16 link phases in `phase_sweep` and `fourc_phase_sweep`, 587.62 cycles in every case of the operating range, as in release 2.1 | met |
 | DAC zero within 1 us of link-clock loss, resume without host action | 0.322 us with four carriers (`fourc_loss_reset`) | met |
-| RTL bit-exact with the model | every DAC word and register read of the 114 cases of the full suite, 114 of 114 pass | met |
-| Every clock met in nextpnr, hold too, on the committed seed and one other | comp_clk 130.21 MHz on the committed seed 1, 129.52, 136.17 and 137.34 MHz on seeds 2 to 4; link_clk 147.19 to 151.61 MHz, ctrl_clk 99.11 to 105.65 MHz; hold +333, +281, +333 and +281 ps | met on all four seeds |
-| Every seed routes within an hour | Router1 490, 472, 492 and 457 s | met |
+| RTL bit-exact with the model | every DAC word and register read of the 123 cases of the full suite, 123 of 123 pass | met |
+| Every clock met in nextpnr, hold too, on the committed seed and one other | comp_clk 141.30 MHz on the committed seed 1, 130.31, 143.31 and 136.00 MHz on seeds 2 to 4; link_clk 142.76 to 155.33 MHz, ctrl_clk 93.60 to 100.13 MHz; hold +281, +101, +281 and +333 ps | met on all four seeds |
+| Every seed routes within an hour | Router1 415, 435, 395 and 400 s | met |
 | Every clock crossing listed, synchronized and bounded on every seed | 1,777 crossings, all inside their bounds on every routed seed | met |
 | No new pin or clock | 28 ports and 12 clocks equal to release 1.0's (`tools/check_lpf.py --release 23e3a06`) | met |
-| Line coverage of the RTL at least 90% | 97.3% of 1,992 lines over the full suite | met |
+| Line coverage of the RTL at least 90% | 97.3% of 1,994 lines over the full suite | met |
 | Smoke test on the synthesized netlist, four-state run | `reset_comp`, `reset_link` and `reset_ctrl` bit-exact on the netlist (16,000, 16,000 and 12,800 DAC words), planted word caught; no unknown control output | met |
-| Resources within about a tenth more LUTs (estimate 4,400 LUT4), 9 EBRs and no multiplier over release 1.0 | 45,974 LUT4, 38,882 flip-flops, 134 EBRs and 124 multipliers on every seed: 4,195 LUT4 (10.0%) over release 1.0, 122 over release 2.1 | met |
-| CI within about 20 minutes | 10.6 minutes for 15 stages in four lanes on commit `de0f61c` (`.ci/run` from a clean clone with an empty HOME) | met |
-| Flash image with release 2.2 primary and release 1.0 golden, read back | release 2.2 at 0x000000 (USERCODE 0x00020200, equal to its VERSION) and release 1.0 at 0x800000 (USERCODE 0x00010000), each a 2,238,341-byte packed file taking 2,238,589 bytes of its slot, jump page at 0xFFFF00 to 0x800000, IDCODE 0x41113043; `tools/flash_image.py check` passed | met |
+| Resources within about a tenth more LUTs (estimate 4,400 LUT4), 9 EBRs and no multiplier over release 1.0 | 46,145 LUT4, 38,882 flip-flops, 134 EBRs and 124 multipliers on every seed: 4,366 LUT4 (10.4%) over release 1.0, 293 over release 2.1 | met |
+| CI within about 20 minutes | 8.3 minutes for 15 stages in four lanes on commit `9ce5a13`, whose code is that of `489d24b` (`.ci/run` from a clean clone with an empty HOME) | met |
+| Flash image with release 2.2 primary and release 1.0 golden, read back | release 2.2 at 0x000000 (USERCODE 0x00020200, equal to its VERSION) and release 1.0 at 0x800000 (USERCODE 0x00010000), each a 2,238,341-byte packed file taking 2,238,589 bytes of its slot, jump page at 0xFFFF00 to 0x800000, IDCODE 0x41113043; `tools/flash_image.py check` passed; the golden file is byte for byte that of the run on `a7b71e7` | met |
 
 Fallback on a device was not run. Nothing was run on hardware. Release 2.1's figures at the reference point are
 those of its own record (*Release 2.1*), and the reference figures above are the same.
+
+### Operating range
+
+Worst of twenty seeds per group of points from the release run's model stage (`make model-run`), bold where a
+target is missed; every miss is listed per point in the Makefile. "Below the range" marks points where a carrier
+off leaves a band under -21 dBFS.
+
+| Points | Plan | Count | PAPR (dB) | Worst EVM (allowance) | Gap, pass 3 (dB) | Gap, DAC (dB) | Outer, DAC (dB) | Share error | Missed |
+|---|---|---|---|---|---|---|---|---|---|
+| reference, -11/-11 | 30 | 1 | 6.968 | **a 3.91% (3.5%)** | +0.066 | -0.056 | +0.053 |  | 1 of 1 |
+| both bands at -21 dBFS | 30 | 1 | 6.968 | **a 3.91% (3.5%)** | +0.087 | -0.615 | +0.158 |  | 1 of 1 |
+| bands 10 dB apart | 30 | 2 | 6.986 | **a 4.21% (3.5%)** | +0.104 | -0.086 | +0.071 |  | 2 of 2 |
+| a band alone at -11 and -21 dBFS | 30 | 4 | 6.973 | **b 4.07% (3.5%)** | +0.080 | -0.062 | +0.170 |  | 4 of 4 |
+| both bands at -13, -15 and -19 dBFS | 30 | 3 | 6.968 | **a 3.91% (3.5%)** | +0.126 | -0.086 | +0.131 |  | 3 of 3 |
+| bands 5 dB apart | 30 | 2 | 6.978 | **b 4.04% (3.5%)** | +0.094 | -0.078 | +0.075 |  | 2 of 2 |
+| a band alone at -16 dBFS | 30 | 2 | 6.973 | **b 4.07% (3.5%)** | +0.059 | -0.362 | +0.102 |  | 2 of 2 |
+| reference, -11/-11 | 20 | 1 | 6.991 | **a 4.40% (3.5%)** | +0.123 | -0.063 | +0.018 |  | 1 of 1 |
+| both bands at -21 dBFS | 20 | 1 | 6.991 | **a 4.40% (3.5%)** | +0.131 | -0.929 | +0.048 |  | 1 of 1 |
+| bands 10 dB apart | 20 | 2 | 6.996 | **b 4.42% (3.5%)** | +0.145 | -0.117 | +0.020 |  | 2 of 2 |
+| a band alone at -11 and -21 dBFS | 20 | 4 | 6.973 | **b 4.07% (3.5%)** | +0.100 | -0.076 | +0.052 |  | 4 of 4 |
+| both bands at -13, -15 and -19 dBFS | 20 | 3 | 6.991 | **a 4.40% (3.5%)** | +0.189 | -0.121 | +0.036 |  | 3 of 3 |
+| bands 5 dB apart | 20 | 2 | 6.996 | **b 4.44% (3.5%)** | +0.150 | -0.105 | +0.021 |  | 2 of 2 |
+| a band alone at -16 dBFS | 20 | 2 | 6.973 | **b 4.07% (3.5%)** | +0.078 | -0.469 | +0.025 |  | 2 of 2 |
+| reference, -11/-11 | 4c30 | 1 | 6.994 | B1 7.82% (8%) | +0.124 | +0.031 | +0.008 | 3.1% | 0 of 1 |
+| both bands at -21 dBFS | 4c30 | 1 | 6.994 | B1 7.81% (8%) | +0.136 | -0.490 | +0.025 | 3.5% | 0 of 1 |
+| bands 10 dB apart | 4c30 | 2 | **7.009** | **A1 8.38% (8%)** | +0.183 | +0.035 | +0.013 | 5.3% | 2 of 2 |
+| a band alone at -11 and -21 dBFS | 4c30 | 4 | 6.997 | **B1 8.20% (8%)** | +0.133 | +0.020 | +0.027 | 3.1% | 4 of 4 |
+| one carrier off, -11/-11 | 4c30 | 4 | **7.011** | B1 7.13% (8%) | +0.184 | +0.023 | +0.014 | 8.8% | 2 of 4 |
+| carrier 1 of a band at +-3 dB, -11/-11 | 4c30 | 4 | **7.005** | **A1 8.14% (8%)** | +0.186 | +0.108 | +0.014 | 4.8% | 2 of 4 |
+| carrier 1 of a band at +-3 dB, -21/-21 | 4c30 | 4 | **7.005** | **A1 8.13% (8%)** | +0.181 | -0.471 | +0.032 | 4.7% | 2 of 4 |
+| both bands at -13, -15 and -19 dBFS | 4c30 | 3 | 6.994 | B1 7.82% (8%) | +0.175 | +0.002 | +0.017 | 3.2% | 0 of 3 |
+| bands 5 dB apart | 4c30 | 2 | **7.003** | **A1 8.12% (8%)** | +0.148 | +0.014 | +0.009 | 4.6% | 2 of 2 |
+| a band alone at -16 dBFS | 4c30 | 2 | 6.997 | **B1 8.20% (8%)** | +0.113 | -0.232 | +0.014 | 3.1% | 2 of 2 |
+| one carrier off, -21/-21 (below the range) | 4c30 | 4 | **7.012** | B1 7.14% (8%) | +0.132 | -0.478 | +0.040 | 8.8% | 2 of 4 |
+| one carrier off in the band at -11 dBFS, bands 10 dB apart | 4c30 | 4 | **7.264** | A1 6.99% (8%) | +0.352 | -0.000 | +0.079 | **20.0%** | 2 of 4 |
+| one carrier off in the band at -21 dBFS, bands 10 dB apart (below the range) | 4c30 | 4 | **7.007** | **B0 3.57% (3.5%)** | +0.207 | +0.051 | +0.020 | **22.9%** | 4 of 4 |
+| carrier 1 of a band at +-3 dB, -11/-21 | 4c30 | 4 | **7.032** | **A1 8.63% (8%)** | +0.195 | +0.031 | +0.018 | 5.7% | 4 of 4 |
+| a carrier off and carrier 1 of the other band at +-3 dB, -11/-11 | 4c30 | 4 | **7.033** | B1 6.98% (8%) | +0.331 | +0.144 | +0.010 | 9.0% | 4 of 4 |
+| reference, -11/-11 | 4c20 | 1 | 6.989 | B1 3.05% (3.5%) | +0.242 | +0.455 | +0.113 | 1.5% | 0 of 1 |
+| both bands at -21 dBFS | 4c20 | 1 | 6.990 | A1 3.06% (3.5%) | +0.214 | -0.901 | +0.053 | 1.5% | 0 of 1 |
+| bands 10 dB apart | 4c20 | 2 | 6.988 | B1 3.07% (3.5%) | +0.389 | +0.046 | +0.027 | 3.2% | 0 of 2 |
+| a band alone at -11 and -21 dBFS | 4c20 | 4 | 6.961 | A1 2.68% (3.5%) | +0.115 | -0.079 | +0.041 | 2.3% | 0 of 4 |
+| one carrier off, -11/-11 | 4c20 | 4 | **7.029** | A0 2.77% (3.5%) | +0.491 | +0.209 | +0.086 | 3.3% | 2 of 4 |
+| carrier 1 of a band at +-3 dB, -11/-11 | 4c20 | 4 | 6.998 | A1 3.41% (3.5%) | **+0.886** | **+1.134** | +0.323 | 6.5% | 3 of 4 |
+| carrier 1 of a band at +-3 dB, -21/-21 | 4c20 | 4 | 6.998 | A1 3.43% (3.5%) | **+0.608** | -0.703 | +0.104 | 6.8% | 1 of 4 |
+| both bands at -13, -15 and -19 dBFS | 4c20 | 3 | 6.990 | A1 3.06% (3.5%) | +0.321 | -0.072 | +0.040 | 1.5% | 0 of 3 |
+| bands 5 dB apart | 4c20 | 2 | 6.994 | B1 3.09% (3.5%) | +0.388 | +0.057 | +0.025 | 2.3% | 0 of 2 |
+| a band alone at -16 dBFS | 4c20 | 2 | 6.961 | A1 2.68% (3.5%) | +0.088 | -0.423 | +0.022 | 2.3% | 0 of 2 |
+| one carrier off, -21/-21 (below the range) | 4c20 | 4 | **7.029** | A0 2.77% (3.5%) | +0.337 | -0.745 | +0.112 | 3.7% | 2 of 4 |
+| one carrier off in the band at -11 dBFS, bands 10 dB apart | 4c20 | 4 | **7.480** | A1 2.65% (3.5%) | **+3.485** | **+1.432** | +0.327 | **26.0%** | 4 of 4 |
+| one carrier off in the band at -21 dBFS, bands 10 dB apart (below the range) | 4c20 | 4 | 6.986 | A1 2.96% (3.5%) | +0.413 | +0.077 | +0.049 | **15.0%** | 2 of 4 |
+| carrier 1 of a band at +-3 dB, -11/-21 | 4c20 | 4 | **7.002** | **A1 3.59% (3.5%)** | +0.432 | +0.024 | +0.037 | 8.6% | 2 of 4 |
+| a carrier off and carrier 1 of the other band at +-3 dB, -11/-11 | 4c20 | 4 | **7.078** | B1 2.99% (3.5%) | **+0.944** | +0.362 | +0.070 | 6.8% | 4 of 4 |
 
 ### Release 1.0, the golden image
 
 The figures of release 1.0 are those of its own release run on commit `23e3a06` (run record *Release 1.0*), at
 the two band plans of release 1.0. Its bitstream in the flash image is built again from that commit by `make
 fallback`, and in the release 2.2 run it gave the same routed figures as its own run (comp_clk 133.74 MHz,
-link_clk 141.42 MHz, ctrl_clk 101.55 MHz; Router1 1,064 s) and a bitstream of 2,238,341 bytes packed with
+link_clk 141.42 MHz, ctrl_clk 101.55 MHz; Router1 1,092 s) and a bitstream of 2,238,341 bytes packed with
 USERCODE 0x00010000.
 
 | Target | Figure | State |
