@@ -81,8 +81,9 @@ flash with its read-back check (`make flash`, *Flash image*).
 
 Release 2.2 is commit `489d24b`. It makes the image's targets hold over the specification's operating range
 (each band from -11.0 down to -21.0 dBFS on its own, a carrier off, the carriers of a band 3 dB off the plan's
-ratio, either band empty) at its 56 corners, apart from the listed misses, and it is the first release since 2.0
-whose RTL changes. The composite gain (`COMPOSITE_GAIN`, `2**g` with `g` from 0 to 2) raises the composite in the
+ratio, either band empty) at its 56 corners, apart from the listed misses, while 68 points inside the range show
+larger misses where a carrier is off and the bands are at different levels (Known issues). It is the first release
+since 2.0 whose RTL changes. The composite gain (`COMPOSITE_GAIN`, `2**g` with `g` from 0 to 2) raises the composite in the
 combiner's saturation and the output stage takes it out in its rounding, with no added cycle, and VERSION and the
 bitstream's USERCODE read 0x00020200. The gap monitor now drops a CIC output still being squared at a start, so
 the four skipped outputs are always the first four after it (run record *Gap monitor: an output in flight at a
