@@ -17,6 +17,7 @@ import numpy as np  # noqa: E402
 
 import defaults  # noqa: E402
 import model_run  # noqa: E402
+import range_trace  # noqa: E402
 from fawnmodel import cfr, host, metrics, path, stimulus  # noqa: E402
 
 SEGMENT = metrics.PSD_SIZE
@@ -58,18 +59,8 @@ def segment_energy(samples, gap):
 
 def pulse_waves(config, info, tabs, rows):
     """Complex pulses in LSB of the pass's grants at rows, as the generators made them, a cut pulse shortened."""
-    peak = np.array([info["allocations"][r][0] for r in rows], dtype=np.int64)
-    pick = np.searchsorted(info["candidates"], peak)
-    classes = np.asarray(info["classes"])[rows]
-    parts = [np.asarray(info["split"][:, k])[pick] for k in range(4)]
-    words = [config.generator_words(cls) for cls in (0, 1)]
-    freq_a = np.where(classes == 1, words[1][0], words[0][0])
-    freq_b = np.where(classes == 1, words[1][1], words[0][1])
-    table = np.where((classes == 1)[:, None], tabs[1][None, :], tabs[0][None, :])
-    c_i, c_q = cfr.pulses(*parts, freq_a, freq_b, table)
+    peak, pick, classes, kept, c_i, c_q = range_trace.grant_pulses(config, info, tabs, rows)
     waves = (c_i + 1j * c_q) / 4
-    cut = {n0: taps for n0, _, taps in info["preempted"]}
-    kept = np.array([cut.get(int(n0), cfr.PULSE_LEN) for n0 in peak])
     waves[np.arange(cfr.PULSE_LEN)[None, :] >= kept[:, None]] = 0
     return peak, classes, kept, np.abs(info["alpha"][pick] @ np.array([1, 1j])), waves
 

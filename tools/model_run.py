@@ -69,6 +69,11 @@ RATIO_LEVELS = (-11.0, -21.0)
 RATIO_STEPS = (3.0, -3.0)
 
 
+def band_ratio(band, step):
+    """ratio_db of host.operating_point with carrier 1 of band 0 (A) or 1 (B) step dB off the plan's ratio."""
+    return (step, 0.0) if band == 0 else (0.0, step)
+
+
 def corner_points(plan):
     """Arguments of host.operating_point at each corner of a plan. The empty
     band of a band-alone corner is named at the level of the other."""
@@ -82,8 +87,7 @@ def corner_points(plan):
         for level in RATIO_LEVELS:
             for band in (0, 1):
                 for step in RATIO_STEPS:
-                    ratio = (step, 0.0) if band == 0 else (0.0, step)
-                    points.append({"level_a_dbfs": level, "level_b_dbfs": level, "ratio_db": ratio})
+                    points.append({"level_a_dbfs": level, "level_b_dbfs": level, "ratio_db": band_ratio(band, step)})
     return points
 
 
@@ -125,13 +129,12 @@ def inside_points(plan):
         a, b = INSIDE_RATIO_LEVELS
         for band in (0, 1):
             for step in RATIO_STEPS:
-                ratio = (step, 0.0) if band == 0 else (0.0, step)
-                points.append({"level_a_dbfs": a, "level_b_dbfs": b, "ratio_db": ratio})
+                points.append({"level_a_dbfs": a, "level_b_dbfs": b, "ratio_db": band_ratio(band, step)})
         level = INSIDE_OFF_RATIO_LEVEL
         for off, band in (("A0", 1), ("B0", 0)):
             for step in RATIO_STEPS:
-                ratio = (step, 0.0) if band == 0 else (0.0, step)
-                points.append({"level_a_dbfs": level, "level_b_dbfs": level, "off": (off,), "ratio_db": ratio})
+                points.append({"level_a_dbfs": level, "level_b_dbfs": level, "off": (off,),
+                               "ratio_db": band_ratio(band, step)})
     return points
 
 

@@ -99,27 +99,31 @@ def region_power(samples, plan):
             for name, mask in region_masks(freq, plan).items()}
 
 
-def pass_totals(n, config, info, tabs):
-    """Unrounded sum of the pass's pulses over n samples in quarter LSB, as run_pass builds it."""
-    if not info["allocations"]:
-        return np.zeros(n), np.zeros(n)
-    peak = np.array([a[0] for a in info["allocations"]], dtype=np.int64)
+def grant_pulses(config, info, tabs, rows=None):
+    """Peaks, classes, kept taps and pulses in quarter LSB of the pass's grants (every grant, or
+    those at rows), as the generators made them; a preempted pulse keeps its first taps only."""
+    allocations = info["allocations"] if rows is None else [info["allocations"][r] for r in rows]
+    peak = np.array([a[0] for a in allocations], dtype=np.int64)
     pick = np.searchsorted(info["candidates"], peak)
-    classes = np.asarray(info["classes"])
+    classes = np.asarray(info["classes"]) if rows is None else np.asarray(info["classes"])[rows]
     parts = [np.asarray(info["split"][:, k])[pick] for k in range(4)]
     words = [config.generator_words(cls) for cls in (0, 1)]
     freq_a = np.where(classes == 1, words[1][0], words[0][0])
     freq_b = np.where(classes == 1, words[1][1], words[0][1])
     table = np.where((classes == 1)[:, None], tabs[1][None, :], tabs[0][None, :])
     c_i, c_q = cfr.pulses(*parts, freq_a, freq_b, table)
+    cut = {n0: taps for n0, _, taps in info["preempted"]}
+    kept = np.array([cut.get(int(n0), cfr.PULSE_LEN) for n0 in peak], dtype=np.int64)
+    return peak, pick, classes, kept, c_i, c_q
+
+
+def pass_totals(n, config, info, tabs):
+    """Unrounded sum of the pass's pulses over n samples in quarter LSB, as run_pass builds it."""
+    if not info["allocations"]:
+        return np.zeros(n), np.zeros(n)
+    peak, _, _, kept, c_i, c_q = grant_pulses(config, info, tabs)
     where = peak[:, None] - cfr.H_MAX + np.arange(cfr.PULSE_LEN)[None, :]
-    inside = (where >= 0) & (where < n)
-    if info["preempted"]:
-        kept = np.full(len(peak), cfr.PULSE_LEN)
-        row = {n0: r for r, n0 in enumerate(peak.tolist())}
-        for n0, _, taps in info["preempted"]:
-            kept[row[n0]] = taps
-        inside &= np.arange(cfr.PULSE_LEN)[None, :] < kept[:, None]
+    inside = (where >= 0) & (where < n) & (np.arange(cfr.PULSE_LEN)[None, :] < kept[:, None])
     return (np.bincount(where[inside], weights=c_i[inside].astype(float), minlength=n),
             np.bincount(where[inside], weights=c_q[inside].astype(float), minlength=n))
 
