@@ -94,7 +94,7 @@ shipping configuration at the reference plans, the DAC words are those of releas
 release 1.0.
 
 `make release MODEL_JOBS=12` ran on `489d24b` from a clean checkout with an empty build folder and passed every
-stage (run record *Release 2.2*). The later commits change documents, run records and `runs/placement.png` only.
+stage (run record *Release 2.2*). The later commits change documents, run records and `runs/placement.png`, and `00df07a` makes `tools/range_trace.py`, `tools/gap_trace.py` and `tools/model_run.py` share two pieces of code without changing their output (the RTL, the model and the tests are those of the run).
 Seed 1 of that run is the primary image of the SPI flash, with release 1.0 (commit `23e3a06`), built from its own
 commit with its own flow and seed, as the golden image (*Flash image*). Every figure below comes from that run
 unless the row names another. The model figures are the worst of twenty seeds of 2,457,600 composite samples
