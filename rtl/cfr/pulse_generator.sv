@@ -1,4 +1,4 @@
-// Dual-band pulse generator. A start loads the class, its table bank, the
+// Dual-band pulse generator. A start takes the class, its table bank, the
 // band frequency words and the NCO start phases (-H_max times the word, so the
 // phase is zero at the centre tap) and runs the pulse for PULSE_LEN cycles.
 // Each band's excess turns with its own NCO and the sum of the bands is
@@ -55,7 +55,6 @@ module pulse_generator #(
 
   // band NCOs
   logic [31:0] phase_a, phase_b, step_a, step_b, skew_a, skew_b;
-  logic        class_held, bank_held;
 
   assign skew_a = PHASE_SKEW > 0 ? freq_a : PHASE_SKEW < 0 ? -freq_a : '0;
   assign skew_b = PHASE_SKEW > 0 ? freq_b : PHASE_SKEW < 0 ? -freq_b : '0;
@@ -66,8 +65,6 @@ module pulse_generator #(
       phase_b    <= start_phase_b + skew_b;
       step_a     <= freq_a;
       step_b     <= freq_b;
-      class_held <= pulse_class;
-      bank_held  <= bank;
     end else begin
       phase_a    <= phase_a + step_a;
       phase_b    <= phase_b + step_b;
@@ -92,9 +89,17 @@ module pulse_generator #(
     .sine_b  (cosine_b)
   );
 
-  // start and activity delays
+  // Start and activity delays. The class and bank of each start travel
+  // with it to the table index, so a pulse that starts within six cycles of
+  // another keeps its own table.
   logic  [6:1] start_d;
+  logic  [6:1] class_d, bank_d;
   logic [10:1] running_d;
+
+  always_ff @(posedge comp_clk) begin
+    class_d <= {class_d[5:1], pulse_class};
+    bank_d  <= {bank_d[5:1], bank};
+  end
 
   always_ff @(posedge comp_clk or posedge comp_rst) begin
     if (comp_rst) begin
@@ -181,8 +186,8 @@ module pulse_generator #(
     if (start_d[6]) begin
       index       <= 7'(CENTRE);
       falling     <= 1'b1;
-      table_class <= class_held;
-      table_bank  <= bank_held;
+      table_class <= class_d[6];
+      table_bank  <= bank_d[6];
     end else begin
       index       <= falling ? index - 1'b1 : index + 1'b1;
       falling     <= falling && index != 7'd1;

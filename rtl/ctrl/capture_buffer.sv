@@ -58,21 +58,21 @@ module capture_buffer
     stop_last <= stop_seen;
   end
 
-  // tap selection, magnitude and trigger test, one register each, with the
-  // samples delayed alongside so the trigger sample is the one written with it
+  // Tap selection, magnitude and trigger test, one register each, with the
+  // points delayed alongside so the trigger sample is the one written with it.
+  // The taps select from the delayed points, after the delay, so the first
+  // entries written after an arm already come from the new tap points.
   iq18_t       trigger_point;
-  iq18_t       tap_sample [3][3];
+  iq18_t       delayed_points [3][5];
   logic [17:0] magnitude_i, magnitude_q;
   logic [2:0]  alarm_delay;
   logic        trigger_now;
 
   always_ff @(posedge comp_clk) begin
     trigger_point <= points[tap_point[0] > 3'd4 ? 3'd0 : tap_point[0]];
-    for (int t = 0; t < 3; t++) begin
-      tap_sample[t][0] <= points[tap_point[t] > 3'd4 ? 3'd0 : tap_point[t]];
-      tap_sample[t][1] <= tap_sample[t][0];
-      tap_sample[t][2] <= tap_sample[t][1];
-    end
+    delayed_points[0] <= points;
+    delayed_points[1] <= delayed_points[0];
+    delayed_points[2] <= delayed_points[1];
 
     magnitude_i <= trigger_point.i[17] ? 18'(-trigger_point.i) : trigger_point.i;
     magnitude_q <= trigger_point.q[17] ? 18'(-trigger_point.q) : trigger_point.q;
@@ -148,7 +148,7 @@ module capture_buffer
 
   for (genvar t = 0; t < 3; t++) begin : g_tap
     iq18_t sample;
-    assign sample = tap_sample[t][2];
+    assign sample = delayed_points[2][tap_point[t] > 3'd4 ? 3'd0 : tap_point[t]];
 
     logic [BANKS-1:0][35:0] bank_word;
     logic [2:0]  read_bank;

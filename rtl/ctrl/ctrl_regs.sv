@@ -78,7 +78,7 @@ module ctrl_regs
   `include "cfg_defaults.svh"
 
   localparam logic [31:0] ID_VALUE      = 32'h4643_5231;
-  localparam logic [31:0] VERSION_VALUE = 32'h0002_0200;
+  localparam logic [31:0] VERSION_VALUE = 32'h0002_0300;
   localparam logic [31:0] REFUSED       = 32'h8000_0000;
   localparam int          READ_LATENCY  = 4;
 
@@ -105,6 +105,10 @@ module ctrl_regs
   assign busy = commit_pending || commit_busy;
 
   // address decode
+  function automatic logic capture_address(input logic [23:0] addr);
+    return addr >= 24'h100000 && addr <= 24'h117FFF;
+  endfunction
+
   logic in_table, in_table1, in_pass, in_pass_class, in_ccdf, in_capture;
   logic [1:0] pass_index, pass_class_index;
   logic [1:0] pass_field;
@@ -114,7 +118,7 @@ module ctrl_regs
   assign in_pass       = bus_addr >= 24'h000030 && bus_addr <= 24'h00003B;
   assign in_pass_class = bus_addr >= 24'h000040 && bus_addr <= 24'h00004B;
   assign in_ccdf       = bus_addr >= 24'h000400 && bus_addr <= 24'h0005FF;
-  assign in_capture    = bus_addr >= 24'h100000 && bus_addr <= 24'h117FFF;
+  assign in_capture    = capture_address(bus_addr);
   assign pass_index       = 2'((bus_addr[7:0] - 8'h30) >> 2);
   assign pass_class_index = 2'((bus_addr[7:0] - 8'h40) >> 2);
   assign pass_field       = bus_addr[1:0];
@@ -140,7 +144,7 @@ module ctrl_regs
            (addr >= 24'h000200 && addr <= 24'h000202) ||
            (addr >= 24'h000300 && addr <= 24'h000304) ||
            (addr >= 24'h000400 && addr <= 24'h0005FF) ||
-           (addr >= 24'h100000 && addr <= 24'h117FFF);
+           capture_address(addr);
   endfunction
 
   logic refuse_domain;
@@ -383,7 +387,7 @@ module ctrl_regs
           endcase
         end else if (addr >= 24'h000400 && addr <= 24'h0005FF) begin
           value = monitor_rdata;
-        end else if (addr >= 24'h100000) begin
+        end else if (capture_address(addr)) begin
           value = capture_rdata;
         end
       end

@@ -120,6 +120,7 @@ module link_path #(
     .link_clk     (link_clk),
     .comp_clk     (comp_clk),
     .comp_clk_90  (comp_clk_90),
+    .comp_rst     (comp_rst),
     .link_running (link_running),
     .quarter      (measured_quarter),
     .valid        (measure_valid)

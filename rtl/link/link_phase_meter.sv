@@ -2,13 +2,14 @@
 // and 270 degrees of comp_clk, and the quarter in which it changes is taken by
 // majority over a window of 128 comp_clk cycles. The quarter is the position
 // of the link_clk rising edge after the comp_clk rising edge. A window counts
-// only if it started after the link domain left reset and the toggle moved in
-// every cycle of it.
+// only if it started after both the link and the composite domain left reset
+// and the toggle moved in every cycle of it.
 
 module link_phase_meter (
   input  logic       link_clk,
   input  logic       comp_clk,
   input  logic       comp_clk_90,
+  input  logic       comp_rst,
   input  logic       link_running,
   output logic [1:0] quarter,
   output logic       valid
@@ -95,7 +96,7 @@ module link_phase_meter (
   // Majority over the window. The last two cycles of a window carry no vote,
   // so the pairwise winners can be registered before the final compare.
   logic [6:0]      window_count = '0;
-  logic            window_good  = 1'b0;
+  logic            window_good  = 1'b1;
   logic [3:0][6:0] votes        = '0;
   logic [1:0]      best_low     = '0;
   logic [1:0]      best_high    = '0;
@@ -104,33 +105,48 @@ module link_phase_meter (
   logic [1:0]      result       = '0;
   logic            result_valid = 1'b0;
 
-  always_ff @(posedge comp_clk) begin
-    window_count <= window_count + 7'd1;
-
-    if (window_count < 7'd126) begin
-      votes[instant] <= votes[instant] + 7'd1;
-      if (!moving) window_good <= 1'b0;
-    end
-
-    if (window_count == 7'd126) begin
-      best_low  <= (votes[1] > votes[0]) ? 2'd1 : 2'd0;
-      vote_low  <= (votes[1] > votes[0]) ? votes[1] : votes[0];
-      best_high <= (votes[3] > votes[2]) ? 2'd3 : 2'd2;
-      vote_high <= (votes[3] > votes[2]) ? votes[3] : votes[2];
-    end
-
-    if (window_count == 7'd127) begin
-      result       <= (vote_high > vote_low) ? best_high : best_low;
-      result_valid <= window_good;
-      votes        <= '0;
-      window_good  <= 1'b1;
-    end
-
-    if (!running_sync[1]) begin
+  // The composite start-up runs comp_clk in quarters that it then rejects,
+  // so a window that spans it can end on a wrong majority. The composite
+  // reset clears the window and the result, as a link reset does.
+  always_ff @(posedge comp_clk or posedge comp_rst) begin
+    if (comp_rst) begin
       window_count <= '0;
       window_good  <= 1'b1;
       votes        <= '0;
+      best_low     <= '0;
+      best_high    <= '0;
+      vote_low     <= '0;
+      vote_high    <= '0;
+      result       <= '0;
       result_valid <= 1'b0;
+    end else begin
+      window_count <= window_count + 7'd1;
+
+      if (window_count < 7'd126) begin
+        votes[instant] <= votes[instant] + 7'd1;
+        if (!moving) window_good <= 1'b0;
+      end
+
+      if (window_count == 7'd126) begin
+        best_low  <= (votes[1] > votes[0]) ? 2'd1 : 2'd0;
+        vote_low  <= (votes[1] > votes[0]) ? votes[1] : votes[0];
+        best_high <= (votes[3] > votes[2]) ? 2'd3 : 2'd2;
+        vote_high <= (votes[3] > votes[2]) ? votes[3] : votes[2];
+      end
+
+      if (window_count == 7'd127) begin
+        result       <= (vote_high > vote_low) ? best_high : best_low;
+        result_valid <= window_good;
+        votes        <= '0;
+        window_good  <= 1'b1;
+      end
+
+      if (!running_sync[1]) begin
+        window_count <= '0;
+        window_good  <= 1'b1;
+        votes        <= '0;
+        result_valid <= 1'b0;
+      end
     end
   end
 

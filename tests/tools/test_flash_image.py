@@ -17,7 +17,7 @@ TOOL = ROOT / "tools" / "flash_image.py"
 FLASH_MBIT = 128
 FLASH_BYTES = FLASH_MBIT * 1024 * 1024 // 8
 GOLDEN = 0x800000
-UPGRADE_USERCODE = 0x00020200
+UPGRADE_USERCODE = 0x00020300
 RELEASE_USERCODE = 0x00010000
 PACK = ["--spimode", "qspi", "--freq", "38.8"]
 
@@ -84,7 +84,7 @@ def test_good_image(build):
     assert "flash image check: passed" in out
     lines = out.splitlines()
     assert lines[1].split()[0:2] == ["0x000000", str(256 + os.path.getsize(build["upgrade"]) - 8)]
-    assert "0x00020200  0x41113043  primary, boots first, next boot 0x800000" in lines[1]
+    assert "0x00020300  0x41113043  primary, boots first, next boot 0x800000" in lines[1]
     assert "0x00010000  0x41113043  golden, loaded when the primary fails, next boot 0x000000" in lines[2]
     assert lines[3].startswith("0xffff00") and lines[3].endswith("jump to 0x800000")
     assert "configuration clock 38.8 MHz" in out
@@ -94,8 +94,8 @@ def test_images_swapped(build, tmp_path):
     image = assemble(build["release"], build["upgrade"], GOLDEN, tmp_path / "swapped.bin")
     code, out = check(image, build["upgrade"], build["release"])
     assert code == 1
-    assert "FAIL primary: USERCODE 0x00010000 in flash where 0x00020200 is due" in out
-    assert "FAIL golden: USERCODE 0x00020200 in flash where 0x00010000 is due" in out
+    assert "FAIL primary: USERCODE 0x00010000 in flash where 0x00020300 is due" in out
+    assert "FAIL golden: USERCODE 0x00020300 in flash where 0x00010000 is due" in out
     assert "FAIL primary: flash differs from upgrade.bit as ecpmulti writes it" in out
 
 
@@ -139,8 +139,8 @@ def test_wrong_usercode(build, tmp_path):
     image = assemble(build["upgrade_as_release"], build["release"], GOLDEN, tmp_path / "usercode.bin")
     code, out = check(image, build["upgrade_as_release"], build["release"])
     assert code == 1
-    assert "FAIL primary upgrade_as_release.bit: USERCODE 0x00010000 where 0x00020200 is due" in out
-    assert "FAIL primary: USERCODE 0x00010000 in flash where 0x00020200 is due" in out
+    assert "FAIL primary upgrade_as_release.bit: USERCODE 0x00010000 where 0x00020300 is due" in out
+    assert "FAIL primary: USERCODE 0x00010000 in flash where 0x00020300 is due" in out
     code, out = check(build["image"], build["upgrade"], build["release"], primary_usercode=RELEASE_USERCODE)
     assert code == 1 and "a host cannot tell them apart" in out
 
@@ -158,7 +158,7 @@ def test_one_configuration_bit_changed(build, tmp_path):
 
 def test_version_register(build, tmp_path):
     upgrade_rtl = tmp_path / "upgrade_regs.sv"
-    upgrade_rtl.write_text("  localparam logic [31:0] VERSION_VALUE = 32'h0002_0200;\n")
+    upgrade_rtl.write_text("  localparam logic [31:0] VERSION_VALUE = 32'h0002_0300;\n")
     stale_rtl = tmp_path / "stale_regs.sv"
     stale_rtl.write_text("  localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;\n")
     code, out = check(build["image"], build["upgrade"], build["release"],
