@@ -60,19 +60,29 @@ module capture_buffer
 
   // Tap selection, magnitude and trigger test, one register each, with the
   // points delayed alongside so the trigger sample is the one written with it.
-  // The taps select from the delayed points, after the delay, so the first
-  // entries written after an arm already come from the new tap points.
+  // Each tap selects at the end of the delay, and in the arm cycle from
+  // CAPTURE_CTRL itself, because tap_point only takes the new points at that
+  // edge and the first entry is written from the sample selected there.
   iq18_t       trigger_point;
-  iq18_t       delayed_points [3][5];
+  iq18_t       delayed_points [2][5];
+  iq18_t       tap_sample [3];
+  logic [2:0]  tap_select [3];
+
   logic [17:0] magnitude_i, magnitude_q;
   logic [2:0]  alarm_delay;
   logic        trigger_now;
+
+  always_comb begin
+    for (int t = 0; t < 3; t++)
+      tap_select[t] = (arm_seen != arm_last) ? capture_ctrl[4*t+4 +: 3] : tap_point[t];
+  end
 
   always_ff @(posedge comp_clk) begin
     trigger_point <= points[tap_point[0] > 3'd4 ? 3'd0 : tap_point[0]];
     delayed_points[0] <= points;
     delayed_points[1] <= delayed_points[0];
-    delayed_points[2] <= delayed_points[1];
+    for (int t = 0; t < 3; t++)
+      tap_sample[t] <= delayed_points[1][tap_select[t] > 3'd4 ? 3'd0 : tap_select[t]];
 
     magnitude_i <= trigger_point.i[17] ? 18'(-trigger_point.i) : trigger_point.i;
     magnitude_q <= trigger_point.q[17] ? 18'(-trigger_point.q) : trigger_point.q;
@@ -148,7 +158,7 @@ module capture_buffer
 
   for (genvar t = 0; t < 3; t++) begin : g_tap
     iq18_t sample;
-    assign sample = delayed_points[2][tap_point[t] > 3'd4 ? 3'd0 : tap_point[t]];
+    assign sample = tap_sample[t];
 
     logic [BANKS-1:0][35:0] bank_word;
     logic [2:0]  read_bank;
