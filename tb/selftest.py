@@ -56,6 +56,17 @@ def loud_after_dropout(outdir):
     path.write_text("\n".join(lines) + "\n")
 
 
+def wrong_quarter(outdir):
+    """Move the phase quarter logged with the last anchor on by one, as a stale meter window gives."""
+    path = pathlib.Path(outdir) / "events.txt"
+    lines = path.read_text().splitlines()
+    row = max(i for i, line in enumerate(lines) if line.split()[1:2] == ["anchor"])
+    parts = lines[row].split()
+    parts[3] = str((int(parts[3]) + 1) % 4)
+    lines[row] = " ".join(parts)
+    path.write_text("\n".join(lines) + "\n")
+
+
 CASES = {
     "selftest_pass_checker": dict(suites=("ci", "full"), kind="pass", case="pass_random", plant=flip_pass_output),
     "selftest_top_word": dict(suites=("ci", "full"), kind="top", case="short_traffic", plant=flip_dac_word,
@@ -64,6 +75,8 @@ CASES = {
                               expect="differ from the model"),
     "selftest_top_mute": dict(suites=("full",), kind="top", case="dropout_relink", plant=loud_after_dropout,
                               expect="not zero 1 us"),
+    "selftest_top_quarter": dict(suites=("full",), kind="top", case="reference_stop_phase", plant=wrong_quarter,
+                                 expect="the pins give quarter"),
     "selftest_link_checker": dict(suites=("ci", "full"), kind="link", case="link_offsets", plant="flip"),
 }
 

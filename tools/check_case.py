@@ -213,6 +213,10 @@ def check(run_dir, latency=None, search=(0, 1200), verbose=True):
               if kind == "anchor" and len(args) > 2]
     if phases:
         notes.append("phase quarter and capture edge at each anchor: " + ", ".join(phases))
+    if checks.get("phase_quarter_from_pins"):
+        found, remarks = check_phase_quarters(case, events)
+        failures += found
+        notes += remarks
     if live == 0:
         failures.append("no unmuted DAC word was compared")
     if np.any(bad):
@@ -313,7 +317,8 @@ def check(run_dir, latency=None, search=(0, 1200), verbose=True):
         if "expect" in plan:
             mask = plan.get("mask", 0xFFFFFFFF)
             if (data & mask) != (plan["expect"] & mask):
-                failures.append(f"read of {plan['register']} at {t_fs / 1e9:.2f} us gave {data:#010x}, "
+                name = plan["register"] + (f" ({address:#08x})" if plan.get("index") else "")
+                failures.append(f"read of {name} at {t_fs / 1e9:.2f} us gave {data:#010x}, "
                                 f"expected {plan['expect']:#x} under mask {mask:#x}")
 
     # Latched registers read over QSPI must equal the values logged from the hierarchy
@@ -382,6 +387,51 @@ def check(run_dir, latency=None, search=(0, 1200), verbose=True):
     return failures, notes
 
 
+# A link clock edge closer than this to a quarter boundary of the composite cycle has no
+# quarter that the phase meter must give
+QUARTER_MARGIN_FS = 400_000
+
+
+def pin_quarter(case, t_fs):
+    """Quarter of the composite cycle in which the link clock rises after the radio reference
+    rises, at the pins near t_fs, and its distance from the nearest quarter boundary in fs. Both
+    PLLs put their divided clocks equally far behind their input edges, so the phase at the pins is
+    the phase that the meter sees."""
+    skew = case["link"]["clock_skew_ps"]
+    skew_fs = int(round((skew or 0.0) * 1000))
+    # the link clock rises at every fourth bit edge, the reference two bit times after it
+    bit = 4 * max(0, int(t_fs // scenario.COMP_FS))
+    link_rise = int(scenario.edge_fs(case, bit, skew_fs))
+    reference_phase = int(round(case["reference"]["phase_ps"] * 1000))
+    reference_rise = (bit + 2) * scenario.BIT_NUM // scenario.BIT_DEN + reference_phase
+    lead = (link_rise - reference_rise) % scenario.COMP_FS
+    quarter_fs = scenario.COMP_FS / 4
+    inside = lead % quarter_fs
+    return int(lead // quarter_fs), min(inside, quarter_fs - inside)
+
+
+def check_phase_quarters(case, events):
+    """LINK_PHASE latched at each anchor against the quarter of the phase at the pins."""
+    failures, notes = [], []
+    anchors = [(t_fs, args) for t_fs, kind, args in events if kind == "anchor"]
+    if not anchors:
+        return ["no anchor to compare LINK_PHASE with the pins"], notes
+    wanted = []
+    for t_fs, args in anchors:
+        quarter, margin = pin_quarter(case, t_fs)
+        wanted.append(str(quarter))
+        if len(args) < 2:
+            failures.append(f"anchor at {t_fs / 1e9:.2f} us: no phase quarter logged")
+        elif margin < QUARTER_MARGIN_FS:
+            failures.append(f"anchor at {t_fs / 1e9:.2f} us: the link clock rises {margin / 1e3:.0f} ps from a "
+                            f"quarter boundary, closer than {QUARTER_MARGIN_FS / 1e3:.0f} ps, so no quarter is defined")
+        elif int(args[1]) != quarter:
+            failures.append(f"anchor at {t_fs / 1e9:.2f} us: LINK_PHASE quarter {args[1]}, the pins give "
+                            f"quarter {quarter}")
+    notes.append("phase quarter at the pins at each anchor: " + ", ".join(wanted))
+    return failures, notes
+
+
 # Cycles from each tap point to the DAC pins: three passes of D = 164, the output stage
 # (23) and the DAC register and ODDRX2F (3), as the specification's latency table counts them
 PASS_DELAY = 164
@@ -399,6 +449,9 @@ HOST_TRIGGER_BOUND = 32
 # edge that takes the arm write, and that edge comes 40 to 80 ns after the last rising SCK edge
 # of the word (the interface document's Capture and QSPI sections), so 11 to 20 samples after it
 HOST_TRIGGER_WINDOW = (11, 20)
+# The first sample written after an arm is three samples older than the host trigger sample,
+# so with the host trigger the buffer holds three new samples below the trigger index
+FIRST_WRITE_LEAD = 3
 GAP_SEARCH = (-16, 48)
 # The newest input of the first CIC output after a GAP_FREQ change lies 17 samples before the
 # first sample of the new phase ramp. It is one sample later after a change of the rate, and
@@ -427,10 +480,11 @@ def padded_bands(case, bands):
     band_a, band_b = bands["band_a"], bands["band_b"]
     ends = [c["read_at_us"] for c in case["capture"]]
     ends += [a["at_us"] for a in case["access"] if a["register"] in ("GAP_POWER", "ALARM")]
-    # the clip and pulse counts stand still once the traffic has left the path, so a late read
+    # the clip, pulse and drop counts stand still once the traffic has left the path, so a late read
     # needs only the tails of the last frames in the model
     tails_us = (case["frames"] + QUIET_FRAMES) * scenario.FRAME_FS / 1e9
     counters = ("COMBINER_CLIPS", "OUTPUT_CLIPS") + tuple(f"PASS{p}_PULSES{t}" for p in (1, 2, 3) for t in (0, 1))
+    counters += tuple(f"PASS{p}_DROPS" for p in (1, 2, 3))
     ends += [min(a["at_us"], tails_us) for a in case["access"] if a["register"] in counters]
     if not ends:
         return {"band_a": band_a, "band_b": band_b}
@@ -555,7 +609,7 @@ def check_captures(case, result, clock, events, accesses):
         else:
             newest_first = middle + kept
             position = monitors.CAPTURE_DEPTH - 1 - kept
-            written_before = 0 if mode == 0 else max(predicted - arm_index - 8, 0)
+            written_before = FIRST_WRITE_LEAD if mode == 0 else max(predicted - arm_index - 8, 0)
             first_valid = max(position - written_before, 0)
 
         taps = {}
@@ -580,6 +634,12 @@ def check_captures(case, result, clock, events, accesses):
             point, index, got_i, got_q = taps[tap]
             exp_i, exp_q = monitors.capture_window(signals[point], newest)
             return np.flatnonzero((exp_i[index] != got_i) | (exp_q[index] != got_q)), exp_i, exp_q
+
+        def first_differences(tap, newest):
+            _, index, got_i, got_q = taps[tap]
+            bad, exp_i, exp_q = differences(tap, newest)
+            return ", ".join(f"index {index[r]} got ({got_i[r]},{got_q[r]}) expected "
+                             f"({exp_i[index[r]]},{exp_q[index[r]]})" for r in bad[:3])
 
         # place the capture by the tap with most nonzero samples that fits at one position only
         common, source, best = None, None, None
@@ -608,18 +668,16 @@ def check_captures(case, result, clock, events, accesses):
                 bad, tap, newest = best
                 failures.append(f"{label}: no tap matches the model at a single position within {CAPTURE_SEARCH} "
                                 f"samples of the estimate; the best, tap {tap} with newest n={newest}, has {bad} "
-                                f"samples different")
+                                f"samples different: {first_differences(tap, newest)}")
             continue
 
         for tap, (point, index, got_i, got_q) in sorted(taps.items()):
             newest = common - POINT_LAG[point]
-            bad, exp_i, exp_q = differences(tap, newest)
+            bad = differences(tap, newest)[0]
             nonzero = int(np.count_nonzero(got_i | got_q))
             if len(bad):
-                detail = ", ".join(f"index {index[r]} got ({got_i[r]},{got_q[r]}) expected "
-                                   f"({exp_i[index[r]]},{exp_q[index[r]]})" for r in bad[:3])
                 failures.append(f"{label} tap {tap} (point {point}): {len(bad)} of {len(index)} samples differ from "
-                                f"the model with the newest at n={newest}: {detail}")
+                                f"the model with the newest at n={newest}: {first_differences(tap, newest)}")
             else:
                 notes.append(f"{label} tap {tap} (point {point}): {len(index)} samples equal to the model, "
                              f"newest at n={newest}, {nonzero} nonzero")
@@ -1714,6 +1772,21 @@ def class_checks(run_dir, case, result, clock, events, accesses, setting, links,
                 failures.append(f"pass {number + 1} of the model run cuts {ones} class 1 pulses by preemption, "
                                 f"the case needs at least {least}")
 
+    early = checks.get("early_cuts_min")
+    if early:
+        for number, least in enumerate(early):
+            cuts = result.info[number].get("preempted", [])
+            seen = early_cuts(grants[number], cuts, setting)
+            notes.append(f"pass {number + 1}: {sum(1 for cut in cuts if cut[2] <= EARLY_CUT_TAPS)} victims cut "
+                         f"within {EARLY_CUT_TAPS} samples of their start, {len(seen)} of them on other table "
+                         f"words than the pulse that cut them" + "".join(
+                             f", n0={n0} generator {gen} class {victim} cut by class {cutter} at n1={n0 + kept}"
+                             for n0, gen, kept, victim, cutter in seen[:4]))
+            if len(seen) < least:
+                failures.append(f"pass {number + 1} of the model run cuts {len(seen)} pulses within "
+                                f"{EARLY_CUT_TAPS} samples of their start on other table words than the "
+                                f"pulse that cut them, the case needs at least {least}")
+
     if checks.get("class1_swap_invisible"):
         # the same run with class 1 never off bank 0 must give the same words while no share is set
         plain = [(start, dataclasses.replace(config, table_bank1=0)) for start, config in epochs]
@@ -1772,6 +1845,42 @@ def class_checks(run_dir, case, result, clock, events, accesses, setting, links,
         failures += found
         notes += remarks
     return failures, notes
+
+
+# A generator start reaches the table index six cycles later, so a victim cut within five samples
+# of its start has its table chosen while the next start is already under way.
+EARLY_CUT_TAPS = 5
+
+
+def early_cuts(grants, cuts, setting):
+    """(victim n0, generator, taps kept, victim class, class of the cutting pulse) of every cut of one
+    pass that keeps at most EARLY_CUT_TAPS taps and whose victim reads other table words at those taps
+    than the pulse that cut it. Each pulse takes its class's bank in use at its own peak."""
+    from fawnmodel.cfr import H_MAX
+    kinds = {(n0, gen): cls for n0, gen, cls in grants}
+    starts = [start for start, _ in setting.epochs]
+
+    def words(n0, cls, entries):
+        number = int(np.searchsorted(starts, n0, side="right")) - 1
+        config = setting.epochs[number][1]
+        pair, bank = ((setting.tables[number], config.table_bank) if cls == 0 else
+                      (setting.tables1[number], config.table_bank1))
+        return np.asarray(pair[bank], dtype=np.int64)[entries]
+
+    found = []
+    for n0, gen, kept in cuts:
+        n0, gen, kept = int(n0), int(gen), int(kept)
+        if kept > EARLY_CUT_TAPS:
+            continue
+        n1 = n0 + kept
+        if (n0, gen) not in kinds or (n1, gen) not in kinds:
+            raise CheckError(f"a cut at n0={n0} on generator {gen} has no grant of its own or of the "
+                             f"pulse that cut it")
+        entries = H_MAX - np.arange(kept)
+        victim, cutter = kinds[(n0, gen)], kinds[(n1, gen)]
+        if np.any(words(n0, victim, entries) != words(n1, cutter, entries)):
+            found.append((n0, gen, kept, victim, cutter))
+    return found
 
 
 # The last configuration copy of a pass (the table banks, age 40) reloads when the commit marker is
