@@ -3,7 +3,8 @@
 BUILD   ?= build
 TOP     := fawn_cfr
 PYTHON  ?= python3
-SEED    ?= 1
+# the committed seed, whose routed image is packed and shipped
+SEED    ?= 2
 SEEDS   ?= 1 2 3 4
 STAGE   := BUILD=$(BUILD) $(PYTHON) tools/stage.py
 
@@ -15,7 +16,9 @@ LPF     := constraints/fawn_cfr.lpf
 CELLS   := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 
 PREPLACE := constraints/fixed_cells.py constraints/dsp_rows.py constraints/constant_drivers.py
-NEXTPNR_ARGS := --85k --package CABGA756 --speed 8 --placer static $(addprefix --pre-place ,$(PREPLACE))
+PREROUTE := constraints/probe_routes.py
+NEXTPNR_ARGS := --85k --package CABGA756 --speed 8 --placer static $(addprefix --pre-place ,$(PREPLACE)) \
+                $(addprefix --pre-route ,$(PREROUTE))
 # make pnr takes no options that let timing fail
 PNR_FLAGS ?=
 
@@ -147,7 +150,7 @@ device-pack: $(BUILD)/pack/$(TOP).json
 # place and route, one seed
 $(BUILD)/pnr/seed$(SEED)/$(TOP).config: $(BUILD)/synth/$(TOP).json FORCE
 	@mkdir -p $(BUILD)/pnr/seed$(SEED)
-	$(STAGE) pnr-seed$(SEED) --inputs $< $(LPF) $(PREPLACE) --outputs $@ $(BUILD)/pnr/seed$(SEED)/report.json -- \
+	$(STAGE) pnr-seed$(SEED) --inputs $< $(LPF) $(PREPLACE) $(PREROUTE) --outputs $@ $(BUILD)/pnr/seed$(SEED)/report.json -- \
 	    sh -c 'nextpnr-ecp5 $(NEXTPNR_ARGS) $(PNR_FLAGS) --seed $(SEED) --json $< --lpf $(LPF) \
 	        --textcfg $@ --write $(BUILD)/pnr/seed$(SEED)/routed.json \
 	        --report $(BUILD)/pnr/seed$(SEED)/report.json --detailed-timing-report \
@@ -161,7 +164,7 @@ pnr: synth
 	@test -z "$(PNR_FLAGS)" || { echo "make pnr takes no PNR_FLAGS"; exit 1; }
 	$(PYTHON) tools/check_lpf.py --netlist $(BUILD)/synth/$(TOP).json --release $(RELEASE1)
 	@for s in $(SEEDS); do $(MAKE) --no-print-directory pnr-one SEED=$$s > $(BUILD)/pnr-seed$$s.out 2>&1 & done; wait
-	$(PYTHON) tools/pnr_summary.py $(addprefix $(BUILD)/pnr/seed,$(SEEDS))
+	$(PYTHON) tools/pnr_summary.py --committed $(BUILD)/pnr/seed$(SEED) $(addprefix $(BUILD)/pnr/seed,$(SEEDS))
 
 # bitstream of the committed seed
 $(BUILD)/$(TOP).bit: $(BUILD)/pnr/seed$(SEED)/$(TOP).config

@@ -4,7 +4,9 @@
 For every register input, the earliest data arrival from a register of the same
 clock (clock arrival at the source, fastest clock-to-output, fastest cell and
 interconnect delays) is compared with the latest clock arrival at the sink plus
-the largest hold time.
+the largest hold time. A register launched on the other edge of the clock than
+the sink's is half a period later than the sink's edge that it must not disturb,
+so its arrival counts half a period of the fastest clock later.
 """
 import argparse
 import heapq
@@ -48,9 +50,10 @@ def read_sdf(root):
 
     arcs: (from pin, to pin, min, max) for interconnect and cell paths;
     launches: (instance, clock pin, output pin, min, max) for clock-to-output paths;
-    checks: (instance, data pin, clock pin, setup max or None, hold max).
+    checks: (instance, data pin, clock pin, setup max or None, hold max);
+    edges: instance -> the clock edge of its timing checks, posedge or negedge.
     """
-    arcs, launches, checks = [], [], []
+    arcs, launches, checks, edges = [], [], [], {}
     cells = 0
     for cell in root[1:]:
         if not isinstance(cell, list) or cell[0] != "CELL":
@@ -81,10 +84,12 @@ def read_sdf(root):
                     if check[0] in ("SETUPHOLD", "HOLD"):
                         data = check[1][-1] if isinstance(check[1], list) else check[1]
                         clock = check[2][-1] if isinstance(check[2], list) else check[2]
+                        if isinstance(check[2], list) and check[2][0] in ("posedge", "negedge"):
+                            edges[instance] = check[2][0]
                         setup = triple(check[3])[1] if check[0] == "SETUPHOLD" else None
                         hold = triple(check[4] if check[0] == "SETUPHOLD" else check[3])[1]
                         checks.append((instance, data, clock, setup, hold))
-    return {"arcs": arcs, "launches": launches, "checks": checks, "cells": cells}
+    return {"arcs": arcs, "launches": launches, "checks": checks, "edges": edges, "cells": cells}
 
 
 def main():
@@ -92,6 +97,8 @@ def main():
     parser.add_argument("sdf")
     parser.add_argument("--margin-ps", type=float, default=0.0)
     parser.add_argument("--worst", type=int, default=10)
+    # the fastest clock of the image is 245.76 MHz, so no clock has a shorter half period
+    parser.add_argument("--half-period-ps", type=float, default=2034.0)
     args = parser.parse_args()
     if not os.path.isfile(args.sdf):
         sys.exit(f"hold_check: {args.sdf} is missing")
@@ -126,14 +133,16 @@ def main():
                 clock_min[dst] = lo
                 clock_max[dst] = hi
 
-    # earliest arrival from each launching clock, Dijkstra over the delay graph
+    # earliest arrival from each launching clock and edge, Dijkstra over the delay graph
     results = []
     launches = defaultdict(list)
+    edge_of = sdf["edges"]
     for inst, arcs in clk_to_q.items():
         for clk, out, lo in arcs:
             pin = f"{inst}/{clk}"
-            launches[clock_src.get(pin, "unknown")].append((clock_min.get(pin, 0.0) + lo, f"{inst}/{out}"))
-    for clock, starts in launches.items():
+            group = (clock_src.get(pin, "unknown"), edge_of.get(inst, "posedge"))
+            launches[group].append((clock_min.get(pin, 0.0) + lo, f"{inst}/{out}"))
+    for (clock, edge), starts in launches.items():
         best = {}
         heap = list(starts)
         heapq.heapify(heap)
@@ -153,6 +162,8 @@ def main():
             if clock_src.get(pin, "unknown") != clock:
                 continue
             required = clock_max.get(pin, 0.0) + hold + args.margin_ps
+            if edge_of.get(inst, "posedge") != edge:
+                required -= args.half_period_ps
             results.append((best[node] - required, node, clock))
 
     if not results:

@@ -21,6 +21,28 @@ RESOURCES = ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "EHXPLLL", "T
 # (8.14 ns less clock-to-output, recovery and the two nets' insertion difference).
 RELEASE_ROUTES = [("comp_reset_buffer", "CLKI", 4.0)]
 
+# The start-up probes' reference samples must meet their bound on every seed
+# that a release reports, not only on the seeds that meet timing.
+PROBE_METHOD = "reference sample"
+
+
+def probe_routes(crossing_lines):
+    """(sink, pin, delay, bound) of each probe reference sample in crossings.py's table."""
+    found = []
+    for line in crossing_lines:
+        cells = [cell.strip() for cell in line.strip().strip("|").split("|")]
+        if len(cells) != 10 or not cells[2].startswith(PROBE_METHOD):
+            continue
+        if cells[7] == "-":
+            raise ValueError(f"probe reference sample {cells[4]}.{cells[5]} has no routed delay")
+        found.append((cells[4], cells[5], float(cells[7]), float(cells[9])))
+    return found
+
+
+def probe_misses(folder, probes):
+    return [f"{folder}: probe reference route {sink}.{pin} {delay:.3f} ns over {bound} ns"
+            for sink, pin, delay, bound in probes if delay > bound]
+
 
 def seed_result(folder):
     report = os.path.join(folder, "report.json")
@@ -90,6 +112,7 @@ def seed_result(folder):
         except ValueError as error:
             problems.append(f"{folder}: {error}")
     crossings = None
+    probes = []
     routed = os.path.join(folder, "routed.json")
     if os.path.isfile(routed) and os.path.isfile(sdf):
         list_path = os.path.join(os.path.dirname(__file__), "..", "constraints", "crossings.tsv")
@@ -98,13 +121,19 @@ def seed_result(folder):
                              capture_output=True, text=True)
         lines = [line for line in run.stdout.splitlines() if line.startswith("crossings:")]
         crossings = lines[-1] if lines else run.stderr.strip()
+        try:
+            probes = probe_routes(run.stdout.splitlines())
+        except ValueError as error:
+            problems.append(f"{folder}: {error}")
+        if not probes:
+            problems.append(f"{folder}: no probe reference sample in the crossing table")
         if run.returncode != 0:
             problems += [f"{folder}: {line}" for line in lines] or [f"{folder}: crossings: {crossings}"]
     else:
         problems.append(f"{folder}: no routed.json or routed.sdf for the crossing check")
     util = {k: v for k, v in data.get("utilization", {}).items() if k in RESOURCES}
     return {"clocks": clocks, "hold": hold, "crossings": crossings, "releases": releases, "util": util,
-            "runtime": runtime}, problems
+            "runtime": runtime, "probes": probes}, problems
 
 
 def main():
@@ -116,6 +145,7 @@ def main():
     committed = args.committed or args.folders[0]
     met = {}
     all_problems = []
+    over_bound = []
     for folder in args.folders:
         result, problems = seed_result(folder)
         met[folder] = result is not None and not problems
@@ -128,6 +158,9 @@ def main():
             print(f"  {result['crossings']}")
             for line in result["releases"]:
                 print(f"  buffered release: {line}")
+            for sink, pin, delay, bound in result["probes"]:
+                print(f"  probe reference route: {sink}.{pin} {delay:.3f} ns (bound {bound} ns)")
+            over_bound += probe_misses(folder, result["probes"])
             print(f"  route time: {result['runtime'] or 'not found in the log'}")
             for k, v in result["util"].items():
                 print(f"  {k:14s} {v['used']:6d} / {v['available']}")
@@ -139,9 +172,13 @@ def main():
     for folder, done in finished.items():
         if not done:
             print(f"pnr: {folder} did not finish routing")
+    for miss in over_bound:
+        print("pnr: " + miss)
     ok = all(finished.values()) and met.get(committed, False) and (not others or any(met[f] for f in others))
+    ok = ok and not over_bound
     print(f"pnr: committed seed {'met' if met.get(committed) else 'not met'}, "
-          f"{sum(met[f] for f in others)} of {len(others)} other seeds met")
+          f"{sum(met[f] for f in others)} of {len(others)} other seeds met, "
+          f"probe reference routes {'within' if not over_bound else 'over'} their bound on every seed")
     return 0 if ok else 1
 
 
