@@ -201,13 +201,15 @@ PLL's jitter, about 800 ps. A skew beyond that but still away from the edges
 rotates the code by one quarter. The mapping then stays one-to-one, so the
 accepted phase is still unique for a given routed image, only shifted. A skew
 within about 200 ps of 1,017 ps (plus or minus whole quarters) would make the
-samples flip and the accepted phase differ between starts. The routed skew of
-the probe nets is therefore a figure to read from each routed design, and we
-cannot read it with our tools. In a routed trial of the top, nextpnr gave
-0.92 to 1.33 ns for the CLKOS route to the probe flops, but it models the
-primary clock trees, ECLKSYNCB and CLKDIVF with no delay, so the insertion
-delay of the divided clock, which the skew depends on, is missing. The check's
-margin on silicon is therefore not shown. If it proves too small, the probe
+samples flip and the accepted phase differ between starts. The samplers sit
+on fixed sites two rows from their PLL, and ``constraints/probe_routes.py``
+(nextpnr ``--pre-route``) routes CLKOS to each of them by the fastest path of
+nextpnr's delay model and locks it, so the route is the same on every seed.
+The crossing list bounds it at 0.8 ns and ``make pnr`` fails a release if any
+seed exceeds that. nextpnr models the primary clock trees, ECLKSYNCB and
+CLKDIVF with no delay, so the insertion delay of the divided clock, which the
+skew depends on, is missing from these figures, and the check's margin on
+silicon is therefore not shown. If it proves too small, the probe
 can instead sample a toggle flop clocked by CLKOS (an ordinary timed path) with
 CLKOP at FPHASE 0, and the link lanes then take half a bit of static input
 delay to stay centred.
@@ -280,8 +282,9 @@ survives has no reset at all and is cleared only at configuration.
    * - comp_rst
      - composite start-up not running: configuration, start, PLL lock lost
      - comp_clocks.domain_reset on comp_clk
-     - reader and release, composite front, passes, output stage (muted),
-       composite sides of the commit, monitors and capture
+     - reader and release, phase meter window and result, composite front,
+       passes, output stage (muted), composite sides of the commit, monitors
+       and capture
      - committed configuration, class generator words and the table banks
        of both classes, FIFO pointers, the indices and counts the
        specification names (pulse counts included), DAC gearing
@@ -330,8 +333,9 @@ method and the bound on its routed delay. tools/crossings.py (``make
 crossings``) traces every register input of the routed netlist back through
 logic to the registers that feed it, calls a path between two clocks a
 crossing, and fails on a crossing that matches no row, on a row that matches
-no crossing and on a route above its row's bound. CI runs it on the committed
-seed.
+no crossing and on a route above its row's bound. ``make pnr`` and
+``make release`` run it on every routed seed. CI stops at nextpnr's pack step
+and routes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -366,8 +370,9 @@ seed.
    * - Phase measurement
      - link_clk toggle sampled on four composite phases, and the samples
        taken from comp_clk_90 into comp_clk
-     - sampled as data by design, majority over 128 cycles, routes bounded,
-       samplers on fixed sites next to the composite divider
+     - sampled as data by design, majority over 128 cycles in windows that
+       begin after both the link and the composite domain leave reset, routes
+       bounded, samplers on fixed sites next to the composite divider
    * - Clock as data
      - the PLL's 122.88 MHz output and the divided clock sampled by the
        start-up probe, comp_clk sampled by the comp_clk_90 flop

@@ -4,12 +4,13 @@ Composite front, commit, output stage and monitors
 The composite front turns the released slots of both bands into the 122.88 Msps
 composite that enters pass 1. The two bands share one HB1 stage, each band has
 its own HB2 stage and placement NCO, and a combiner adds the two. The slot flags
-ride through the upsampler as a tag, so the ``live`` and ``resume`` markers leave
-with exactly the samples that were built from their slots, and the commit marker
-is added where the commit takes effect, at the NCO input. After pass 3 the output
-stage rounds to 16 bits, holds the fixed pad and applies the mute. The monitors
-watch the composite before and after CFR. All of this runs on ``comp_clk`` except
-the control side of the commit crossing and the histogram read port.
+ride through the upsampler as a tag, so the ``live`` marker of slot ``j`` leaves
+with composite samples ``4j`` to ``4j + 3`` (aligned index) and the ``resume``
+marker with sample ``16 * k_anchor``, and the commit marker is added where the
+commit takes effect, at the NCO input. After pass 3 the output stage rounds to
+16 bits, holds the fixed pad and applies the mute. The monitors watch the
+composite before and after CFR. All of this runs on ``comp_clk`` except the
+control side of the commit crossing and the histogram read port.
 
 Composite front
 ---------------

@@ -76,9 +76,10 @@ Architecture review
      - medium
      - D - H_max is taken from the counted pipeline and the upgrade reserve is
        a fixed 20-cycle pad inside the shipping latency.
-     - the specification's latency table (586.85 to 588.65 cycles),
+     - the specification's latency table (586.85 to 589.40 cycles),
        top-level cases ``pin_latency`` and ``phase_sweep`` (586.98 to
-       588.31 cycles over 16 phases)
+       588.31 cycles over 16 phases, every frame on the IDDRX2F word
+       boundary)
      - passes
    * - 7
      - A composite reset returns the active bank and NCO words to zero, and a
@@ -421,13 +422,12 @@ place and route was run.
        is taken from today's measured range (585.4 to 586.6 cycles). The
        release offset in ``LINK_CFG`` accepts 8 to 15, so R = 15 gives 620.6
        cycles (5.050 us). The rows of the specification's latency table, each
-       at its worst, add to 587.65 cycles, which with the planned passes is
-       614.65, and the link document gives up to 0.4 cycle more for the
-       frame's bit position in the IDDRX2F group. Up to six extra stages in
-       the excess unit fit in each pass's 6-cycle spare with ``D``
-       unchanged, but a register added anywhere outside the passes now breaks
-       the limit, and the output stage's loss stage of release 1.0 is such a
-       register.
+       at its worst and with every bit position of the frame in the IDDRX2F
+       group, add to 589.40 cycles, which with the planned passes is
+       616.40. Up to six extra stages in the excess unit fit in each pass's
+       6-cycle spare with ``D`` unchanged, but a register added anywhere
+       outside the passes now breaks the limit, and the output stage's loss
+       stage of release 1.0 is such a register.
      - high
      - R is held at 8 in this image (or the pass 1 pre-peak half shortened by
        the largest offset allowed), and the latency table made to add up to
@@ -548,21 +548,21 @@ place and route was run.
 
 The latency of the planned change at R = 8 and the worst phase is below. The
 rows outside the passes are those of the specification, taken at their worst,
-so the total is 1.05 cycles above the record's figure for the reason given
+so the total is 2.80 cycles above the record's figure for the reason given
 in E2.
 
 ==============================================================  ===============
 Stage                                                           Composite cycles
 ==============================================================  ===============
-Frame on the lanes, IDDRX2F, alignment, deframer, CRC, store    25.4
+Frame on the lanes, IDDRX2F, alignment, deframer, CRC, store    26.15
 Crossing to the first visible cycle (quarter 3, falling edge)   3.25
 Release offset R = 8 and the taking edge                        9
 Composite front                                                 35
 Pass 1, ``D = 187 + 38 + 6``                                    231
 Passes 2 and 3, ``D = 100 + 38 + 6`` each                       288
-Output stage with the pad of 20                                 22
+Output stage with the pad of 20                                 23
 DAC register, ODDRX2F and output buffer                         about 1
-Total                                                           614.65
+Total                                                           616.40
 Limit (5 us)                                                    614.4
 ==============================================================  ===============
 

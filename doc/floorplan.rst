@@ -38,6 +38,12 @@ Link probe's reference samplers and toggles          X3/Y92 and X2/Y92, beside t
 Link clock monitor's divider (forwarded clock pin)   X4/Y92, beside the pin at X0/Y92
 ===================================================  ===========================
 
+``constraints/probe_routes.py`` runs before routing (nextpnr ``--pre-route``).
+It routes the PLL's 122.88 MHz output to the two reference samplers of each
+probe by the fastest path of nextpnr's delay model, within three columns and
+four rows of the PLL, and locks that route. The router then only adds the
+PLL's feedback arc, so the reference routes are the same on every seed.
+
 Each clock and edge has a logic tile of its own. The slices of a tile take
 their clock from two shared channels, each with one inversion setting, and
 nextpnr puts every flop of a tile on one clock net and edge without checking

@@ -192,8 +192,10 @@ Register map
 ------------
 
 Addresses are word addresses. Unlisted addresses read as zero and set
-``ERROR.BAD_ADDRESS``. The port reads one word ahead, and the error bits of a
-read are set only when the host clocks that word out. COMMIT, TABLE0 and TABLE1 act
+``ERROR.BAD_ADDRESS``, and a write to one is ignored and sets it too. Outside
+a reset of its domain, a write to an RO register is ignored without an error,
+and COMMIT reads as zero. The port reads one word ahead, and the error bits of
+a read are set only when the host clocks that word out. COMMIT, TABLE0 and TABLE1 act
 on the composite domain, so they are refused while it is in reset. The domain column says where the value lives. "Kept"
 means the value survives a reset of any single clock domain and is cleared
 only at configuration.
@@ -316,6 +318,10 @@ MONITOR_CTRL       0       freeze the CCDF histograms for reading
                    1       clear the CCDF histograms (write 1, self-clearing)
                    11:8    gap monitor width code
 =================  ======  ====================================================================
+
+Unlisted bits of the registers in the table have no function. PASSn_CTRL
+bits 3:2 read as zero, the other unlisted bits within an RW register's width
+read back as written, and those of RO and RW1C registers read as zero.
 
 The PASSn registers reset to the configuration below, which is also the one a
 composite reset loads until the first commit. A window code outside 2 to 8 is
@@ -782,10 +788,10 @@ composite domain, so the threshold must be written before the arm, and a change
 while the capture runs only applies to the next arm. From then on the three
 taps are written on the same composite cycles, each with the sample at its own
 point. At one buffer index, taps at different points therefore hold samples
-that lie apart by the pipeline between the points, 164 cycles per pass and 22
+that lie apart by the pipeline between the points, 164 cycles per pass and 23
 for the output stage (the specification's Deterministic latency table). For
 example, with tap 0 at point 0 and tap 1 at point 4, index i of tap 1 holds the
-DAC word of the sample 3 x 164 + 22 = 514 older than the one at index i of
+DAC word of the sample 3 x 164 + 23 = 515 older than the one at index i of
 tap 0.
 
 The trigger is decided on tap 0's point:
@@ -808,7 +814,7 @@ acts on the last rising SCK edge of the word (see QSPI under I/O timing
 budgets). The alarm trigger fires only on a link loss, the event that starts a
 mute and sets ALARM.2. The other ALARM events do not trigger a capture
 themselves, although a stopped link clock ends in a link loss. With tap 0 at
-point 0, for example, the alarm trigger sample is MUTE_INDEX - 1 + 514.
+point 0, for example, the alarm trigger sample is MUTE_INDEX - 1 + 515.
 
 The first sample written after an arm is three samples older than the one that
 the host trigger would take, and no trigger can fire on those three. Buffer
@@ -1095,12 +1101,14 @@ most 100 ps peak to peak (assumed). The DAC clock and data leave on one edge
 clock, so its jitter is common to both. link_clk_in also clocks the
 forwarded-clock monitor straight from the pad, which only counts its edges.
 
-Both clocks are locked to the radio reference, so their phase is fixed on a
-board. While the reader is anchored its capture edge is frozen, and the phase
-may only wander by less than the distance of that edge from its ambiguous
-point, which is at least about 1 ns in the routed image (*Link receiver and
-release*). A larger wander can move the frame crossing by one cycle and end
-in a loss and relink.
+link_clk_in must be frequency-locked to ref_clk_in. An offset ends link-ups in
+overrun or underrun losses, and the DAC words around such a loss are not
+specified. Both clocks are locked to the radio reference, so their phase is
+fixed on a board. While the reader is anchored its capture edge is frozen, and
+the phase may only wander by less than the distance of that edge from its
+ambiguous point, which is at least about 1 ns in the routed image (*Link
+receiver and release*). A larger wander can move the frame crossing by one
+cycle and end in a loss and relink.
 
 =======================================================================  ==========
 Item (phase wander of link_clk_in against ref_clk_in while anchored)     ps

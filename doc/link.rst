@@ -194,11 +194,12 @@ every comp_clk cycle. The quarter in which the toggle changes is the phase:
 quarter q means the link_clk rising edge comes between q/4 and (q+1)/4 of a
 period after the comp_clk rising edge. The meter takes the majority over
 windows of 128 cycles and always holds the latest result. A window counts only
-if it began after the link domain left reset and the toggle changed in every
-cycle of it, because a link_clk that is not running yet leaves all four samples
-equal, which reads as quarter 3. Without that rule the first anchor after a
-start-up could use a stale quarter and the other edge, one cycle off the
-latency of every later anchor. The reader latches the result as
+if it began after both the link and the composite domain left reset and the
+toggle changed in every cycle of it. A link_clk that is not running yet leaves
+all four samples equal, which reads as quarter 3, and the composite start-up
+runs comp_clk in the phases that it then rejects. Without that rule the first
+anchor after a start-up could use a stale quarter and the other edge, one cycle
+off the latency of every later anchor. The reader latches the result as
 ``phase_quarter`` at each anchor.
 
 In automatic mode the capture edge follows the latest result while the reader
@@ -264,16 +265,17 @@ link_rst          deframer back to hunting, nothing is        write pointer, FIF
                   phase meter starts a new window
 comp_rst          reader unanchored and silent (no strobe,    read pointer, capture edge in use,
                   all slot outputs and link_loss low),        ``RESUME_SEQ``, ``LAST_SEQ``,
-                  clock monitor restarted, hold-off cleared   ``phase_quarter``, phase meter, the
-                                                              pointer synchronizers
+                  clock monitor restarted, hold-off cleared,  ``phase_quarter``, the pointer
+                  phase meter's window and result cleared     synchronizers
 ================  ==========================================  =========================================
 
 A link reset in mid-traffic stops the writes, so the reader finds a frame
 missing and declares a loss. After the reset the deframer relocks and the
 reader anchors on the first new frame. A composite reset alone is not a loss
 (``link_loss`` does not pulse and ``LAST_SEQ`` is kept). In the first cycle
-after it ends the strobe counter restarts, and from the second cycle on the
-reader may anchor on the next frame that becomes visible. The frames already
+after it ends the strobe counter restarts, and the reader may anchor on the
+next frame that becomes visible once the phase meter has a result from a
+window that began after the reset, at least 128 cycles later. The frames already
 in the FIFO are never released, because the anchor must be a frame whose
 pointer step the reader sees, so the latency is the same as before the reset.
 
@@ -287,7 +289,7 @@ edge that takes ``slot_strobe`` of its slot 0 is the sum below.
 Stage                                                  link_clk cycles   comp_clk cycles
 =====================================================  ================  ===================
 frame on the wire (64 bits per lane)                   16
-IDDRX2F gearing, history, word select, frame store,    8.6 to 9.4
+IDDRX2F gearing, history, word select, frame store,    8.6 to 10.15
 CRC tail, verdict, status store and pointer step
 pointer step to the visible edge (automatic edge)                        2.25 to 3.25
 visible edge to ``slot_strobe`` high                                     R
@@ -296,9 +298,11 @@ visible edge to ``slot_strobe`` high                                     R
 
 The link-side figure was measured in simulation with the behavioural IDDRX2F
 model and depends on where the frame starts within the IDDRX2F's 4-bit group.
-With R = 8 and one bit position the simulated total is 36.4 to 37.4 comp_clk
-cycles, depending on the phase (36.44 just below the quarter 2/3 boundary,
-37.37 just above it), and the bit position moves it by up to 0.4 cycle more.
+With R = 8 and a frame on the word boundary the simulated total is 36.4 to
+37.4 comp_clk cycles, depending on the phase (36.44 just below the quarter 2/3
+boundary, 37.37 just above it). A frame whose first bit comes one bit after
+the boundary waits three more bits for its last 4-bit group, so the bit
+position moves the total by up to three bits (0.75 cycle) more.
 On a given board the phase and the bit position are fixed, so the latency is a
 constant. Simulation across link resets, composite resets, forwarded clock
 stops and dropouts gave one value per run at each of 16 phases.

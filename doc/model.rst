@@ -85,12 +85,10 @@ in effect for sample ``n``, so a commit at ``n = 16k`` first changes
 as a candidate. Pulses that started before the pass was disabled run to
 their end, and the subtract stays in place.
 
-The weight register reaches 131071 (almost 2.0). Because the CORDIC clamp
-keeps every component of ``alpha`` at about 79594 or less, ``alpha_A`` stays
-within 18 bits for weights up to 107921 (1.647). Above that, a large excess
-gives ``alpha_A`` a 19-bit value, which the specification does not define.
-The model raises an error there instead of choosing a saturation, so such
-weights must not be used until the specification settles it.
+The weight register reaches 131071 (almost 2.0). The split takes a weight
+above 65536 as 65536, as in the specification (CFR pass, Split), so
+``alpha_A`` never exceeds ``alpha`` in magnitude and always stays within 18
+bits.
 
 The peak test needs up to 8 samples beyond ``n``, and a pulse reaches 100
 samples back, so the output of pass ``p`` at ``n`` depends on the combiner

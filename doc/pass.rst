@@ -176,15 +176,15 @@ Copy                               Age   Use
 ``words_committed``                37    the class's words at age 38 give the start
                                          phases ``-100 F``, ready at age 41, and follow
                                          them to the generator start
-``table_bank``, ``table_bank1``    40    the class's bank at age 41, latched by the
+``table_bank``, ``table_bank1``    40    the class's bank at age 41, taken by the
                                          generator with the words and the class
 =================================  ====  ===============================================
 
 This gives the rule of the specification: the threshold, window, enable and
 preempt bit of the tested sample, and the share, weight, frequency words and
-table bank of the peak sample ``n0``. A generator latches its class, words and
-bank at its start, so a pulse keeps them over all 201 samples, also across a
-later commit.
+table bank of the peak sample ``n0``. A generator latches its words at its
+start and carries the class and bank with the start to its table index, so a
+pulse keeps them over all 201 samples, also across a later commit.
 
 The pass relies on ``cfg_committed`` holding the new configuration from the
 cycle in which the commit marker is at ``mark_in`` until the marker has left
@@ -319,7 +319,7 @@ the clear one cycle ahead keeps a gate out of the loop.
 The class follows its sample to age 41 and chooses the weight of the split
 (copies at age 39, choice at 40), the frequency words (copies at 37, choice
 at 38 for the start phases, then delayed to 41) and the table bank (copies
-at 40, choice at 41). The generator latches the class with the bank and the
+at 40, choice at 41). The generator takes the class with the bank and the
 words. ``class_pulse`` sets bit ``t`` for one cycle at age 30. With
 ``s_1 = 0`` the sum is ``32768 e >= 0`` at every grant and ``c`` stays 0, so
 every grant is class 0 and takes the weight, words and bank of release 1.0.

@@ -349,22 +349,25 @@ pins to the first bit of the I word of aligned sample ``16k`` at the DAC pins.
 ==============================================================  ===============
 Stage                                                           Composite cycles
 ==============================================================  ===============
-Frame on the lanes, IDDRX2F, alignment, deframer, CRC, store    24.6 to 25.4
+Frame on the lanes, IDDRX2F, alignment, deframer, CRC, store    24.6 to 26.15
 Crossing to the first visible cycle                             2.25 to 3.25
 Release offset R (default 8) and the taking edge                9
 Composite front: HB1, HB2, placement NCO, combiner              35
 Three passes, ``D = H_max + 64 = 164`` each                     492
 Output stage: round, saturate, pad of 20, loss stage, mute      23
 DAC register, ODDRX2F and output buffer                         about 1
-Total                                                           586.85 to 588.65
+Total                                                           586.85 to 589.40
 ==============================================================  ===============
 
-The top-level testbench measures 586.98 to 588.31 cycles (4.777 to 4.788 us)
-over the 16 link phases of one cycle (``phase_sweep``), inside the total of the
-table, against the limit of 614 cycles (5 us). On a given board it is a single
-value. The
-field upgrade must keep exactly this latency. Its reserve is the 20-cycle pad
-in the output stage, which release 1.0 holds as registers. Release 2.0 does
+The first row takes in every bit position of the frame within the IDDRX2F's
+4-bit group, up to three bits (0.75 cycle) later than a frame on the word
+boundary (*Link receiver and release*, Latency). The top-level testbench
+measures 586.98 to 588.31 cycles (4.777 to 4.788 us) over the 16 link phases
+of one cycle (``phase_sweep``) with every frame on the word boundary, inside
+the total of the table, against the limit of 614 cycles (5 us). On a given
+board it is a single value. The field upgrade must keep exactly this latency.
+Its reserve is the 20-cycle pad in the output stage, which release 1.0 holds
+as registers. Release 2.0 does
 not need it, because the class decision fits between the grant and the
 generator start. The pass delay splits as 100 cycles of half pulse and 64
 cycles of lead, of which the counted pipeline uses 58 (look-ahead 8, power and
@@ -622,7 +625,7 @@ The class decision lies between the grant (age 15) and the generator start
 (age 41), and ``E`` is ready at age 19 (*CFR pass*, Latency), so it adds no
 stage and
 the latency of every link phase and release offset is release 1.0's, 586.85 to
-588.65 cycles. The 20-cycle pad of the output stage is not spent.
+589.40 cycles. The 20-cycle pad of the output stage is not spent.
 
 No multiplier block is added. A second table multiply per generator would
 take 18 more MULT18X18D blocks on the rows that are already the routing hot

@@ -74,7 +74,9 @@ single whole-cycle offset (0 to 1,200) that best matches the model's aligned
 output. One offset must then fit every word of the run, so a latency
 that moved by one sample at a reset or relink shows up as mismatches after
 that event. The pin-to-pin latency is measured from the first bit of frame
-``k`` on lane 0 to the first bit of the I word of aligned sample ``16k``.
+``k`` on lane 0 to the first bit of the I word of aligned sample ``16k``. Every
+frame of the testbench starts on the IDDRX2F word boundary, so the measured
+latencies cover that bit position only.
 
 =============================================  ==============================================
 Check                                          Pass criterion
@@ -92,7 +94,17 @@ Resume after a dropout                         an unmuted word within 40 us of t
                                                restarting, without host action
 Register access after a reset                  served (not 0x80000000)
 Scheduled reads                                value as stated in the scenario
+Capture readback                               every entry read back from the arm on equal to
+                                               the model's sample at its tap's point (with the
+                                               host trigger from index 16380 - N, the first
+                                               entry written), one placement for the three
+                                               taps, and the trigger sample where its rule
+                                               puts it
 Link-ups and commits                           numbers as stated in the scenario
+``LINK_PHASE`` at each anchor                  the quarter in which the link clock rises after
+                                               the radio reference at the pins, where the case
+                                               asks for it, and never within 400 ps of a
+                                               quarter boundary
 ``PASSn_PULSES0``, ``PASSn_PULSES1``           between the model's counts of grants of that
                                                class surely and possibly decided before the
                                                read, and exact for at least one read of each
@@ -216,6 +228,9 @@ Check                          Pass criterion
 ``class1_swap_invisible``      some commit swapped class 1, and with every share at zero the
                                words equal those with class 1 left on bank 0
 ``class1_victims_min``         the model run cuts at least this many class 1 pulses per pass
+``early_cuts_min``             the model run cuts at least this many pulses per pass within
+                               five samples of their start, each by a pulse whose class and
+                               bank give other table words at the kept taps
 ``class1_every_generator``     every generator of every pass takes class 1 peaks
 ``assertion_classes``          every isolated-peak message falls on a grant of its generator
                                in the model run, and with ``expect_assertion`` at least one
@@ -391,6 +406,10 @@ phase_sweep                     16 link phases over one composite cycle, a link 
                                 edge mode)
 phase_forced_edge               the ambiguous phase with the capture edge set by ``LINK_CFG``,
                                 two link resets and a dropout, one latency
+reference_stop_phase     ci     six link phases inside quarters 0 and 3, the radio reference
+                                stopped five times for 3 to 6 us with the link running on:
+                                ``LINK_PHASE`` at every anchor equal to the quarter at the pins,
+                                one latency across the six link-ups
 dropout_phases                  two dropouts at each of four link phases
 long_traffic                    2 ms of traffic with drift (0.5 ppm) and wander, speed figure
 band_retune                     band B retuned from +30 to +25 MHz by a commit in mid-traffic
@@ -419,6 +438,12 @@ capture_reset_link              capture after a link domain reset, one full tap 
 capture_reset_comp              the same after a composite domain reset
 capture_reset_ctrl              the same after a control domain reset
 capture_stop                    capture stopped by the host, newest sample at the stop
+capture_first_entries    ci     host trigger with 64 kept, every tap moved from its point at
+                                configuration and then from the first capture's, the three
+                                entries below the trigger index compared
+capture_read_bounds      ci     single reads above the taps after a capture that filled the
+                                buffer, each zero with ERROR.BAD_ADDRESS, the last tap word
+                                without it
 monitor_long                    all 512 CCDF bins and every GAP_POWER read equal to the model,
                                 ALARM.4 clear
 monitor_gap_narrow              GAP_POWER at -5 MHz and rate 128
@@ -501,6 +526,11 @@ fourc_preempt_class1     ci     pass 3 threshold 45,000 under release 2.0's conf
                                 plan 4c30 with its class 1 share in pass 3 too: at least 20
                                 preemptions, at least 5 of them cut class 1 pulses, both halves
                                 of ``PASSn_DROPS`` and the counts against the model
+preempt_early_cut        ci     the 5 MHz table in class 1's bank 1 and pass 1 at threshold
+                                48,000, ``PASS1_SHARE1`` 32768 and ``PASS1_CTRL`` 0x23 (W = 2)
+                                under -9 dBFS OFDM: at least 4 victims cut within five samples
+                                of their start by a pulse on other table words, bit-exact, both
+                                halves of ``PASSn_DROPS`` against the model
 fourc_commit7            ci     design review finding U8: a release 1.0 host loads ``TABLE`` and
                                 writes COMMIT 0x7, ACTIVE 0x7 then 0x5, the words equal the
                                 model's with class 1 left on bank 0, ``PASSn_PULSES1`` zero
@@ -590,8 +620,8 @@ fourc_commit7            114/0, 11/0, 3/0, the words equal with class 1 on eithe
 fourc_skew_sample        212 assertion messages, on all 212 grants of the skewed generator,
                          143 of them class 1
 fourc_skew_phase         the same
-fourc_phase_sweep        587.37 to 588.31 cycles over the 16 phases, as in the run on
-                         commit ``fff2ddd``
+fourc_phase_sweep        587.37 to 588.31 cycles over the 16 phases, every frame on the
+                         IDDRX2F word boundary, as in the run on commit ``fff2ddd``
 fourc_phase_sweep_r15    594.37 to 595.31 cycles, 7.00 cycles above R = 8 at every phase
 fourc_ship_4c30          from the commit on 6,174/4,840 grants in pass 1, 1,228/1,879 in
                          pass 2 and 609/0 in pass 3, ``PASSn_PULSESt`` 6,305/4,840,
@@ -1033,6 +1063,7 @@ selftest_pass_checker    ci     one bit of one pass output sample
 selftest_top_word        ci     one bit of one DAC word
 selftest_top_slip               every DAC word after one point one cycle early
 selftest_top_mute               one nonzero DAC word 1.2 us after the link clock stopped
+selftest_top_quarter            the phase quarter of the last anchor moved on by one
 selftest_link_checker    ci     one bit of one released payload word
 =======================  =====  ============================================================
 
@@ -1043,16 +1074,17 @@ Each checker has a case that plants a fault in a finished run and passes only
 when the check catches it, with the message of the check that is meant to
 catch it. The pass checker gets one output bit flipped, the top-level checker
 one DAC word with a flipped bit and, in the full suite, a run in which every
-word after one point arrives one cycle early (a one-sample latency change) and
-a nonzero word inside the mute window, and the link checker one payload bit of
-one released frame.
+word after one point arrives one cycle early (a one-sample latency change), a
+nonzero word inside the mute window and one anchor whose phase quarter differs
+from the pins, and the link checker one payload bit of one released frame.
 The isolated-peak assertion is seen to fire on a generator that is one sample
 late, one sample early, one NCO step high and one NCO step low.
 
 The remaining checks were seen to fail on hand-edited copies of finished runs
 (not kept as cases): a required commit count of 2 on a run with one commit, a
 resume bound of 0.5 us, a nonzero DAC word before the first frame, a missing
-scheduled read, and one slot line removed from a link-path log (strobe
+scheduled read, a reference phase that put the link clock 200 ps from a quarter
+boundary, and one slot line removed from a link-path log (strobe
 interval). The DAC eye and framing check, the QSPI read-back check, the
 deframer comparison, the link-up count and the anchor-to-loss window check have
 each failed on real runs during development.
@@ -1123,6 +1155,21 @@ configuration leaves the model's words unchanged. ``class_grants_min`` asking
 for 1,600 class 0 grants in pass 2 of ``fourc_ship_4c20`` fails against its
 1,526, and a ``PASS2_PULSES1`` read of that case edited to 1 fails both its
 expected zero and the model's count.
+
+A start reaches the generator's table index six cycles after the generator
+starts, and with W = 2 the allocator can grant the same generator again three
+cycles after a grant. ``preempt_early_cut`` is there to see a victim that
+takes the class or bank of the pulse that cut it. In its model run 26 of the
+714 preemptions of pass 1 cut a victim within five samples, and 7 of those
+cuts meet a pulse of the other class. With class 1's table in the QSPI log of
+a copy of that run replaced by the default table, the classes read the same
+words at the kept taps, ``early_cuts_min`` reports 0 such cuts against the 4
+asked, and 48,954 DAC words differ. Asked for 8, it fails on the run itself.
+
+A ``PASSn_DROPS`` read after the traffic pads the model's bands as a
+``PASSn_PULSESt`` read does, because the last frames' tails can still give
+candidates. Without them the model of ``preempt_early_cut`` counts 1,237 drops
+in pass 1 where the counter reads 1,238.
 
 ``fourc_loss_reset`` and both phase sweeps failed on the model as it first
 stood, which cleared the credits only at a link-up after one that a composite
@@ -1736,7 +1783,8 @@ Choices where the register map is silent
 The capture buffer is read in time order. Index 0 of a tap is the oldest
 sample kept and index 16383 the newest. With ``N`` samples kept after the
 trigger, the trigger sample is at index ``16383 - N``. With the host trigger,
-the trigger sample is the first sample written after the arm.
+the first sample written after the arm is three samples older than the
+trigger sample.
 
 ``CAPTURE_STATUS`` has no field table. The tests read the capture state from
 ``STATUS`` bits 4 and 5 instead.

@@ -116,7 +116,7 @@ release 2.2 from commit `a7b71e7` has the same VERSION and must not be used (Kno
 | Each plan's configuration bit-exact at the top level | the shipping configurations of release 2.1 (`fourc_ship_4c30`, `fourc_ship_4c20`) and ten cases of the operating range: a band alone for 2,492,624 words (`range_band_alone`), 4c20 at -21 dBFS with `g = 1` (`range_low`), B1 off at -21/-21 (`range_off_low`), the host's own `g = 2` (`range_gain_two`), the gain stepped in traffic (`gain_steps`) and the five mode changes above | met |
 | Gap monitor at every width code against the model | width codes 6 to 10 and a code above 10, a width change in traffic, and two placements of a start that skipped three outputs before the fix (`monitor_gap_rate256`, `_rate512`, `_rate1024`, `monitor_gap_start_early`, `_late`) | met |
 | Release 1.0's DAC words with two carriers configured | model digests of the release 1.0 model on every top-level case's stimulus equal (86 cases, every earlier entry unchanged); every DAC word of `long_traffic` and the 16 runs of `phase_sweep` against release 1.0's RTL built from its commit identical (`make rtl-compare`); `--all` on `489d24b` found all 47 cases of release 1.0 identical in 66 runs, 57,480,107 DAC words and 529,378 register reads compared, VERSION apart | met |
-| Pin-to-pin latency at most 5 us, the same after every reset and relink | 587.37 to 588.31 cycles (4.780 to 4.788 us) over 16 link phases in `phase_sweep` and `fourc_phase_sweep`, 587.62 cycles in every case of the operating range, as in release 2.1 | met |
+| Pin-to-pin latency at most 5 us, the same after every reset and relink | 587.37 to 588.31 cycles (4.780 to 4.788 us) over 16 link phases in `phase_sweep` and `fourc_phase_sweep`, 587.62 cycles in every case of the operating range, as in release 2.1, every frame on the IDDRX2F word boundary | met |
 | DAC zero within 1 us of link-clock loss, resume without host action | 0.322 us with four carriers (`fourc_loss_reset`) | met |
 | RTL bit-exact with the model | every DAC word and register read of the 123 cases of the full suite, 123 of 123 pass | met |
 | Every clock met in nextpnr, hold too, on the committed seed and one other | comp_clk 141.30 MHz on the committed seed 1, 130.31, 143.31 and 136.00 MHz on seeds 2 to 4; link_clk 142.76 to 155.33 MHz, ctrl_clk 93.60 to 100.13 MHz; hold +281, +101, +281 and +333 ps | met on all four seeds |
@@ -200,7 +200,7 @@ USERCODE 0x00010000.
 | Per-band EVM from CFR, at most 3.5% | 3.91% (-30/+30 MHz), 4.40% (-20/+20 MHz); 3.82% and 4.24% over seeds 1 to 5 | **missed** after four attempts |
 | Gap power at most 0.5 dB over the uncorrected composite | at the pass 3 output +0.066 dB and +0.123 dB, at the DAC words -0.056 dB and -0.063 dB, no saturated DAC word on any of the 40 runs (preemption in pass 3) | met |
 | Uncorrected gap floor at least 70 dB below the in-band density | -81.2 dB, -79.3 dB | met |
-| Pin-to-pin latency at most 5 us, the same after every reset and relink | 4.777 to 4.788 us (586.98 to 588.31 cycles) over 16 link phases, one value per phase over resets and relinks | met |
+| Pin-to-pin latency at most 5 us, the same after every reset and relink | 4.777 to 4.788 us (586.98 to 588.31 cycles) over 16 link phases with every frame on the IDDRX2F word boundary, one value per phase over resets and relinks | met |
 | DAC zero within 1 us of link-clock loss, resume without host action | 0.33 us; resumes at the next link-up | met |
 | RTL bit-exact with the model | every DAC word of the 78 cases of the full suite, 78 of 78 pass | met |
 | Every unit checked at the top level through the pins | capture (three taps, every trigger, full 16K depth), CCDF bins, gap power, clip counters, drop and preemption counters, table loader, clock-loss monitor, 43 of 43 registers | met |
