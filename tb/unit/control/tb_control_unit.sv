@@ -473,7 +473,7 @@ module tb_control_unit;
   task automatic test_id_version();
     begin_test("id_version");
     check_read(24'h000000, 32'h4643_5231, "ID");
-    check_read(24'h000001, 32'h0002_0200, "VERSION");
+    check_read(24'h000001, 32'h0002_0300, "VERSION");
     end_test();
   endtask
 
@@ -1307,7 +1307,7 @@ module tb_control_unit;
     join
     check(dut_oe === 1'b0, "IO driven after a read cut by the control reset");
     qspi_read_burst(24'h000000, 2, words);
-    check(words[0] === 32'h4643_5231 && words[1] === 32'h0002_0200, "ID and VERSION after a read cut by the control reset");
+    check(words[0] === 32'h4643_5231 && words[1] === 32'h0002_0300, "ID and VERSION after a read cut by the control reset");
     end_test();
   endtask
 
@@ -1510,7 +1510,7 @@ module tb_control_unit;
     wait_commit_idle();
     qspi_read(24'h000023, value);
     if (value[2]) commit_and_wait(32'h5);
-    check_read(24'h000001, 32'h0002_0200, "VERSION");
+    check_read(24'h000001, 32'h0002_0300, "VERSION");
 
     // the host knows FREQ, PASSn and COMMIT only
     qspi_read(24'h000023, active_before);
