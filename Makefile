@@ -230,10 +230,14 @@ crossings: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
 mutants:
 	$(PYTHON) tools/mutants.py --table tests/cases/mutants.tsv run
 
-# release 1.0's RTL and testbench from its commit against this tree, same stimulus, every DAC word
+# Release 1.0's RTL and testbench from its commit against this tree, same stimulus, every DAC word.
+# The first link-up after the composite domain leaves reset may anchor on another frame than release
+# 1.0's, since the phase meter now waits for a window that began after that reset, and its words are
+# not compared (tools/rtl_compare.py). long_traffic is one such link-up, so the three relink cases
+# carry the comparison of link-ups that both trees anchor on the same frame.
 rtl-compare:
 	$(PYTHON) tools/rtl_compare.py --release $(RELEASE1) --case long_traffic --case phase_sweep \
-	    --build $(BUILD)/rtlcmp --jobs 4
+	    --case dropout_relink --case second_dropout --case reset_link --build $(BUILD)/rtlcmp --jobs 4
 
 # Everything a release needs, from an empty build folder. The four seeds and the
 # fallback run in the background while the simulations run, and every stage is

@@ -475,7 +475,12 @@ Release 2.0 lets each band carry two carriers of different widths, so the
 image serves four carriers, A0 and A1 in band A and B0 and B1 in band B. It is
 the next release of the same sources. Every pin, clock, unit and latency of
 release 1.0 stays, and with two carriers configured (the reset defaults) it
-makes exactly the DAC words of release 1.0. This section gives the rules that
+makes exactly the DAC words of release 1.0, except in the first link-up after
+the composite domain leaves reset. The reader anchors that link-up only on a
+phase measurement whose window began after the reset (*Link receiver and
+release*), where release 1.0 could take a window that spanned the composite
+start-up, so the link-up can begin on another frame, and its words follow that
+anchor. This section gives the rules that
 the model, the RTL and the testbench share. The registers are in *Interface*
 (Four carriers), together with the host formula that turns each carrier's EVM
 allowance into register values.

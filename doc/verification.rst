@@ -566,8 +566,8 @@ fourc_release2_4c20             the same at plan 4c20
 =======================  =====  ================================================================
 
 Release 1.0's cases run unchanged on the upgrade with its reset defaults,
-except that ``register_config`` expects the upgrade's VERSION (0x00020200
-from release 2.2 on).
+except that ``register_config`` expects the upgrade's VERSION (0x00020300
+from release 2.3 on).
 
 Release 2.1 changes only what the host writes. The setup of plans 4c30 and
 4c20 therefore writes the shipping configuration, the plan's thresholds
@@ -1795,7 +1795,7 @@ Tests
 ======================================  ==============================================================
 Test                                    Checks
 ======================================  ==============================================================
-id_version                              ID and VERSION (0x00020200)
+id_version                              ID and VERSION (0x00020300)
 reset_values                            every RW register and the shadow at its reset value, the
                                         offsets, shares and class 1 weights included, committed
                                         words equal to FREQ_A and FREQ_B, both banks 0, the link
@@ -2255,9 +2255,10 @@ that the model and the upgrade share cannot hide. It runs
 ``tools/rtl_compare.py``, which extracts the tree of commit ``23e3a06`` with
 ``git archive`` into ``build/rtlcmp/trees/`` (once per commit), builds that
 tree's top-level testbench with its own ``tb/top_case.py``, builds this tree's
-testbench the same way, and runs both on ``long_traffic`` and every run of
-``phase_sweep``. Other cases can be named with ``--case``, and ``--all`` takes
-every top-level case of release 1.0.
+testbench the same way, and runs both on ``long_traffic``, every run of
+``phase_sweep``, ``dropout_relink``, ``second_dropout`` and ``reset_link``.
+Other cases can be named with ``--case``, and ``--all`` takes every top-level
+case of release 1.0.
 
 Both trees write the stimulus of each run with their own ``tb/scenario.py``.
 The script compares the two lists of plusargs, with every input file they name
@@ -2273,11 +2274,22 @@ Three outputs of every run are compared:
 * every DAC word together with its time at the receiver, so a word that comes
   one cycle late is a mismatch,
 * every register read in time, address and data, except VERSION, which reads
-  ``0x00010000`` in release 1.0 and ``0x00020200`` in release 2.2 by design
+  ``0x00010000`` in release 1.0 and ``0x00020300`` in release 2.3 by design
   (its reads are printed with both values and not compared),
 * the event log, which holds the anchors with ``RESUME_SEQ`` and the measured
   phase, the losses with ``LAST_SEQ`` and ``MUTE_INDEX``, the commits, the
   alarm and interrupt pins and the end of the run.
+
+One difference is allowed. The phase meter of this tree starts its windows
+when the composite domain leaves reset, and release 1.0's ran on through the
+composite start-up, so the first link-up after the composite domain leaves
+reset (at the start of a run, or after a composite reset) may anchor on
+another frame, and its words then follow that anchor. Such an anchor line may
+differ in time, frame and phase, provided that after a composite reset this
+tree anchors at least one meter window (128 composite cycles) after the reset
+ends. The words of that link-up, from the earlier of the two anchors to the
+event that ends the link-up plus 6 us, are counted apart and not compared.
+Every other event line must be identical, and so must every other word.
 
 The script prints the words compared and ``identical`` or the first mismatch
 with both words for every run. It exits with 1 on a mismatch, a missing or
@@ -2330,7 +2342,10 @@ unknown commit           ``commit ... is not in this clone``
 
 ``tests/tools/test_rtl_compare.py`` checks the comparison on written files
 without simulating: a changed word, a short or empty output, an unparsed line,
-a differing read and event, the VERSION rule and the stimulus rules.
+a differing read and event, the VERSION rule, the stimulus rules, and the rule
+on moved anchors (a moved first link-up and one after a composite reset pass,
+an anchor moved after a link reset, one inside the first meter window and a
+word changed outside the moved link-up fail).
 
 Only release 1.0's own cases are compared, with the registers that they write,
 since release 1.0 cannot run a four-carrier case. ``long_traffic`` reads no

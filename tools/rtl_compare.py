@@ -168,20 +168,29 @@ def read_words(path):
     return words
 
 
-def compare_words(release, current):
-    """Words compared, words differing and the first difference as (index, release word, current word)."""
-    compared = min(len(release), len(current))
+def compare_words(release, current, skipped=()):
+    """Words compared, words differing and the first difference as (index, release word, current word).
+
+    Words whose time in both runs lies inside one of the skipped spans (start, end in fs) are
+    counted apart and not compared."""
+    both = min(len(release), len(current))
     differing = abs(len(release) - len(current))
+    compared, passed_over = 0, 0
     first = None
-    for index in range(compared):
-        if release[index] != current[index]:
+    for index in range(both):
+        ours, theirs = release[index], current[index]
+        if ours[0] == theirs[0] and any(start <= ours[0] <= end for start, end in skipped):
+            passed_over += 1
+            continue
+        compared += 1
+        if ours != theirs:
             differing += 1
             if first is None:
-                first = (index, release[index], current[index])
+                first = (index, ours, theirs)
     if first is None and len(release) != len(current):
-        first = (compared, release[compared] if compared < len(release) else None,
-                 current[compared] if compared < len(current) else None)
-    return {"compared": compared, "differing": differing, "first": first}
+        first = (both, release[both] if both < len(release) else None,
+                 current[both] if both < len(current) else None)
+    return {"compared": compared, "differing": differing, "first": first, "skipped": passed_over}
 
 
 def format_word(word):
@@ -237,20 +246,87 @@ def read_events(path):
     return [line.split() for line in path.read_text().splitlines() if line.strip()]
 
 
+# The phase meter of this tree starts its windows when the composite domain leaves reset, where
+# release 1.0's ran on through the composite start-up and could end on a stale quarter. The first
+# link-up after the composite domain leaves reset (at power-up, or after a composite reset) may
+# therefore anchor on another frame than release 1.0's, and its words follow that anchor. After a
+# composite reset this tree must anchor one meter window (128 composite cycles) or more after the
+# reset ends. The words of such a link-up, up to its end plus the pin-to-pin latency with margin,
+# are not compared; every other event must be identical.
+METER_WINDOW_FS = 128 * 8_138_021
+LINK_UP_ENDS = ("loss", "reset_loss", "reset_start", "end")
+LATENCY_MARGIN_FS = 6_000_000_000
+
+
+def moved_anchors(release, current):
+    """Failures, skipped word spans and notes from the event logs of both sides."""
+    failures, spans, notes = [], [], []
+    if len(release) != len(current):
+        index = next((i for i, (a, b) in enumerate(zip(release, current)) if a != b), min(len(release), len(current)))
+        show = lambda events: " ".join(events[index]) if index < len(events) else "none"
+        return [f"events: first difference at line {index}: release {show(release)!r}, "
+                f"current {show(current)!r}"], spans, notes
+    composite_start, after_start = None, True
+    for index, (ours, theirs) in enumerate(zip(release, current)):
+        kind = ours[1] if len(ours) > 1 else ""
+        if ours == theirs:
+            if kind == "anchor":
+                after_start = False
+            elif ours[1:] == ["reset_end", "comp"]:
+                composite_start, after_start = int(ours[0]), True
+            continue
+        if kind != "anchor" or theirs[1:2] != ["anchor"] or not after_start:
+            failures.append(f"events: first difference at line {index}: release {' '.join(ours)!r}, "
+                            f"current {' '.join(theirs)!r}")
+            break
+        anchored = int(theirs[0])
+        if composite_start is not None and anchored < composite_start + METER_WINDOW_FS:
+            failures.append(f"events: line {index}: this tree anchors {(anchored - composite_start) / 1e9:.3f} us "
+                            f"after the composite reset ends, inside the first meter window")
+            break
+        end = next((int(event[0]) for event in release[index + 1:] if len(event) > 1 and event[1] in LINK_UP_ENDS),
+                   None)
+        if end is None:
+            failures.append(f"events: line {index}: the link-up of the moved anchor has no end")
+            break
+        spans.append((min(int(ours[0]), anchored), end + LATENCY_MARGIN_FS))
+        where = "at the start of the run" if composite_start is None else "after the composite reset"
+        notes.append(f"first link-up {where} anchored on frame {ours[2]} in release 1.0 and {theirs[2]} here "
+                     f"({(anchored - int(ours[0])) / 1e9:+.3f} us), its words not compared")
+        after_start = False
+    return failures, spans, notes
+
+
 def compare_run(release_dir, current_dir, version_address):
     """Failures and report lines of one run on both sides."""
     failures, lines = [], []
+    spans = []
+    try:
+        ours = read_events(release_dir / OUTPUTS["events"])
+        theirs = read_events(current_dir / OUTPUTS["events"])
+        for side, events in (("release", ours), ("current", theirs)):
+            if not any(len(event) > 1 and event[1] == "end" for event in events):
+                failures.append(f"events: the {side} run did not reach its end")
+        found, spans, notes = moved_anchors(ours, theirs)
+        failures += found
+        if not found:
+            lines.append(f"events: {len(ours)} lines, identical" +
+                         (" but for the moved anchors: " + "; ".join(notes) if notes else ""))
+    except CompareError as error:
+        failures.append(f"events: {error}")
+
     try:
         words = compare_words(read_words(release_dir / OUTPUTS["observed"]),
-                              read_words(current_dir / OUTPUTS["observed"]))
+                              read_words(current_dir / OUTPUTS["observed"]), spans)
+        skipped = f", {words['skipped']} in moved link-ups not compared" if words["skipped"] else ""
         if words["first"] is not None:
             index, ours, theirs = words["first"]
             failures.append(f"DAC words: {words['compared']} compared, {words['differing']} differ, first at word "
-                            f"{index}: release {format_word(ours)}, current {format_word(theirs)}")
-        elif words["compared"] == 0:
+                            f"{index}: release {format_word(ours)}, current {format_word(theirs)}{skipped}")
+        elif words["compared"] == 0 and words["skipped"] == 0:
             failures.append("DAC words: neither side wrote a word")
         else:
-            lines.append(f"DAC words: {words['compared']} compared, identical")
+            lines.append(f"DAC words: {words['compared']} compared, identical{skipped}")
     except CompareError as error:
         failures.append(f"DAC words: {error}")
 
@@ -268,21 +344,6 @@ def compare_run(release_dir, current_dir, version_address):
     except CompareError as error:
         failures.append(f"register reads: {error}")
 
-    try:
-        ours = read_events(release_dir / OUTPUTS["events"])
-        theirs = read_events(current_dir / OUTPUTS["events"])
-        for side, events in (("release", ours), ("current", theirs)):
-            if not any(len(event) > 1 and event[1] == "end" for event in events):
-                failures.append(f"events: the {side} run did not reach its end")
-        if ours != theirs:
-            index = next((i for i, (a, b) in enumerate(zip(ours, theirs)) if a != b), min(len(ours), len(theirs)))
-            show = lambda events: " ".join(events[index]) if index < len(events) else "none"
-            failures.append(f"events: first difference at line {index}: release {show(ours)!r}, "
-                            f"current {show(theirs)!r}")
-        else:
-            lines.append(f"events: {len(ours)} lines, identical")
-    except CompareError as error:
-        failures.append(f"events: {error}")
     return failures, lines
 
 

@@ -91,10 +91,71 @@ def test_register_read_differs(tmp_path):
                         "(first_after_comp_reset), VERSION 00010000 against 00010000 not compared"]
 
 
+# two link-ups, the second after a link reset, for the rule on moved anchors
+RELINK = ("312000000 anchor 004 1 0\n500000000 reset_start link\n510000000 loss 010 0100\n"
+          "520000000 reset_end link\n812000000 anchor 020 1 0\n2000000000 end 245 200 0\n")
+
+
 def test_event_differs(tmp_path):
-    late = EVENTS.replace("812000000", "820138020")
+    late = RELINK.replace("812000000 anchor 020", "820138020 anchor 021")
+    failures, _ = rtl_compare.compare_run(write_run(tmp_path / "a", events=RELINK),
+                                          write_run(tmp_path / "b", events=late), VERSION)
+    assert len(failures) == 1 and failures[0].startswith("events: first difference at line 4")
+
+
+def test_other_event_differs(tmp_path):
+    late = EVENTS.replace("2000000000 end", "2000000001 end")
     failures, _ = rtl_compare.compare_run(write_run(tmp_path / "a"), write_run(tmp_path / "b", events=late), VERSION)
-    assert len(failures) == 1 and failures[0].startswith("events: first difference at line 0")
+    assert len(failures) == 1 and failures[0].startswith("events: first difference at line 1")
+
+
+def moved_words(start_fs, end_fs):
+    """WORDS with every word between the two times changed, as a moved anchor changes them."""
+    return [(stamp, i ^ 0x5A5A, q) if start_fs <= stamp <= end_fs else (stamp, i, q) for stamp, i, q in WORDS]
+
+
+def test_first_link_up_may_move(tmp_path):
+    moved = EVENTS.replace("812000000 anchor 004 1 0", "1203000000 anchor 007 1 0")
+    failures, lines = rtl_compare.compare_run(write_run(tmp_path / "a"),
+                                              write_run(tmp_path / "b", moved_words(812000000, 2000000000),
+                                                        events=moved), VERSION)
+    assert failures == []
+    assert any("first link-up at the start of the run anchored on frame 004 in release 1.0 and 007 here" in line
+               for line in lines)
+
+
+def test_word_outside_a_moved_link_up_differs(tmp_path):
+    # a longer run, so that a word lies past the moved link-up's end and the latency margin
+    long_words = [(1017253 + 8138020 * n, (37 * n) & 0xFFFF, 11 * n & 0xFFFF) for n in range(1300)]
+    release = RELINK.replace("2000000000 end", "10000000000 end")
+    current = release.replace("312000000 anchor 004", "330000000 anchor 005")
+    changed = [(s, i ^ 0x5A5A, q) if 312000000 <= s <= 510000000 else (s, i, q) for s, i, q in long_words]
+    failures, lines = rtl_compare.compare_run(write_run(tmp_path / "a", long_words, events=release),
+                                              write_run(tmp_path / "b", changed, events=current), VERSION)
+    assert failures == [], failures
+    changed[1000] = (changed[1000][0], changed[1000][1] ^ 1, changed[1000][2])
+    failures, _ = rtl_compare.compare_run(write_run(tmp_path / "c", long_words, events=release),
+                                          write_run(tmp_path / "d", changed, events=current), VERSION)
+    assert len(failures) == 1 and "first at word 1000" in failures[0]
+
+
+COMPOSITE = ("312000000 anchor 004 1 0\n500000000 reset_start comp\n520000000 reset_end comp\n"
+             "530000000 reset_loss 010 0100\n1100000000 anchor 030 1 0\n2000000000 end 245 200 0\n")
+
+
+def test_link_up_after_a_composite_reset_may_move(tmp_path):
+    moved = COMPOSITE.replace("1100000000 anchor 030", "1600000000 anchor 034")
+    failures, lines = rtl_compare.compare_run(write_run(tmp_path / "a", events=COMPOSITE),
+                                              write_run(tmp_path / "b", moved_words(1100000000, 2000000000),
+                                                        events=moved), VERSION)
+    assert failures == [] and any("after the composite reset anchored on frame 030" in line for line in lines)
+
+
+def test_link_up_inside_the_first_meter_window_fails(tmp_path):
+    early = COMPOSITE.replace("1100000000 anchor 030", "1200000000 anchor 031")
+    failures, _ = rtl_compare.compare_run(write_run(tmp_path / "a", events=COMPOSITE),
+                                          write_run(tmp_path / "b", events=early), VERSION)
+    assert len(failures) == 1 and "inside the first meter window" in failures[0]
 
 
 def test_run_without_end(tmp_path):
