@@ -2,7 +2,7 @@ Flash image
 ===========
 
 The radio unit configures the FPGA from one SPI flash that holds two
-bitstreams. The upgrade (release 2.2) sits at address 0, where
+bitstreams. The upgrade (release 2.3) sits at address 0, where
 the device starts after power-up, and release 1.0 is the golden image that the
 device loads when the upgrade fails its ID or CRC checks. A jump command in the
 last page of the flash points the device at the golden image. ``make flash``
@@ -19,8 +19,8 @@ Layout
 =========================  ============================  ===========================================
 Address                    Content                       Role
 =========================  ============================  ===========================================
-0x000000 to 0x7FFFFF       release 2.2, USERCODE         primary: boots first, next boot 0x800000
-                           0x00020200
+0x000000 to 0x7FFFFF       release 2.3, USERCODE         primary: boots first, next boot 0x800000
+                           0x00020300
 0x800000 to 0xFFFEFF       release 1.0, USERCODE         golden: loaded when the primary fails,
                            0x00010000                    next boot 0x000000
 0xFFFF00 to 0xFFFFFF       jump command to 0x800000      read by the device after a failed primary
@@ -78,10 +78,10 @@ Each image carries its release's VERSION value as its USERCODE, so the host can
 tell them apart over either port.
 
 ======================================  ============  ============
-Read                                    Release 2.2   Release 1.0
+Read                                    Release 2.3   Release 1.0
 ======================================  ============  ============
-VERSION register, QSPI word 0x000001    0x00020200    0x00010000
-USERCODE over JTAG                      0x00020200    0x00010000
+VERSION register, QSPI word 0x000001    0x00020300    0x00010000
+USERCODE over JTAG                      0x00020300    0x00010000
 ======================================  ============  ============
 
 A radio that reports 0x00010000 after an upgrade has fallen back, and its
@@ -101,7 +101,7 @@ only when the routed configuration or the pack settings change. A first run
 takes one place and route of release 1.0 (seed 1 took about 40 minutes in the
 release run, beside three other seeds).
 
-``make flash`` packs this tree's committed seed with USERCODE 0x00020200,
+``make flash`` packs this tree's committed seed with USERCODE 0x00020300,
 places both images with ecpmulti, writes the jump page, and runs the check.
 The result is ``build/flash/fawn_cfr_flash.bin``. It ends with the jump command
 (16,777,018 bytes), and the flash beyond it must be left erased.
@@ -135,15 +135,15 @@ that
 It prints the layout it found::
 
     address          size  image                  USERCODE    IDCODE      role
-    0x000000      2238589  upgrade.bit            0x00020200  0x41113043  primary, boots first, next boot 0x800000
+    0x000000      2238589  upgrade.bit            0x00020300  0x41113043  primary, boots first, next boot 0x800000
     0x800000      2238589  release1.bit           0x00010000  0x41113043  golden, loaded when the primary fails, next boot 0x000000
     0xffff00           40  jump page              -           -           jump to 0x800000
     flash 128 Mbit (16777216 bytes), image file 16777018 bytes, configuration clock 38.8 MHz
     flash image check: passed
 
-This output is from the release 2.2 run on commit ``489d24b`` (run record
-*Release 2.2*). Releases 2.0 and 2.1 both carried 0x00020000, since 2.1 kept
-2.0's RTL, and release 2.2 is the first upgrade with its own value.
+This output is from the release 2.3 run on commit ``2a72067`` (run record
+*Release 2.3*). Releases 2.0 and 2.1 both carried 0x00020000, since 2.1 kept
+2.0's RTL, release 2.2 carries 0x00020200 and release 2.3 0x00020300.
 
 ``tests/tools/test_flash_image.py`` builds small images with ecppack and
 ecpmulti from two written configurations (one LUT and one block RAM each), so
@@ -158,6 +158,6 @@ Not run
 
 No flash was programmed and no device was booted, so neither the fallback to
 the golden image nor the PROGRAMN behaviour above has been seen on hardware.
-The release runs of releases 2.1 and 2.2 ran ``make fallback`` in full
+The release runs of releases 2.1, 2.2 and 2.3 ran ``make fallback`` in full
 (release 1.0's synthesis, place and route and pack, with release 1.0's routed
 figures) and assembled and checked the image.

@@ -99,8 +99,8 @@ region X 58 to 64, Y 44 to 48, between the rows.
 Placement
 ---------
 
-``runs/placement.png`` shows the placement of seed 1 of the release 2.2 run
-on commit ``489d24b``, one colour per unit, with Y 0 at the top: the three
+``runs/placement.png`` shows the placement of seed 2, the committed seed, of
+the release 2.3 run on commit ``2a72067``, one colour per unit, with Y 0 at the top: the three
 passes in red, orange and yellow, the composite front in blue, the link path
 in green, the control unit and capture in violet, the monitors in grey and the
 output stage and DAC transmitter in pink. With the multipliers held to their

@@ -204,7 +204,7 @@ only at configuration.
 Address    Name                  Width  Reset value   Access  Domain    Takes effect, survives resets
 =========  ====================  =====  ============  ======  ========  ====================================
 0x000000   ID                    32     0x46435231    RO      ctrl      constant ("FCR1")
-0x000001   VERSION               32     0x00020200    RO      ctrl      constant (2.2)
+0x000001   VERSION               32     0x00020300    RO      ctrl      constant (2.3)
 0x000002   STATUS                32     see below     RO      mixed     live, snapshots below
 0x000003   ALARM                 8      0             RW1C    ctrl      sticky, cleared by ctrl reset
 0x000004   ERROR                 8      0             RW1C    ctrl      sticky, cleared by ctrl reset

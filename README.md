@@ -13,11 +13,13 @@ in which each band may carry two carriers of different widths and the pulses
 are shared among the four carriers in two pulse classes, each a pulse table
 and a centre that the host chooses per band plan, by each carrier's EVM
 allowance. With two carriers configured, which is the reset default, the
-upgrade makes release 1.0's DAC words bit for bit. Release 2.2 carries the
-targets over an operating range of band levels, carriers and empty bands,
-with a composite gain and a host formula that derives its settings from the
-configured powers, and it is the primary image of the SPI flash, with release
-1.0 as the golden image (see Status).
+upgrade makes release 1.0's DAC words bit for bit, except in the first link-up
+after the composite domain leaves reset, which now waits for a phase
+measurement taken after that reset. Release 2.2 carries the targets over an
+operating range of band levels, carriers and empty bands, with a composite
+gain and a host formula that derives its settings from the configured powers.
+Release 2.3 mends four faults of release 2.2 in the RTL and is the primary
+image of the SPI flash, with release 1.0 as the golden image (see Status).
 
 The design is described in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, and the review of the architecture and its tests in
@@ -30,7 +32,7 @@ The design is described in `doc/specification.rst`, the ports and registers in
 |---|---|
 | `rtl/` | synthesizable SystemVerilog, one module per file |
 | `sim/ecp5/` | behavioural models of the ECP5 primitives, for simulation only |
-| `constraints/` | pin, bank and clock constraints (LPF), fixed sites of the phase-check flops, the multiplier row of each pass and the region of the constant drivers (nextpnr pre-place scripts), list of clock crossings |
+| `constraints/` | pin, bank and clock constraints (LPF), fixed sites of the phase-check flops, the multiplier row of each pass and the region of the constant drivers (nextpnr pre-place scripts), the locked routes of the probes' reference samples (pre-route script), list of clock crossings |
 | `model/` | bit-exact Python model (`fawnmodel`), filter and pulse design scripts and their generated tables |
 | `tb/` | top-level and unit testbenches |
 | `formal/` | SymbiYosys proofs |
@@ -72,36 +74,47 @@ DAC word with release 1.0's RTL built from its commit (`make rtl-compare`),
 place and route on four seeds side by side (`make pnr`: every clock, hold,
 every listed crossing and every tile's settings on each seed, any `ERROR` line
 of nextpnr fails the seed, Router1, no option that lets timing fail, after the
-pin check against release 1.0's constraints), release
+pin check against release 1.0's constraints; the committed seed and one other
+must meet timing, and the probes' reference routes must meet their bound on
+every seed), release
 1.0 built from its own commit with its own flow as the golden image (`make
-fallback`), the bitstream pack of the committed seed 1, and the two-image SPI
+fallback`), the bitstream pack of the committed seed 2, and the two-image SPI
 flash with its read-back check (`make flash`, *Flash image*).
 
 ## Status
 
-Release 2.2 is commit `489d24b`. It makes the image's targets hold over the specification's operating range
-(each band from -11.0 down to -21.0 dBFS on its own, a carrier off, the carriers of a band 3 dB off the plan's
-ratio, either band empty) at its 56 corners, apart from the listed misses, while 68 points inside the range show
-larger misses where a carrier is off and the bands are at different levels (Known issues). It is the first release
-since 2.0 whose RTL changes. The composite gain (`COMPOSITE_GAIN`, `2**g` with `g` from 0 to 2) raises the composite in the
-combiner's saturation and the output stage takes it out in its rounding, with no added cycle, and VERSION and the
-bitstream's USERCODE read 0x00020200. The gap monitor now drops a CIC output still being squared at a start, so
-the four skipped outputs are always the first four after it (run record *Gap monitor: an output in flight at a
-start*). The host derives the thresholds and the gain from the configured powers, charges a switched-off carrier's
-slot, weighs the bands by their coherence and holds the predicted gap and outer emission within +0.30 dB
-(*Interface*, Operating range; run record *Model run: operating range*). With the reset defaults, and with the
-shipping configuration at the reference plans, the DAC words are those of release 2.1 and, with two carriers, of
-release 1.0.
+Release 2.3 is commit `2a72067`. It mends four faults of release 2.2, each shown by a top-level case that fails
+on the release 2.2 sources and passes on release 2.3 (run record *Four faults of release 2.2 at the top level*):
 
-`make release MODEL_JOBS=12` ran on `489d24b` from a clean checkout with an empty build folder and passed every
-stage (run record *Release 2.2*). The later commits change documents, run records and `runs/placement.png`, and `00df07a` makes `tools/range_trace.py`, `tools/gap_trace.py` and `tools/model_run.py` share two pieces of code without changing their output (the RTL, the model and the tests are those of the run).
-Seed 1 of that run is the primary image of the SPI flash, with release 1.0 (commit `23e3a06`), built from its own
-commit with its own flow and seed, as the golden image (*Flash image*). Every figure below comes from that run
-unless the row names another. The model figures are the worst of twenty seeds of 2,457,600 composite samples
-each, at the four plans, the 56 corners of the operating range and 68 points inside it. An earlier build of
-release 2.2 from commit `a7b71e7` has the same VERSION and must not be used (Known issues).
+- the phase meter's window and result clear while the composite reset is asserted, so after a composite reset the
+  reader anchors on a quarter measured after it and keeps the latency of the first link-up
+  (`reference_stop_phase`);
+- the pulse generator carries the class and bank of each start to its table index, so a pulse preempted within
+  five samples of its start keeps its own table (`preempt_early_cut`);
+- every capture tap selects its point at the end of the capture's delay, and in the arm cycle from CAPTURE_CTRL
+  itself, so the first entries after an arm hold the new points' samples (`capture_first_entries`);
+- reads above the third capture tap return zero with `ERROR.BAD_ADDRESS` (`capture_read_bounds`).
 
-### Release 2.2
+VERSION and the bitstream's USERCODE read 0x00020300. The routes of the PLL outputs to the start-up probes'
+reference samplers are locked before routing and bounded at 0.8 ns on every seed (run record *Probe reference
+routes and the capture select*). The first link-up after the composite domain leaves reset now anchors only once
+the phase meter has a window that began after the reset, up to about 1 us later after a composite reset, and that
+link-up is the one place where the DAC words with two carriers differ from release 1.0's. The model, the host and
+the model-run tools have not changed since the release 2.2 run (commit `00df07a` only made three tools share code,
+output unchanged), so the model figures below are those of the release 2.2 run, and this run's model stage passed
+with only the listed misses; its figures were not compared with that run's one by one.
+
+`make release MODEL_JOBS=12` ran on `2a72067` from a clean checkout with an empty build folder and passed every
+stage (run record *Release 2.3*). An earlier run on `21a2208`, the same RTL, constraints and netlist, failed only
+its RTL-against-RTL stage, on the moved first link-ups, before `tools/rtl_compare.py` took the rule above. The later commits change documents, run records and
+`runs/placement.png`. Seed 2, the committed seed from this release on, is the primary image of the SPI flash,
+with release 1.0 (commit `23e3a06`), built from its own commit with its own flow and seed, as the golden image
+(*Flash image*). Every figure below comes from that run unless the row names another. The model figures are the
+worst of twenty seeds of 2,457,600 composite samples each, at the four plans, the 56 corners of the operating
+range and 68 points inside it. Images of release 2.2 carry the four faults above, and an earlier build of release
+2.2 from commit `a7b71e7` also the gap monitor's (Known issues).
+
+### Release 2.3
 
 | Target | Figure | State |
 |---|---|---|
@@ -115,26 +128,27 @@ release 2.2 from commit `a7b71e7` has the same VERSION and must not be used (Kno
 | Host order rule: commit first when power rises or a carrier comes on | wrong order in the model on twenty seeds at three spacings: every carrier's EVM missed, 8.55 to 8.99 dB and 32.8% EVM for a 10 dB step; top-level `range_level_rise`, `range_level_fall`, `range_carrier_off_on`, `range_inside` and `range_ratio_unequal` bit-exact with the step and the commit at different samples in both orders | met; the PAPR over the interval in the rule's order is missed (listed) |
 | Each plan's configuration bit-exact at the top level | the shipping configurations of release 2.1 (`fourc_ship_4c30`, `fourc_ship_4c20`) and ten cases of the operating range: a band alone for 2,492,624 words (`range_band_alone`), 4c20 at -21 dBFS with `g = 1` (`range_low`), B1 off at -21/-21 (`range_off_low`), the host's own `g = 2` (`range_gain_two`), the gain stepped in traffic (`gain_steps`) and the five mode changes above | met |
 | Gap monitor at every width code against the model | width codes 6 to 10 and a code above 10, a width change in traffic, and two placements of a start that skipped three outputs before the fix (`monitor_gap_rate256`, `_rate512`, `_rate1024`, `monitor_gap_start_early`, `_late`) | met |
-| Release 1.0's DAC words with two carriers configured | model digests of the release 1.0 model on every top-level case's stimulus equal (86 cases, every earlier entry unchanged); every DAC word of `long_traffic` and the 16 runs of `phase_sweep` against release 1.0's RTL built from its commit identical (`make rtl-compare`); `--all` on `489d24b` found all 47 cases of release 1.0 identical in 66 runs, 57,480,107 DAC words and 529,378 register reads compared, VERSION apart | met |
-| Pin-to-pin latency at most 5 us, the same after every reset and relink | 587.37 to 588.31 cycles (4.780 to 4.788 us) over 16 link phases in `phase_sweep` and `fourc_phase_sweep`, 587.62 cycles in every case of the operating range, as in release 2.1, every frame on the IDDRX2F word boundary | met |
+| Release 2.2's four faults mended, each case failing on the release 2.2 sources | `reference_stop_phase` (LINK_PHASE as the pins give it at every anchor, one latency), `preempt_early_cut` (7 early cuts on other table words, bit-exact), `capture_first_entries` (every entry from the arm on at its own point), `capture_read_bounds` (nine reads above the taps zero with `ERROR.BAD_ADDRESS`) | met |
+| Release 1.0's DAC words with two carriers configured | model digests of the release 1.0 model on every top-level case's stimulus equal (90 cases, the 86 earlier entries unchanged); against release 1.0's RTL built from its commit (`make rtl-compare`), every link-up that both anchor on the same frame identical in `long_traffic`, the 16 runs of `phase_sweep`, `dropout_relink`, `second_dropout` and `reset_link`, 237,327 DAC words in 20 runs (416,533 more in moved link-ups not compared); the first link-up after the composite domain leaves reset anchors on another frame and is not compared | met but for the first link-up after a composite start-up, which the mend moves (listed) |
+| Pin-to-pin latency at most 5 us, the same after every reset and relink | 587.37 to 588.31 cycles (4.780 to 4.788 us) over 16 link phases in `phase_sweep` and `fourc_phase_sweep`, 587.62 cycles in every case of the operating range, 587.95 to 588.25 cycles at six phases in quarters 0 and 3 over five composite resets each (`reference_stop_phase`), every frame on the IDDRX2F word boundary | met |
 | DAC zero within 1 us of link-clock loss, resume without host action | 0.322 us with four carriers (`fourc_loss_reset`) | met |
-| RTL bit-exact with the model | every DAC word and register read of the 123 cases of the full suite, 123 of 123 pass | met |
-| Every clock met in nextpnr, hold too, on the committed seed and one other | comp_clk 141.30 MHz on the committed seed 1, 130.31, 143.31 and 136.00 MHz on seeds 2 to 4; link_clk 142.76 to 155.33 MHz, ctrl_clk 93.60 to 100.13 MHz; hold +281, +101, +281 and +333 ps | met on all four seeds |
-| Every seed routes within an hour | Router1 415, 435, 395 and 400 s | met |
-| Every clock crossing listed, synchronized and bounded on every seed | 1,777 crossings, all inside their bounds on every routed seed | met |
+| RTL bit-exact with the model | every DAC word and register read of the 128 cases of the full suite, 128 of 128 pass | met |
+| Every clock met in nextpnr, hold too, on the committed seed and one other | comp_clk 130.84 MHz on the committed seed 2, 121.33, 128.42 and 125.79 MHz on seeds 1, 3 and 4; link_clk 147.51 to 165.73 MHz, ctrl_clk 89.87 to 100.98 MHz; hold +281, +308, +259 and +281 ps on seeds 1 to 4 | met on seeds 2, 3 and 4; seed 1 misses comp_clk by 0.10 ns (listed) |
+| Every seed routes within an hour | Router1 336, 292, 294 and 284 s | met |
+| Every clock crossing listed, synchronized and bounded on every seed | 2,209 crossings, all inside their bounds on every routed seed; the probes' reference routes 0.636 and 0.564 ns (composite) and 0.560 and 0.564 ns (link) on every seed against 0.8 ns | met |
 | No new pin or clock | 28 ports and 12 clocks equal to release 1.0's (`tools/check_lpf.py --release 23e3a06`) | met |
-| Line coverage of the RTL at least 90% | 97.3% of 1,994 lines over the full suite | met |
+| Line coverage of the RTL at least 90% | 97.4% of 2,011 lines over the full suite | met |
 | Smoke test on the synthesized netlist, four-state run | `reset_comp`, `reset_link` and `reset_ctrl` bit-exact on the netlist (16,000, 16,000 and 12,800 DAC words), planted word caught; no unknown control output | met |
-| Resources within about a tenth more LUTs (estimate 4,400 LUT4), 9 EBRs and no multiplier over release 1.0 | 46,145 LUT4, 38,882 flip-flops, 134 EBRs and 124 multipliers on every seed: 4,366 LUT4 (10.4%) over release 1.0, 293 over release 2.1 | met |
-| CI within about 20 minutes | 8.3 minutes for 15 stages in four lanes on commit `9ce5a13`, whose code is that of `489d24b` (`.ci/run` from a clean clone with an empty HOME) | met |
-| Flash image with release 2.2 primary and release 1.0 golden, read back | release 2.2 at 0x000000 (USERCODE 0x00020200, equal to its VERSION) and release 1.0 at 0x800000 (USERCODE 0x00010000), each a 2,238,341-byte packed file taking 2,238,589 bytes of its slot, jump page at 0xFFFF00 to 0x800000, IDCODE 0x41113043; `tools/flash_image.py check` passed; the golden file is byte for byte that of the run on `a7b71e7` | met |
+| Resources within about a tenth more LUTs (estimate 4,400 LUT4), 9 EBRs and no multiplier over release 1.0 | 46,155 LUT4, 38,968 flip-flops, 134 EBRs and 124 multipliers on every seed: 4,376 LUT4 (10.5%) over release 1.0, 10 LUT4 and 86 flip-flops over release 2.2 | met |
+| CI within about 20 minutes | CIFIG | met |
+| Flash image with release 2.3 primary and release 1.0 golden, read back | release 2.3 at 0x000000 (USERCODE 0x00020300, equal to its VERSION) and release 1.0 at 0x800000 (USERCODE 0x00010000), each a 2,238,341-byte packed file taking 2,238,589 bytes of its slot, jump page at 0xFFFF00 to 0x800000, IDCODE 0x41113043; `tools/flash_image.py check` passed | met |
 
 Fallback on a device was not run. Nothing was run on hardware. Release 2.1's figures at the reference point are
 those of its own record (*Release 2.1*), and the reference figures above are the same.
 
 ### Operating range
 
-Worst of twenty seeds per group of points from the release run's model stage (`make model-run`), bold where a
+Worst of twenty seeds per group of points from the release 2.2 run's model stage (`make model-run`), bold where a
 target is missed; every miss is listed per point in the Makefile. "Below the range" marks points where a carrier
 off leaves a band under -21 dBFS.
 
@@ -189,8 +203,8 @@ off leaves a band under -21 dBFS.
 
 The figures of release 1.0 are those of its own release run on commit `23e3a06` (run record *Release 1.0*), at
 the two band plans of release 1.0. Its bitstream in the flash image is built again from that commit by `make
-fallback`, and in the release 2.2 run it gave the same routed figures as its own run (comp_clk 133.74 MHz,
-link_clk 141.42 MHz, ctrl_clk 101.55 MHz; Router1 1,092 s) and a bitstream of 2,238,341 bytes packed with
+fallback`, and in the release 2.3 run it gave the same routed figures as its own run (comp_clk 133.74 MHz,
+link_clk 141.42 MHz, ctrl_clk 101.55 MHz; Router1 590 s) and a bitstream of 2,238,341 bytes packed with
 USERCODE 0x00010000.
 
 | Target | Figure | State |
@@ -339,13 +353,42 @@ multipliers, against the specification's estimate of 44,100 LUT4, 132 EBRs and 1
 - **Release 2.0 and 2.1 look alike to a host.** Both carry VERSION and
   USERCODE 0x00020000, since the RTL did not change between them, so a host
   can tell them apart only by the configuration it wrote. Release 2.2 carries
-  0x00020200 in both, and only release 2.2 and release 1.0 are in the flash
-  image.
+  0x00020200 and release 2.3 0x00020300 in both, and only release 2.3 and
+  release 1.0 are in the flash image.
 - **An earlier build of release 2.2 carries the same VERSION.** The image
   built from commit `a7b71e7` also reads 0x00020200 but has the gap
   monitor's start fault (a start can skip three outputs instead of four,
   run record *Gap monitor: an output in flight at a start*). It was never
   shipped and must not be used; its DAC words are those of release 2.2.
+- **Release 2.2 images carry four faults.** An image of release 2.2
+  (`489d24b`) can anchor on a stale phase after a composite reset and then
+  keep a latency one cycle off, builds a pulse preempted within five samples
+  of its start with the preempting pulse's table, writes samples of the
+  previous tap points into the first three capture entries after an arm, and
+  returns capture words for reads above the third tap (run record *Four
+  faults of release 2.2 at the top level*). Release 2.3 mends them and
+  replaces it in the flash image.
+- **The first link-up after a composite start-up differs from release 1.0.**
+  The phase meter now starts its windows when the composite domain leaves
+  reset, so that link-up anchors on another frame than release 1.0's (three
+  frames later or two earlier at power-up in the testbench, 0.91 to 1.04 us
+  later after a composite reset in traffic), and its DAC words follow that
+  anchor. `make rtl-compare` counts those words apart, and `long_traffic`,
+  whose one link-up is of that kind, is compared only up to its anchor.
+  Every other link-up of the compared cases is identical.
+- **The reader's release path limits comp_clk.** On every seed of the
+  release 2.3 netlist the worst comp_clk path runs from the reader's frame
+  count through the loss decision into its first slot stage (10 LUT levels),
+  and seed 1 misses 122.88 MHz by 0.10 ns (121.33 MHz). The committed seed is
+  2 from release 2.3 on (run record *Probe reference routes and the capture
+  select*). The path was not restructured.
+- **DAC clock at a reference stop in the models.** At some instants of a
+  radio reference stop the DAC receiver model reports a shortened DAC clock
+  level (1.095 ns seen) and a frame that changes inside a word about 90 ns
+  after the stop, when the composite start-up resets the PLL (3 of 10 stop
+  times scanned, on release 2.2 and 2.3 alike). The cases with reference
+  stops use instants clear of it. Whether the PLL reset or the receiver
+  model's allowance for a stopping clock is the cause was not traced.
 - **Class decision proved at reduced widths.** The `classes` proof runs `E` at
   12 bits and shares of 8 bits (the design has 18 and 16), and its base case
   reaches only two cycles past reset, so the planted class faults end it
@@ -355,10 +398,11 @@ multipliers, against the specification's estimate of 44,100 LUT4, 132 EBRs and 1
   -30/+30 MHz and 4c30, because the composite is only 1.54 times
   oversampled. PAPR is defined on the 122.88 Msps output.
 - **Start-up probe margin on silicon.** The routes of the PLL's 122.88 MHz
-  output to the probe samplers are read from the routed SDF and bounded on
-  fixed sites, but nextpnr models the insertion delay of the sampling clocks
-  as zero, so the probe's margin against them must be measured at bring-up
-  (*Clocks and resets*, Checked-phase start-up).
+  output to the probe samplers are locked before routing, read from the
+  routed SDF and bounded at 0.8 ns on every seed, but nextpnr models the
+  insertion delay of the sampling clocks as zero, so the probe's margin
+  against them must be measured at bring-up (*Clocks and resets*,
+  Checked-phase start-up).
 - **Images placed before release 1.0.** Every routed configuration before
   commit `4e5a549` put the phase meter's 180 and 270 degree samplers in
   tiles with rising-edge flops, so those samplers would have run on the
@@ -383,6 +427,13 @@ multipliers, against the specification's estimate of 44,100 LUT4, 132 EBRs and 1
   corner run (ten model jobs on the 15 cores) ended the control unit
   testbench's build at its 600 s time-out, which takes about three minutes
   alone. The next run, alone, passed 15 of 15 stages in 10.6 minutes.
+- **Reach of two fault cases.** `reference_stop_phase` meets the stale
+  phase only through the start-up retries of the ECP5 models, so a change of
+  those models could leave it passing without reaching the fault.
+  `preempt_early_cut` holds 7 early cuts on other table words against the 4
+  that it asks, a count that moves with the commit's sample, and no case
+  makes a commit swap a bank between a victim's start and its cut, so the
+  bank half of that fault is not driven.
 - **Not run:** points near a step of the gain other than 4c20 and 4c30 at
   -17/-17 dBFS, a placement sweep of a width code change at the gap monitor
   (the `GAP_FREQ` write was swept at rate 64), the points inside the range

@@ -72,8 +72,8 @@ old way.
 In the second run every seed's critical comp_clk path is the reader's release path, from the frame-count
 registers through the loss decision into `stage1` (10 LUT levels, 2.02 ns of logic and 5.63 to 6.23 ns of
 routing). Seed 1 misses by 0.10 ns. The committed seed, whose image is packed and shipped, is therefore 2 from
-this release on, and `make pnr` names it to `tools/pnr_summary.py`. The release run starts from the same netlist
-and constraints, so its seeds repeat these figures.
+this release on, and `make pnr` names it to `tools/pnr_summary.py`. Both release runs started from the same netlist
+and constraints and repeated these figures on every seed (run record *Release 2.3*).
 
 ## Not run
 
