@@ -140,7 +140,7 @@ range and 68 points inside it. Images of release 2.2 carry the four faults above
 | Line coverage of the RTL at least 90% | 97.4% of 2,011 lines over the full suite | met |
 | Smoke test on the synthesized netlist, four-state run | `reset_comp`, `reset_link` and `reset_ctrl` bit-exact on the netlist (16,000, 16,000 and 12,800 DAC words), planted word caught; no unknown control output | met |
 | Resources within about a tenth more LUTs (estimate 4,400 LUT4), 9 EBRs and no multiplier over release 1.0 | 46,155 LUT4, 38,968 flip-flops, 134 EBRs and 124 multipliers on every seed: 4,376 LUT4 (10.5%) over release 1.0, 10 LUT4 and 86 flip-flops over release 2.2 | met |
-| CI within about 20 minutes | CIFIG | met |
+| CI within about 20 minutes | 5.4 minutes for 15 stages in four lanes on commit `e50616c`, whose code is that of `2a72067` (`.ci/run` from a clean clone with an empty HOME) | met |
 | Flash image with release 2.3 primary and release 1.0 golden, read back | release 2.3 at 0x000000 (USERCODE 0x00020300, equal to its VERSION) and release 1.0 at 0x800000 (USERCODE 0x00010000), each a 2,238,341-byte packed file taking 2,238,589 bytes of its slot, jump page at 0xFFFF00 to 0x800000, IDCODE 0x41113043; `tools/flash_image.py check` passed | met |
 
 Fallback on a device was not run. Nothing was run on hardware. Release 2.1's figures at the reference point are
