@@ -258,14 +258,17 @@ LINK_UP_ENDS = ("loss", "reset_loss", "reset_start", "end")
 LATENCY_MARGIN_FS = 6_000_000_000
 
 
+def event_difference(release, current, index):
+    show = lambda events: " ".join(events[index]) if index < len(events) else "none"
+    return f"events: first difference at line {index}: release {show(release)!r}, current {show(current)!r}"
+
+
 def moved_anchors(release, current):
     """Failures, skipped word spans and notes from the event logs of both sides."""
     failures, spans, notes = [], [], []
     if len(release) != len(current):
         index = next((i for i, (a, b) in enumerate(zip(release, current)) if a != b), min(len(release), len(current)))
-        show = lambda events: " ".join(events[index]) if index < len(events) else "none"
-        return [f"events: first difference at line {index}: release {show(release)!r}, "
-                f"current {show(current)!r}"], spans, notes
+        return [event_difference(release, current, index)], spans, notes
     composite_start, after_start = None, True
     for index, (ours, theirs) in enumerate(zip(release, current)):
         kind = ours[1] if len(ours) > 1 else ""
@@ -276,8 +279,7 @@ def moved_anchors(release, current):
                 composite_start, after_start = int(ours[0]), True
             continue
         if kind != "anchor" or theirs[1:2] != ["anchor"] or not after_start:
-            failures.append(f"events: first difference at line {index}: release {' '.join(ours)!r}, "
-                            f"current {' '.join(theirs)!r}")
+            failures.append(event_difference(release, current, index))
             break
         anchored = int(theirs[0])
         if composite_start is not None and anchored < composite_start + METER_WINDOW_FS:
